@@ -311,7 +311,7 @@ FILL (the L1 has received the line, or acknowledges a READ):
   An invalid way is taken first (way 0 before way 1), and in a full set the way that the replacement bit names is the victim.
   The victim's read-set lines go into the signatures of their threads, and each thread with the victim in its write set is aborted with CAPACITY.
   A victim with any ``P`` bit set makes a recall with its line address and ``P``.
-* The replacement bit then names the other way than the one hit or allocated.
+* Except where nothing changes, the replacement bit then names the other way than the one hit or allocated.
 
 TXRD and TXWR (the thread read or wrote the line inside its transaction):
 
@@ -396,9 +396,10 @@ Reset
 Both are asynchronous at the pins and are synchronized inside.
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
 
-Within 3 cycles after ``rst_n`` falls, every output of the ``clk`` domain is 0 and every ready is low.
-They stay so while ``rst_n`` is low and for up to 3 cycles after it rises.
+Within 4 cycles after ``rst_n`` falls, every output of the ``clk`` domain is 0 and every ready is low.
+They stay so while ``rst_n`` is low and for up to 4 cycles after it rises.
 The slice then writes zeros into every set of every bank, which takes 512 cycles, and every ready stays low.
+Every ready is high again at most 530 cycles after ``rst_n`` rises.
 Then every thread is inactive, every signature is empty and every way is invalid.
 A request can be accepted in the first cycle in which its ready is high.
 ``tx_begin`` and ``tx_commit`` are ignored while ``rst_n`` is low, and a begin during the walk is refused with BUSY.
@@ -442,9 +443,11 @@ A request with hop count 0 is for this slice.
 It leaves as a response with the same write bit, hop count and address, with the read data (or the written data) in word 1 and the error bit clear.
 The error bit is set, and word 1 is 0, when the ``clk`` domain did not complete the access within 6 ``ring_clk`` cycles, which happens while it is in reset.
 An errored write may or may not have been done.
+Requests with hop count 0 must arrive at least 10 ``ring_clk`` cycles apart, and one that comes while the previous access is still open gets an error response and is not done.
 Responses and all other words pass unchanged.
 A word with ``ring_in_valid`` high that is not part of a two-word frame is passed on unchanged as a one-word frame.
-Words that arrive while ``ring_rst_n`` is low are lost, and ``ring_out_valid`` is 0 then.
+Within 3 ``ring_clk`` cycles after ``ring_rst_n`` falls, ``ring_out_valid`` is 0 and the words in the station are lost.
+Words that arrive while ``ring_rst_n`` is low, and in the 2 cycles after it rises, are lost.
 
 Registers
 ^^^^^^^^^
@@ -480,4 +483,4 @@ All registers are 16 bits in the ``clk`` domain and reset with ``rst_n``.
      - aborts of thread 0 to 7 since the last clear, BUSY refusals included, saturating at 0xFFFF
 
 Writes to read-only or unused addresses are ignored, and reads of unused addresses give 0.
-A write of CONTROL bit 1 clears every counter in the cycle of the write.
+A write of CONTROL bit 1 clears every counter in the cycle of the write, and an abort in that cycle is not counted.
