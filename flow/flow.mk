@@ -1,0 +1,87 @@
+# LAYOUT FILES
+LAYOUT_DIR ?= build/frome_sf
+LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_PICTURE ?= $(LAYOUT_DIR)/frome_sf.png
+LAYOUT_HASH = $(LAYOUT_DIR)/hash
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+
+OPENROAD ?= openroad
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of what it follows changes, so a stage reruns
+# for a real change and not for a new time on an unchanged file.
+define file_stamp
+$(LAYOUT_HASH)/$(1).sha: $(2) FORCE_LAYOUT
+	@mkdir -p $$(@D)
+	@sha256sum < $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) \
+	floorplan.tcl:flow/floorplan.tcl scan_swap.tcl:flow/scan_swap.tcl taps.tcl:flow/taps.tcl \
+	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl detail_place.tcl:flow/detail_place.tcl
+$(foreach entry,$(layout_files),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
+
+# Settings are stamped by section, so a change to one stage's settings reruns that stage
+# and the ones after it.
+sections_common = DESIGN AND FILES|LIBRARIES|ROUTING LAYERS|SHARED STEPS
+sections_floorplan = FLOORPLAN
+sections_taps = TAPS
+sections_pdn = POWER GRID
+sections_place = PLACEMENT
+
+$(LAYOUT_HASH)/settings_%.sha: flow/settings.tcl FORCE_LAYOUT
+	@mkdir -p $(@D)
+	@awk -v sections="|$(sections_$*)|" '/^# [A-Z][A-Z ]*$$/ {section = substr($$0, 3)} \
+		index(sections, "|" section "|")' flow/settings.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+stamp = $(patsubst %,$(LAYOUT_HASH)/%.sha,$(1))
+layout_common = $(call stamp,settings_common netlist sdc)
+
+# A stage keeps its log beside its database and shows the log's end when it fails.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	if $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1; then \
+		echo "layout: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 $(LAYOUT_DIR)/$(2).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(2).log"; exit 1; \
+	fi
+endef
+
+# STAGES
+$(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(layout_common) \
+		$(call stamp,settings_floorplan floorplan.tcl scan_swap.tcl)
+	$(call run_stage,floorplan,2_floorplan)
+
+$(LAYOUT_DIR)/3_taps.odb: $(LAYOUT_DIR)/2_floorplan.odb $(layout_common) $(call stamp,settings_taps taps.tcl)
+	$(call run_stage,taps,3_taps)
+
+$(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.def &: $(LAYOUT_DIR)/3_taps.odb $(layout_common) \
+		$(call stamp,settings_pdn pdn.tcl)
+	$(call run_stage,pdn,3_pdn)
+
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(layout_common) \
+		$(call stamp,settings_place global_place.tcl)
+	$(call run_stage,global_place,4_global_place)
+
+$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
+		$(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
+	$(call run_stage,detail_place,4_place)
+
+# TARGETS
+.PHONY: place check-floorplan picture FORCE_LAYOUT
+FORCE_LAYOUT:
+
+place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v
+
+check-floorplan: $(LAYOUT_DIR)/4_place.def
+	CHECK_DEF=$(LAYOUT_DIR)/4_place.def $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+		scripts/check_floorplan.tcl
+
+picture: $(LAYOUT_DIR)/4_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_PICTURE) \
+		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl

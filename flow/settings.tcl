@@ -1,0 +1,129 @@
+# DESIGN AND FILES
+set design frome_sf
+set build_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/frome_sf"}]
+set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/synth.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+
+# LIBRARIES
+# Slow corner only: SS, 0.63 V, 100 C. LVT is the base flavour, and SLVT is read only
+# where the netlist already holds SLVT cells, so that repair does not bring it in.
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
+set lib_dir $platform_dir/lib/NLDM
+set lvt_libs [list \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set slvt_libs [list \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib]
+set macro_libs [list $lib_dir/fakeram_256x128.lib]
+set macro_master fakeram_256x128
+
+# Repair keeps to the cells that synthesis may use, but may resize scan flops and clock gates.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# ROUTING LAYERS
+# M1 holds the cell pins and rails, so signals start on M2. M8 and M9 carry supply only.
+set signal_layers M2-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# FLOORPLAN
+# The outline, set here alone. The floorplan log derives the outline that the netlist needs
+# for the target utilization, so this pair is updated from it at RTL freeze.
+set core_width 235.0
+set core_height 156.5
+set site_name asap7sc7p5t
+set core_margin 2.16                ;# die to core, a multiple of rows, sites and M4 tracks
+set target_utilization 52.0         ;# cells with scan and macros over the core, percent
+set target_aspect 1.5               ;# width over height
+set placed_utilization_max 62.0     ;# after taps and repair
+set macro_halo 2.0                  ;# row keep-out around each SRAM
+set short_row_limit 14.0            ;# row pieces under this beside a macro get no tap
+set macro_grid 2.16                 ;# SRAM y step that keeps rows and M4 pins on grid
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set clock_pin_layer M5
+set eco_instances 200
+set eco_max_density 20              ;# percent of the ECO region that placement may fill
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25                 ;# within the 30 um tap rule of the kit
+
+# POWER GRID
+# layer width pitch offset, for the core grid; each strap pair is VDD then VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set core_straps {
+    M5 0.12 5.4 0.30
+    M6 0.288 5.4 0.513
+    M7 0.544 10.8 1.0
+    M8 1.6 21.6 2.0
+    M9 1.6 21.6 2.0
+}
+set sram_strap {M5 0.12 2.7 0.6}
+set via_cut_pitch {M6 M7 0.078 M8 M9 0.114}
+
+# PLACEMENT
+set place_density 0.60
+set report_path_count 5
+
+# SHARED STEPS
+proc read_libraries {netlist_file} {
+    global tech_lef cell_lefs slvt_lef macro_lefs lvt_libs slvt_libs macro_libs
+    set uses_slvt [netlist_uses_slvt $netlist_file]
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    if {$uses_slvt} { read_lef $slvt_lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    set libs $lvt_libs
+    if {$uses_slvt} { lappend libs {*}$slvt_libs }
+    foreach lib [concat $libs $macro_libs] { read_liberty $lib }
+    puts "Libraries: SS LVT[expr {$uses_slvt ? { and SLVT} : {}}], $macro_libs"
+}
+
+proc netlist_uses_slvt {netlist_file} {
+    set channel [open $netlist_file]
+    set text [read $channel]
+    close $channel
+    return [regexp {_ASAP7_75t_SL\M} $text]
+}
+
+proc set_layer_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # The platform's clock wire value is far above M5's, where the tree runs.
+    set_wire_rc -clock -layer M5
+    # M8 and M9 have no resistance in the platform, which stops drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc load_stage {database} {
+    global netlist sdc_file signal_layers dont_use_cells
+    read_libraries $netlist
+    read_db $database
+    read_sdc $sdc_file
+    set_layer_parasitics
+    set_routing_layers -signal $signal_layers
+    set_dont_use $dont_use_cells
+}
+
+proc write_stage {name {with_def 0}} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    if {$with_def} { write_def $build_dir/$name.def }
+}
