@@ -5,6 +5,12 @@ load_stage $build_dir/3_pdn.odb
 # stitched, so repair must not build one around the placeholder SI connections.
 set_dont_touch [get_nets scan_en]
 
+# CHECKS
+set faults [expr {[check_constraints] + [check_macros] + [check_supplies]}]
+if {$faults} {
+    error "placement stopped: $faults constraint, macro or supply faults"
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven at the slow corner with ideal clocks, since the tree comes later.
 global_placement -timing_driven -density $place_density

@@ -113,10 +113,11 @@ proc set_layer_parasitics {} {
 }
 
 proc load_stage {database} {
-    global netlist sdc_file signal_layers dont_use_cells
+    global netlist sdc_file signal_layers dont_use_cells sdc_messages
     read_libraries $netlist
     read_db $database
-    read_sdc $sdc_file
+    sta::with_output_to_variable sdc_messages { read_sdc $sdc_file }
+    puts -nonewline $sdc_messages
     set_layer_parasitics
     set_routing_layers -signal $signal_layers
     set_dont_use $dont_use_cells
@@ -126,4 +127,75 @@ proc write_stage {name {with_def 0}} {
     global build_dir
     write_db $build_dir/$name.odb
     if {$with_def} { write_def $build_dir/$name.def }
+}
+
+# The placement stage stops on any of these, so that no later stage starts from them.
+proc check_constraints {} {
+    global sdc_messages
+    set unmatched [regexp -all -line {STA-03[0-9][0-9]\].* not found} $sdc_messages]
+    sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+    puts -nonewline $report
+    set unconstrained 0
+    regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> unconstrained
+    puts "Constraint check: $unmatched unmatched objects, $unconstrained unconstrained endpoints"
+    return [expr {$unmatched + $unconstrained}]
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "Illegal macro: $name is not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "Illegal macro: $name lies outside the core"
+            incr faults
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "Illegal macro: $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                puts "Illegal macro: $name overlaps $other_name"
+                incr faults
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "Macro check: [llength $boxes] macros, $faults faults"
+    return $faults
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { continue }
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 10} { puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+                incr open
+            }
+        }
+    }
+    set faults $open
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            puts "Supply check: $net: $message"
+            incr faults
+        }
+    }
+    puts "Supply check: $open unconnected supply pins"
+    return $faults
 }
