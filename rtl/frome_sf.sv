@@ -102,7 +102,6 @@ module frome_sf
   logic [4:0]        free_places;
   logic              snp_issue_valid;
   logic [7:0]        snp_issue_id;
-  logic              snp_issue_op;
   logic [3:0][7:0]   snp_issue_sig_index;
   logic [3:0]        upd_accepted;
   logic [3:0]        upd_accepted_thread;
@@ -134,6 +133,7 @@ module frome_sf
   sf_frontend #(.SIG_BITS(SIG_BITS)) u_frontend (
     .clk                 (clk),
     .rst                 (rst),
+    .test_en             (scan_en),
     .init_active         (init_active),
     .core_block          (core_block),
     .free_places         (free_places),
@@ -153,7 +153,6 @@ module frome_sf
     .reserve_count       (reserve_count),
     .snp_issue_valid     (snp_issue_valid),
     .snp_issue_id        (snp_issue_id),
-    .snp_issue_op        (snp_issue_op),
     .snp_issue_sig_index (snp_issue_sig_index),
     .upd_accepted        (upd_accepted),
     .upd_accepted_thread (upd_accepted_thread)
@@ -186,7 +185,6 @@ module frome_sf
     .bank_res              (bank_res),
     .snp_issue_valid       (snp_issue_valid),
     .snp_issue_id          (snp_issue_id),
-    .snp_issue_op          (snp_issue_op),
     .snp_issue_sig_index   (snp_issue_sig_index),
     .upd_accepted          (upd_accepted),
     .upd_accepted_thread   (upd_accepted_thread),
@@ -254,6 +252,7 @@ module frome_sf
   sf_csr #(.SIG_BITS(SIG_BITS)) u_csr (
     .clk           (clk),
     .rst           (rst),
+    .init_active   (init_active),
     .csr_req       (csr_req),
     .csr_write     (csr_write),
     .csr_addr      (csr_addr),
