@@ -1,0 +1,26 @@
+THREADS ?= 4
+
+# LIBRARIES
+# LVT is the base flavour. SYNTH_VT = LVT SLVT lets synthesis mix in SLVT cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_VT ?= LVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(LIB_DIR)/fakeram_256x128.lib
+
+# SYNTHESIS
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_ENV = SYNTH_OUT=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) \
+            SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS)
+SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS=1 gatesyn tools/synth.tcl > $(BUILD_DIR)/units/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/units/synth.log; exit 1; }
+
+# LAYOUT
+PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# SIMULATION
+SIM_RUN = poppy sim
+
+# EQUIVALENCE
+EQUIV_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS) \
+            STAGES=$(BUILD_DIR)/synth_stages bash tools/equiv.sh
