@@ -1,0 +1,67 @@
+TOP = frome_sf
+BUILD_DIR = build/$(TOP)
+CONFIG = signoff/$(TOP).toml
+
+RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Overrides the top's SIG_BITS for a trial synthesis; empty keeps the RTL's value.
+SIG_BITS ?=
+
+include tools/tools.mk
+-include flow/flow.mk
+
+FINAL_DEF ?= $(BUILD_DIR)/6_final.def
+
+.DEFAULT_GOAL := synth
+.PHONY: synth synth-units equiv early bench ci model signoff
+
+$(BUILD_DIR) $(BUILD_DIR)/units:
+	mkdir -p $@
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk | $(BUILD_DIR)
+	$(SYNTH_RUN)
+	tclsh tools/unit_cells.tcl $@ > $(BUILD_DIR)/synth_units.txt
+
+synth-units: | $(BUILD_DIR)/units
+	$(SYNTH_UNITS_RUN)
+	tclsh tools/unit_cells.tcl $(BUILD_DIR)/units/synth.v | tee $(BUILD_DIR)/units/cells.txt
+
+# EQUIVALENCE
+# The placed netlist when it was made from the current synthesis, else the synthesized one.
+# Decided when the recipe runs, because ci places first in the same make run.
+# EQUIV_NETLIST names another netlist.
+EQUIV_NETLIST ?=
+
+equiv: $(BUILD_DIR)/synth.v
+	netlist=$(EQUIV_NETLIST); \
+	if [ -z "$$netlist" ]; then \
+		netlist=$(BUILD_DIR)/4_place.v; \
+		if [ ! $$netlist -nt $(BUILD_DIR)/synth.v ]; then \
+			[ -f $$netlist ] && echo "$$netlist is older than the synthesized netlist, which is checked instead"; \
+			netlist=$(BUILD_DIR)/synth.v; \
+		fi; \
+	fi; \
+	$(EQUIV_RUN) $$netlist $(BUILD_DIR)/equiv
+
+# SIGN-OFF
+early:
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.def --out build/signoff/$(TOP).early
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+
+signoff: $(FINAL_DEF) $(BUILD_DIR)/synth.v
+	signoff run $(CONFIG) -j $(THREADS)
+
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+model:
+	$(MAKE) -C model
