@@ -2,7 +2,7 @@
 module sf_frontend
   import sf_pkg::*;
 #(
-  parameter int SIG_BITS = 512
+  parameter int SIG_BITS = 384
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -127,11 +127,15 @@ module sf_frontend
   assign upd_ready = room[PORTS-1:1] & ~core_block;
 
   // HEADS
-  logic [PORTS-1:0][2:0] head_bank;
-  logic [PORTS-1:0] head_reserve;
-  logic [PORTS-1:0] head_forced;
+  // Indexed by a 3-bit port id, so the unused ids 5 to 7 read as zero rather than past the end.
+  logic [7:0][2:0] head_bank;
+  logic [7:0] head_reserve;
+  logic [7:0] head_forced;
 
   always_comb begin
+    head_bank = '0;
+    head_forced = '0;
+    head_reserve = '0;
     for (int q = 0; q < PORTS; q++) begin
       head_bank[q] = head[q][2:0];
       head_forced[q] = bank_force[head_bank[q]];
