@@ -315,13 +315,13 @@ FILL (the L1 has received the line, or acknowledges a READ):
 
 TXRD and TXWR (the thread read or wrote the line inside its transaction):
 
-* they have no effect while the thread is not active,
+* they set no bit and abort nothing while the thread is not active,
 * TXRD on a hit with ``P[c] = 1`` sets ``R[t]``,
 * TXWR on a hit with ``P[c] = 1`` and ``Q[c] = 0`` sets ``W[t]``,
 * TXWR on a hit with ``P[c] = 1`` and ``Q[c] = 1`` aborts the thread with READ_HIT_WRITE_SET and sets nothing,
 * either on a hit with ``P[c] = 0`` and ``Q[c] = 1`` aborts the thread with INVAL_HIT_SET and sets nothing,
 * either on a miss, or on a hit with ``P[c] = 0`` and ``Q[c] = 0``, aborts the thread with CAPACITY and sets nothing,
-* a TXRD or TXWR that sets its bit also sets the replacement bit to the other way.
+* a TXRD or TXWR that hits a way with ``P[c] = 1`` sets the replacement bit to the other way, whether or not the thread is active and whether or not it sets its bit.
 
 EVICT (the L1 has lost the line, for any reason):
 

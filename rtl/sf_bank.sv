@@ -128,6 +128,7 @@ module sf_bank
   logic               update_fill;
   logic               update_txrd;            // only for a thread that was active at compare
   logic               update_txwr;
+  logic               update_access;          // TXRD or TXWR, whatever the thread's state
   logic               update_evict;
   held_set_t          update_entry;
   logic [THREADS-1:0] update_epoch;
@@ -139,6 +140,7 @@ module sf_bank
   logic [1:0]         set_read;
   logic [1:0]         set_write;
   logic               fill_waits_evict;
+  logic [1:0]         access_present;
   logic               touched;
   logic               touched_way1;
   held_way_t [1:0]    new_way;
@@ -464,6 +466,7 @@ module sf_bank
       update_fill <= 1'b0;
       update_txrd <= 1'b0;
       update_txwr <= 1'b0;
+      update_access <= 1'b0;
       update_evict <= 1'b0;
     end else begin
       update_valid <= compare_request | compare_walk;
@@ -473,6 +476,7 @@ module sf_bank
       update_fill <= compare_request & op_fill;
       update_txrd <= compare_request & op_txrd & thread_active[slot_thread];
       update_txwr <= compare_request & op_txwr & thread_active[slot_thread];
+      update_access <= compare_request & (op_txrd | op_txwr);
       update_evict <= compare_request & op_evict;
     end
   end
@@ -541,6 +545,12 @@ module sf_bank
 
   // Replacement bit names the other way than the one filled or marked
   always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      access_present[w] = update_entry.way[w].presence[core];
+    end
+  end
+
+  always_comb begin
     fill_waits_evict = 1'b0;
     for (int w = 0; w < 2; w++) begin
       if (update_match[w] && !update_entry.way[w].presence[core] && update_entry.way[w].pending[core]) begin
@@ -549,7 +559,9 @@ module sf_bank
     end
   end
 
-  assign touched = (update_fill & ~fill_waits_evict) | (|set_read) | (|set_write);
+  // A TXRD or TXWR moves the replacement bit whether or not its thread is still active,
+  // because an abort by an earlier request of the same conflict cycle is not known here.
+  assign touched = (update_fill & ~fill_waits_evict) | (update_access & |(update_match & access_present));
   assign touched_way1 = update_hit ? update_match[1] : allocate_way1;
 
   always_comb begin

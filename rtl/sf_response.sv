@@ -25,7 +25,7 @@ module sf_response (
   input  logic             snp_rsp_ready
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 20;
   localparam int REACH = DEPTH + 3;            // entries plus the most that one beat can take
   localparam int PAYLOAD_W = 46;               // recall address and presence, or the snoop fields
   localparam int SNOOP_W = 21;
