@@ -396,7 +396,8 @@ Reset
 Both are asynchronous at the pins and are synchronized inside.
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
 
-Within 4 cycles after ``rst_n`` falls, every output of the ``clk`` domain is 0 and every ready is low.
+Within 4 cycles after ``rst_n`` falls, every valid, ready, ``tx_abort``, ``tx_abort_cause`` and ``tx_committed`` output is 0.
+The payload outputs of the response channel (``snp_rsp_id``, ``_hit``, ``_presence``, ``_aborted``, ``_recall_addr`` and ``_recall_presence``) are not reset and have no meaning while their valid is low.
 They stay so while ``rst_n`` is low and for up to 4 cycles after it rises.
 The slice then writes zeros into every set of every bank, which takes 512 cycles, and every ready stays low.
 Every ready is high again at most 530 cycles after ``rst_n`` rises.
