@@ -43,8 +43,8 @@ set top_supply_layer M9
 # FLOORPLAN
 # The outline, set here alone. The floorplan log derives the outline that the netlist needs
 # for the target utilization, so this pair is updated from it at RTL freeze.
-set core_width 235.0
-set core_height 156.5
+set core_width 230.7
+set core_height 153.8
 set site_name asap7sc7p5t
 set core_margin 2.16                ;# die to core, a multiple of rows, sites and M4 tracks
 set target_utilization 52.0         ;# cells with scan and macros over the core, percent

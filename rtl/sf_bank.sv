@@ -3,7 +3,7 @@ module sf_bank
   import sf_pkg::*;
 #(
   parameter int BANK = 0,
-  parameter int SIG_BITS = 384
+  parameter int SIG_BITS = 320
 ) (
   input  logic               clk,
   input  logic               rst,

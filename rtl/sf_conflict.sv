@@ -2,7 +2,7 @@
 module sf_conflict
   import sf_pkg::*;
 #(
-  parameter int SIG_BITS = 384,
+  parameter int SIG_BITS = 320,
   localparam int N = SIG_BITS / 4,
   localparam int IW = $clog2(N),
   localparam int GROUPS = (IW + 1) / 2

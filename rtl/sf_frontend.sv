@@ -2,7 +2,7 @@
 module sf_frontend
   import sf_pkg::*;
 #(
-  parameter int SIG_BITS = 384
+  parameter int SIG_BITS = 320
 ) (
   input  logic                    clk,
   input  logic                    rst,

@@ -1,6 +1,6 @@
 // Read signature of one thread, four hashed partitions in flops.
 module sf_signature #(
-  parameter int SIG_BITS = 384,
+  parameter int SIG_BITS = 320,
   localparam int N = SIG_BITS / 4,
   localparam int IW = $clog2(N),
   localparam int GROUPS = (IW + 1) / 2
