@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per run of the flow that decided something.
+Slack is setup at SS from the placement stage's own report, with ideal clocks and estimated parasitics, so hold, overflow and DRC are not measured before the clock tree and routing.
+Cells are placed standard cells without taps and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - SIG_BITS
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - utilization
+   * - :doc:`p01_first_placement`
+     - before ``6d8ed46``
+     - 512
+     - placement and repair
+     - -27.0
+     - -1,255.9
+     - not run
+     - not run
+     - not run
+     - 52,604
+     - 8,170
+     - 53.5%
+   * - :doc:`p02_signature_size`
+     - ``e1aa545``
+     - 384
+     - placement and repair
+     - +96.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,755
+     - 7,856
+     - 52.6%
+   * - :doc:`p03_outline`
+     - ``c8e64ab``
+     - 320
+     - placement and repair
+     - +95.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,898
+     - 7,435
+     - 52.2% at the floorplan, 53.1% placed
