@@ -1,0 +1,2334 @@
+`timescale 1ns/100fs
+
+module frome_sf_tb;
+  import sf_ref_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  real  period_ns = 1.25;
+  real  ring_half_ns = 2.503;            // slightly off 5.0 ns so the phase drifts against clk
+
+  // DUT PORTS
+  logic         snp_req_valid = 0;
+  logic         snp_req_ready;
+  logic [7:0]   snp_req_id = 0;
+  logic         snp_req_op = 0;
+  logic [41:0]  snp_req_addr = 0;
+  logic         snp_rsp_valid;
+  logic [7:0]   snp_rsp_id;
+  logic         snp_rsp_hit;
+  logic [3:0]   snp_rsp_presence;
+  logic [7:0]   snp_rsp_aborted;
+  logic [1:0]   snp_rsp_recall_valid;
+  logic [83:0]  snp_rsp_recall_addr;
+  logic [7:0]   snp_rsp_recall_presence;
+  logic         snp_rsp_ready = 0;
+  logic [3:0]   upd_valid = 0;
+  logic [3:0]   upd_ready;
+  logic [1:0]   upd_op [4];
+  logic [3:0]   upd_thread = 0;
+  logic [41:0]  upd_addr [4];
+  logic [7:0]   tx_begin = 0;
+  logic [7:0]   tx_commit = 0;
+  logic [7:0]   tx_abort;
+  logic [23:0]  tx_abort_cause;
+  logic [7:0]   tx_committed;
+  logic         ring_in_valid = 0;
+  logic [15:0]  ring_in_data = 0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      upd_op[c] = 0;
+      upd_addr[c] = 0;
+    end
+  end
+
+  frome_sf dut (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .ring_clk                (ring_clk),
+    .ring_rst_n              (ring_rst_n),
+    .snp_req_valid           (snp_req_valid),
+    .snp_req_ready           (snp_req_ready),
+    .snp_req_id              (snp_req_id),
+    .snp_req_op              (snp_req_op),
+    .snp_req_addr            (snp_req_addr),
+    .snp_rsp_valid           (snp_rsp_valid),
+    .snp_rsp_id              (snp_rsp_id),
+    .snp_rsp_hit             (snp_rsp_hit),
+    .snp_rsp_presence        (snp_rsp_presence),
+    .snp_rsp_aborted         (snp_rsp_aborted),
+    .snp_rsp_recall_valid    (snp_rsp_recall_valid),
+    .snp_rsp_recall_addr     (snp_rsp_recall_addr),
+    .snp_rsp_recall_presence (snp_rsp_recall_presence),
+    .snp_rsp_ready           (snp_rsp_ready),
+    .upd0_valid              (upd_valid[0]),
+    .upd0_ready              (upd_ready[0]),
+    .upd0_op                 (upd_op[0]),
+    .upd0_thread             (upd_thread[0]),
+    .upd0_addr               (upd_addr[0]),
+    .upd1_valid              (upd_valid[1]),
+    .upd1_ready              (upd_ready[1]),
+    .upd1_op                 (upd_op[1]),
+    .upd1_thread             (upd_thread[1]),
+    .upd1_addr               (upd_addr[1]),
+    .upd2_valid              (upd_valid[2]),
+    .upd2_ready              (upd_ready[2]),
+    .upd2_op                 (upd_op[2]),
+    .upd2_thread             (upd_thread[2]),
+    .upd2_addr               (upd_addr[2]),
+    .upd3_valid              (upd_valid[3]),
+    .upd3_ready              (upd_ready[3]),
+    .upd3_op                 (upd_op[3]),
+    .upd3_thread             (upd_thread[3]),
+    .upd3_addr               (upd_addr[3]),
+    .tx_begin                (tx_begin),
+    .tx_commit               (tx_commit),
+    .tx_abort                (tx_abort),
+    .tx_abort_cause          (tx_abort_cause),
+    .tx_committed            (tx_committed),
+    .ring_in_valid           (ring_in_valid),
+    .ring_in_data            (ring_in_data),
+    .ring_out_valid          (ring_out_valid),
+    .ring_out_data           (ring_out_data),
+    .scan_en                 (scan_en),
+    .scan_in                 (scan_in),
+    .scan_out                (scan_out)
+  );
+
+  // RUN CONTROL
+  longint cyc = 0;                      // index of the last clk rising edge
+  string  test_name = "conflicts";
+  longint seed = 1;
+  int     errors = 0;
+  bit     debug = 0;
+  longint watchdog_cycles = 400000;
+
+  function automatic void fail(string msg);
+    errors++;
+    $display("ERROR %0t cycle %0d: %s", $realtime, cyc, msg);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  // Own generator, so that a run repeats in every simulator
+  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rand_below(int n);
+    if (n <= 1)
+      return 0;
+    return int'(rand32() % n);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  // CYCLE STATE
+  real    unavailable_start [$];         // clk domain in reset or walk, for ring errors
+  real    unavailable_stop [$];
+  bit     clocks_ready = 0;
+  longint ring_cycle = 0;
+  bit     in_reset = 1;
+  bit     walking = 0;
+  bit     reset_zero_reported = 0;
+  longint reset_fall = 1;                // rst_n is first sampled low at edge 1
+  longint reset_rise = 0;
+  longint first_issue = -1;             // an issue cycle, known after the walk
+  bit     exact_mode = 0;               // requests accepted now are contention-free
+  sf_ref_model model;
+
+  function automatic bit is_issue(longint c);
+    return first_issue >= 0 && ((c - first_issue) % 2 == 0);
+  endfunction
+
+  function automatic longint next_issue_after(longint c);
+    return is_issue(c + 1) ? c + 1 : c + 2;
+  endfunction
+
+  function automatic longint next_conflict_after(longint c);
+    return is_issue(c + 1) ? c + 2 : c + 1;
+  endfunction
+
+  // ACCEPTED REQUESTS AWAITING THEIR CONFLICT CYCLE
+  typedef struct {
+    int          source;                // 0 snoop, 1 to 4 update of core source-1
+    bit          inval;
+    int          op;
+    int          thread;
+    logic [41:0] addr;
+    logic [7:0]  id;
+    longint      accepted;
+    longint      conflict;
+    bit          exact;
+    int          number;
+  } request_t;
+
+  request_t pending[$];
+  longint   bank_free [8];
+  longint   source_free [5];
+  int       request_count = 0;
+  longint   last_accept = 0;
+
+  // EXPECTED RESPONSE ENTRIES, IN ORDER
+  typedef struct {
+    bit          recall;
+    logic [41:0] addr;
+    logic [3:0]  presence;
+    logic [7:0]  id;
+    bit          hit;
+    logic [7:0]  aborted;
+    bit          inval;
+    longint      accepted;
+    longint      conflict;
+    bit          exact;
+    int          number;
+  } entry_t;
+
+  entry_t expected_entries[$];
+  int     snoop_latency_max = 0;
+  int     snoop_latency_count = 0;
+  int     recall_count = 0;
+  int     response_count = 0;
+
+  // EXPECTED END PULSES PER THREAD
+  typedef struct {
+    bit     committed;
+    int     cause;
+    longint earliest;
+    bit     exact;
+    int     snoop;                       // request number of the aborting snoop, else -1
+    longint wire_sample;                 // sample cycle of the wire that raised it, else -1
+  } pulse_t;
+
+  pulse_t expected_pulses [8][$];
+  longint ended_at [8];                  // conflict cycle of the last end of each thread
+  int     abort_counter [8];
+  bit     count_enable = 1;
+  longint pulse_seen_cycle [int];        // by request number and thread, for the order check
+  int     commits_seen [8];
+  int     aborts_seen [8][8];
+
+  // WIRES WAITING FOR THEIR CONFLICT CYCLE
+  int     wire_kind [8];                 // 0 none, 1 begin, 2 commit
+  longint wire_sample [8];
+  longint wire_effect [8];
+  bit     wire_exact [8];
+  bit     wire_wait_pulse [8];           // a pulse is owed, and the wire counts as waiting until it is seen
+  longint walk_refusal_until [8];        // a begin in the walk must be refused by then
+  bit     walk_refusal_owed [8];
+  longint walk_refusal_maybe [8];        // a begin just after the rise may or may not be refused
+  longint last_update_of_thread [8];
+  int     grants_seen [8];
+  int     refusals_seen [8];
+
+  // DIRECTED STIMULUS QUEUES
+  typedef struct {
+    bit          inval;
+    logic [41:0] addr;
+    logic [7:0]  id;
+    longint      not_before;
+  } snoop_item_t;
+
+  typedef struct {
+    int          op;
+    bit          thread;
+    logic [41:0] addr;
+    longint      not_before;
+  } update_item_t;
+
+  snoop_item_t  snoop_queue[$];
+  update_item_t update_queue [4][$];
+  logic [7:0]   begin_schedule [longint];
+  logic [7:0]   commit_schedule [longint];
+  longint       reset_fall_at = -1;
+  longint       reset_rise_at = -1;
+  int           snoop_id_next = 0;
+
+  bit  random_traffic = 0;
+  int  snoop_rate = 50;
+  int  update_rate = 60;
+  int  rsp_ready_percent = 100;
+  bit  rsp_hold_low = 0;
+
+  bit          snoop_busy = 0;
+  snoop_item_t snoop_current;
+  bit          update_busy [4];
+  update_item_t update_current [4];
+
+  // L1 MODELS OF THE RANDOM TRAFFIC
+  localparam int L1_NONE = 0;
+  localparam int L1_HELD = 1;
+  localparam int L1_LOST = 2;
+
+  logic [41:0] pool[$];
+  int          pool_index [logic [41:0]];
+  int          l1_state [4][256];
+  bit          l1_ack_owed [4][256];
+  int          stale_percent = 5;
+
+  // CHECKED RESPONSE BEAT STATE
+  bit          beat_waiting = 0;
+  logic [1:0]  beat_recall_valid;
+  logic [83:0] beat_recall_addr;
+  logic [7:0]  beat_recall_presence;
+  bit          beat_snoop_valid;
+  logic [7:0]  beat_id;
+  logic        beat_hit;
+  logic [3:0]  beat_presence;
+  logic [7:0]  beat_aborted;
+  longint      beat_snoop_first = 0;
+
+  initial begin
+    for (int t = 0; t < 8; t++) begin
+      ended_at[t] = -1000000;
+      abort_counter[t] = 0;
+      wire_kind[t] = 0;
+      wire_sample[t] = 0;
+      wire_effect[t] = 0;
+      wire_exact[t] = 0;
+      wire_wait_pulse[t] = 0;
+      walk_refusal_until[t] = 0;
+      walk_refusal_owed[t] = 0;
+      walk_refusal_maybe[t] = 0;
+      last_update_of_thread[t] = -1000;
+      commits_seen[t] = 0;
+      grants_seen[t] = 0;
+      refusals_seen[t] = 0;
+      for (int c = 0; c < 8; c++)
+        aborts_seen[t][c] = 0;
+    end
+    for (int b = 0; b < 8; b++)
+      bank_free[b] = 0;
+    for (int s = 0; s < 5; s++)
+      source_free[s] = 0;
+    for (int c = 0; c < 4; c++) begin
+      update_busy[c] = 0;
+    end
+    model = new();
+    unavailable_start.push_back(0.0);
+    unavailable_stop.push_back(1.0e18);
+  end
+
+  // TEST STATE
+  int     cycles_exact = 0;
+  int     cycles_hold = 0;
+  int     cycles_random = 0;
+  int     cycles_pattern = 0;
+  longint log_from = 64'h7FFFFFFFFFFFFFFF;  // acceptances in this window are logged
+  longint accept_log [$];                // source and cycle of each logged acceptance
+  int     accept_source [$];
+  real    round_cycles = 0.0;
+  int commit_wins_same = 0;
+  int abort_wins_next = 0;
+  bit          pattern_mode = 0;
+  bit          pattern_thread [4];
+  logic [41:0] pattern_lines [4];
+  int          pattern_count [5];
+  logic [7:0] ring_unused [6] = '{8'h04, 8'h05, 8'h0F, 8'h18, 8'h1F, 8'hFF};
+  logic [30:0] fresh_tag = 31'h2000;
+  longint last_snoop_accept = -1;
+  longint ring_start_at = 0;
+
+  // ADDRESS HELPERS
+  function automatic logic [41:0] line(int bank, int set, logic [30:0] tag);
+    return {tag, 8'(set), 3'(bank)};
+  endfunction
+
+  function automatic int core_of(int t);
+    return t / 2;
+  endfunction
+
+  // RESET OF THE BENCH'S VIEW WITH rst_n
+  function automatic void clear_clk_state();
+    model.reset();
+    pending.delete();
+    expected_entries.delete();
+    for (int t = 0; t < 8; t++) begin
+      expected_pulses[t].delete();
+      ended_at[t] = -1000000;
+      abort_counter[t] = 0;
+      wire_kind[t] = 0;
+      wire_wait_pulse[t] = 0;
+      walk_refusal_owed[t] = 0;
+    end
+    count_enable = 1;
+    beat_waiting = 0;
+    snoop_busy = 0;
+    snoop_queue.delete();
+    for (int c = 0; c < 4; c++) begin
+      update_busy[c] = 0;
+      update_queue[c].delete();
+      for (int j = 0; j < 256; j++) begin
+        l1_state[c][j] = L1_NONE;
+        l1_ack_owed[c][j] = 0;
+      end
+    end
+    for (int b = 0; b < 8; b++)
+      bank_free[b] = 0;
+    for (int s = 0; s < 5; s++)
+      source_free[s] = 0;
+    first_issue = -1;
+  endfunction
+
+  // ACCEPTANCE
+  function automatic void accept_request(int source, bit inval, int op, int thread, logic [41:0] addr, logic [7:0] id);
+    request_t r;
+    longint issue;
+    r.source = source;
+    r.inval = inval;
+    r.op = op;
+    r.thread = thread;
+    r.addr = addr;
+    r.id = id;
+    r.accepted = cyc;
+    issue = next_issue_after(cyc);
+    if (bank_free[addr[2:0]] > issue)
+      issue = bank_free[addr[2:0]];
+    if (source_free[source] > issue)
+      issue = source_free[source];
+    bank_free[addr[2:0]] = issue + 2;
+    source_free[source] = issue + 2;
+    r.conflict = issue + 3;
+    r.exact = exact_mode;
+    r.number = request_count++;
+    pending.push_back(r);
+    last_accept = cyc;
+    if (cyc >= log_from) begin
+      accept_log.push_back(cyc);
+      accept_source.push_back(source);
+    end
+    if (source == 0)
+      last_snoop_accept = cyc;
+    if (source > 0)
+      last_update_of_thread[thread] = cyc;
+  endfunction
+
+  // PROCESSING IN ACCEPTANCE ORDER
+  function automatic logic [7:0] commits_at(longint k);
+    logic [7:0] mask = '0;
+    for (int t = 0; t < 8; t++)
+      if (wire_kind[t] == 2 && wire_effect[t] == k)
+        mask[t] = 1;
+    return mask;
+  endfunction
+
+  function automatic void push_pulse(int t, bit committed, int cause, longint earliest, bit exact, int snoop_number, longint wire_cycle);
+    pulse_t p;
+    p.committed = committed;
+    p.cause = cause;
+    p.earliest = earliest;
+    p.exact = exact;
+    p.snoop = snoop_number;
+    p.wire_sample = wire_cycle;
+    expected_pulses[t].push_back(p);
+  endfunction
+
+  function automatic void process_request(request_t r);
+    result_t res;
+    entry_t e;
+    logic [7:0] mask;
+    mask = commits_at(r.conflict);
+    if (r.source == 0)
+      model.snoop_into(r.inval, r.addr, mask, res);
+    else
+      model.update_into(r.source - 1, r.thread, r.op, r.addr, mask, res);
+    if (debug)
+      $display("cycle %0d: request %0d from %0d accepted %0d conflict %0d: %s %h thread %0d -> hit %b presence %b aborted %b cause %h recall %b %h %b",
+               cyc, r.number, r.source, r.accepted, r.conflict,
+               r.source == 0 ? (r.inval ? "INVAL" : "READ") : r.op == OP_FILL ? "FILL" : r.op == OP_TXRD ? "TXRD" : r.op == OP_TXWR ? "TXWR" : "EVICT",
+               r.addr, r.thread, res.hit, res.presence, res.aborted, res.cause, res.recall, res.recall_addr, res.recall_presence);
+    for (int t = 0; t < 8; t++)
+      if (res.aborted[t])
+        push_pulse(t, 0, int'(res.cause[3*t +: 3]), r.conflict + 1, r.exact, r.source == 0 ? r.number : -1, -1);
+    if (r.source == 0) begin
+      e.recall = 0;
+      e.addr = r.addr;
+      e.presence = res.presence;
+      e.id = r.id;
+      e.hit = res.hit;
+      e.aborted = res.aborted;
+      e.inval = r.inval;
+      e.accepted = r.accepted;
+      e.conflict = r.conflict;
+      e.exact = r.exact;
+      e.number = r.number;
+      expected_entries.push_back(e);
+    end else if (res.recall) begin
+      e = '{default: 0};
+      e.recall = 1;
+      e.addr = res.recall_addr;
+      e.presence = res.recall_presence;
+      e.accepted = r.accepted;
+      e.conflict = r.conflict;
+      e.exact = r.exact;
+      e.number = r.number;
+      expected_entries.push_back(e);
+      recall_count++;
+    end
+  endfunction
+
+  // Decides a begin from the rules of the busy window, or from the design between its bounds
+  function automatic void apply_wire(int t);
+    longint s = wire_sample[t];
+    longint k = wire_effect[t];
+    if (wire_kind[t] == 2) begin
+      if (model.commit(t)) begin
+        push_pulse(t, 1, 0, k + 1, wire_exact[t], -1, s);
+        wire_wait_pulse[t] = !wire_exact[t];
+      end
+    end else if (!model.active[t]) begin
+      bit refuse;
+      bit seen_busy = tx_abort[t] === 1'b1 && tx_abort_cause[3*t +: 3] === 3'(CAUSE_BUSY);
+      if (s - ended_at[t] < 512)
+        refuse = 1;
+      else if (s - ended_at[t] >= 17420)
+        refuse = 0;
+      else begin
+        if (!wire_exact[t])
+          fail($sformatf("bench: begin of thread %0d in the busy window without exact timing", t));
+        refuse = seen_busy;
+      end
+      if (refuse) begin
+        push_pulse(t, 0, CAUSE_BUSY, k + 1, wire_exact[t], -1, s);
+        wire_wait_pulse[t] = !wire_exact[t];
+        refusals_seen[t]++;
+      end else begin
+        model.begin_transaction(t);
+        grants_seen[t]++;
+      end
+    end
+    if (!wire_wait_pulse[t])
+      wire_kind[t] = 0;
+    else
+      wire_kind[t] = 3;                  // applied, pulse still owed
+  endfunction
+
+  function automatic void process_due();
+    forever begin
+      longint wire_k = 64'h7FFFFFFFFFFFFFFF;
+      int wire_t = -1;
+      for (int t = 0; t < 8; t++)
+        if ((wire_kind[t] == 1 || wire_kind[t] == 2) && wire_effect[t] <= cyc - 1 && wire_effect[t] < wire_k) begin
+          wire_k = wire_effect[t];
+          wire_t = t;
+        end
+      if (pending.size() > 0 && pending[0].conflict <= cyc - 1 && pending[0].conflict <= wire_k) begin
+        process_request(pending.pop_front());
+      end else if (wire_t >= 0) begin
+        apply_wire(wire_t);
+      end else
+        break;
+    end
+  endfunction
+
+  // WIRES SAMPLED AT THIS EDGE
+  function automatic void sample_wires();
+    for (int t = 0; t < 8; t++) begin
+      bit b = tx_begin[t];
+      bit c = tx_commit[t];
+      longint k;
+      bit exact;
+      if (!b && !c)
+        continue;
+      if (walking) begin
+        if (b && !c && cyc >= reset_rise + 4) begin
+          walk_refusal_owed[t] = 1;
+          walk_refusal_until[t] = cyc + 4;
+        end else if (b && !c)
+          walk_refusal_maybe[t] = cyc + 8;
+        continue;
+      end
+      if (wire_kind[t] != 0)
+        continue;
+      k = next_conflict_after(cyc);
+      exact = 1;
+      foreach (pending[i])
+        if (pending[i].source > 0 && pending[i].thread == t) begin
+          if (pending[i].conflict >= k)
+            k = next_conflict_after(pending[i].conflict);
+          if (!pending[i].exact)
+            exact = 0;
+        end
+      if (!exact_mode && cyc - last_update_of_thread[t] < 80)
+        exact = 0;
+      wire_kind[t] = c ? 2 : 1;
+      wire_sample[t] = cyc;
+      wire_effect[t] = k;
+      wire_exact[t] = exact;
+    end
+  endfunction
+
+  // END PULSES
+  function automatic void check_pulses();
+    for (int t = 0; t < 8; t++) begin
+      bit a = tx_abort[t];
+      bit m = tx_committed[t];
+      logic [2:0] cause = tx_abort_cause[3*t +: 3];
+      if (!tx_abort[t] && cause !== 3'd0)
+        fail($sformatf("tx_abort_cause of thread %0d is %0d without tx_abort", t, cause));
+      if (tx_abort[t] === 1'bx || tx_committed[t] === 1'bx)
+        fail($sformatf("unknown end pulse of thread %0d", t));
+      if (a && m)
+        fail($sformatf("thread %0d has tx_abort and tx_committed together", t));
+      if (!a && !m) begin
+        if (expected_pulses[t].size() > 0 && expected_pulses[t][0].exact && expected_pulses[t][0].earliest == cyc)
+          fail($sformatf("thread %0d: expected %s in this cycle, none seen", t,
+                         expected_pulses[t][0].committed ? "tx_committed" : $sformatf("tx_abort cause %0d", expected_pulses[t][0].cause)));
+        if (walk_refusal_owed[t] && cyc >= walk_refusal_until[t]) begin
+          fail($sformatf("thread %0d: begin in the init walk not refused", t));
+          walk_refusal_owed[t] = 0;
+        end
+        continue;
+      end
+      if (a && count_enable && abort_counter[t] < 16'hFFFF)
+        abort_counter[t]++;
+      if (a && cause < 7)
+        aborts_seen[t][cause]++;
+      if (m)
+        commits_seen[t]++;
+      if (expected_pulses[t].size() == 0) begin
+        if (a && walk_refusal_owed[t] && cause == CAUSE_BUSY) begin
+          walk_refusal_owed[t] = 0;
+          continue;
+        end
+        if (a && walk_refusal_maybe[t] >= cyc && cause == CAUSE_BUSY) begin
+          walk_refusal_maybe[t] = 0;
+          continue;
+        end
+        fail($sformatf("thread %0d: unexpected %s", t, m ? "tx_committed" : $sformatf("tx_abort cause %0d", cause)));
+        continue;
+      end
+      begin
+        pulse_t p = expected_pulses[t].pop_front();
+        if (p.committed != m || (a && p.cause != cause))
+          fail($sformatf("thread %0d: expected %s, seen %s", t,
+                         p.committed ? "tx_committed" : $sformatf("tx_abort cause %0d", p.cause),
+                         m ? "tx_committed" : $sformatf("tx_abort cause %0d", cause)));
+        if (p.exact ? cyc != p.earliest : cyc < p.earliest)
+          fail($sformatf("thread %0d: end pulse in cycle %0d, expected %s%0d", t, cyc, p.exact ? "" : "from ", p.earliest));
+        if (p.snoop >= 0)
+          pulse_seen_cycle[p.snoop * 8 + t] = cyc;
+        if (p.cause != CAUSE_BUSY)
+          ended_at[t] = cyc - 1;
+        if (wire_kind[t] == 3 && p.wire_sample >= 0)
+          wire_kind[t] = 0;
+        wire_wait_pulse[t] = 0;
+      end
+    end
+  endfunction
+
+  // Updates of the thread's core stay off from the wire's sample to its effect
+  function automatic void check_wire_readies();
+    for (int t = 0; t < 8; t++)
+      if (((wire_kind[t] == 1 || wire_kind[t] == 2) && cyc > wire_sample[t] && cyc <= wire_effect[t]) ||
+          (wire_kind[t] == 3 && cyc > wire_sample[t]))
+        if (upd_ready[core_of(t)] !== 1'b0)
+          fail($sformatf("upd%0d_ready high in cycle %0d, between the wire of thread %0d (cycle %0d) and its effect (%0d)",
+                         core_of(t), cyc, t, wire_sample[t], wire_effect[t]));
+  endfunction
+
+  // L1 REACTIONS TO DELIVERED BEATS
+  function automatic void l1_lose(logic [41:0] addr, logic [3:0] presence);
+    if (!pool_index.exists(addr))
+      return;
+    for (int c = 0; c < 4; c++)
+      if (presence[c] && l1_state[c][pool_index[addr]] == L1_HELD) begin
+        l1_state[c][pool_index[addr]] = L1_LOST;
+        l1_ack_owed[c][pool_index[addr]] = 0;
+      end
+  endfunction
+
+  function automatic void l1_read_seen(logic [41:0] addr, logic [3:0] presence);
+    if (!pool_index.exists(addr))
+      return;
+    for (int c = 0; c < 4; c++)
+      if (presence[c] && l1_state[c][pool_index[addr]] == L1_HELD)
+        l1_ack_owed[c][pool_index[addr]] = 1;
+  endfunction
+
+  // RESPONSE BEATS
+  function automatic void check_entry_recall(int lane, logic [41:0] addr, logic [3:0] presence);
+    entry_t e;
+    if (expected_entries.size() == 0) begin
+      fail($sformatf("recall lane %0d (line %h) with no entry expected", lane, addr));
+      return;
+    end
+    e = expected_entries.pop_front();
+    if (!e.recall) begin
+      fail($sformatf("recall lane %0d (line %h, cores %b) where the response to snoop %h comes next", lane, addr, presence, e.id));
+      expected_entries.push_front(e);
+      return;
+    end
+    if (e.addr !== addr || e.presence !== presence)
+      fail($sformatf("recall lane %0d: line %h cores %b, expected line %h cores %b", lane, addr, presence, e.addr, e.presence));
+    l1_lose(e.addr, e.presence);
+  endfunction
+
+  function automatic void check_entry_snoop();
+    entry_t e;
+    if (expected_entries.size() == 0) begin
+      fail($sformatf("snoop response %h with no entry expected", snp_rsp_id));
+      return;
+    end
+    e = expected_entries.pop_front();
+    if (e.recall) begin
+      fail($sformatf("snoop response %h where recall of line %h comes next", snp_rsp_id, e.addr));
+      return;
+    end
+    if (snp_rsp_id !== e.id || snp_rsp_hit !== e.hit || snp_rsp_presence !== e.presence || snp_rsp_aborted !== e.aborted)
+      fail($sformatf("snoop response id %h hit %b presence %b aborted %b, expected id %h hit %b presence %b aborted %b (%s line %h)",
+                     snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, e.id, e.hit, e.presence, e.aborted,
+                     e.inval ? "INVAL" : "READ", e.addr));
+    for (int t = 0; t < 8; t++)
+      if (e.aborted[t]) begin
+        if (!pulse_seen_cycle.exists(e.number * 8 + t))
+          fail($sformatf("snoop %h answered before tx_abort of thread %0d", e.id, t));
+        else begin
+          if (pulse_seen_cycle[e.number * 8 + t] >= beat_snoop_first)
+            fail($sformatf("snoop %h answered in cycle %0d, tx_abort of thread %0d in cycle %0d", e.id, beat_snoop_first, t, pulse_seen_cycle[e.number * 8 + t]));
+          pulse_seen_cycle.delete(e.number * 8 + t);
+        end
+      end
+    if (e.exact) begin
+      if (beat_snoop_first != e.conflict + 2)
+        fail($sformatf("contention-free snoop %h accepted in %0d answered from %0d, expected %0d", e.id, e.accepted, beat_snoop_first, e.conflict + 2));
+      if (int'(beat_snoop_first - e.accepted) > snoop_latency_max)
+        snoop_latency_max = int'(beat_snoop_first - e.accepted);
+      snoop_latency_count++;
+    end
+    response_count++;
+    if (e.inval)
+      l1_lose(e.addr, e.presence);
+    else
+      l1_read_seen(e.addr, e.presence);
+  endfunction
+
+  function automatic void check_beat();
+    bit offered = snp_rsp_valid || snp_rsp_recall_valid[0];
+    if (snp_rsp_recall_valid[1] && !snp_rsp_recall_valid[0])
+      fail("recall lane 1 used without lane 0");
+    if (beat_waiting) begin
+      if (!offered)
+        fail("response beat withdrawn before snp_rsp_ready");
+      if (beat_recall_valid[0] && (!snp_rsp_recall_valid[0] || snp_rsp_recall_addr[41:0] !== beat_recall_addr[41:0] ||
+                                   snp_rsp_recall_presence[3:0] !== beat_recall_presence[3:0]))
+        fail("recall lane 0 changed while waiting");
+      if (beat_recall_valid[1] && (!snp_rsp_recall_valid[1] || snp_rsp_recall_addr[83:42] !== beat_recall_addr[83:42] ||
+                                   snp_rsp_recall_presence[7:4] !== beat_recall_presence[7:4]))
+        fail("recall lane 1 changed while waiting");
+      if (beat_snoop_valid && (!snp_rsp_valid || snp_rsp_id !== beat_id || snp_rsp_hit !== beat_hit ||
+                               snp_rsp_presence !== beat_presence || snp_rsp_aborted !== beat_aborted))
+        fail("snoop response changed while waiting");
+    end
+    if (snp_rsp_valid && !(beat_waiting && beat_snoop_valid))
+      beat_snoop_first = cyc;
+    if (!offered) begin
+      beat_waiting = 0;
+      return;
+    end
+    if (snp_rsp_ready) begin
+      if (snp_rsp_recall_valid[0])
+        check_entry_recall(0, snp_rsp_recall_addr[41:0], snp_rsp_recall_presence[3:0]);
+      if (snp_rsp_recall_valid[1])
+        check_entry_recall(1, snp_rsp_recall_addr[83:42], snp_rsp_recall_presence[7:4]);
+      if (snp_rsp_valid)
+        check_entry_snoop();
+      beat_waiting = 0;
+    end else begin
+      beat_waiting = 1;
+      beat_recall_valid = snp_rsp_recall_valid;
+      beat_recall_addr = snp_rsp_recall_addr;
+      beat_recall_presence = snp_rsp_recall_presence;
+      beat_snoop_valid = snp_rsp_valid;
+      beat_id = snp_rsp_id;
+      beat_hit = snp_rsp_hit;
+      beat_presence = snp_rsp_presence;
+      beat_aborted = snp_rsp_aborted;
+    end
+  endfunction
+
+  // OUTPUTS IN RESET
+  // The response payloads are not reset, so only valids, readys and the transaction outputs count.
+  function automatic bit clk_outputs_zero();
+    return snp_req_ready === 1'b0 && snp_rsp_valid === 1'b0 && snp_rsp_recall_valid === '0 && upd_ready === '0 &&
+           tx_abort === '0 && tx_abort_cause === '0 && tx_committed === '0;
+  endfunction
+
+  function automatic string output_summary();
+    return $sformatf("ready %b/%b rsp %b id %h hit %b presence %b aborted %b recall %b %h %b abort %b cause %h committed %b",
+                     snp_req_ready, upd_ready, snp_rsp_valid, snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted,
+                     snp_rsp_recall_valid, snp_rsp_recall_addr, snp_rsp_recall_presence, tx_abort, tx_abort_cause, tx_committed);
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic void build_pool(int banks, int sets, int tags);
+    pool.delete();
+    pool_index.delete();
+    for (int b = 0; b < banks; b++)
+      for (int s = 0; s < sets; s++) begin
+        int set = rand_below(256);
+        for (int g = 0; g < tags; g++) begin
+          logic [41:0] a = line((b * 3 + 1) % 8, set, 31'(rand32()));
+          if (pool_index.exists(a))
+            continue;
+          pool_index[a] = pool.size();
+          pool.push_back(a);
+        end
+      end
+    for (int c = 0; c < 4; c++)
+      for (int j = 0; j < 256; j++) begin
+        l1_state[c][j] = L1_NONE;
+        l1_ack_owed[c][j] = 0;
+      end
+  endfunction
+
+  function automatic int pick_line(int c, int state);
+    int found[$];
+    foreach (pool[j])
+      if (l1_state[c][j] == state)
+        found.push_back(j);
+    if (found.size() == 0)
+      return -1;
+    return found[rand_below(found.size())];
+  endfunction
+
+  function automatic int pick_ack(int c);
+    int found[$];
+    foreach (pool[j])
+      if (l1_ack_owed[c][j])
+        found.push_back(j);
+    if (found.size() == 0)
+      return -1;
+    return found[rand_below(found.size())];
+  endfunction
+
+  function automatic bit random_update(int c, output update_item_t item);
+    int j;
+    int pick;
+    item.thread = rand_below(2);
+    item.not_before = 0;
+    pick = rand_below(100);
+    j = pick_line(c, L1_LOST);
+    if (j >= 0 && pick < 40) begin
+      if (chance(stale_percent * 4)) begin
+        item.op = chance(50) ? OP_TXRD : OP_TXWR;
+        item.addr = pool[j];
+        return 1;
+      end
+      item.op = OP_EVICT;
+      item.addr = pool[j];
+      l1_state[c][j] = L1_NONE;
+      l1_ack_owed[c][j] = 0;
+      return 1;
+    end
+    j = pick_ack(c);
+    if (j >= 0 && pick < 60) begin
+      item.op = OP_FILL;
+      item.addr = pool[j];
+      l1_ack_owed[c][j] = 0;
+      return 1;
+    end
+    pick = rand_below(100);
+    if (pick < 25) begin
+      j = pick_line(c, L1_NONE);
+      if (j >= 0) begin
+        item.op = OP_FILL;
+        item.addr = pool[j];
+        l1_state[c][j] = L1_HELD;
+        return 1;
+      end
+    end
+    j = pick_line(c, L1_HELD);
+    if (j < 0)
+      return 0;
+    item.addr = pool[j];
+    if (pick < 35) begin
+      item.op = OP_EVICT;
+      l1_state[c][j] = L1_NONE;
+      l1_ack_owed[c][j] = 0;
+    end else if (pick < 70)
+      item.op = OP_TXRD;
+    else
+      item.op = OP_TXWR;
+    return 1;
+  endfunction
+
+  function automatic snoop_item_t random_snoop();
+    snoop_item_t item;
+    item.inval = chance(45);
+    item.addr = pool[rand_below(pool.size())];
+    item.id = 8'(snoop_id_next++);
+    item.not_before = 0;
+    return item;
+  endfunction
+
+  // DRIVERS, SET FOR THE NEXT CYCLE
+  function automatic void drive_channels();
+    longint next = cyc + 1;
+    bit snoop_accept = snp_req_valid && snp_req_ready;
+    if (snoop_accept)
+      snoop_busy = 0;
+    if (!snoop_busy && !in_reset) begin
+      if (snoop_queue.size() > 0 && snoop_queue[0].not_before <= next) begin
+        snoop_current = snoop_queue.pop_front();
+        snoop_busy = 1;
+      end else if (random_traffic && snoop_queue.size() == 0 && pool.size() > 0 && chance(snoop_rate)) begin
+        snoop_current = random_snoop();
+        snoop_busy = 1;
+      end else if (pattern_mode && snoop_queue.size() == 0) begin
+        pattern_snoop(snoop_current);
+        snoop_busy = 1;
+      end
+    end
+    snp_req_valid <= snoop_busy;
+    if (snoop_busy) begin
+      snp_req_id <= snoop_current.id;
+      snp_req_op <= snoop_current.inval;
+      snp_req_addr <= snoop_current.addr;
+    end else if (chance(50)) begin
+      snp_req_id <= 8'(rand32());
+      snp_req_op <= rand32() & 1;
+      snp_req_addr <= {10'(rand32()), rand32()};
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      bit accept = upd_valid[c] && upd_ready[c];
+      update_item_t item;
+      if (accept)
+        update_busy[c] = 0;
+      if (!update_busy[c] && !in_reset) begin
+        if (update_queue[c].size() > 0 && update_queue[c][0].not_before <= next) begin
+          update_current[c] = update_queue[c].pop_front();
+          update_busy[c] = 1;
+        end else if (random_traffic && update_queue[c].size() == 0 && pool.size() > 0 && chance(update_rate)) begin
+          if (random_update(c, item)) begin
+            update_current[c] = item;
+            update_busy[c] = 1;
+          end
+        end else if (pattern_mode && update_queue[c].size() == 0) begin
+          pattern_update(c, update_current[c]);
+          update_busy[c] = 1;
+        end
+      end
+      upd_valid[c] <= update_busy[c];
+      if (update_busy[c]) begin
+        upd_op[c] <= 2'(update_current[c].op);
+        upd_thread[c] <= update_current[c].thread;
+        upd_addr[c] <= update_current[c].addr;
+      end else if (chance(50)) begin
+        upd_op[c] <= 2'(rand32());
+        upd_thread[c] <= rand32() & 1;
+        upd_addr[c] <= {10'(rand32()), rand32()};
+      end
+    end
+
+    if (rsp_hold_low)
+      snp_rsp_ready <= 0;
+    else
+      snp_rsp_ready <= chance(rsp_ready_percent);
+
+    tx_begin <= begin_schedule.exists(next) ? begin_schedule[next] : 8'h00;
+    tx_commit <= commit_schedule.exists(next) ? commit_schedule[next] : 8'h00;
+    if (begin_schedule.exists(cyc))
+      begin_schedule.delete(cyc);
+    if (commit_schedule.exists(cyc))
+      commit_schedule.delete(cyc);
+
+    if (reset_fall_at == next)
+      rst_n <= 0;
+    if (reset_rise_at == next)
+      rst_n <= 1;
+  endfunction
+
+  // CLK MONITOR
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+
+    if (scan_out !== 8'h00)
+      fail("scan_out is not 0");
+
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_fall = cyc;
+        reset_zero_reported = 0;
+        clear_clk_state();
+        unavailable_begin();
+      end
+      walking = 0;
+      if (cyc >= reset_fall + 4 && !clk_outputs_zero() && !reset_zero_reported)
+        begin
+          fail($sformatf("a clk-domain output is not 0 in reset: %s", output_summary()));
+          reset_zero_reported = 1;
+        end
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        walking = 1;
+        reset_rise = cyc;
+      end
+      if (walking) begin
+        automatic bit any_ready = snp_req_ready === 1'b1 || upd_ready !== 4'b0000;
+        if (cyc < reset_rise + 4 && !clk_outputs_zero() && !reset_zero_reported)
+          begin
+            fail($sformatf("a clk-domain output is not 0 just after reset: %s", output_summary()));
+            reset_zero_reported = 1;
+          end
+        if (snp_rsp_valid !== 1'b0 || snp_rsp_recall_valid !== 2'b00 || tx_committed !== 8'h00)
+          fail("response or commit raised during the init walk");
+        if (any_ready && cyc < reset_rise + 512)
+          fail($sformatf("ready high %0d cycles after rst_n rose, inside the init walk", cyc - reset_rise));
+        if (any_ready) begin
+          walking = 0;
+          if (cyc > reset_rise + 516)
+            $display("note: readys rose %0d cycles after rst_n", cyc - reset_rise);
+          unavailable_end();
+          if (snp_req_ready !== 1'b1)
+            fail("an update ready rose before snp_req_ready after the walk");
+          first_issue = cyc;
+          for (int b = 0; b < 8; b++)
+            bank_free[b] = 0;
+        end else if (cyc == reset_rise + 530)
+          fail("readys still low 530 cycles after rst_n rose");
+      end
+    end
+
+    if (!in_reset) begin
+      if (!walking) begin
+        if (snp_req_valid && snp_req_ready === 1'b1)
+          accept_request(0, snp_req_op, 0, 0, snp_req_addr, snp_req_id);
+        for (int c = 0; c < 4; c++)
+          if (upd_valid[c] && upd_ready[c] === 1'b1)
+            accept_request(c + 1, 0, upd_op[c], 2 * c + upd_thread[c], upd_addr[c], 0);
+      end
+      sample_wires();
+      if (!walking) begin
+        process_due();
+        end
+      check_beat();
+      check_pulses();
+      if (!walking)
+        check_wire_readies();
+    end
+
+    cycles_exact += exact_mode;
+    cycles_hold += rsp_hold_low;
+    cycles_random += random_traffic;
+    cycles_pattern += pattern_mode;
+
+    if (cyc > watchdog_cycles) begin
+      fail("watchdog: the run took too long");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    drive_channels();
+  end
+
+  // UNAVAILABLE INTERVALS OF THE CLK DOMAIN, FOR RING ERRORS
+
+  function automatic void unavailable_begin();
+    unavailable_start.push_back($realtime - period_ns);
+    unavailable_stop.push_back(1.0e18);
+  endfunction
+
+  function automatic void unavailable_end();
+    unavailable_stop[unavailable_stop.size() - 1] = $realtime;
+  endfunction
+
+  // 0 must complete, 1 must error, 2 either
+  function automatic int access_class(real from, real to);
+    bit overlap = 0;
+    bit covered = 0;
+    foreach (unavailable_start[i]) begin
+      if (from - 4 * period_ns <= unavailable_stop[i] && to + 4 * period_ns >= unavailable_start[i])
+        overlap = 1;
+      if (from >= unavailable_start[i] + 4 * period_ns && to <= unavailable_stop[i] - 4 * period_ns)
+        covered = 1;
+    end
+    if (covered)
+      return 1;
+    return overlap ? 2 : 0;
+  endfunction
+
+  // RING
+  typedef struct {
+    int          words;                  // 1 or 2
+    logic [15:0] word0;
+    logic [15:0] word1;
+    bit          check_data;
+    logic [15:0] expect_data;
+    logic [15:0] expect_mask;
+    int          number;
+  } frame_t;
+
+  typedef struct {
+    int          kind;                   // 0 exact, 1 either, 2 CSR word 0, 3 CSR word 1
+    logic [15:0] data;
+    int          frame;
+  } slot_t;
+
+  frame_t      ring_queue[$];
+  frame_t      ring_sent [int];
+  slot_t       ring_expect [longint];
+  int          ring_frames = 0;
+  int          ring_gap = 0;
+  bit          ring_done [int];
+  logic [15:0] ring_result [int];
+  bit          ring_error [int];
+  real         ring_arrival [int];
+  bit          ring_frame_lost [int];
+  longint      ring_reset_fall_at = -1;
+  longint      ring_reset_rise_at = -1;
+  bit          ring_in_reset = 1;
+  longint      ring_reset_fall = 1;
+  longint      ring_reset_rise = 0;
+  frame_t      ring_current;
+  int          ring_word = 0;
+  bit          ring_sending = 0;
+  int          ring_random_percent = 0;
+  int          ring_checked = 0;
+
+  function automatic void ring_expect_slot(longint at, int kind, logic [15:0] data, int frame);
+    slot_t s;
+    s.kind = kind;
+    s.data = data;
+    s.frame = frame;
+    if (ring_expect.exists(at))
+      fail($sformatf("bench: two ring words due in ring cycle %0d", at));
+    ring_expect[at] = s;
+  endfunction
+
+  // Words are lost while ring_rst_n is low and in the two cycles after it rises
+  function automatic void ring_arrive(logic [15:0] data, frame_t f, int index);
+    longint due = ring_cycle + 8;
+    if (ring_in_reset || ring_cycle < ring_reset_rise + 2) begin
+      ring_frame_lost[f.number] = 1;
+      return;
+    end
+    if (ring_frame_lost.exists(f.number))
+      return;
+    if (f.words == 1)
+      ring_expect_slot(due, 0, data, f.number);
+    else if (f.word0[15])
+      ring_expect_slot(due, 0, data, f.number);
+    else if (f.word0[13:9] != 0)
+      ring_expect_slot(due, 0, index == 0 ? {data[15:14], data[13:9] - 5'd1, data[8:0]} : data, f.number);
+    else if (index == 0) begin
+      ring_expect_slot(due, 2, {1'b1, data[14:9], 1'b0, data[7:0]}, f.number);
+      ring_arrival[f.number] = $realtime;
+    end else
+      ring_expect_slot(due, 3, f.word0[14] ? data : 16'h0000, f.number);
+  endfunction
+
+  function automatic void ring_check_slot();
+    slot_t s;
+    if (!ring_expect.exists(ring_cycle)) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring word %h leaves with no word due (ring cycle %0d)", ring_out_data, ring_cycle));
+      return;
+    end
+    s = ring_expect[ring_cycle];
+    ring_expect.delete(ring_cycle);
+    if (s.kind == 1)
+      return;
+    if (ring_out_valid !== 1'b1) begin
+      fail($sformatf("ring word %h due in ring cycle %0d did not leave", s.data, ring_cycle));
+      return;
+    end
+    if (s.kind == 0) begin
+      if (ring_out_data !== s.data)
+        fail($sformatf("ring word %h, expected %h", ring_out_data, s.data));
+      ring_checked++;
+    end else begin
+      frame_t f = ring_sent[s.frame];
+      int cls = access_class(ring_arrival[s.frame], $realtime);
+      if (s.kind == 2) begin
+        if ({ring_out_data[15:9], ring_out_data[7:0]} !== {s.data[15:9], s.data[7:0]})
+          fail($sformatf("CSR response word 0 %h, expected %h", ring_out_data, s.data));
+        ring_error[s.frame] = ring_out_data[8];
+        if (cls == 0 && ring_out_data[8])
+          fail($sformatf("CSR access to %h errored with the clk domain running", f.word0[7:0]));
+        if (cls == 1 && !ring_out_data[8])
+          fail($sformatf("CSR access to %h completed while the clk domain was in reset or walk", f.word0[7:0]));
+      end else begin
+        if (ring_error[s.frame]) begin
+          if (ring_out_data !== 16'h0000)
+            fail($sformatf("errored CSR response carries data %h", ring_out_data));
+        end else if (f.word0[14]) begin
+          if (ring_out_data !== s.data)
+            fail($sformatf("CSR write response data %h, expected %h", ring_out_data, s.data));
+        end else if (f.check_data && ((ring_out_data ^ f.expect_data) & f.expect_mask) !== 16'h0000)
+          fail($sformatf("CSR %h read %h, expected %h (mask %h)", f.word0[7:0], ring_out_data, f.expect_data, f.expect_mask));
+        ring_result[s.frame] = ring_out_data;
+        ring_done[s.frame] = 1;
+        ring_checked++;
+      end
+    end
+  endfunction
+
+  // Frames that only pass through, of every kind but a CSR access
+  function automatic void ring_random_frame();
+    frame_t f;
+    int kind = rand_below(3);
+    f.words = kind == 2 ? 1 : 2;
+    f.word0 = 16'(rand32());
+    f.word1 = 16'(rand32());
+    if (kind == 0) begin
+      f.word0[15] = 0;
+      if (f.word0[13:9] == 0)
+        f.word0[9] = 1;
+    end else if (kind == 1)
+      f.word0[15] = 1;
+    f.check_data = 0;
+    f.expect_data = 0;
+    f.expect_mask = 0;
+    f.number = ring_frames++;
+    ring_done[f.number] = 0;
+    ring_error[f.number] = 0;
+    ring_queue.push_back(f);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+
+    if (ring_rst_n !== 1'b1) begin
+      if (!ring_in_reset) begin
+        ring_in_reset = 1;
+        ring_reset_fall = ring_cycle;
+        foreach (ring_expect[m]) begin
+          ring_frame_lost[ring_expect[m].frame] = 1;
+          if (m <= ring_cycle + 2)
+            ring_expect[m].kind = 1;
+          else
+            ring_expect.delete(m);
+        end
+      end
+    end else if (ring_in_reset) begin
+      ring_in_reset = 0;
+      ring_reset_rise = ring_cycle;
+    end
+
+    if (ring_in_reset) begin
+      if (ring_cycle >= ring_reset_fall + 3 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid high in ring reset");
+      if (ring_expect.exists(ring_cycle))
+        ring_expect.delete(ring_cycle);
+    end else
+      ring_check_slot();
+
+    if (ring_in_valid)
+      ring_arrive(ring_in_data, ring_current, ring_word - 1);
+
+    // NEXT WORD
+    if (ring_sending && ring_word < ring_current.words) begin
+      ring_in_valid <= 1;
+      ring_in_data <= ring_current.word1;
+      ring_word++;
+    end else begin
+      if (ring_sending) begin
+        ring_sending = 0;
+        ring_gap = 1 + (chance(30) ? rand_below(4) : 0);
+      end
+      if (ring_gap > 0) begin
+        ring_gap--;
+        ring_in_valid <= 0;
+        ring_in_data <= 16'(rand32());
+        ring_word = 0;
+      end else if (ring_queue.size() > 0 && ring_cycle + 1 >= ring_start_at) begin
+        ring_current = ring_queue.pop_front();
+        ring_sent[ring_current.number] = ring_current;
+        ring_sending = 1;
+        ring_word = 1;
+        ring_in_valid <= 1;
+        ring_in_data <= ring_current.word0;
+      end else begin
+        if (ring_random_percent > 0 && chance(ring_random_percent))
+          ring_random_frame();
+        ring_in_valid <= 0;
+        ring_in_data <= 16'(rand32());
+        ring_word = 0;
+      end
+    end
+
+    if (ring_reset_fall_at == ring_cycle + 1)
+      ring_rst_n <= 0;
+    if (ring_reset_rise_at == ring_cycle + 1)
+      ring_rst_n <= 1;
+  end
+
+  // TRACE DIGEST
+  logic [63:0] digest = 64'hCBF29CE484222325;
+
+  function automatic logic [63:0] fold(logic [63:0] d, logic [63:0] v);
+    logic [63:0] clean;
+    for (int i = 0; i < 64; i++)
+      clean[i] = v[i] === 1'b1;
+    d = d ^ clean;
+    d = d * 64'h100000001B3;
+    return {d[40:0], d[63:41]} ^ d;
+  endfunction
+
+  always @(posedge clk or posedge ring_clk) begin
+    automatic logic [63:0] d = digest;
+    d = fold(d, {37'h0, clk, ring_clk, rst_n, ring_rst_n, snp_req_valid, snp_req_ready, snp_req_op, snp_rsp_valid, snp_rsp_hit,
+                 snp_rsp_ready, ring_in_valid, ring_out_valid, scan_en, snp_rsp_recall_valid, upd_valid, upd_ready, upd_thread});
+    d = fold(d, {16'h0, snp_req_id, snp_rsp_id, snp_rsp_presence, snp_rsp_aborted, snp_rsp_recall_presence, scan_in, scan_out});
+    d = fold(d, {22'h0, snp_req_addr});
+    d = fold(d, {snp_rsp_recall_addr[63:0]});
+    d = fold(d, {44'h0, snp_rsp_recall_addr[83:64]});
+    for (int c = 0; c < 4; c++)
+      d = fold(d, {20'h0, upd_op[c], upd_addr[c]});
+    d = fold(d, {tx_begin, tx_commit, tx_abort, tx_committed, 8'h0, tx_abort_cause});
+    d = fold(d, {ring_in_data, ring_out_data, 32'h0});
+    digest = d;
+  end
+
+  // SEQUENCE HELPERS, CALLED FROM THE TEST THREAD AT NEGEDGE
+  function automatic longint now();
+    return cyc + 1;
+  endfunction
+
+  task automatic step(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_until(longint c);
+    while (now() < c)
+      @(negedge clk);
+  endtask
+
+  task automatic push_snoop(bit inval, logic [41:0] addr, longint not_before = 0, output logic [7:0] id);
+    snoop_item_t s;
+    s.inval = inval;
+    s.addr = addr;
+    s.id = 8'(snoop_id_next++);
+    s.not_before = not_before;
+    snoop_queue.push_back(s);
+    id = s.id;
+  endtask
+
+  task automatic snoop(bit inval, logic [41:0] addr, longint not_before = 0);
+    logic [7:0] id;
+    push_snoop(inval, addr, not_before, id);
+  endtask
+
+  task automatic update(int c, bit thread, int op, logic [41:0] addr, longint not_before = 0);
+    update_item_t u;
+    u.op = op;
+    u.thread = thread;
+    u.addr = addr;
+    u.not_before = not_before;
+    update_queue[c].push_back(u);
+  endtask
+
+  task automatic schedule_begin(int t, longint at);
+    logic [7:0] m = begin_schedule.exists(at) ? begin_schedule[at] : 8'h00;
+    m[t] = 1;
+    begin_schedule[at] = m;
+  endtask
+
+  task automatic schedule_commit(int t, longint at);
+    logic [7:0] m = commit_schedule.exists(at) ? commit_schedule[at] : 8'h00;
+    m[t] = 1;
+    commit_schedule[at] = m;
+  endtask
+
+  function automatic bit inputs_idle();
+    bit idle = !snoop_busy && snoop_queue.size() == 0;
+    for (int c = 0; c < 4; c++)
+      if (update_busy[c] || update_queue[c].size() > 0)
+        idle = 0;
+    return idle;
+  endfunction
+
+  function automatic bit pulses_owed();
+    for (int t = 0; t < 8; t++)
+      if (expected_pulses[t].size() > 0 || wire_kind[t] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Waits until nothing is in flight, with every pulse and beat delivered
+  task automatic drain(int quiet = 80, longint limit = 20000);
+    longint start = now();
+    bit saved_random = random_traffic;
+    random_traffic = 0;
+    rsp_hold_low = 0;
+    while (!(inputs_idle() && pending.size() == 0 && expected_entries.size() == 0 && !pulses_owed() &&
+             now() - last_accept > quiet && !beat_waiting)) begin
+      if (now() - start > limit) begin
+        fail($sformatf("drain: still busy after %0d cycles (%0d entries, %0d requests owed, snoop %0d/%0d updates %b/%b, pulses %0d)",
+                       limit, expected_entries.size(), pending.size(), snoop_busy, snp_req_ready,
+                       {update_busy[3], update_busy[2], update_busy[1], update_busy[0]}, upd_ready, pulses_owed()));
+        for (int t = 0; t < 8; t++)
+          if (expected_pulses[t].size() > 0 || wire_kind[t] != 0)
+            $display("  thread %0d: wire %0d sampled %0d effect %0d, %0d pulses owed, first %s from %0d", t, wire_kind[t], wire_sample[t], wire_effect[t],
+                     expected_pulses[t].size(), expected_pulses[t].size() == 0 ? "-" : expected_pulses[t][0].committed ? "commit" : $sformatf("abort %0d", expected_pulses[t][0].cause),
+                     expected_pulses[t].size() == 0 ? 0 : expected_pulses[t][0].earliest);
+        break;
+      end
+      if (rsp_ready_percent < 30 && now() - start > 200)
+        rsp_ready_percent = 100;
+      step();
+    end
+    random_traffic = saved_random;
+  endtask
+
+  task automatic wait_ready();
+    while (in_reset || walking)
+      step();
+  endtask
+
+  // Begin or commit at a quiet point, with the outcome checked exactly
+  task automatic wires_now(logic [7:0] begins, logic [7:0] commits);
+    longint at = now() + 1;
+    for (int t = 0; t < 8; t++) begin
+      if (begins[t])
+        schedule_begin(t, at);
+      if (commits[t])
+        schedule_commit(t, at);
+    end
+    step(6);
+  endtask
+
+  // RING SEQUENCES
+  task automatic ring_frame(int words, logic [15:0] w0, logic [15:0] w1, bit check, logic [15:0] exp, logic [15:0] mask, output int number);
+    frame_t f;
+    f.words = words;
+    f.word0 = w0;
+    f.word1 = w1;
+    f.check_data = check;
+    f.expect_data = exp;
+    f.expect_mask = mask;
+    f.number = ring_frames++;
+    ring_done[f.number] = 0;
+    ring_error[f.number] = 0;
+    ring_queue.push_back(f);
+    number = f.number;
+  endtask
+
+  task automatic csr_access(bit write, logic [7:0] addr, logic [15:0] data, bit check, logic [15:0] exp, logic [15:0] mask,
+                            output logic [15:0] result, output bit error);
+    int n;
+    longint start = ring_cycle;
+    ring_frame(2, {1'b0, write, 5'd0, 1'b0, addr}, data, check, exp, mask, n);
+    while (!ring_done[n]) begin
+      @(negedge ring_clk);
+      if (ring_cycle - start > 400 || (ring_in_reset && ring_cycle - ring_reset_fall > 2)) begin
+        if (!ring_in_reset)
+          fail($sformatf("CSR access %0d never answered", n));
+        break;
+      end
+    end
+    result = ring_result.exists(n) ? ring_result[n] : 16'h0;
+    error = ring_error[n];
+  endtask
+
+  task automatic csr_read(logic [7:0] addr, logic [15:0] exp, logic [15:0] mask = 16'hFFFF);
+    logic [15:0] r;
+    bit e;
+    csr_access(0, addr, 16'(rand32()), 1, exp, mask, r, e);
+  endtask
+
+  task automatic csr_write(logic [7:0] addr, logic [15:0] data);
+    logic [15:0] r;
+    bit e;
+    csr_access(1, addr, data, 0, 0, 0, r, e);
+  endtask
+
+  function automatic logic [15:0] status_expected(output logic [15:0] mask);
+    logic [15:0] v = '0;
+    mask = 16'hFFFF;
+    for (int t = 0; t < 8; t++) begin
+      longint since = now() - ended_at[t];
+      v[t] = model.active[t];
+      if (model.active[t])
+        v[8 + t] = 0;
+      else if (since < 480)
+        v[8 + t] = 1;
+      else if (since > 17420)
+        v[8 + t] = 0;
+      else
+        mask[8 + t] = 0;
+    end
+    return v;
+  endfunction
+
+  task automatic check_status();
+    logic [15:0] mask;
+    logic [15:0] v = status_expected(mask);
+    csr_read(8'h02, v, mask);
+  endtask
+
+  task automatic check_counters();
+    for (int t = 0; t < 8; t++)
+      csr_read(8'h10 + 8'(t), 16'(abort_counter[t]));
+  endtask
+
+  // Reads CONFIG, which gives the signature size to the model
+  task automatic read_config();
+    logic [15:0] r;
+    bit e;
+    csr_access(0, 8'h03, 0, 0, 0, 0, r, e);
+    if (e || r < 4 || r > 12)
+      fail($sformatf("CONFIG reads %h (error %0d), outside 4 to 12", r, e));
+    else
+      model.sig_bits = int'(r) * 64;
+  endtask
+
+  // COMMON STEPS
+  task automatic power_on(int clk_low, int ring_low);
+    reset_rise_at = 1 + clk_low;
+    ring_reset_rise_at = 1 + ring_low;
+    wait_ready();
+  endtask
+
+  task automatic clk_reset(int length);
+    reset_fall_at = now() + 1;
+    reset_rise_at = now() + 1 + length;
+    wait_until(reset_rise_at + 1);
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_reset_fall_at = ring_cycle + 2;
+    ring_reset_rise_at = ring_cycle + 2 + length;
+    while (ring_cycle < ring_reset_rise_at)
+      @(negedge ring_clk);
+  endtask
+
+  function automatic logic [7:0] active_mask();
+    logic [7:0] m;
+    for (int t = 0; t < 8; t++)
+      m[t] = model.active[t];
+    return m;
+  endfunction
+
+  // Retries begins at quiet points until every thread in the mask is active
+  task automatic begin_granted(logic [7:0] mask);
+    longint start = now();
+    while ((active_mask() & mask) != mask) begin
+      drain(20);
+      wires_now(mask & ~active_mask(), 8'h00);
+      if ((active_mask() & mask) != mask)
+        step(58);
+      if (now() - start > 40000) begin
+        fail($sformatf("begins of %b still refused after %0d cycles", mask & ~active_mask(), now() - start));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_count(string what, int seen, int expected);
+    if (seen != expected)
+      fail($sformatf("directed case not reached: %s (%0d seen, %0d expected)", what, seen, expected));
+  endtask
+
+  // Response queue under a held snp_rsp_ready, with FILLs that take victims
+
+  task automatic prefill(int c, int bank, int set, int count);
+    for (int i = 0; i < count; i++)
+      update(c, 0, OP_FILL, line(bank, set, fresh_tag++));
+  endtask
+
+  task automatic fill_queue(int bank_base, int hold);
+    int accepted_before = request_count;
+    rsp_hold_low = 1;
+    for (int i = 0; i < 24; i++)
+      snoop(i % 2, line(bank_base, 200 + i, fresh_tag++));
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 8; i++)
+        update(c, 0, OP_FILL, line((bank_base + 1 + c) % 8, 210 + i % 2, fresh_tag++));
+    step(hold);
+    if (snp_req_ready !== 1'b0 || snoop_queue.size() == 0)
+      fail("directed case not reached: the response queue never filled under a held snp_rsp_ready");
+    $display("queue full after %0d accepted requests, %0d entries owed", request_count - accepted_before, expected_entries.size());
+  endtask
+
+  // RANDOM TRAFFIC WITH QUIET POINTS
+  task automatic random_phase(int epochs, int hold_percent, int slow_percent);
+    for (int e = 0; e < epochs; e++) begin
+      int length = 80 + rand_below(220);
+      logic [7:0] begins = 0;
+      logic [7:0] commits = 0;
+      rsp_ready_percent = chance(slow_percent) ? 20 + rand_below(50) : 100;
+      update_rate = 30 + rand_below(71);
+      snoop_rate = 20 + rand_below(60);
+      random_traffic = 1;
+      if (chance(hold_percent)) begin
+        step(length / 2);
+        rsp_hold_low = 1;
+        step(40 + rand_below(200));
+        rsp_hold_low = 0;
+        step(length / 2);
+      end else
+        step(length);
+      random_traffic = 0;
+      drain();
+      for (int t = 0; t < 8; t++) begin
+        if (model.active[t]) begin
+          if (chance(35))
+            commits[t] = 1;
+        end else if (chance(70))
+          begins[t] = 1;
+        if (chance(4)) begin
+          begins[t] = 1;
+          commits[t] = 1;
+        end
+      end
+      wires_now(begins, commits);
+      if (e % 8 == 7) begin
+        check_status();
+        csr_read(8'h10 + 8'(rand_below(8)), 0, 0);
+        check_counters();
+      end
+    end
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    int core_bank [4][2] = '{'{1, 6}, '{2, 7}, '{3, 3}, '{4, 4}};
+    logic [41:0] snoop_lines[$];
+    int rounds = 288;
+    int warm = 16;
+    int measured = 256;
+    int recalls_before;
+    longint first;
+    longint last;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < 2; j++)
+        for (int set = 0; set < 4; set++)
+          prefill(c, core_bank[c][j], 40 + set, 2);
+      for (int j = 0; j < 2; j++) begin
+        logic [41:0] a = line(j == 0 ? 0 : 5, 60 + c, fresh_tag++);
+        update(c, 0, OP_FILL, a);
+        snoop_lines.push_back(a);
+      end
+    end
+    drain();
+
+    log_from = now();
+    recalls_before = recall_count;
+    for (int r = 0; r < rounds; r++) begin
+      snoop(0, snoop_lines[r % snoop_lines.size()]);
+      for (int c = 0; c < 4; c++)
+        update(c, 0, OP_FILL, line(core_bank[c][r % 2], 40 + (r / 2) % 4, fresh_tag++));
+    end
+    drain();
+    expect_count("four recalls in every round", recall_count - recalls_before, 4 * rounds);
+
+    // a round ends when the last of its five requests is accepted
+    first = 0;
+    last = 0;
+    begin
+      int seen [5] = '{0, 0, 0, 0, 0};
+      foreach (accept_log[i]) begin
+        int src = accept_source[i];
+        if (seen[src] == warm - 1 && accept_log[i] > first)
+          first = accept_log[i];
+        if (seen[src] == warm + measured - 1 && accept_log[i] > last)
+          last = accept_log[i];
+        seen[src]++;
+      end
+      for (int src = 0; src < 5; src++)
+        if (seen[src] != rounds)
+          fail($sformatf("workload: %0d of %0d rounds accepted on source %0d", seen[src], rounds, src));
+    end
+    round_cycles = real'(last - first) / real'(measured);
+    $display("FIGURE round_cycles %0.3f", round_cycles);
+    if (last - first > 2 * measured + 2)
+      fail($sformatf("round_cycles %0.3f is above 2.0 with four victims a round", round_cycles));
+
+    build_pool(3, 2, 4);
+    random_phase(12, 20, 20);
+  endtask
+
+  // CONTENTION-FREE LATENCY
+  task automatic test_latency();
+    logic [41:0] held [8];
+    logic [41:0] written [8];
+    logic [41:0] read_line [8];
+    logic [41:0] a;
+    for (int t = 0; t < 8; t++) begin
+      held[t] = line(t, 30, fresh_tag++);
+      written[t] = line((t + 1) % 8, 31, fresh_tag++);
+      read_line[t] = line((t + 2) % 8, 32, fresh_tag++);
+      update(core_of(t), t % 2, OP_FILL, held[t]);
+      update(core_of(t), t % 2, OP_FILL, written[t]);
+      update(core_of(t), t % 2, OP_FILL, read_line[t]);
+    end
+    drain();
+    wires_now(8'hFF, 8'h00);
+    for (int t = 0; t < 8; t++) begin
+      update(core_of(t), t % 2, OP_TXWR, written[t]);
+      update(core_of(t), t % 2, OP_TXRD, read_line[t]);
+    end
+    drain();
+
+    exact_mode = 1;
+    for (int i = 0; i < 48; i++) begin
+      int t = rand_below(8);
+      longint at;
+      drain(14);
+      at = now() + 1 + (i / 8) % 2;
+      case (i % 8)
+        0: snoop(0, line(rand_below(8), 100 + i, fresh_tag++), at);
+        1: snoop(0, held[t], at);
+        2: snoop(1, line(rand_below(8), 100 + i, fresh_tag++), at);
+        3: snoop(1, held[t], at);
+        4: snoop(0, written[t], at);
+        5: snoop(1, read_line[t], at);
+        6: begin
+          update(core_of(t), t % 2, OP_TXRD, line(rand_below(8), 120 + i, fresh_tag++), at);
+          snoop(0, held[(t + 3) % 8], at);
+        end
+        default: begin
+          snoop(rand_below(2), held[t], at);
+          for (int c = 0; c < 4; c++)
+            update(c, 0, OP_FILL, line((held[t][2:0] + 1 + c) % 8, 140 + i, fresh_tag++), at);
+        end
+      endcase
+    end
+    drain(14);
+    exact_mode = 0;
+    if (snoop_latency_count < 40)
+      fail($sformatf("directed case not reached: only %0d contention-free snoops measured", snoop_latency_count));
+    $display("FIGURE snoop_latency %0d", snoop_latency_max);
+    if (snoop_latency_max > 7)
+      fail($sformatf("snoop latency %0d is above 7", snoop_latency_max));
+  endtask
+
+  // CONFLICTS OF BOTH SNOOP KINDS WITH BEGINS AND COMMITS
+  task automatic test_conflicts();
+    build_pool(3, 2, 4);
+    stale_percent = 5;
+    random_phase(70, 15, 20);
+  endtask
+
+  task automatic test_backpressure();
+    build_pool(4, 2, 3);
+    stale_percent = 10;
+    ring_random_percent = 15;
+    random_phase(45, 60, 70);
+    ring_random_percent = 0;
+  endtask
+
+  // VICTIMS, RECALLS AND STALE TRANSACTIONAL UPDATES
+  task automatic test_victims();
+    logic [41:0] v;
+    logic [41:0] x;
+    logic [41:0] y;
+    logic [41:0] z;
+    logic [41:0] h;
+    logic [41:0] f;
+    logic [41:0] m;
+    int before_capacity [8];
+    int before_inval [8];
+    int before_read [8];
+    int before_commits [8];
+    longint at;
+    logic [7:0] id;
+
+    for (int t = 0; t < 8; t++) begin
+      before_capacity[t] = aborts_seen[t][CAUSE_CAPACITY];
+      before_inval[t] = aborts_seen[t][CAUSE_INVAL_HIT_SET];
+      before_read[t] = aborts_seen[t][CAUSE_READ_HIT_WRITE_SET];
+      before_commits[t] = commits_seen[t];
+    end
+
+    // full queue with victims, then drained under random ready
+    for (int c = 0; c < 3; c++)
+      for (int set = 210; set < 212; set++)
+        prefill(c, (2 + c) % 8, set, 2);
+    drain();
+    fill_queue(1, 400);
+    rsp_hold_low = 0;
+    rsp_ready_percent = 40;
+    drain();
+    rsp_ready_percent = 100;
+
+    wires_now(8'hFF, 8'h00);
+
+    // a recall of V from core 0, then stale TXWR and TXRD before the EVICT
+    v = line(1, 20, fresh_tag++);
+    x = line(1, 20, fresh_tag++);
+    y = line(1, 20, fresh_tag++);
+    update(0, 0, OP_FILL, v);
+    update(1, 0, OP_FILL, x);
+    drain(20);
+    update(1, 0, OP_FILL, y);
+    drain(20);
+    update(0, 0, OP_TXWR, v);
+    update(0, 1, OP_TXRD, v);
+    drain(20);
+    update(0, 0, OP_EVICT, v);
+    expect_count("TXWR after a recall aborts CAPACITY", aborts_seen[0][CAUSE_CAPACITY] - before_capacity[0], 1);
+    expect_count("TXRD after a recall aborts CAPACITY", aborts_seen[1][CAUSE_CAPACITY] - before_capacity[1], 1);
+
+    // an INVAL of Z, then stale TXRD and TXWR before the EVICT
+    z = line(2, 21, fresh_tag++);
+    update(1, 0, OP_FILL, z);
+    drain(20);
+    snoop(1, z);
+    drain(20);
+    update(1, 0, OP_TXRD, z);
+    update(1, 1, OP_TXWR, z);
+    drain(20);
+    update(1, 0, OP_EVICT, z);
+    expect_count("TXRD after an INVAL aborts INVAL_HIT_SET", aborts_seen[2][CAUSE_INVAL_HIT_SET] - before_inval[2], 1);
+    expect_count("TXWR after an INVAL aborts INVAL_HIT_SET", aborts_seen[3][CAUSE_INVAL_HIT_SET] - before_inval[3], 1);
+
+    // a READ that found core 2 present, then TXWR before the acknowledging FILL
+    h = line(3, 22, fresh_tag++);
+    f = line(3, 23, fresh_tag++);
+    update(2, 0, OP_FILL, h);
+    update(2, 1, OP_FILL, f);
+    drain(20);
+    snoop(0, h);
+    snoop(0, f);
+    drain(20);
+    update(2, 0, OP_TXWR, h);
+    update(2, 1, OP_FILL, f);
+    update(2, 1, OP_TXWR, f);
+    drain(20);
+    snoop(0, f);
+    drain(20);
+    expect_count("TXWR after a READ before the FILL aborts READ_HIT_WRITE_SET", aborts_seen[4][CAUSE_READ_HIT_WRITE_SET] - before_read[4], 1);
+    expect_count("READ of an acknowledged TXWR aborts READ_HIT_WRITE_SET", aborts_seen[5][CAUSE_READ_HIT_WRITE_SET] - before_read[5], 1);
+
+    // a snoop accepted after a FILL that waits behind a busy bank
+    exact_mode = 0;
+    f = line(4, 24, fresh_tag++);
+    at = now() + 2;
+    for (int c = 0; c < 3; c++)
+      update(c, 0, OP_FILL, line(4, 25 + c, fresh_tag++), at);
+    update(3, 1, OP_FILL, f, at);
+    push_snoop(0, f, at + 1, id);
+    drain(20);
+    if (model.presence_of(f) !== 4'b1000)
+      fail("directed case not reached: the FILL behind the busy bank");
+
+    // a TXRD held behind a busy bank while its thread commits: the abort must win
+    m = line(5, 26, fresh_tag++);
+    at = now() + 2;
+    snoop(0, line(5, 27, fresh_tag++), at);
+    for (int c = 0; c < 3; c++)
+      update(c, 0, OP_FILL, line(5, 28 + c, fresh_tag++), at);
+    update(3, 0, OP_TXRD, m, at);
+    schedule_commit(6, at);
+    drain(20);
+    expect_count("TXRD behind a busy bank aborts before the commit", aborts_seen[6][CAUSE_CAPACITY] - before_capacity[6], 1);
+    expect_count("no tx_committed for the aborted thread", commits_seen[6] - before_commits[6], 0);
+
+    // the same TXRD held under response backpressure
+    fill_queue(6, 300);
+    update(3, 1, OP_TXRD, line(7, 40, fresh_tag++));
+    while (update_busy[3] || update_queue[3].size() > 0)
+      step();
+    schedule_commit(7, now() + 1);
+    step(150);
+    rsp_hold_low = 0;
+    drain();
+    expect_count("held TXRD aborts before the commit", aborts_seen[7][CAUSE_CAPACITY] - before_capacity[7], 1);
+    expect_count("no tx_committed for the held TXRD's thread", commits_seen[7] - before_commits[7], 0);
+
+    // a TXWR held under response backpressure while its thread flips
+    begin_granted(8'h40);
+    h = line(6, 41, fresh_tag++);
+    update(3, 0, OP_FILL, h);
+    drain(20);
+    before_commits[6] = commits_seen[6];
+    fill_queue(0, 300);
+    update(3, 0, OP_TXWR, h);
+    while (update_busy[3] || update_queue[3].size() > 0)
+      step();
+    schedule_commit(6, now() + 1);
+    step(60);
+    schedule_begin(6, now() + 1);
+    step(60);
+    schedule_commit(6, now() + 1);
+    step(60);
+    schedule_begin(6, now() + 1);
+    step(200);
+    rsp_hold_low = 0;
+    drain();
+    if (commits_seen[6] == before_commits[6])
+      fail("directed case not reached: the commit behind the held TXWR");
+    begin_granted(8'h40);
+    snoop(0, h);
+    drain(20);
+    wires_now(8'h00, 8'h40);
+  endtask
+
+  // COMMIT AGAINST ABORT, IN EXACT CYCLES
+
+  task automatic race_sweep(logic [41:0] target [8], logic [41:0] kept [8], int offset_base, int parity);
+    for (int t = 0; t < 8; t++) begin
+      longint at;
+      longint cc;
+      longint k;
+      int d = offset_base + t;
+      int commits_before = commits_seen[t];
+      int aborts_before = aborts_seen[t][CAUSE_READ_HIT_WRITE_SET];
+      drain(14);
+      at = now() + 4 + parity;
+      snoop(0, target[t], at);
+      schedule_commit(t, at + d);
+      drain(14);
+      if (last_snoop_accept != at)
+        fail($sformatf("directed case not reached: race snoop accepted in %0d, planned %0d", last_snoop_accept, at));
+      cc = next_issue_after(at) + 3;
+      k = next_conflict_after(at + d);
+      if (k == cc && commits_seen[t] == commits_before + 1)
+        commit_wins_same++;
+      if (k == cc + 2 && aborts_seen[t][CAUSE_READ_HIT_WRITE_SET] == aborts_before + 1)
+        abort_wins_next++;
+    end
+  endtask
+
+  task automatic test_race();
+    logic [41:0] target [8];
+    logic [41:0] kept [8];
+    logic [41:0] read_set [3];
+    logic [41:0] write_set [3];
+    int commits_before [3];
+    int inval_before [3];
+
+    for (int t = 0; t < 8; t++) begin
+      target[t] = line(t, 50, fresh_tag++);
+      kept[t] = line(t, 51, fresh_tag++);
+      update(core_of(t), t % 2, OP_FILL, target[t]);
+      update(core_of(t), t % 2, OP_FILL, kept[t]);
+    end
+    drain();
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      begin_granted(8'hFF);
+      for (int t = 0; t < 8; t++) begin
+        update(core_of(t), t % 2, OP_TXWR, target[t]);
+        update(core_of(t), t % 2, OP_TXWR, kept[t]);
+      end
+      drain();
+      exact_mode = 1;
+      race_sweep(target, kept, sweep == 0 ? -1 : -2, sweep);
+      exact_mode = 0;
+      for (int t = 0; t < 8; t++)
+        update(core_of(t), t % 2, OP_FILL, target[t]);
+      drain();
+    end
+
+    // no aborted transaction may come back after a crossing commit
+    begin_granted(8'hFF);
+    exact_mode = 1;
+    for (int t = 0; t < 8; t++) begin
+      drain(14);
+      snoop(0, kept[t]);
+    end
+    drain(14);
+    exact_mode = 0;
+    if (commit_wins_same == 0 || abort_wins_next == 0)
+      fail($sformatf("directed case not reached: commit wins %0d, abort wins %0d", commit_wins_same, abort_wins_next));
+
+    // an INVAL, a write-set EVICT and a commit meeting in one conflict cycle
+    for (int i = 0; i < 3; i++) begin
+      read_set[i] = line(0, 60 + i, fresh_tag++);
+      write_set[i] = line(1, 60 + i, fresh_tag++);
+      update(core_of(i), i % 2, OP_FILL, read_set[i]);
+      update(core_of(i), i % 2, OP_FILL, write_set[i]);
+    end
+    drain();
+    wires_now(8'h00, 8'hFF);
+    begin_granted(8'h07);
+    for (int i = 0; i < 3; i++) begin
+      update(core_of(i), i % 2, OP_TXRD, read_set[i]);
+      update(core_of(i), i % 2, OP_TXWR, write_set[i]);
+    end
+    drain();
+    exact_mode = 1;
+    for (int i = 0; i < 3; i++) begin
+      longint at;
+      longint cc;
+      commits_before[i] = commits_seen[i];
+      inval_before[i] = aborts_seen[i][CAUSE_INVAL_HIT_SET];
+      drain(14);
+      at = now() + 3;
+      cc = next_issue_after(at) + 3;
+      snoop(1, read_set[i], at);
+      update(core_of(i), (i % 2) ^ 1, OP_EVICT, write_set[i], at);
+      schedule_commit(i, i == 0 ? cc - 1 : i == 1 ? cc + 1 : cc - 3);
+      drain(14);
+    end
+    exact_mode = 0;
+    expect_count("commit wins over an INVAL and an EVICT in its conflict cycle", commits_seen[0] - commits_before[0], 1);
+    expect_count("no abort when the commit wins", aborts_seen[0][CAUSE_INVAL_HIT_SET] - inval_before[0], 0);
+    expect_count("abort wins two cycles before the commit", aborts_seen[1][CAUSE_INVAL_HIT_SET] - inval_before[1], 1);
+    expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
+  endtask
+
+  // SCRUB PASSES UNDER A FIXED BANK PATTERN
+
+  task automatic test_scrub();
+    int state [8];
+    longint changed [8];
+    longint wait_max = 0;
+    longint wait_min = 1000000;
+    longint ended_seen [8];
+    longint length = 60000;
+    longint start;
+    int snoops_before;
+
+    for (int t = 0; t < 8; t++)
+      ended_seen[t] = -1000000;
+
+    for (int i = 0; i < 4; i++) begin
+      pattern_lines[i] = line(0, 90 + i, fresh_tag++);
+      update(i, 0, OP_FILL, pattern_lines[i]);
+    end
+    for (int c = 0; c < 4; c++)
+      for (int set = 0; set < 4; set++)
+        prefill(c, c + 1, 80 + set, 2);
+    drain();
+    for (int t = 0; t < 8; t++) begin
+      state[t] = 0;
+      changed[t] = 0;
+    end
+    for (int c = 0; c < 4; c++)
+      pattern_thread[c] = 0;
+    pattern_mode = 1;
+    start = now();
+    snoops_before = request_count;
+    while (now() - start < length) begin
+      int phase = int'((now() - start) / 400) % 2;
+      for (int c = 0; c < 4; c++)
+        pattern_thread[c] = phase;
+      if ((now() - start) % 400 > 120 && (now() - start) % 400 < 380)
+        for (int b = 0; b < 2; b++) begin
+          int t = 2 * rand_below(4) + (phase ^ 1);
+          if (now() - changed[t] < 64)
+            continue;
+          if (!model.active[t] && wire_kind[t] == 0) begin
+            if (ended_at[t] > ended_seen[t] || state[t] == 0) begin
+              ended_seen[t] = ended_at[t];
+              state[t] = 1;
+            end
+            schedule_begin(t, now() + 1);
+            changed[t] = now();
+          end else if (model.active[t] && wire_kind[t] == 0) begin
+            schedule_commit(t, now() + 1);
+            changed[t] = now();
+          end
+        end
+      step(64);
+      for (int t = 0; t < 8; t++)
+        if (model.active[t] && state[t] == 1) begin
+          longint w = changed[t] - ended_at[t];
+          state[t] = 2;
+          if (ended_at[t] > 0) begin
+            if (w > wait_max)
+              wait_max = w;
+            if (w < wait_min)
+              wait_min = w;
+          end
+        end
+    end
+    pattern_mode = 0;
+    drain();
+    $display("scrub: begins granted %0d to %0d cycles after the end, %0d requests, %0d snoops in %0d cycles",
+             wait_min, wait_max, request_count - snoops_before, pattern_count[0], length);
+    if (wait_max <= 0)
+      fail("directed case not reached: no begin granted after a scrub pass");
+    if (wait_max > 17420)
+      fail($sformatf("a begin waited %0d cycles, above 17420", wait_max));
+  endtask
+
+  function automatic void pattern_snoop(output snoop_item_t item);
+    item.inval = 0;
+    item.addr = pattern_lines[pattern_count[0] % 4];
+    item.id = 8'(snoop_id_next++);
+    item.not_before = 0;
+    pattern_count[0]++;
+  endfunction
+
+  function automatic void pattern_update(int c, output update_item_t item);
+    item.op = OP_FILL;
+    item.thread = pattern_thread[c];
+    item.addr = line(c + 1, 80 + pattern_count[c + 1] % 4, fresh_tag++);
+    item.not_before = 0;
+    pattern_count[c + 1]++;
+  endfunction
+
+  // RESETS
+  task automatic test_reset();
+    logic [15:0] r;
+    bit e;
+
+    // both at their minimum length from a random start, with accesses in the first cycles
+    ring_start_at = 7;
+    begin
+      int n;
+      ring_frame(2, 16'h0600, 16'hA5A5, 0, 0, 0, n);
+    end
+    reset_rise_at = 5;
+    ring_reset_rise_at = 5;
+    step(3);
+    schedule_begin(3, now() + 1);
+    build_pool(4, 2, 3);
+    snoop(0, pool[0]);
+    update(0, 0, OP_FILL, pool[1]);
+    update(1, 1, OP_FILL, pool[2]);
+    wait_until(reset_rise_at + 100);
+    schedule_begin(2, now() + 1);
+    schedule_begin(5, now() + 200);
+    wait_ready();
+    read_config();
+    drain();
+    wires_now(8'hFF, 8'h00);
+
+    // rst_n alone in mid-traffic, while the ring carries frames
+    ring_random_percent = 25;
+    for (int i = 0; i < 3; i++) begin
+      random_traffic = 1;
+      update_rate = 70;
+      snoop_rate = 60;
+      step(150 + rand_below(200));
+      reset_fall_at = now() + 1;
+      reset_rise_at = now() + 5 + rand_below(12);
+      step(2);
+      csr_read(8'h00, 16'h5F01);
+      wait_until(reset_rise_at + 1);
+      schedule_begin(rand_below(8), now() + 100);
+      wait_ready();
+      step(200);
+      random_traffic = 0;
+      drain();
+      csr_read(8'h01, 16'h0001);
+      wires_now(8'hFF, 8'h00);
+    end
+
+    // ring_rst_n alone in mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      random_traffic = 1;
+      step(100 + rand_below(100));
+      ring_reset(4 + rand_below(10));
+      begin
+        int n;
+        ring_frame(2, 16'h8000 | 16'(rand32()), 16'(rand32()), 0, 0, 0, n);
+      end
+      step(100);
+      random_traffic = 0;
+      drain();
+      csr_read(8'h00, 16'h5F01);
+    end
+
+    // both at the minimum length in mid-traffic
+    random_traffic = 1;
+    step(200);
+    ring_reset_fall_at = ring_cycle + 2;
+    ring_reset_rise_at = ring_cycle + 6;
+    clk_reset(4);
+    wait_ready();
+    step(100);
+    random_traffic = 0;
+    drain();
+    csr_read(8'h00, 16'h5F01);
+    ring_random_percent = 0;
+
+    // clk reset in each cycle of a ring access to the CSRs
+    for (int offset = 0; offset < 30; offset++) begin
+      int n;
+      ring_frame(2, 16'h0000, 16'h0, 1, 16'h5F01, 16'hFFFF, n);
+      while (!ring_sent.exists(n))
+        step();
+      reset_fall_at = now() + offset;
+      reset_rise_at = now() + offset + 4;
+      while (!ring_done[n] && !ring_frame_lost.exists(n))
+        step();
+      wait_ready();
+      csr_read(8'h01, 16'h0001);
+    end
+
+    // ring reset in each cycle of a ring access to the CSRs
+    for (int offset = 0; offset < 12; offset++) begin
+      int n;
+      ring_frame(2, offset % 2 ? 16'h4001 : 16'h0001, 16'h0001, 1, 16'h0001, 16'hFFFF, n);
+      while (!ring_sent.exists(n))
+        @(negedge ring_clk);
+      ring_reset_fall_at = ring_cycle + 1 + offset;
+      ring_reset_rise_at = ring_cycle + 5 + offset;
+      while (ring_cycle < ring_reset_rise_at + 2)
+        @(negedge ring_clk);
+      csr_read(8'h01, 16'h0001);
+      csr_read(8'h00, 16'h5F01);
+    end
+
+    // words that arrive in a long ring reset are lost
+    ring_reset_fall_at = ring_cycle + 2;
+    ring_reset_rise_at = ring_cycle + 30;
+    for (int i = 0; i < 4; i++) begin
+      int n;
+      ring_frame(1, 16'(rand32()), 0, 0, 0, 0, n);
+    end
+    while (ring_cycle < ring_reset_rise_at + 12)
+      @(negedge ring_clk);
+    csr_read(8'h00, 16'h5F01);
+  endtask
+
+  // RING AND REGISTERS
+  task automatic test_ring();
+    csr_read(8'h00, 16'h5F01);
+    csr_read(8'h01, 16'h0001);
+    check_status();
+    check_counters();
+    foreach (ring_unused[i])
+      csr_read(ring_unused[i], 16'h0000);
+    for (int i = 0; i < 6; i++)
+      csr_read(8'(rand32()) | 8'h20, 16'h0000);
+
+    // read-only registers ignore writes
+    csr_write(8'h00, 16'h1234);
+    csr_write(8'h02, 16'hFFFF);
+    csr_write(8'h03, 16'h0001);
+    csr_write(8'h13, 16'h00FF);
+    csr_write(8'h44, 16'hFFFF);
+    csr_read(8'h00, 16'h5F01);
+    csr_read(8'h03, 16'(model.sig_bits / 64));
+    check_status();
+    check_counters();
+
+    // counters follow the refused begins
+    wires_now(8'hFF, 8'h00);
+    wires_now(8'h00, 8'hFF);
+    for (int i = 0; i < 3; i++)
+      wires_now(8'hFF, 8'h00);
+    check_counters();
+    check_status();
+    csr_write(8'h01, 16'h0000);
+    csr_read(8'h01, 16'h0000);
+    count_enable = 0;
+    wires_now(8'h0F, 8'h00);
+    check_counters();
+    csr_write(8'h01, 16'h0003);
+    for (int t = 0; t < 8; t++)
+      abort_counter[t] = 0;
+    count_enable = 1;
+    csr_read(8'h01, 16'h0001);
+    check_counters();
+    wires_now(8'hF0, 8'h00);
+    check_counters();
+
+    // frames of every kind, with clk traffic and registers read meanwhile
+    build_pool(3, 2, 3);
+    ring_random_percent = 40;
+    random_traffic = 1;
+    for (int i = 0; i < 40; i++) begin
+      case (i % 4)
+        0: csr_read(8'h00, 16'h5F01);
+        1: csr_read(8'h03, 16'(model.sig_bits / 64));
+        2: csr_read(8'h01, 16'h0001);
+        default: csr_read(8'h10 + 8'(i % 8), 0, 0);
+      endcase
+    end
+    random_traffic = 0;
+    ring_random_percent = 0;
+    drain();
+    check_counters();
+    check_status();
+  endtask
+
+
+  task automatic run_test();
+    if (test_name != "reset") begin
+      power_on(6, 5);
+      read_config();
+    end
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "conflicts":    test_conflicts();
+      "backpressure": test_backpressure();
+      "victims":      test_victims();
+      "race":         test_race();
+      "scrub":        test_scrub();
+      "reset":        test_reset();
+      "ring":         test_ring();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    int half;
+    string s;
+    debug = $test$plusargs("debug");
+    if ($value$plusargs("test=%s", s))
+      test_name = s;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%s", s))
+      period_ns = s.atoreal();
+    rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    void'(rand32());
+    rst_n = 0;
+    ring_rst_n = 0;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    clocks_ready = 1;
+    run_test();
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring phase sits half a picosecond off the clk grid, so the two never rise together
+  initial begin
+    wait (clocks_ready);
+    #(0.0005 + 0.001 * (seed % 997));
+    forever begin
+      #(ring_half_ns);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  task automatic finish_run();
+    drain();
+    for (int t = 0; t < 8; t++)
+      if (expected_pulses[t].size() > 0)
+        fail($sformatf("thread %0d: %0d end pulses never seen", t, expected_pulses[t].size()));
+    if (expected_entries.size() > 0)
+      fail($sformatf("%0d response entries never delivered", expected_entries.size()));
+    $display("responses %0d recalls %0d ring words %0d, cycles exact %0d held %0d random %0d pattern %0d",
+             response_count, recall_count, ring_checked, cycles_exact, cycles_hold, cycles_random, cycles_pattern);
+    $display("TRACE %016h", digest);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule
