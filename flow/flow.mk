@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
 	$(call run_stage,detail_place,4_place)
 
 # TARGETS
-.PHONY: place check-floorplan picture FORCE_LAYOUT
+.PHONY: place check-floorplan picture readme-picture FORCE_LAYOUT
 FORCE_LAYOUT:
 
 place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v
@@ -85,3 +85,7 @@ check-floorplan: $(LAYOUT_DIR)/4_place.def
 picture: $(LAYOUT_DIR)/4_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_PICTURE) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+
+# The committed picture for the README: the placed layout, scaled down to 32 colours.
+readme-picture: picture
+	convert $(LAYOUT_PICTURE) -resize 800x -colors 32 doc/img/frome_sf_placed.png

@@ -1,0 +1,56 @@
+# Frome-SF
+
+Frome-SF is the snoop filter slice of one server core cluster of four cores with two threads each.
+It records which L1 data caches hold each line and which lines are in each thread's transactional read and write sets, answers the mesh stop's snoops with the holders and the transactions that the snoop aborts, and recalls lines when a fill takes a valid victim.
+It is built flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells.
+
+![Placed layout, run p03](doc/img/frome_sf_placed.png)
+
+The picture is the placed layout of run p03 (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the logic in the southern band and the pair channels.
+
+## Status
+
+The design is **not signed off**.
+It is at full size and placed on its designed floorplan, and placed setup timing at SS meets the clock with ideal clocks.
+Scan stitching, the clock tree, routing, GDS and a whole sign-off run are the next steps, and the RTL is not frozen.
+Open items stand in `signoff/pending`.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock | 800 MHz at SS | WNS +95.8 ps, TNS 0, placed, ideal clocks | p03, `c8e64ab` |
+| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met at placement, +704 ps on the worst crossing | p03, `c8e64ab` |
+| scan shift | 100 MHz | constraints written, not yet timed | |
+| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | constraints checked by the early sign-off run (sdc, constrained, exceptions pass) | p03, `c8e64ab` |
+| clock skew and insertion | 80 ps, 350 ps | not measured, no clock tree yet | |
+| SLVT share | at most 25% of cells | 0%, synthesis and repair use LVT only (not yet counted by a script) | p03 |
+| utilization | 52% at RTL freeze | 52.2% at the floorplan, 53.1% after repair (before freeze) | p03, `c8e64ab` |
+| size | about 48,000 cells | 47,898 placed cells, `SIG_BITS` = 320 | p03, `c8e64ab` |
+| static IR drop | 3% per rail, 6 mW per SRAM | not run | |
+| throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
+| snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
+| equivalence | placed netlist equal to the RTL | proved in 17 s | p03, `c8e64ab` |
+
+The run records are in `runs/`.
+
+## Using it
+
+    make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check
+    make place       # synthesis and the layout flow through placement and repair
+    make model       # the two Murphi models (outside CI)
+
+The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
+`build/` holds every output and is never committed.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, top `frome_sf` |
+| `tb/` | the testbench, its reference model and the project's overwriting SRAM model |
+| `model/` | Murphi models of the message protocol and of the pipeline |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/`, `scripts/` | layout scripts by stage, the floorplan target check and the picture |
+| `tools/` | tool-specific scripts and make include |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `doc/` | the plan, the interface and the design review |
+| `runs/` | the table of runs and their records |
