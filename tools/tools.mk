@@ -2,6 +2,7 @@ THREADS ?= 4
 
 # LIBRARIES
 # LVT is the base flavour. SYNTH_VT = LVT SLVT lets synthesis mix in SLVT cells.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VT ?= LVT
