@@ -448,6 +448,7 @@ Requests with hop count 0 must arrive at least 10 ``ring_clk`` cycles apart, and
 Responses and all other words pass unchanged.
 A word with ``ring_in_valid`` high that is not part of a two-word frame is passed on unchanged as a one-word frame.
 Within 3 ``ring_clk`` cycles after ``ring_rst_n`` falls, ``ring_out_valid`` is 0 and the words in the station are lost.
+A request whose words arrive in those 3 cycles may or may not be done.
 Words that arrive while ``ring_rst_n`` is low, and in the 2 cycles after it rises, are lost.
 
 Registers

@@ -339,6 +339,7 @@ module frome_sf_tb;
   int commit_wins_same = 0;
   int abort_wins_next = 0;
   bit          pattern_mode = 0;
+  bit          pattern_updates = 1;
   bit          pattern_thread [4];
   logic [41:0] pattern_lines [4];
   int          pattern_count [5];
@@ -923,7 +924,7 @@ module frome_sf_tb;
             update_current[c] = item;
             update_busy[c] = 1;
           end
-        end else if (pattern_mode && update_queue[c].size() == 0) begin
+        end else if (pattern_mode && pattern_updates && update_queue[c].size() == 0) begin
           pattern_update(c, update_current[c]);
           update_busy[c] = 1;
         end
@@ -1077,6 +1078,7 @@ module frome_sf_tb;
     bit          check_data;
     logic [15:0] expect_data;
     logic [15:0] expect_mask;
+    bit          must_error;             // hop-0 request sent into an open access
     int          number;
   } frame_t;
 
@@ -1105,6 +1107,7 @@ module frome_sf_tb;
   int          ring_word = 0;
   bit          ring_sending = 0;
   int          ring_random_percent = 0;
+  int          ring_fixed_gap = -1;      // idle cycles between frames, random when negative
   int          ring_checked = 0;
 
   function automatic void ring_expect_slot(longint at, int kind, logic [15:0] data, int frame);
@@ -1124,8 +1127,11 @@ module frome_sf_tb;
       ring_frame_lost[f.number] = 1;
       return;
     end
-    if (ring_frame_lost.exists(f.number))
+    if (ring_frame_lost.exists(f.number)) begin
+      if (index == 1)
+        ring_expect_slot(due, 0, data, f.number);
       return;
+    end
     if (f.words == 1)
       ring_expect_slot(due, 0, data, f.number);
     else if (f.word0[15])
@@ -1165,7 +1171,10 @@ module frome_sf_tb;
         if ({ring_out_data[15:9], ring_out_data[7:0]} !== {s.data[15:9], s.data[7:0]})
           fail($sformatf("CSR response word 0 %h, expected %h", ring_out_data, s.data));
         ring_error[s.frame] = ring_out_data[8];
-        if (cls == 0 && ring_out_data[8])
+        if (f.must_error) begin
+          if (!ring_out_data[8])
+            fail($sformatf("CSR access to %h completed while the previous hop-0 access was open", f.word0[7:0]));
+        end else if (cls == 0 && ring_out_data[8])
           fail($sformatf("CSR access to %h errored with the clk domain running", f.word0[7:0]));
         if (cls == 1 && !ring_out_data[8])
           fail($sformatf("CSR access to %h completed while the clk domain was in reset or walk", f.word0[7:0]));
@@ -1201,6 +1210,7 @@ module frome_sf_tb;
     f.check_data = 0;
     f.expect_data = 0;
     f.expect_mask = 0;
+    f.must_error = 0;
     f.number = ring_frames++;
     ring_done[f.number] = 0;
     ring_error[f.number] = 0;
@@ -1214,12 +1224,19 @@ module frome_sf_tb;
       if (!ring_in_reset) begin
         ring_in_reset = 1;
         ring_reset_fall = ring_cycle;
-        foreach (ring_expect[m]) begin
-          ring_frame_lost[ring_expect[m].frame] = 1;
-          if (m <= ring_cycle + 2)
-            ring_expect[m].kind = 1;
-          else
-            ring_expect.delete(m);
+
+        // Keys are collected first, because deleting inside foreach skips entries in Verilator
+        begin
+          longint due [$];
+          foreach (ring_expect[m])
+            due.push_back(m);
+          foreach (due[i]) begin
+            ring_frame_lost[ring_expect[due[i]].frame] = 1;
+            if (due[i] <= ring_cycle + 2)
+              ring_expect[due[i]].kind = 1;
+            else
+              ring_expect.delete(due[i]);
+          end
         end
       end
     end else if (ring_in_reset) begin
@@ -1247,6 +1264,8 @@ module frome_sf_tb;
       if (ring_sending) begin
         ring_sending = 0;
         ring_gap = 1 + (chance(30) ? rand_below(4) : 0);
+        if (ring_fixed_gap >= 0)
+          ring_gap = ring_fixed_gap;
       end
       if (ring_gap > 0) begin
         ring_gap--;
@@ -1419,11 +1438,20 @@ module frome_sf_tb;
     f.check_data = check;
     f.expect_data = exp;
     f.expect_mask = mask;
+    f.must_error = 0;
     f.number = ring_frames++;
     ring_done[f.number] = 0;
     ring_error[f.number] = 0;
     ring_queue.push_back(f);
     number = f.number;
+  endtask
+
+  task automatic ring_wait(int number);
+    longint start = ring_cycle;
+    while (!ring_done[number] && ring_cycle - start < 400)
+      @(negedge ring_clk);
+    if (!ring_done[number])
+      fail($sformatf("ring frame %0d never answered", number));
   endtask
 
   task automatic csr_access(bit write, logic [7:0] addr, logic [15:0] data, bit check, logic [15:0] exp, logic [15:0] mask,
@@ -2008,6 +2036,7 @@ module frome_sf_tb;
       for (int set = 0; set < 4; set++)
         prefill(c, c + 1, 80 + set, 2);
     drain();
+    scrub_saturated();
     for (int t = 0; t < 8; t++) begin
       state[t] = 0;
       changed[t] = 0;
@@ -2059,6 +2088,89 @@ module frome_sf_tb;
       fail("directed case not reached: no begin granted after a scrub pass");
     if (wait_max > 17420)
       fail($sformatf("a begin waited %0d cycles, above 17420", wait_max));
+  endtask
+
+  // READ snoops alone keep bank 0 taken in every slot. With every port loaded, the in-order
+  // issue serves each port only every third issue cycle, which leaves the walker idle slots.
+  // Thread 0 ends with no pass running, and thread 2 ends just after, so it waits for a second pass.
+  task automatic scrub_saturated();
+    int          threads [2] = '{0, 2};
+    longint      refused [2];
+    longint      granted [2];
+    longint      last_sample [2];
+    longint      ended [2];
+    longint      start;
+    longint      window;
+    int          snoops_start;
+    int          snoops;
+    longint      first_pass;
+    longint      second_pass;
+
+    wires_now(8'h05, 8'h00);
+    drain();
+    pattern_updates = 0;
+    pattern_mode = 1;
+    step(200);
+
+    start = now();
+    snoops_start = pattern_count[0];
+    schedule_commit(0, now() + 1);
+    step(40);
+    schedule_commit(2, now() + 1);
+    step(8);
+    for (int i = 0; i < 2; i++) begin
+      ended[i] = ended_at[threads[i]];
+      refused[i] = -1;
+      granted[i] = -1;
+      last_sample[i] = -1;
+    end
+    if (ended[0] < start || ended[1] <= ended[0])
+      fail($sformatf("scrub under load: commits not seen (threads 0 and 2 ended in %0d and %0d)", ended[0], ended[1]));
+
+    // poll each thread with a begin every 4 cycles, from just before the 512-cycle minimum
+    while ((granted[0] < 0 || granted[1] < 0) && now() - start < 18000) begin
+      for (int i = 0; i < 2; i++) begin
+        int t = threads[i];
+        if (granted[i] >= 0)
+          continue;
+        if (model.active[t]) begin
+          granted[i] = last_sample[i];
+          continue;
+        end
+        if (wire_kind[t] == 0 && now() >= ended[i] + 500) begin
+          if (last_sample[i] >= 0)
+            refused[i] = last_sample[i];
+          last_sample[i] = now() + 1;
+          schedule_begin(t, now() + 1);
+        end
+      end
+      step(4);
+    end
+    snoops = pattern_count[0] - snoops_start;
+    window = now() - start;
+    pattern_mode = 0;
+    pattern_updates = 1;
+    drain();
+
+    first_pass = granted[0] - ended[0];
+    second_pass = refused[1] - granted[0];
+    $display("scrub under load: %0d snoops in %0d cycles, thread 0 granted %0d cycles after its end, thread 2 %0d after, second pass longer than %0d",
+             snoops, window, first_pass, granted[1] - ended[1], second_pass);
+    if (granted[0] < 0 || granted[1] < 0) begin
+      fail("scrub under load: a begin was never granted");
+      return;
+    end
+    if (refused[0] - ended[0] > 8704 + 12)
+      fail($sformatf("scrub under load: first pass still running %0d cycles after thread 0 ended", refused[0] - ended[0]));
+    if (second_pass > 8704 + 12)
+      fail($sformatf("scrub under load: second pass still running %0d cycles after the first ended", second_pass));
+    if (granted[1] - ended[1] > 17420)
+      fail($sformatf("scrub under load: thread 2 granted %0d cycles after its end, above 17420", granted[1] - ended[1]));
+
+    // directed case: bank 0 was taken in nearly every slot, so its walker needed forced slots
+    if (first_pass < 8000 || snoops < window * 4 / 10)
+      fail($sformatf("scrub under load: bank 0 not saturated (%0d snoops, first pass %0d cycles)", snoops, first_pass));
+    check_counters();
   endtask
 
   function automatic void pattern_snoop(output snoop_item_t item);
@@ -2168,28 +2280,50 @@ module frome_sf_tb;
     end
 
     // ring reset in each cycle of a ring access to the CSRs
+    // The odd offsets write 0 to CONTROL. A write cut by the reset may or may not be done,
+    // so CONTROL reads either value afterwards and is then set back.
     for (int offset = 0; offset < 12; offset++) begin
       int n;
-      ring_frame(2, offset % 2 ? 16'h4001 : 16'h0001, 16'h0001, 1, 16'h0001, 16'hFFFF, n);
+      ring_frame(2, offset % 2 ? 16'h4001 : 16'h0001, offset % 2 ? 16'h0000 : 16'h0001, 1, 16'h0001, 16'hFFFF, n);
       while (!ring_sent.exists(n))
         @(negedge ring_clk);
       ring_reset_fall_at = ring_cycle + 1 + offset;
       ring_reset_rise_at = ring_cycle + 5 + offset;
       while (ring_cycle < ring_reset_rise_at + 2)
         @(negedge ring_clk);
+      csr_read(8'h01, 16'h0000, 16'hFFFE);
+      csr_write(8'h01, 16'h0001);
       csr_read(8'h01, 16'h0001);
       csr_read(8'h00, 16'h5F01);
     end
 
-    // words that arrive in a long ring reset are lost
+    // words that arrive in a long ring reset are lost, a CONTROL write among them
     ring_reset_fall_at = ring_cycle + 2;
-    ring_reset_rise_at = ring_cycle + 30;
+    ring_reset_rise_at = ring_cycle + 40;
+    ring_start_at = ring_reset_fall_at + 1;
     for (int i = 0; i < 4; i++) begin
       int n;
       ring_frame(1, 16'(rand32()), 0, 0, 0, 0, n);
     end
-    while (ring_cycle < ring_reset_rise_at + 12)
+    begin
+      int n;
+      ring_frame(2, 16'h4001, 16'h0000, 0, 0, 0, n);
+      while (!ring_sent.exists(n))
+        @(negedge ring_clk);
+    end
+
+    // a write whose header comes in the last lost cycle after the rise, so its data word
+    // passes alone as a one-word frame
+    while (ring_sending || ring_queue.size() > 0)
       @(negedge ring_clk);
+    ring_start_at = ring_reset_rise_at + 1;
+    begin
+      int n;
+      ring_frame(2, 16'h4001, 16'h0000, 0, 0, 0, n);
+    end
+    while (ring_cycle < ring_reset_rise_at + 14)
+      @(negedge ring_clk);
+    csr_read(8'h01, 16'h0001);
     csr_read(8'h00, 16'h5F01);
   endtask
 
@@ -2214,6 +2348,28 @@ module frome_sf_tb;
     csr_read(8'h03, 16'(model.sig_bits / 64));
     check_status();
     check_counters();
+
+    // hop-0 spacing
+    // A CONTROL write 2 cycles behind a read must error and not be done. At 10 cycles both
+    // complete, and the second read shows that the errored write left CONTROL alone.
+    begin
+      int first;
+      int second;
+      while (ring_sending || ring_queue.size() > 0)
+        @(negedge ring_clk);
+      ring_fixed_gap = 0;
+      ring_frame(2, 16'h0000, 16'(rand32()), 1, 16'h5F01, 16'hFFFF, first);
+      ring_frame(2, 16'h4001, 16'h0000, 0, 0, 0, second);
+      ring_queue[ring_queue.size() - 1].must_error = 1;
+      ring_wait(first);
+      ring_wait(second);
+      ring_fixed_gap = 8;
+      ring_frame(2, 16'h0000, 16'(rand32()), 1, 16'h5F01, 16'hFFFF, first);
+      ring_frame(2, 16'h0001, 16'(rand32()), 1, 16'h0001, 16'hFFFF, second);
+      ring_wait(first);
+      ring_wait(second);
+      ring_fixed_gap = -1;
+    end
 
     // counters follow the refused begins
     wires_now(8'hFF, 8'h00);
