@@ -1,0 +1,2 @@
+# SIMULATION
+FOUR_STATE_SIM = poppy sim -nospecify --top four_state_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS)
