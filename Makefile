@@ -65,3 +65,5 @@ ci:
 
 model:
 	$(MAKE) -C model
+
+-include scripts/checks.mk

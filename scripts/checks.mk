@@ -1,0 +1,34 @@
+# PROJECT CHECKS
+-include tools/checks.mk
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+TRACE_REFERENCE ?= tests/cases/trace_digests.txt
+CHECK_NETLIST ?= $(BUILD_DIR)/4_place.v
+UTILIZATION_DEF ?= $(BUILD_DIR)/4_place.def
+UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: checks trace-match trace-record four-state slvt-share utilization
+
+checks: trace-match four-state slvt-share utilization
+
+# TRACE MATCH
+trace-match:
+	$(PYTHON) scripts/trace_match.py --build $(BUILD_DIR)/trace_match --reference $(TRACE_REFERENCE) \
+		--verilator $(VERILATOR) --threads $(THREADS)
+
+trace-record:
+	$(PYTHON) scripts/trace_match.py --record --build $(BUILD_DIR)/trace_match --reference $(TRACE_REFERENCE) \
+		--verilator $(VERILATOR) --threads $(THREADS)
+
+# NETLIST AND LAYOUT
+four-state:
+	@if [ -z "$(FOUR_STATE_SIM)" ]; then echo "four-state: FAIL no simulator command, tools/checks.mk is missing"; exit 1; fi
+	sh scripts/four_state.sh $(CHECK_NETLIST) $(BUILD_DIR)/four_state $(PLATFORM_DIR)/verilog/stdcell $(FOUR_STATE_SIM)
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(CHECK_NETLIST)
+
+utilization:
+	$(PYTHON) scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_LEFS)
