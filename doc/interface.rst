@@ -103,10 +103,10 @@ The ``clk`` domain holds everything except the ring ports.
      - out
      - clk
      - update taken when both are high
-   * - ``upd<c>_op[1:0]``
+   * - ``upd<c>_op[2:0]``
      - in
      - clk
-     - 0 FILL, 1 TXRD, 2 TXWR, 3 EVICT
+     - 0 FILL, 1 TXRD, 2 TXWR, 3 EVICT, 4 ACK; 5 to 7 have no effect
    * - ``upd<c>_thread``
      - in
      - clk
@@ -248,7 +248,7 @@ The meaning of the core bits:
      - the L1 holds the line
    * - 1
      - 1
-     - the L1 holds the line, and a READ has been answered with this core in its presence; the L1 has not yet acknowledged it with FILL
+     - the L1 holds the line, and a READ has been answered with this core in its presence; the L1 has not yet acknowledged it with ACK
    * - 0
      - 1
      - an INVAL has been answered with this core in its presence; the L1 has not yet acknowledged it with EVICT
@@ -302,7 +302,7 @@ Updates
 An update of core ``c`` belongs to thread ``t = 2c + upd<c>_thread``.
 "Hit" below means a valid way with the update's tag.
 
-FILL (the L1 has received the line, or acknowledges a READ):
+FILL (the L1 has received the line):
 
 * on a hit with ``P[c] = 1``: ``Q[c]`` is cleared,
 * on a hit with ``P[c] = 0`` and ``Q[c] = 0``: ``P[c]`` is set,
@@ -323,6 +323,12 @@ TXRD and TXWR (the thread read or wrote the line inside its transaction):
 * either on a miss, or on a hit with ``P[c] = 0`` and ``Q[c] = 0``, aborts the thread with CAPACITY and sets nothing,
 * a TXRD or TXWR that hits a way with ``P[c] = 1`` sets the replacement bit to the other way, whether or not the thread is active and whether or not it sets its bit.
 
+ACK (the L1 has taken a READ that was delivered to it):
+
+* on a hit with ``P[c] = 1``: ``Q[c]`` is cleared,
+* otherwise nothing changes.
+  An ACK never allocates and never moves the replacement bit, because the way it acknowledges may already have been taken as a victim or invalidated while the ACK was on its way.
+
 EVICT (the L1 has lost the line, for any reason):
 
 * on a hit: ``P[c]`` and ``Q[c]`` are cleared.
@@ -331,7 +337,9 @@ EVICT (the L1 has lost the line, for any reason):
 
 The L1 must send FILL for every line that it receives before any TXRD or TXWR of that line, and EVICT for every line that it loses, including lines taken by an INVAL or a recall.
 A TXRD or TXWR sent between losing a line and sending its EVICT is stale, and the rules above abort its thread.
-After a READ has been delivered to it, the L1 sends FILL for that line to acknowledge it.
+After a READ has been delivered to it, the L1 sends ACK for that line.
+The L1 raises ``tx_commit[t]`` only after every update of thread ``t`` that it owes has been accepted, and it sends no EVICT of a line in the thread's write set between ``tx_commit[t]`` and the thread's end pulse.
+The mesh stop sends no snoop of a line that it has granted to a core before that core's FILL or EVICT of the line has been accepted.
 
 Aborts
 ^^^^^^

@@ -61,7 +61,7 @@ module sf_bank
   logic               compare_bypass;
   logic [2:0]         slot_src;
   logic               slot_snoop_op;
-  logic [1:0]         slot_upd_op;
+  logic [2:0]         slot_upd_op;
   logic [2:0]         slot_thread;
   logic [TAG_W-1:0]   slot_tag;
   logic [SET_W-1:0]   slot_set;
@@ -98,6 +98,7 @@ module sf_bank
   logic               op_txrd;
   logic               op_txwr;
   logic               op_evict;
+  logic               op_ack;
   logic [1:0]         core;
   logic [CORES-1:0]   core_bit;
   logic [THREADS-1:0] thread_bit;
@@ -130,6 +131,7 @@ module sf_bank
   logic               update_txwr;
   logic               update_access;          // TXRD or TXWR, whatever the thread's state
   logic               update_evict;
+  logic               update_ack;
   held_set_t          update_entry;
   logic [THREADS-1:0] update_epoch;
   logic [1:0]         update_match;
@@ -289,6 +291,7 @@ module sf_bank
   assign op_txrd = ~is_snoop & (slot_upd_op == UPD_TXRD);
   assign op_txwr = ~is_snoop & (slot_upd_op == UPD_TXWR);
   assign op_evict = ~is_snoop & (slot_upd_op == UPD_EVICT);
+  assign op_ack = ~is_snoop & (slot_upd_op == UPD_ACK);
 
   assign core = slot_thread[2:1];
   assign core_bit = CORES'(1) << core;
@@ -468,6 +471,7 @@ module sf_bank
       update_txwr <= 1'b0;
       update_access <= 1'b0;
       update_evict <= 1'b0;
+      update_ack <= 1'b0;
     end else begin
       update_valid <= compare_request | compare_walk;
       update_walk <= compare_walk;
@@ -478,6 +482,7 @@ module sf_bank
       update_txwr <= compare_request & op_txwr & thread_active[slot_thread];
       update_access <= compare_request & (op_txrd | op_txwr);
       update_evict <= compare_request & op_evict;
+      update_ack <= compare_request & op_ack;
     end
   end
 
@@ -533,6 +538,9 @@ module sf_bank
       end
       if (set_write[w]) begin
         new_way[w].write[slot_thread] = 1'b1;
+      end
+      if (update_match[w] && update_ack && update_entry.way[w].presence[core]) begin
+        new_way[w].pending[core] = 1'b0;
       end
       if (update_match[w] && update_evict) begin
         new_way[w].presence[core] = 1'b0;

@@ -18,7 +18,7 @@ module sf_frontend
   input  logic [ADDR_W-1:0]       snp_req_addr,
   input  logic [CORES-1:0]        upd_valid,
   output logic [CORES-1:0]        upd_ready,
-  input  logic [2*CORES-1:0]      upd_op,
+  input  logic [3*CORES-1:0]      upd_op,
   input  logic [CORES-1:0]        upd_thread,
   input  logic [ADDR_W*CORES-1:0] upd_addr,
   output logic                    issue_cycle,
@@ -34,7 +34,7 @@ module sf_frontend
   localparam int PORTS = 5;                      // snoop, then upd0 to upd3
   localparam int ORDER_DEPTH = 2 * PORTS;
   localparam int ENTRY_W = ADDR_W + 9;           // id and op above the address for a snoop
-  localparam int UPDATE_W = ADDR_W + 3;          // op and thread above the address for an update
+  localparam int UPDATE_W = ADDR_W + 4;          // op and thread above the address for an update
 
   // ISSUE CYCLES
   // Ready opens only towards an issue cycle after the init walk, so the first request taken
@@ -71,7 +71,7 @@ module sf_frontend
 
   assign incoming[0] = {snp_req_id, snp_req_op, snp_req_addr};
   for (genvar c = 0; c < CORES; c++) begin : g_incoming
-    assign incoming[c+1] = {6'd0, upd_op[2*c +: 2], upd_thread[c], upd_addr[ADDR_W*c +: ADDR_W]};
+    assign incoming[c+1] = {5'd0, upd_op[3*c +: 3], upd_thread[c], upd_addr[ADDR_W*c +: ADDR_W]};
   end
 
   for (genvar q = 0; q < PORTS; q++) begin : g_queue
@@ -142,7 +142,7 @@ module sf_frontend
     end
     head_reserve[0] = 1'b1;
     for (int q = 1; q < PORTS; q++) begin
-      head_reserve[q] = (head[q][ADDR_W+2:ADDR_W+1] == UPD_FILL);
+      head_reserve[q] = (head[q][ADDR_W+3:ADDR_W+1] == UPD_FILL);
     end
   end
 
@@ -253,7 +253,7 @@ module sf_frontend
         request_next[b].tag = request_next[b].tag | ({TAG_W{route[b][q]}} & head[q][ADDR_W-1:11]);
       end
       for (int q = 1; q < PORTS; q++) begin
-        request_next[b].upd_op = request_next[b].upd_op | ({2{route[b][q]}} & head[q][ADDR_W+2:ADDR_W+1]);
+        request_next[b].upd_op = request_next[b].upd_op | ({3{route[b][q]}} & head[q][ADDR_W+3:ADDR_W+1]);
         request_next[b].thread = request_next[b].thread | ({3{route[b][q]}} & {2'(q - 1), head[q][ADDR_W]});
       end
     end

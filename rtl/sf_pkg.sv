@@ -14,10 +14,11 @@ package sf_pkg;
   localparam logic SNP_READ = 1'b0;
   localparam logic SNP_INVAL = 1'b1;
 
-  localparam logic [1:0] UPD_FILL = 2'd0;
-  localparam logic [1:0] UPD_TXRD = 2'd1;
-  localparam logic [1:0] UPD_TXWR = 2'd2;
-  localparam logic [1:0] UPD_EVICT = 2'd3;
+  localparam logic [2:0] UPD_FILL = 3'd0;
+  localparam logic [2:0] UPD_TXRD = 3'd1;
+  localparam logic [2:0] UPD_TXWR = 3'd2;
+  localparam logic [2:0] UPD_EVICT = 3'd3;
+  localparam logic [2:0] UPD_ACK = 3'd4;
 
   localparam logic [2:0] CAUSE_NONE = 3'd0;
   localparam logic [2:0] CAUSE_READ_HIT_WRITE_SET = 3'd1;
@@ -55,7 +56,7 @@ package sf_pkg;
     logic valid;
     logic [2:0] src;
     logic snoop_op;
-    logic [1:0] upd_op;
+    logic [2:0] upd_op;
     logic [2:0] thread;
     logic [SET_W-1:0] set;
     logic [TAG_W-1:0] tag;
