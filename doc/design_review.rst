@@ -2,8 +2,8 @@ Frome-SF design review
 ======================
 
 Each row is a fault that a review of the plan showed with a concrete case, with its fix and the run that covers it.
-Rows R come from the review of the first plan, rows P from the review of the revised plan, and rows C from the review of our own later changes.
-Bench runs are named by their plusargs, and "planned" marks a test or run that is not written yet.
+Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, and rows M from counterexamples and failing checks of the protocol models.
+Bench runs are named by their plusargs, and "planned" marks a test or check that is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +16,12 @@ Bench runs are named by their plusargs, and "planned" marks a test or run that i
      - covered by
    * - R1
      - Each round one snoop and four FILLs to distinct banks, every FILL taking a valid victim.
-       With one message a beat the five messages need five cycles a round against two, queued recalls push snoop latency past 7, and the credits need 11 places even with no recall against the 4 first estimated.
+       With one message a beat the five messages need five cycles a round against two, queued recalls push snoop latency past 7, and the credits need far more places than the 4 first estimated.
+       The first fix took 16 places, and the workload with a victim on every update then ran at 2.5 cycles a round, because two slots of five reservations were in flight and the last write's entries had not drained when the free places were counted.
      - high
      - A beat carries up to two recalls and one snoop response, and the mesh stop acts on the recalls first.
-       The response queue has 16 entries (11 needed, 13 with recalls in the head beat).
-     - ``+test=victims``, ``+test=backpressure`` (planned)
+       The response queue has 20 places, against 19 needed (two slots in flight, four undrained recalls and the slot being issued).
+     - ``+test=workload`` (``round_cycles`` 2.000 with four recalls a round), ``+test=victims``, ``+test=backpressure``
    * - R2
      - A thread of core 0 writes line V after another core's FILL took V as its victim, or after an INVAL of V, or its older TXWR is overtaken by an INVAL while held back by credits.
        The TXWR re-allocates V or survives the invalidation, and no abort is raised.
@@ -28,21 +29,21 @@ Bench runs are named by their plusargs, and "planned" marks a test or run that i
      - Every loss of a line is reported by EVICT, and an INVAL moves ``P`` into ``Q``.
        Only FILL allocates, so a TXRD or TXWR on a miss aborts with CAPACITY, and one that finds ``Q`` set without ``P`` aborts with INVAL_HIT_SET.
        Processing in acceptance order stops the overtaking.
-     - message model (planned), ``+test=evictions``, ``+test=race`` (planned)
+     - message model, ``+test=victims``, ``+test=conflicts``
    * - R3
      - One INVAL every slot to bank 0 and the four updates to banks 1 to 4.
        A scrub slot that displaced only updates never walked bank 0, so every thread that had ended stayed BUSY for as long as the stream lasted.
      - high
      - A walker per bank uses idle slots and takes the next slot after 16 busy ones.
        A pass ends within 8,704 cycles, a begin is granted within 17,420, and a bank kept busy loses one slot in 17 (2.125 cycles a round).
-     - ``+test=scrub`` (planned)
+     - ``+test=scrub`` (bank 0 kept taken, both bounds)
    * - R4
      - A TXWR held under response backpressure while its thread commits, begins and commits again.
        The one-bit epoch matches again when it writes back, so it counts in a transaction that never wrote the line.
      - medium
      - Requests are processed in acceptance order, and a begin or commit waits for the thread's earlier-accepted updates, so no update crosses two flips.
        The marking of stale updates in the first plan is no longer needed.
-     - ``+test=backpressure``, ``+test=race`` (planned), pipeline model (planned)
+     - ``+test=victims``, ``+test=backpressure``, pipeline model
    * - R5
      - ``rst_n`` in mid-traffic leaves a ``W`` bit at the epoch that the thread starts at after reset, and a later READ aborts a transaction that never wrote the line.
        At power-up random ways are valid.
@@ -50,82 +51,104 @@ Bench runs are named by their plusargs, and "planned" marks a test or run that i
      - high
      - An init walk writes zeros into every set after each ``rst_n`` (512 cycles), with every ready low and begins refused.
        The macro is simulated with our own overwriting model, named as its model.
-     - ``+test=reset`` (planned), four-state simulation script (planned)
+     - ``+test=reset``, ``make four-state``
    * - R6
      - An INVAL aborts thread 5, and the core, not yet seeing ``tx_abort[5]``, pulses ``tx_commit[5]`` one cycle later.
        The commit flipped the epoch back, and the aborted transaction's bits counted again.
      - medium
      - A commit or abort of an inactive thread has no effect.
        The interface states the window, with commit winning in the same conflict cycle and an abort two conflict cycles earlier ending the transaction first.
-     - ``+test=race`` (planned)
+     - ``+test=race``
    * - R7
      - A clock tree rooted at the centre runs from the northeast pin to the register centre and back up to SRAM 0's clock pin, 440 um against 206 um along the north edge.
        Insertion at SS was estimated at 320 to 420 ps against the 350 ps target.
      - medium
      - The trunk runs west along the north edge over the SRAM row on M6 and M7, with a spine down each pair channel and the SRAM clock pins on the register tree.
-     - clock skew and insertion script after the first tree (planned)
+     - clock skew and insertion check after the first tree (planned)
    * - R8
-     - The ring pins and station were put at a middle channel, but with four pairs across 224 um the middle of the north edge is where SRAM 3 and SRAM 4 meet back to back.
+     - The ring pins and station were put at a middle channel, but with four pairs across the core the middle of the north edge is where SRAM 3 and SRAM 4 meet back to back.
      - low
-     - The ring pins sit above channel 1 and the station below it.
-     - floorplan target script (planned)
+     - The ring pins sit above channel 1, where the row leaves room for them.
+     - ``make check-floorplan`` (31 passed in p03)
    * - R9
      - Writing the response queue in the conflict cycle puts the final aborted mask, the wire of about 100 um to the west edge and the queue's write steering into the one-cycle loop, about 120 ps at SS.
      - medium
      - The response is formed from the registered conflict results one cycle later, and snoop latency becomes 6 or 7 cycles.
-     - ``+test=latency`` (planned), placed timing of the conflict stage at SS
+     - ``+test=latency`` (``snoop_latency`` 7), placed timing at SS (p03, +95.8 ps with ideal clocks)
    * - R10
      - An INVAL in bank 0 that hits thread t's read set, an EVICT in bank 1 that drops t's write-set line, and t's commit meet in one conflict cycle.
        A pipeline model with one bank and one thread per core never builds this state.
      - medium
      - The pipeline model has two banks, two cores of two threads each, and three lines of which two share a set.
-     - ``make model`` (planned), ``+test=conflicts`` (planned)
+     - pipeline model, ``+test=race``, ``+test=conflicts``
    * - P1
      - An accepted FILL of line L waits behind a busy bank, and a later snoop of L to another slot issues first.
        The snoop's presence misses the core that is receiving the line.
      - high
      - Requests are processed in acceptance order, with in-order issue.
-     - ``+test=race`` (planned), pipeline model (planned)
+     - ``+test=victims``, pipeline model
    * - P2
      - A READ gives another agent a copy of a line that core 0 holds, and core 0's thread then sends TXWR of that line.
        The TXWR crossed the READ on its way to the L1 and records ``W`` on a valid line, so another agent holds a copy of a line in the thread's write set and nothing aborts.
      - high
-     - A READ sets ``Q`` for every present core, and the L1 acknowledges it with FILL.
+     - A READ sets ``Q`` for every present core, and the L1 acknowledges it with ACK.
        A TXWR that finds ``P`` and ``Q`` set aborts with READ_HIT_WRITE_SET and sets nothing.
-     - ``+test=conflicts`` (planned), message model (planned)
+     - ``+test=victims``, ``+test=conflicts``, message model
    * - P3
      - A commit takes effect ahead of its thread's queued update, which would have aborted the thread.
        The update then finds the thread inactive, its abort is lost, and the core takes a conflicting transaction as committed.
      - high
      - A begin or commit takes effect only after the conflict cycles of the thread's earlier-accepted updates, and ``tx_committed`` reports each commit.
-     - ``+test=race``, ``+test=backpressure`` (planned)
+     - ``+test=victims``, ``+test=race``, ``+test=backpressure``, pipeline model
    * - P4
      - A run of victims fills a core's four-entry recall table.
        With the overflow count, either a recalled line goes untracked and a stale TXWR sets ``W``, or the count never returns to zero and every later TXRD and TXWR of that core aborts.
      - high
      - Only FILL allocates, and a TXRD or TXWR that finds its core's presence clear aborts.
        The recall table and its count are removed.
-     - ``+test=victims``, ``+test=evictions`` (planned), message model (planned)
+     - ``+test=victims``, ``+test=conflicts``, message model
    * - P5
      - The response queue is full of recalls, the mesh stop waits for an L1 to take a recall, the L1 waits for ``upd<c>_ready`` to send an update, and the slice holds that ready low because it has no response place.
      - high
      - The interface requires the mesh stop and the L1s to take recalls and invalidations without waiting for their own updates, and ``snp_rsp_ready`` never waits for ``upd<c>_ready``.
        An L1 keeps an unsent EVICT as a mark in its line's tag.
        The message model has finite buffers.
-     - message model deadlock check (planned), ``+test=backpressure`` (planned)
+     - message model deadlock check, ``+test=backpressure``
    * - C1
      - The plan preferred a victim way without live transactional bits.
        Whether a bit is live depends on aborts raised earlier in the same conflict cycle, which the compare stage cannot see without bringing the merge across the band into the loop.
      - medium
      - The victim in a full set is chosen by the replacement bit alone, with an invalid way taken first.
        The cost is more CAPACITY aborts in full sets.
-     - ``+test=victims`` (planned)
+     - ``+test=victims``
    * - C2
      - In-order issue ends a slot at the first head that breaks the port order.
        When ``upd2``'s head was accepted before ``upd1``'s, ``upd1`` waits a slot although its bank is free.
      - low
      - None.
        It is the cost of processing in acceptance order (P1), and sustained traffic keeps the heads aligned.
-     - ``+test=workload``, ``+test=backpressure`` (planned)
+     - ``+test=workload``, ``+test=backpressure``
+   * - C3
+     - The replacement bit moved only for a TXRD or TXWR of an active thread.
+       The bank decides the bit in the conflict cycle from its own compare, so when an earlier request of the same conflict cycle aborted the thread, the bank still moved the bit and the sequential order did not.
+       In a full set the next FILL then took a different victim and recalled a different line.
+     - medium
+     - A TXRD or TXWR that hits a way with its core's ``P`` set moves the replacement bit whether or not the thread is active and whether or not it sets its bit.
+       The interface states it so, and the reference model follows it.
+     - ``+test=victims``, ``+test=conflicts``
+   * - M1
+     - The message model's counterexample: a FILL sent to acknowledge a READ arrives after an INVAL and after the pending-only way was taken as a victim without a recall.
+       It misses and allocates the line again with the core present, a later TXRD sets ``R`` in place of aborting, and the transaction commits although another core wrote the line after the read.
+     - high
+     - The acknowledgement is its own update, ACK (code 4) on a 3-bit op, which clears the core's ``Q`` on a hit with its ``P`` set and otherwise changes nothing.
+       It never allocates and never moves the replacement bit.
+       Keeping pending ways as victims was tried in the model and deadlocks.
+     - message model, directed case in ``+test=victims``, ``+test=conflicts``
+   * - M2
+     - A TXRD of thread t misses and aborts t with CAPACITY in conflict cycle k, and ``tx_commit[t]``, sampled before, also takes effect in k.
+       Commit wins, the abort is lost, and the transaction commits with a read that was never tracked.
+     - high
+     - A begin or commit takes effect in the first conflict cycle strictly after the conflict cycle of every earlier-accepted update of its thread.
+     - pipeline model, ``+test=victims`` (TXRD held behind a busy bank and under backpressure while its thread commits), ``+test=race``
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

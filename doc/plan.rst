@@ -11,7 +11,7 @@ Eight ``fakeram_256x128`` SRAMs hold the tags, one bank each, and about 48,000 s
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - item
      - value
@@ -24,12 +24,19 @@ Eight ``fakeram_256x128`` SRAMs hold the tags, one bank each, and about 48,000 s
    * - snoop latency
      - 6 or 7 cycles from acceptance without contention
    * - read signature
-     - ``SIG_BITS`` = 512 per thread, in four hashed partitions
+     - ``SIG_BITS`` = 320 per thread, four hashed partitions of 80 bits
+   * - response queue
+     - 20 places
    * - size
-     - about 48,000 cells as placed, core of about 224 um by 150 um at 52% utilization
+     - 47,898 placed cells (run p03)
+   * - core
+     - 230.688 um by 153.360 um, 52.2% utilization with scan twins at the floorplan (run p03)
 
 Units
 -----
+
+The counts by unit are estimates, because no recorded run counts the units separately.
+The totals below them are measured.
 
 .. list-table::
    :header-rows: 1
@@ -37,51 +44,106 @@ Units
 
    * - module
      - job
-     - cells (estimate)
+     - cells
    * - ``sf_frontend``
      - snoop queue and four update queues, acceptance order, signature hash, in-order issue, response credits
-     - 3,200
+     - 3,200 (estimate)
    * - ``sf_bank`` (x8)
      - SRAM wrapper, bypass, tag compare, entry update, write-back register, scrub walker
-     - 14,000
+     - 14,000 (estimate)
    * - ``sf_conflict``
      - signature read, merge in processing order, thread state, begin and commit wait, aborts and commits
-     - 1,800
+     - 1,800 (estimate)
    * - ``sf_signature`` (x8, in ``sf_conflict``)
      - one thread's read signature in flops, four partitions
-     - 22,000
+     - 15,100 (estimate, see below)
    * - ``sf_response``
-     - 16-entry response queue, beats of two recalls and one snoop response
-     - 4,000
+     - 20-place response queue with the late select on ``snp_rsp_ready``, beats of two recalls and one snoop response
+     - 5,500 (estimate, see below)
    * - ``sf_scrubber``
      - init walk after reset, scrub passes, busy threads
-     - 600
+     - 600 (estimate)
    * - ``sf_ring_station``
      - ring station on ``ring_clk``, handshake to the CSRs
-     - 1,200
+     - 1,200 (estimate)
    * - ``sf_csr``
      - ID, control, status, config and abort counters on ``clk``
-     - 1,500
+     - 1,500 (estimate)
    * - ``sf_sram``, ``sf_clock_gate``, ``sf_sync``
      - wrappers for the macro, the ICG and the synchronizer
      - counted in their users
-   * - total
+   * - sum of the estimates
      -
-     - 48,300, about 49,800 with placement buffers
+     - 42,900
+   * - synthesized at ``SIG_BITS`` = 320
+     - with 8,860 flops
+     - 45,044 (p03)
+   * - placed and repaired, without taps
+     -
+     - 47,898 (p03)
 
-The earlier plan had a recall table (``sf_recall``, about 2,500 cells) that kept recalled lines until the core's EVICT.
+The signature estimate is the earlier 22,000 cells at 512 bits less the 6,856 placed cells that run p02 measured between 512 and 320 bits.
+The response queue estimate is the earlier 4,000 cells for 16 places plus the 1,500 cells that the four extra places and the late select added in p02.
+The others are unchanged from the earlier plan.
+
+An earlier plan had a recall table (``sf_recall``, about 2,500 cells) that kept recalled lines until the core's EVICT.
 It is gone, because only FILL allocates a way and a TXRD or TXWR that finds its core's presence clear aborts the thread.
-Its cells go to the signatures, which are the one size we can move.
 
-``SIG_BITS`` (per thread, 256 to 768 in steps of 64) is set after the first synthesis to the value that comes nearest 48,000 cells as placed.
-One step of 64 moves about 2,750 cells (22,000 cells for eight steps at 512).
-It changes only the rate of false signature hits and has no effect on throughput.
-On the estimates above 448 would come slightly nearer than 512, but the signature estimate alone spans 22,000 to 25,000 cells, which is more than a step.
-The value therefore stays 512 until trial synthesis sets it.
+Signature size
+^^^^^^^^^^^^^^
+
+``SIG_BITS`` (per thread, 256 to 768 in steps of 64) is the one size we can move.
+It changes only the rate of false signature hits and has no effect on throughput, so we set it to the value that places nearest 48,000 cells.
+Trial synthesis and placement with the same flow gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SIG_BITS``
+     - response queue
+     - synthesized cells
+     - placed cells
+     - run
+   * - 320
+     - 16 places
+     - 43,582
+     - 46,380
+     - p02
+   * - 384
+     - 16 places
+     - 46,564
+     - 49,183
+     - p02
+   * - 448
+     - 16 places
+     - 48,842
+     - 51,675
+     - p02
+   * - 512
+     - 16 places
+     - 50,199
+     - 53,236
+     - p02
+   * - 384
+     - 20 places
+     -
+     - 50,755
+     - p02
+   * - 320
+     - 20 places
+     - 45,044
+     - 47,898
+     - p03
+
+A step of 64 bits moved between 1,600 and 2,800 placed cells, the most at the small sizes.
+With 16 places 384 came nearest.
+The 20-place queue added about 1,500 cells, which made 320 the nearest size (102 cells under 48,000, against 2,755 over at 384).
+``SIG_BITS`` is therefore 320, each partition has ``N`` = 80 bits, and the index is the 12-bit hash of the Frome-SF interface (Read signatures) modulo 80.
+CONFIG reads 5.
 
 The count is taken after placement and its repair.
 The hold buffers on the SRAM inputs come after the clock tree and are recorded apart.
-The SRAM needs 50 ps of hold plus 8 ps of uncertainty at every corner against about 35 ps of flop clock-to-output at FF, and we expect 1,000 to 3,000 of them.
+The SRAM needs 50 ps of hold plus 8 ps of uncertainty at every corner against about 35 ps of flop clock-to-output at FF, and we estimate 1,000 to 3,000 of them.
 
 Addresses and entries
 ---------------------
@@ -157,7 +219,8 @@ The walk takes 256 slots, or 512 cycles.
 Every ready stays low and every begin is refused with BUSY until it ends.
 
 The kit's behavioural model of ``fakeram_256x128`` ORs the write data into the addressed word.
-With it a bit once set can never be cleared, and zeros written over X stay X. Neither the walk nor an entry update could be simulated with it.
+With it a bit once set can never be cleared, and zeros written over X stay X.
+Neither the walk nor an entry update can be simulated with it.
 We simulate the macro with our own model behind ``sf_sram``, which overwrites the word.
 It is named as the macro's model in the sign-off configuration, and the RTL, the netlists and the four-state run all see the same array.
 
@@ -177,7 +240,7 @@ Cycles below count from the issue cycle ``i``.
      - work
    * - ``a``
      - accept
-     - handshake, input queue, acceptance stamp
+     - handshake, input queue, acceptance order
    * - ``i``
      - issue
      - in-order prefix chosen, response places reserved, set and tag registered at the bank, signature indexes registered
@@ -200,26 +263,29 @@ Cycles below count from the issue cycle ``i``.
 A request accepted in cycle ``a`` with nothing ahead of it issues in ``a+1`` or ``a+2``, whichever is an issue cycle.
 Its response is offered from ``i+5``, and a snoop without contention is answered 6 or 7 cycles after acceptance.
 This meets the limit of 7 with no cycle to spare, and no stage can be added.
+``+test=latency`` measures ``snoop_latency`` 7.
 
 Issue
 ^^^^^
 
 Requests are processed in the order in which they were accepted, and requests accepted in the same cycle are ordered snoop first, then ``upd0`` to ``upd3``.
-The front end keeps that order by issuing in order.
-In each issue cycle it looks at the heads of the five input queues in acceptance order and issues the longest prefix of them for which every one of these holds:
+The front end keeps that order in a FIFO of port ids and issues in order.
+In each issue cycle it issues the longest prefix of that FIFO for which every one of these holds:
 
-* the port ids rise strictly within the slot (snoop 0, ``upd0`` 1 to ``upd3`` 4), which makes the processing order within a slot the port order,
+* the port ids rise strictly within the slot (snoop 0, ``upd0`` 1 to ``upd3`` 4),
 * the banks are distinct,
 * the response queue has a place for each snoop and FILL of the prefix,
 * no bank of the prefix is taken by its walker in this slot.
 
-The first head that fails ends the slot, and every request behind it waits for the next issue cycle.
+The first request that fails ends the slot, and every request behind it waits for the next issue cycle.
+Because the prefix is in acceptance order and its ports rise, the port order within a slot is also the acceptance order, and the conflict stage can merge a slot in port order.
 When the heads are misaligned (a later port's head accepted before an earlier port's), the slot ends early and a slot is lost.
 We accept that cost, because issue out of acceptance order would let a snoop overtake an accepted FILL of the same line.
 With the heads aligned, as in a sustained workload, five requests issue every slot.
 
 The issue stage runs from the queue heads in the southern band to the SRAM address pins at the north, about 150 um.
-We estimate it at about 0.6 ns including the SRAM's 50 ps setup, well inside the cycle.
+We estimated it at about 0.6 ns including the SRAM's 50 ps setup.
+In p03 the worst ``clk`` path of the block ends in the front end's order FIFO (from ``snp_req_valid``, +95.8 ps).
 
 Banks and the bypass
 ^^^^^^^^^^^^^^^^^^^^
@@ -237,26 +303,54 @@ The bank forms the new set from its own compare results and never waits for the 
 A bit written for a thread that an earlier request of the same slot aborts carries the old epoch and so never counts.
 Every write-back also clears the stale ``R`` and ``W`` bits of its set.
 
+The replacement bit is decided the same way, in the bank and without the merge.
+A TXRD or TXWR that hits a way with its core's ``P`` bit set moves the bit to the other way whether or not the thread is active and whether or not it sets its own bit.
+The bank cannot know in its cycle that an earlier request of the same conflict cycle has aborted the thread, so the Frome-SF interface (Updates) states the rule without the thread's state, and the sequential order gives the same bit.
+A FILL moves the bit unless it waits for the core's EVICT (``P`` clear and ``Q`` set), and an ACK never moves it.
+The victim in a full set is chosen by the replacement bit alone, with an invalid way taken first.
+
 Response queue
 ^^^^^^^^^^^^^^
 
 A snoop makes one entry, and a FILL makes one when it takes a valid victim.
 The front end reserves a place at issue for every snoop and every FILL of the slot.
-The bank releases a FILL's place at compare when it takes no valid victim.
+The bank releases a FILL's place at compare when it takes no valid victim, and the front end counts it free from the third issue cycle after the FILL's own.
 
-Places are counted when the front end chooses a slot.
-At that point the two earlier slots can still hold their reservations, the one issued two cycles before being in compare and the one issued four cycles before being written.
-That is up to ten places.
-The beat at the head is counted until the cycle after it is taken, one more place when it has no recall.
-Hence 11 places are needed for issue never to wait on a queue that drains every cycle, as finding R1 of the design review showed.
-With recalls the head beat holds up to three places, which makes 13.
-We take 16, which also gives 4-bit pointers.
+The front end reads a registered count of free places.
+The queue forms it in the cycle before each issue cycle, after that cycle's beat has left.
+The worst sustained case is a snoop and four FILLs with valid victims in every slot, with ``snp_rsp_ready`` high.
+At that point the count must cover these places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - held by
+     - places
+   * - the slot issued four cycles earlier, which writes its entries in the issue cycle itself
+     - 5
+   * - the slot issued two cycles earlier, in its read stage
+     - 5
+   * - the four recalls of the slot issued six cycles earlier, whose snoop response has just left
+     - 4
+   * - the slot about to issue
+     - 5
+   * - total
+     - 19
+
+We take 20 places.
+The first revision took 16, from a count that left out the slot being issued and allowed for at most three undrained entries.
+With 16 the workload with a victim on every update ran at 2.5 cycles a round (p02), and with 20 ``+test=workload`` measures ``round_cycles`` 2.000 with four recalls a round.
 
 A beat takes from the head of the queue up to two recalls and then at most one snoop response.
 A recall behind a snoop response waits for the next beat.
 At full rate each slot makes a snoop response followed by up to four recalls, and the queue holds S R R R R S R R R R and so on.
 After the first beat ({S}) the beats are {R R} and {R R S} in turn.
 Each slot's five entries leave in two beats, one per cycle, and four recalls a round are sustained while ``snp_rsp_ready`` stays high.
+
+The first placement (p01) had its worst path from ``snp_rsp_ready``, which arrives 680 ps into the cycle, through the beat size into the free-place sum and the shift of every entry (-27 ps).
+The queue now forms both next states, for a beat that waits and for one that leaves, from registered state, and ``snp_rsp_ready`` only selects between them in front of each register.
+The ports were unchanged cycle by cycle over 2,000,000 compared cycles, and no path from ``snp_rsp_ready`` is among the worst since.
 
 Conflict stage and timing
 -------------------------
@@ -267,15 +361,15 @@ The state written at the end of conflict cycle ``k`` qualifies the next slot's c
 It starts at these registers:
 
 * the result registers of the five requests (hit, presence, abort mask and cause, signature mask and indexes, recall), written at the end of compare,
-* the snoop's signature index registers, carried from issue,
+* the snoop's signature index registers, pre-decoded into one-hot pairs of index bits and registered in the compare cycle,
 * the thread state (active, epoch, waiting begin and commit),
-* the 8 x ``SIG_BITS`` signature flops.
+* the 8 x 320 = 2,560 signature flops.
 
 It contains the signature read of each thread and partition, the AND of the four partitions, the merge of up to five requests in processing order (the first request to abort a thread gives the cause, and each snoop gets its own aborted mask), commit wins, and the begin and commit that take effect.
-It ends at the thread's active and epoch registers, ``tx_abort``, ``tx_abort_cause`` and ``tx_committed``, the snoop's aborted mask for the queue stage, and the signature insert flops.
+It ends at the threads' active and epoch registers, ``tx_abort``, ``tx_abort_cause`` and ``tx_committed``, the snoop's aborted mask for the queue stage, and the signature insert flops.
 
-The signature clear at the end of a transaction is taken from the registered flip one cycle later, which keeps a fanout of 512 flops per thread out of the loop.
-No begin can follow within 512 cycles, and the late clear is never seen.
+The signature clear at the end of a transaction is taken from the registered flip one cycle later, which keeps a fanout of 320 flops per thread out of the loop.
+The clear lands in the cycle between two conflict cycles, and lookups are qualified by the thread being active, so the late clear is never seen at the ports.
 
 The budgets below are estimates from the kit's SS LVT Liberty at light load (about 30 to 50 ps a gate, 67 ps flop clock-to-output, 23 ps setup) and the platform's wire RC (about 20 ohm and 0.18 fF per um on M4 and M5).
 The SRAM's figure comes from its one typical view, and sign-off derates such an instance by 10% in place of the 5% on cells and nets.
@@ -322,7 +416,7 @@ Conflict stage, from the index and result registers to the thread and abort regi
      - 70
    * - index fanout to the eight signatures (buffer tree, about 60 um)
      - 80
-   * - 128:1 read of each partition (``N`` = 128 at ``SIG_BITS`` = 512)
+   * - 80:1 read of each partition, four levels of one-hot 4:1 selects (estimated for 128:1 and kept as a bound)
      - 180
    * - wire from the signature arrays to the conflict logic, about 40 um
      - 30
@@ -341,22 +435,45 @@ Conflict stage, from the index and result registers to the thread and abort regi
    * - total, against 1,210 available
      - 798, margin 412
 
-At ``SIG_BITS`` = 768 (``N`` = 192) the partition read gains a level, about 45 ps.
+At ``SIG_BITS`` = 768 (``N`` = 192) the partition read would gain a level, about 45 ps.
 The thread state also reaches the eight banks for the next compare, but it starts at a register and arrives about 170 ps into the cycle, ahead of the SRAM data.
 
-Both stages fit on these estimates.
-The compare stage has the smaller margin and rests on the typical-only SRAM view.
-The conflict stage remains the main risk, because it cannot be pipelined, its inputs come from every bank and all 4,096 signature flops, and its clock comes from the far corner.
-Placed timing at SS replaces these figures.
+Placed timing at SS with ideal clocks and estimated parasitics confirms that both stages fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``SIG_BITS``
+     - WNS / TNS (ps)
+     - worst ``clk`` path
+   * - p01
+     - 512
+     - -27.0 / -1,255.9
+     - ``snp_rsp_ready`` into the response queue's free-place sum
+   * - p02
+     - 384
+     - +96.8 / 0
+     -
+   * - p03
+     - 320
+     - +95.8 / 0
+     - ``snp_req_valid`` into the front end's order FIFO
+
+The paths of the ring crossing, bounded to 1,250 ps, have +704 ps or more in p03.
+The conflict stage remains the main risk after the clock tree, because it cannot be pipelined, its inputs come from every bank and all 2,560 signature flops, and its clock comes from the far corner.
+Skew, hold and routed parasitics are not in these figures.
 
 Transactions, epochs and scrubbing
 ----------------------------------
 
 Each thread has an active bit, an epoch bit, a waiting begin or commit, and a busy bit while its last scrub is unfinished.
-``tx_begin[t]`` and ``tx_commit[t]`` are sampled at the end of cycle ``s`` and take effect in the first conflict cycle ``k`` after the conflict cycles of every update of the thread accepted in ``s`` or earlier.
+``tx_begin[t]`` and ``tx_commit[t]`` are sampled at the end of cycle ``s`` and take effect in conflict cycle ``k``, the first conflict cycle strictly after the conflict cycles of every update of the thread accepted in ``s`` or earlier.
 The thread's core has ``upd<c>_ready`` low from ``s+1`` to ``k``, and no later update of that core can slip in ahead.
 A commit raises ``tx_committed[t]`` in ``k+1``, and a refused begin raises ``tx_abort[t]`` with BUSY in ``k+1``.
 A commit and an abort of the same thread in one conflict cycle resolve as commit wins in this base revision.
+That is why the wait must end strictly after the update's conflict cycle.
+If a commit could take effect in the same cycle as its thread's last update, a CAPACITY abort raised by that update would lose to the commit (see Model findings).
 The ECO adds a commit-pending flop per thread so that the abort wins when the snoop was accepted before the commit.
 
 A commit or an abort flips the thread's epoch, which removes its read and write set at once.
@@ -431,58 +548,77 @@ Clocks, resets and modes
 
 In shift mode ``scan_en`` is 1 and both clock ports carry the 100 MHz tester clock.
 There are eight chains, each within one clock domain, and chain 7 is the ring domain.
+``scan_out`` is 0 in the RTL until the chains are stitched after placement.
 Every clock gate is an ICG behind ``sf_clock_gate`` with its test enable on ``scan_en``.
-Every register uses a synchronous reset from its domain's synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
+Registers with a reset use a synchronous reset from their domain's synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
 
-Reset lengths
-^^^^^^^^^^^^^
+Resets
+^^^^^^
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, and each passes a two-flop synchronizer (``sf_sync``) in its own domain.
-The synchronized reset forces every output and ready of the domain low at once, and the registers apply it at the next edge.
-The clock gates' enables are forced on by the reset, and the ICG latch passes that within the same cycle.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins.
+Each passes a two-flop synchronizer (``sf_sync``, plain flops without reset) in its own domain, and the synchronized reset is the synchronous reset of that domain.
+Nothing is forced low combinationally.
+Every valid and ready, ``tx_abort``, ``tx_abort_cause``, ``tx_committed`` and ``ring_out_valid`` is a register that the reset clears, or such a register ANDed with another signal (``upd<c>_ready``).
+Each goes low at the first edge at which the synchronized reset is high.
 
-For the reset to act at all, the first synchronizer flop must sample the low cleanly on at least one edge.
-An edge at either end of the pulse can be lost to metastability, so three edges must fall inside it, which needs a little over two cycles.
-Nothing behind the synchronizer needs the pulse to be longer, since one edge resets every register.
-The interface states 4 cycles of each clock, which covers this with a cycle to spare.
+These registers have no reset:
+
+* the response payload registers, which are clock-gated and hold their last value, so the payload outputs have no meaning while their valid is low,
+* the CSR read data, so that a read acknowledged just before ``rst_n`` still hands its value to the ring station,
+* the ring station's held request fields and its frame position, which follows the input through ``ring_rst_n`` so that a frame cut by the reset is not taken apart as two new frames,
+* the synchronizers, including the two of the CSR handshake.
+
+A gated register that the reset must reach has the reset in its gate's enable (the banks' result registers, and the signatures, whose clear includes the reset).
+
+The latencies follow from the two flops.
+The first flop can go metastable at the first edge after a pin changes, and then takes the new level one edge later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
-   * - item
-     - ``rst_n`` (``clk`` cycles)
-     - ``ring_rst_n`` (``ring_clk`` cycles)
-   * - edges inside the low (one lost at each end, one clean)
-     - 3, just over 2 cycles
-     - 3, just over 2 cycles
-   * - from the fall to the reset taking hold (lost edge, two flops)
+   * - event
+     - first edge clean
+     - first edge lost
+     - Frome-SF interface
+   * - ``clk`` outputs low after ``rst_n`` falls
+     - 3rd edge
+     - 4th edge
+     - within 4 cycles
+   * - ``clk`` edges still in reset after ``rst_n`` rises
+     - 2
      - 3
-     - 3
-   * - applying it at the registers
-     - 1
-     - 1
-   * - longer pulse needed by the CSR handshake
-     - none
-     - none
-   * - minimum length stated by the interface
-     - 4
-     - 4
+     - outputs 0 for up to 4 cycles, then the walk
+   * - ``ring_out_valid`` low after ``ring_rst_n`` falls
+     - 3rd edge
+     - 4th edge
+     - within 3 cycles
+   * - ring words lost after ``ring_rst_n`` rises
+     - those at the first 2 edges
+     - those at the first 3 edges
+     - 2 cycles
 
-The handshakes need no more than that.
+The ``rst_n`` figures of the interface allow for the lost edge, but the ring figures hold only when the first edge samples cleanly (see Status).
+The bench has no metastability, so it sees the clean case.
 
-* ``rst_n`` clears the acknowledge and the ``clk`` side of the CSR handshake in one edge.
+For the reset to act at all, the first synchronizer flop must sample the low cleanly on at least one edge.
+An edge at either end of the pulse can be lost to metastability, so three edges must fall inside it, which needs a little over two cycles.
+One edge with the synchronized reset high resets every register that has a reset, so nothing behind the synchronizer needs a longer pulse.
+The interface states 4 cycles of each clock, which covers this with a cycle to spare.
+
+After ``rst_n`` is released, the scrubber's init walk takes 512 cycles with every ready low.
+The interface bounds the whole time to the first ready at 530 cycles after the rise, and ``+test=reset`` checks that bound.
+
+The handshakes need no longer pulse.
+
+* ``rst_n`` clears the acknowledge and the ``clk`` side of the CSR handshake in one edge, and the side arms again only after it has seen the request low.
   An access open at the time gets no acknowledge during the reset or the 512-cycle walk after it (128 ``ring_clk`` cycles), so the ring station's 6-cycle window runs out and it answers with the error bit.
-  An acknowledge that the station has already seen completes normally.
-  The held read data is not cleared by ``rst_n``, and the data that the station takes is that of the access.
-* ``ring_rst_n`` clears the station's request, its frame delay line and its frame state in one edge.
+  An acknowledge that the station has already seen completes normally, with the unreset read data of the access.
+* ``ring_rst_n`` clears the station's request, its busy and done state and its delay line in one edge.
   The ``clk`` side sees the request fall within 3 ``clk`` cycles, less than one ``ring_clk`` cycle, and drops its acknowledge.
   The station's acknowledge synchronizer is not reset and shows the true level again 2 ``ring_clk`` cycles later.
-  A new request needs a whole frame after the release (2 ``ring_clk`` cycles) and is raised only while the synchronized acknowledge is low.
-  A stale acknowledge cannot complete it.
+  A new request is accepted only while the synchronized acknowledge is low, so a stale acknowledge cannot complete it.
 
-The synchronizer adds its latency at both ends.
-With the first edge lost and two flops, the outputs are low within 3 cycles after the fall, and they stay low for up to 3 cycles after the rise, plus the walk for ``rst_n``.
 At power-up both resets are asserted, and the unreset synchronizers take the other side's reset value within two edges.
 
 Ring to CSR crossing
@@ -493,6 +629,7 @@ The request passes a two-flop synchronizer into ``clk`` and the acknowledge one 
 The station holds write, address and write data from raising the request until it sees the acknowledge, and the CSR side holds the read data from raising the acknowledge until it sees the request fall.
 The held data paths are bounded by a maximum delay of 1.25 ns without a hold check, and a synchronized request acts at least one full period after its first flop captures.
 The data has settled by then.
+In p03 these paths have +704 ps or more.
 
 Every frame leaves 8 ``ring_clk`` cycles after its first word arrived.
 The response's first word must therefore be formed in the seventh cycle, which leaves the station 6 cycles after the second word to see the acknowledge.
@@ -516,90 +653,75 @@ Counted from the edge that takes the second word:
      - 4 to 5
 
 The return phase takes about as long, and the handshake is idle again up to 7 ``ring_clk`` cycles after the second word.
+The interface therefore asks for requests with hop count 0 at least 10 ``ring_clk`` cycles apart, and one that comes while the previous access is open gets an error response and is not done.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.5:1, wider than tall.
-Standard cells with scan take about 6,100 um2 and the eight SRAMs 8 x 16.72 x 84 = 11,236 um2, 17,336 um2 together.
-At 52% utilization the core needs about 33,340 um2, and at 1.5:1 that is about 224 um by 150 um (33,600 um2, 51.6%).
-The floorplan script snaps the outline to the row grid (0.27 um rows, 0.054 um sites).
+The outline is a rectangle of 1.5:1, wider than tall.
+At ``SIG_BITS`` = 320 the standard cells take 7,219 um2 with their 8,860 flops counted as scan twins, and the eight SRAMs take 8 x 16.72 x 84 = 11,236 um2, 18,455 um2 together (p03).
+At 52% utilization the core needs 35,490 um2, and at 1.5:1 that is 230.7 um by 153.8 um.
+These are the outline's set values, and the floorplan script derives them again from each netlist.
+
+The script snaps the outline to the grid.
+The width is four SRAM pairs of 1,068 sites (0.054 um) each, 4 x 57.672 = 230.688 um.
+The height is the SRAM row of 312 rows (0.27 um) above a band of 32 steps of 2.16 um, which keeps the SRAMs' lower edge on a row and on an M4 track, 84.24 + 69.12 = 153.360 um.
+The core of 35,378 um2 is at 52.2% with scan twins, and 53.1% after taps and repair in p03, against a limit of 62% for placement.
 
 SRAM row
 ^^^^^^^^
 
-The eight SRAMs stand in one row flush with the north edge, as four facing pairs.
+The eight SRAMs stand in one row along the north edge, as four facing pairs.
 The SRAM's pins are all on its west edge on M4, with ``clk`` at its top.
 The west SRAM of each pair is mirrored (MY) and both pin edges face the pair's channel.
 The pairs meet back to back, with SRAM 0 at the west edge and SRAM 7 at the east edge.
-Each pair takes 2 x 16.72 um plus its channel across a quarter of 224 um, which leaves (224 - 133.76) / 4 = 22.56 um for each channel.
+The east SRAM of a pair stands at the last site that fits inside the pair, and the channel between the pin edges is 24.2 um wide.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM
-     - lower left x (um)
-     - orientation
-     - channel
+   * - pair
+     - SRAMs (MY, R0)
+     - pair starts at x (um)
+     - channel starts at x (um)
    * - 0
-     - 0.00
-     - MY
-     - 0 (16.72 to 39.28)
+     - 0, 1
+     - 0.000
+     - 16.720
    * - 1
-     - 39.28
-     - R0
-     - 0
+     - 2, 3
+     - 57.672
+     - 74.392
    * - 2
-     - 56.00
-     - MY
-     - 1 (72.72 to 95.28)
+     - 4, 5
+     - 115.344
+     - 132.064
    * - 3
-     - 95.28
-     - R0
-     - 1
-   * - 4
-     - 112.00
-     - MY
-     - 2 (128.72 to 151.28)
-   * - 5
-     - 151.28
-     - R0
-     - 2
-   * - 6
-     - 168.00
-     - MY
-     - 3 (184.72 to 207.28)
-   * - 7
-     - 207.28
-     - R0
-     - 3
+     - 6, 7
+     - 173.016
+     - 189.736
 
-All SRAMs have their lower edge at y = 66 um and their upper edge at the north edge.
+Coordinates are from the lower left corner of the core.
+All SRAMs have their lower edge at y = 69.12 um, and their upper edge 0.24 um under the north edge of the core.
 Each SRAM brings 267 signal pins to its channel at a 0.288 um pitch.
 A channel takes 534, far below its M4 and M6 tracks.
 
-Southern band and units
-^^^^^^^^^^^^^^^^^^^^^^^
+Southern band
+^^^^^^^^^^^^^
 
-Below the row is a band 150 - 84 = 66 um tall across the full width.
+Below the row is a band 69.12 um tall across the full width.
+Placement is free within the band and the channels apart from a 2 um halo around each SRAM and the ECO region.
 
-* Bank ``b``'s logic sits in channel ``b / 2`` and just south of its SRAM, which keeps the SRAM pins and the bypass local.
-* The conflict unit sits in the middle of the band, with the eight signature arrays around it and the result registers next to it.
-* The snoop queue and the response queue sit at the west of the band, next to the mesh stop pins, with the issue logic east of them.
-* The update queues and the transaction input and abort registers sit along the south edge by their pins.
-* The ring station and the CSRs sit just below channel 1, under the ring pins.
-* The scrubber sits beside the conflict unit, which owns the busy bits.
-
-A region of about 10 um by 10 um beside the conflict unit is kept free of placement for the ECO.
-The ECO adds a commit-pending flop per thread and about 60 gates inside the loop, at most 200 instances, or roughly 25 um2.
-The scan chains pass through the transaction registers there, and the new flops join existing chains and clock leaves.
+The ECO region sits at the middle of the band.
+It holds twice the area of the ECO's 200 instances at the netlist's mean cell size (about 64 um2 at 0.16 um2 a cell), and placement may fill a fifth of it, which makes it about 9 um by 9 um.
+The ECO adds a commit-pending flop per thread and about 60 gates inside the loop, and its new flops join existing chains and clock leaves.
 
 Pins
 ^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 12 16 20
+   :widths: 12 44 10 12 22
 
    * - edge
      - ports
@@ -610,34 +732,35 @@ Pins
      - ``snp_req_*`` (53) and ``snp_rsp_*`` (117)
      - 170
      - M4, M6
-     - below SRAM 0, 66 um, about 0.8 um apart on each layer
+     - below SRAM 0
    * - south
-     - ``upd0_*`` to ``upd3_*`` (4 x 47) and ``tx_*`` (56)
-     - 244
-     - M5, M7
-     - full width, ``upd0``, ``upd1``, ``tx``, ``upd2``, ``upd3`` from west to east, about 1.8 um apart on each layer
+     - ``upd0_*`` to ``upd3_*`` (4 x 48) and ``tx_*`` (56)
+     - 248
+     - M5
+     - full width
    * - north
-     - ``ring_*`` with ``ring_clk`` and ``ring_rst_n``
-     - 36
-     - M5, M7
-     - above channel 1, about 1.25 um apart on each layer
+     - ``ring_clk``, ``ring_in_*`` and ``ring_out_*``
+     - 35
+     - M5
+     - above channel 1
    * - north
-     - ``clk``
-     - 1
-     - M7
-     - northeast corner
+     - ``clk``, ``rst_n`` and ``ring_rst_n``
+     - 3
+     - M5
+     - in the die margin east of SRAM 7
    * - east
-     - ``scan_en``, ``scan_in``, ``scan_out`` and ``rst_n``
-     - 18
+     - ``scan_en``, ``scan_in`` and ``scan_out``
+     - 17
      - M4, M6
      - below SRAM 7
 
-The counts come from the port widths and add to the 469 ports of the top.
-The SRAMs block M1 to M4.
-North pins can only sit above a channel, and ``clk`` above SRAM 7 uses M7.
+The counts come from the port widths and add to the 473 ports of the top.
+The south count is that of the 3-bit update op, and p03 placed the 2-bit op with 244.
+The SRAMs block M1 to M4, so north pins can only sit above a channel or beside the row.
+The floorplan fixes the edge and the span of each group, and the pin placer chooses the positions within it.
 
-Signals route on M1 to M7, and only M5 to M7 over the SRAMs.
-M8 and M9 are left to the cluster's grid.
+Signals route on M2 to M7, and only M5 to M7 over the SRAMs.
+M1 holds the cell pins and rails, and M8 and M9 carry supply only.
 
 Clock and power
 ---------------
@@ -650,7 +773,7 @@ An SRAM and the bank registers beside it are clocked together.
 The flow estimates clock wires with the layers' own resistance rather than the platform's single clock figure, which is more than twice that of M5.
 
 The targets are 80 ps of skew and 350 ps of insertion at SS, the figures of the cluster L2 on the same tap.
-Our own script measures both over every register and SRAM clock pin after the first tree.
+Our own script will measure both over every register and SRAM clock pin after the first tree.
 
 We do not root the tree at the centre.
 Finding R7 of the design review measured the path from the pin to the register centre and back up to SRAM 0's clock pin at 440 um, against 206 um along the north edge.
@@ -659,73 +782,232 @@ The power grid has these layers:
 
 * M1 and M2 rails along the rows,
 * M5 to M7 straps, with the M5 straps over the SRAMs joining their M4 supply pins,
-* the cluster's M8 and M9 straps, whose M9 feed points are the sources for static IR drop.
+* M8 and M9 straps, which stand for the cluster's grid and whose M9 feed points are the sources for static IR drop.
 
 The static drop is held to 3% of the supply on each rail (about 19 mV at 0.63 V), with 6 mW for each SRAM (about 9.5 mA) and the cells' power from the workload run's activity.
 What the cluster grid drops above the feed points is the integrator's share, since the drops of the levels add.
 
 LVT is the base flavour, for the flops and the clock tree too.
-SLVT is kept to at most 25% of cells, counted by our own script.
+SLVT is kept to at most 25% of cells, counted by our own check.
+Synthesis and repair used LVT only in p03.
 
 Verification
 ------------
 
 A SystemVerilog reference model serves as the scoreboard of the self-checking top-level testbench.
 It processes the accepted requests one at a time in acceptance order as the interface defines, and predicts every response, recall, abort, commit, register value and ring word.
-The bench checks values and order exactly, and checks cycles where the interface fixes them (latency without contention, the conflict cycle of a begin or commit, the ring's 8-cycle delay).
-The bench is written from the interface, apart from the RTL, and its list of runs is the authority.
-The runs planned are these.
+The bench checks values and order exactly, and checks cycles where the interface fixes them (latency without contention, the conflict cycle of a begin or commit, the ring's 8-cycle delay, the reset bounds).
+It is written from the interface, apart from the RTL.
+These are its runs, with the plusargs of the design description.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 36 64
 
    * - run
      - covers
-   * - ``+test=workload``
-     - sustained rounds of one snoop and four updates to distinct banks, with transactions, printing ``FIGURE round_cycles`` (at most 2.0) and giving the activity for power
-   * - ``+test=latency``
-     - snoops without contention, printing ``FIGURE snoop_latency`` (at most 7)
-   * - ``+test=conflicts``
-     - snoops against read sets, write sets and signatures, the READ acknowledged by FILL, and a snoop, an eviction and a commit of one thread in one conflict cycle
-   * - ``+test=evictions``
-     - EVICT of read-set and write-set lines, stale TXRD and TXWR after an INVAL or a recall
-   * - ``+test=victims``
-     - FILLs into full sets, four victims every round with ``round_cycles`` still at most 2.0
-   * - ``+test=race``
-     - begin and commit against updates and aborts in each cycle of the window, acceptance order against busy banks
-   * - ``+test=backpressure``
-     - ``snp_rsp_ready`` held low, a full response queue, recalls drained while updates wait, misaligned heads
-   * - ``+test=scrub``
-     - a fixed bank pattern with continuous commits, the pass bound, BUSY refusals and the 17,420-cycle grant
-   * - ``+test=reset``
-     - each reset alone and both together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a crossing, and an access in the first cycle after
-   * - ``+test=ring``
-     - frames and hop counts, the 8-cycle delay, CSR reads and writes, errors during reset and the walk
+   * - ``+test=workload +seed=1``
+     - 288 rounds of one READ and four FILLs to distinct banks, every FILL taking a valid victim, printing ``FIGURE round_cycles`` over 256 rounds (at most 2.0), then random traffic
+   * - ``+test=latency +seed=1``
+     - snoops without contention against held, written and read lines, alone or beside a TXRD or four FILLs, printing ``FIGURE snoop_latency`` (at most 7)
+   * - ``+test=conflicts +seed=1``, ``+test=conflicts +seed=2``
+     - random traffic with transactions, stale updates and ACKs, and begins and commits at quiet points
+   * - ``+test=victims +seed=1``
+     - a full response queue of recalls drained under random ready, stale TXRD and TXWR after a recall and after an INVAL, TXWR after a READ before the ACK, a snoop behind a FILL held by a busy bank, a TXRD held behind a busy bank or under backpressure while its thread commits, a TXWR held while its thread commits, begins and commits again, an ACK whose way was taken as a pending-only victim
+   * - ``+test=race +seed=1``
+     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), and an INVAL, a write-set EVICT and a commit in one conflict cycle
+   * - ``+test=scrub +seed=1``
+     - bank 0 kept taken by READ snoops so that its walker needs its forced slots, with the 8,704-cycle pass bound and the 17,420-cycle grant, then 60,000 cycles of a fixed bank pattern with continuous begins and commits
+   * - ``+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7``
+     - both resets at the minimum length from a random start state with accesses in the first cycles, each reset alone and both together in mid-traffic, each reset in every cycle of a CSR access, words lost in a long ring reset, the 530-cycle ready bound
+   * - ``+test=ring +seed=1``
+     - CSR reads and writes, read-only and unused addresses, the 10-cycle spacing of hop-0 requests, the counters and CONTROL, frames of every kind with ``clk`` traffic
+   * - ``+test=backpressure +seed=3``
+     - random traffic with ``snp_rsp_ready`` low for long stretches, stale updates, misaligned heads and random ring frames
+
+The ten runs passed in both simulators before the update op widened to 3 bits.
+``+test=victims`` now ends with a directed case of the message model's counterexample (an ACK whose way was taken as a pending-only victim), which has no recorded pass yet.
 
 ``make model`` runs the two Murphi models outside CI.
 The message model has the L1s, the mesh stop and the slice exchanging messages through finite buffers, treats any message that a state does not expect as an error, and checks that no write-set line leaves an L1 without an abort, that data and order hold, and that nothing deadlocks.
 The pipeline model runs the slice cycle by cycle with its tables and only the stalls and bypasses stated here, at two banks, two cores of two threads and three lines of which two share a set.
-Each runs in under five minutes, and each counterexample becomes a bench case.
+Each counterexample becomes a bench case.
 
-Our own scripts cover the scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, the port-trace match between the freeze revision and any restructured one, clock skew and insertion, utilization, the SLVT share, and the floorplan and scan targets (pin sides, keep-outs, macro orientation, chains, routing layers).
+Our own checks are make targets, and each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - what it holds
+     - state
+   * - ``make check-floorplan``
+     - outline and aspect, SRAM row, pairs, orientation and pin edges, halos and the ECO region, pin sides and layers, scan flops and clock gates on ``scan_en``, routing and supply layers
+     - 31 passed in p03
+   * - ``make trace-match``
+     - port traces of a restructured revision against the recorded digests
+     - in place
+   * - ``make four-state``
+     - no control output unknown after reset in a short four-state simulation of the netlist
+     - in place
+   * - ``make slvt-share``
+     - at most 25% SLVT cells
+     - in place
+   * - ``make utilization``
+     - utilization of the placed layout within 3 points of the 52% target
+     - in place
+   * - scan shift
+     - a shift through every chain
+     - planned, after stitching
+   * - clock skew and insertion
+     - 80 ps and 350 ps at SS over every register and SRAM clock pin
+     - planned, after the tree
+
 The sign-off command covers the rest.
 
 Model findings
 --------------
 
-The results of the message model and the pipeline model, what each leaves out and the decisions they forced, will be recorded here.
+Both models and their switches are described in *Protocol models*.
+These are their recorded results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 10 28
+
+   * - model
+     - states
+     - time
+     - result
+   * - message, as first specified
+     - 9,441,138
+     - 161 s
+     - fails, stale FILL after a pending victim
+   * - message, pending ways kept as victims while another way can be taken
+     - 12,116,280
+     - 203 s
+     - fails, deadlock
+   * - message, with an acknowledgement that never allocates, and the liveness property
+     - 12,056,336
+     - 473 s
+     - no error
+   * - pipeline
+     - 3,770,719
+     - 138 s
+     - no error
+
+The deadlock count comes from an earlier revision of the message model.
+The liveness property (from every state a state with nothing owed can be reached) takes longer than the 300 s limit of ``make model`` and is run apart.
+
+Stale FILL after a pending victim
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A way whose only bits are pending bits is dropped as a victim without a recall.
+In the counterexample core 0 sends a FILL to acknowledge a READ of line A, and the FILL waits in its buffer.
+Core 1 then takes A with an INVAL, which leaves only ``Q0`` in A's way, and core 1's FILL of another line in the set takes that way as its victim.
+Core 0's FILL of A now misses and allocates A again with core 0 present.
+A TXRD of A sets ``R``, the INVAL takes core 0's copy, and the transaction commits although core 1 wrote A after the read.
+
+Keeping pending ways as victims while the other way can be taken does not help.
+When both ways are pending the FILL must wait, and the EVICT that would clear a pending bit can sit behind that FILL in the same core's buffer, so the model deadlocks.
+
+We made the acknowledgement its own update, ACK (code 4), and the update op 3 bits wide.
+ACK clears the core's ``Q`` on a hit with its ``P`` set and otherwise changes nothing.
+It never allocates and never moves the replacement bit.
+A way that an ACK misses can only have gone as a victim with a recall or through an INVAL, and in both cases the L1 is about to lose the line.
+Codes 5 to 7 have no effect.
+With this rule the message model passes every check, the liveness property included.
+
+Other rules the message model forced
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of these is now a rule of the Frome-SF interface (Channels and Updates).
+The second column gives what the model found with the rule taken out, where that was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - rule
+     - without it
+   * - the L1 raises ``tx_commit[t]`` only after every update of thread ``t`` that it owes has been accepted
+     - the commit overtakes the TXWR or EVICT that would abort it (713 states)
+   * - the L1 sends no EVICT of a write-set line between ``tx_commit[t]`` and the thread's end pulse
+     - the EVICT is taken after the commit, and a lost write commits (27,905 states)
+   * - the mesh stop sends no snoop of a line that it has granted to a core before that core's FILL or EVICT of the line has been accepted
+     - the snoop finds no way, and a copy survives an INVAL (301 states)
+   * - the mesh stop and the L1s take recalls and invalidations without waiting for their own updates, and an L1 keeps an unsent EVICT as a mark in its line's tag
+     - not run without it (finding P5 of the design review gives the deadlock)
+
+The model reserves a response place for a FILL's recall before the FILL is taken, as the front end does at issue.
+It also takes two points that the interface does not state.
+An L1 asks for a line only when it owes no update for it.
+A READ, INVAL or recall that reaches a line the L1 no longer holds is ignored, without an acknowledgement, which is legal because the response order keeps it ahead of any later grant.
+
+What the message model leaves out, to stay within its time limit:
+
+* agents outside the cluster, so the other core stands for every other agent,
+* transactions on core 1, which only asks for lines, fills and evicts,
+* more than one read or write in a transaction and more than two lines in an L1,
+* signature aliasing, since its signature is exact,
+* epochs, scrubbing and BUSY, which the pipeline model covers,
+* abort causes, which are not compared.
+
+It also differs from the interface in the replacement bit and the acknowledgement on a hit.
+Its acknowledgement acts on a hit as a FILL does, so it sets ``P`` when neither ``P`` nor ``Q`` is set, and it moves the replacement bit.
+Its TXRD and TXWR move the replacement bit only for an active thread, and its FILL moves it also when it waits for the EVICT.
+These change which way is the victim, and no run has yet checked the interface's rules for them in the model.
+
+Pipeline model
+^^^^^^^^^^^^^^
+
+The pipeline model passes with the bypass, the begin and commit wait, commit wins and the walkers as planned here.
+With the bypass taken out, the set seen at compare is not the latest entry (1,317 states).
+The refusal of a begin while a scrub is owed was not shown to be needed at this size, because the walker clears the stale bit before three pulses can reuse its epoch.
+
+It forced these decisions.
+
+* A begin or commit takes effect in the first conflict cycle strictly after that of its thread's last update.
+  In the same cycle a CAPACITY abort raised by the update would lose to the commit, and a transaction whose read was never tracked would commit.
+* Requests issued in one issue cycle can have been accepted in different cycles, so the merge must follow acceptance order and not port order.
+  The front end's issue rule (Issue) makes the two the same within a slot.
+* The signature is cleared, and the epoch flips, with the abort or commit.
+  The RTL clears the signature one cycle later, in a cycle that holds no conflict cycle, and the ports cannot tell the difference.
+
+What the pipeline model leaves out:
+
+* victims and recalls, since its two lines in one set fit the two ways (the message model has them),
+* more than two requests and two begin or commit pulses in a run, and pulses of threads 1 and 2,
+* TXRD and TXWR of threads 1 and 2, and FILL and EVICT other than from a core's first thread,
+* backpressure on the response channel,
+* the walker's forced slot after 16 busy slots, which ``+test=scrub`` covers.
+
+It starts from a warm state to save the requests that would build it.
 
 Status
 ------
 
-The RTL is not frozen yet.
-The top ports, the package ``sf_pkg`` and the interface are in place, and the units are being written.
-``SIG_BITS`` stays 512 until the first synthesis, and the outline joins the locked limits at RTL freeze.
-Every figure in this plan is an estimate until placed and routed runs replace it.
+The RTL is not frozen.
+The current revision has the 3-bit update op with ACK, which came after the last recorded placement (p03), so the counts and pins of p03 are those of the 2-bit op.
 
-Two points of the interface need an answer before the bench checks them.
+What exists:
 
-* The ring station is released up to 3 ``ring_clk`` cycles after ``ring_rst_n`` rises, and words arriving in that time are lost too, while the interface speaks only of words that arrive while ``ring_rst_n`` is low.
-* A frame for this slice that arrives before the handshake of the previous one is idle again (up to 7 ``ring_clk`` cycles after its second word) cannot be served within its window and gets the error bit, although the ``clk`` domain is not in reset.
-  The interface gives no minimum spacing for such frames.
+* the whole RTL at ``SIG_BITS`` = 320, synthesized and placed at full size on its floorplan, with placed setup slack at SS of +95.8 ps on ideal clocks (p03),
+* equivalence of the placed netlist to the RTL, proved in 17 s (p03),
+* the early sign-off run, whose constraint checks pass (p03),
+* the self-checking bench and its ten runs,
+* both protocol models, with the results under Model findings,
+* our own checks (floorplan and scan targets, port-trace match, four-state reset, SLVT share, utilization).
+
+What does not exist yet: scan stitching, the clock tree, routing, GDS and a whole sign-off run.
+Hold, clock skew and insertion, routed timing and static IR drop are therefore not measured.
+The outline is set again from the floorplan's derivation at RTL freeze.
+The locked planned size is 96,000 cells, twice the 48,000 that the slice is sized to, and the sign-off's open items record it.
+
+These points of the interface need an answer.
+
+* The interface states that ``ring_out_valid`` is 0 within 3 ``ring_clk`` cycles after ``ring_rst_n`` falls and that words are lost for 2 cycles after it rises.
+  Both hold only when the synchronizer's first flop samples the change cleanly, and each is one cycle longer when that edge is lost (Resets).
+  The ``rst_n`` figures allow for the lost edge.
+* The message model has not yet run with the interface's exact ACK and replacement-bit rules (Model findings).

@@ -22,7 +22,7 @@ Open items stand in `signoff/pending`.
 | scan shift | 100 MHz | constraints written, not yet timed | |
 | uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | constraints checked by the early sign-off run (sdc, constrained, exceptions pass) | p03, `c8e64ab` |
 | clock skew and insertion | 80 ps, 350 ps | not measured, no clock tree yet | |
-| SLVT share | at most 25% of cells | 0%, synthesis and repair use LVT only (not yet counted by a script) | p03 |
+| SLVT share | at most 25% of cells | 0 of 47,898 cells (`make slvt-share`) | p03 |
 | utilization | 52% at RTL freeze | 52.2% at the floorplan, 53.1% after repair (before freeze) | p03, `c8e64ab` |
 | size | about 48,000 cells | 47,898 placed cells, `SIG_BITS` = 320 | p03, `c8e64ab` |
 | static IR drop | 3% per rail, 6 mW per SRAM | not run | |
