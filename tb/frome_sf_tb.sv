@@ -28,7 +28,7 @@ module frome_sf_tb;
   logic         snp_rsp_ready = 0;
   logic [3:0]   upd_valid = 0;
   logic [3:0]   upd_ready;
-  logic [1:0]   upd_op [4];
+  logic [2:0]   upd_op [4];
   logic [3:0]   upd_thread = 0;
   logic [41:0]  upd_addr [4];
   logic [7:0]   tx_begin = 0;
@@ -186,6 +186,7 @@ module frome_sf_tb;
   longint   source_free [5];
   int       request_count = 0;
   longint   last_accept = 0;
+  int       op_count [8];                // accepted updates by code
 
   // EXPECTED RESPONSE ENTRIES, IN ORDER
   typedef struct {
@@ -418,8 +419,10 @@ module frome_sf_tb;
     end
     if (source == 0)
       last_snoop_accept = cyc;
-    if (source > 0)
+    if (source > 0) begin
       last_update_of_thread[thread] = cyc;
+      op_count[op]++;
+    end
   endfunction
 
   // PROCESSING IN ACCEPTANCE ORDER
@@ -442,6 +445,17 @@ module frome_sf_tb;
     expected_pulses[t].push_back(p);
   endfunction
 
+  function automatic string op_name(int op);
+    case (op)
+      OP_FILL:  return "FILL";
+      OP_TXRD:  return "TXRD";
+      OP_TXWR:  return "TXWR";
+      OP_EVICT: return "EVICT";
+      OP_ACK:   return "ACK";
+      default:  return $sformatf("OP%0d", op);
+    endcase
+  endfunction
+
   function automatic void process_request(request_t r);
     result_t res;
     entry_t e;
@@ -454,7 +468,7 @@ module frome_sf_tb;
     if (debug)
       $display("cycle %0d: request %0d from %0d accepted %0d conflict %0d: %s %h thread %0d -> hit %b presence %b aborted %b cause %h recall %b %h %b",
                cyc, r.number, r.source, r.accepted, r.conflict,
-               r.source == 0 ? (r.inval ? "INVAL" : "READ") : r.op == OP_FILL ? "FILL" : r.op == OP_TXRD ? "TXRD" : r.op == OP_TXWR ? "TXWR" : "EVICT",
+               r.source == 0 ? (r.inval ? "INVAL" : "READ") : op_name(r.op),
                r.addr, r.thread, res.hit, res.presence, res.aborted, res.cause, res.recall, res.recall_addr, res.recall_presence);
     for (int t = 0; t < 8; t++)
       if (res.aborted[t])
@@ -821,11 +835,39 @@ module frome_sf_tb;
     return found[rand_below(found.size())];
   endfunction
 
+  // Lines where an ACK finds no READ outstanding for the core
+  function automatic int pick_idle_ack(int c);
+    int found[$];
+    foreach (pool[j]) begin
+      logic [3:0] present = model.presence_of(pool[j]);
+      logic [3:0] waiting = model.pending_of(pool[j]);
+      if (!l1_ack_owed[c][j] && !(present[c] && waiting[c]))
+        found.push_back(j);
+    end
+    if (found.size() == 0)
+      return -1;
+    return found[rand_below(found.size())];
+  endfunction
+
+  // Random updates of a core pause from a commit until its end pulse, so no write-set EVICT falls between
+  function automatic bit commit_open(int c);
+    for (int t = 2 * c; t < 2 * c + 2; t++) begin
+      if (wire_kind[t] == 2 || wire_kind[t] == 3)
+        return 1;
+      foreach (expected_pulses[t][i])
+        if (expected_pulses[t][i].committed)
+          return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit random_update(int c, output update_item_t item);
     int j;
     int pick;
     item.thread = rand_below(2);
     item.not_before = 0;
+    if (commit_open(c))
+      return 0;
     pick = rand_below(100);
     j = pick_line(c, L1_LOST);
     if (j >= 0 && pick < 40) begin
@@ -842,9 +884,24 @@ module frome_sf_tb;
     end
     j = pick_ack(c);
     if (j >= 0 && pick < 60) begin
-      item.op = OP_FILL;
+      item.op = OP_ACK;
       item.addr = pool[j];
       l1_ack_owed[c][j] = 0;
+      return 1;
+    end
+
+    // ACK with no READ outstanding, and the unused codes 5 to 7
+    if (chance(4)) begin
+      j = pick_idle_ack(c);
+      if (j >= 0) begin
+        item.op = OP_ACK;
+        item.addr = pool[j];
+        return 1;
+      end
+    end
+    if (chance(3)) begin
+      item.op = 5 + rand_below(3);
+      item.addr = pool[rand_below(pool.size())];
       return 1;
     end
     pick = rand_below(100);
@@ -872,13 +929,24 @@ module frome_sf_tb;
     return 1;
   endfunction
 
-  function automatic snoop_item_t random_snoop();
-    snoop_item_t item;
+  // A FILL not yet accepted stands for a grant still open at the mesh stop
+  function automatic bit fill_in_flight(logic [41:0] addr);
+    for (int c = 0; c < 4; c++)
+      if (update_busy[c] && update_current[c].op == OP_FILL && update_current[c].addr == addr)
+        return 1;
+    return 0;
+  endfunction
+
+  // No snoop of a line while a core's FILL of it waits
+  function automatic bit random_snoop(output snoop_item_t item);
     item.inval = chance(45);
     item.addr = pool[rand_below(pool.size())];
-    item.id = 8'(snoop_id_next++);
     item.not_before = 0;
-    return item;
+    item.id = 0;
+    if (fill_in_flight(item.addr))
+      return 0;
+    item.id = 8'(snoop_id_next++);
+    return 1;
   endfunction
 
   // DRIVERS, SET FOR THE NEXT CYCLE
@@ -892,8 +960,7 @@ module frome_sf_tb;
         snoop_current = snoop_queue.pop_front();
         snoop_busy = 1;
       end else if (random_traffic && snoop_queue.size() == 0 && pool.size() > 0 && chance(snoop_rate)) begin
-        snoop_current = random_snoop();
-        snoop_busy = 1;
+        snoop_busy = random_snoop(snoop_current);
       end else if (pattern_mode && snoop_queue.size() == 0) begin
         pattern_snoop(snoop_current);
         snoop_busy = 1;
@@ -931,11 +998,11 @@ module frome_sf_tb;
       end
       upd_valid[c] <= update_busy[c];
       if (update_busy[c]) begin
-        upd_op[c] <= 2'(update_current[c].op);
+        upd_op[c] <= 3'(update_current[c].op);
         upd_thread[c] <= update_current[c].thread;
         upd_addr[c] <= update_current[c].addr;
       end else if (chance(50)) begin
-        upd_op[c] <= 2'(rand32());
+        upd_op[c] <= 3'(rand32());
         upd_thread[c] <= rand32() & 1;
         upd_addr[c] <= {10'(rand32()), rand32()};
       end
@@ -1315,7 +1382,7 @@ module frome_sf_tb;
     d = fold(d, {snp_rsp_recall_addr[63:0]});
     d = fold(d, {44'h0, snp_rsp_recall_addr[83:64]});
     for (int c = 0; c < 4; c++)
-      d = fold(d, {20'h0, upd_op[c], upd_addr[c]});
+      d = fold(d, {19'h0, upd_op[c], upd_addr[c]});
     d = fold(d, {tx_begin, tx_commit, tx_abort, tx_committed, 8'h0, tx_abort_cause});
     d = fold(d, {ring_in_data, ring_out_data, 32'h0});
     digest = d;
@@ -1592,6 +1659,21 @@ module frome_sf_tb;
   endtask
 
   // RANDOM TRAFFIC WITH QUIET POINTS
+
+  // A commit comes only after the L1s have sent every EVICT and ACK they owe
+  task automatic settle_l1();
+    for (int c = 0; c < 4; c++)
+      foreach (pool[j]) begin
+        if (l1_state[c][j] == L1_LOST) begin
+          update(c, rand_below(2), OP_EVICT, pool[j]);
+          l1_state[c][j] = L1_NONE;
+        end else if (l1_ack_owed[c][j])
+          update(c, rand_below(2), OP_ACK, pool[j]);
+        l1_ack_owed[c][j] = 0;
+      end
+    drain();
+  endtask
+
   task automatic random_phase(int epochs, int hold_percent, int slow_percent);
     for (int e = 0; e < epochs; e++) begin
       int length = 80 + rand_below(220);
@@ -1622,6 +1704,8 @@ module frome_sf_tb;
           commits[t] = 1;
         end
       end
+      if (commits != 0)
+        settle_l1();
       wires_now(begins, commits);
       if (e % 8 == 7) begin
         check_status();
@@ -1826,7 +1910,7 @@ module frome_sf_tb;
     expect_count("TXRD after an INVAL aborts INVAL_HIT_SET", aborts_seen[2][CAUSE_INVAL_HIT_SET] - before_inval[2], 1);
     expect_count("TXWR after an INVAL aborts INVAL_HIT_SET", aborts_seen[3][CAUSE_INVAL_HIT_SET] - before_inval[3], 1);
 
-    // a READ that found core 2 present, then TXWR before the acknowledging FILL
+    // a READ that found core 2 present, then TXWR before the ACK
     h = line(3, 22, fresh_tag++);
     f = line(3, 23, fresh_tag++);
     update(2, 0, OP_FILL, h);
@@ -1836,12 +1920,12 @@ module frome_sf_tb;
     snoop(0, f);
     drain(20);
     update(2, 0, OP_TXWR, h);
-    update(2, 1, OP_FILL, f);
+    update(2, 1, OP_ACK, f);
     update(2, 1, OP_TXWR, f);
     drain(20);
     snoop(0, f);
     drain(20);
-    expect_count("TXWR after a READ before the FILL aborts READ_HIT_WRITE_SET", aborts_seen[4][CAUSE_READ_HIT_WRITE_SET] - before_read[4], 1);
+    expect_count("TXWR after a READ before the ACK aborts READ_HIT_WRITE_SET", aborts_seen[4][CAUSE_READ_HIT_WRITE_SET] - before_read[4], 1);
     expect_count("READ of an acknowledged TXWR aborts READ_HIT_WRITE_SET", aborts_seen[5][CAUSE_READ_HIT_WRITE_SET] - before_read[5], 1);
 
     // a snoop accepted after a FILL that waits behind a busy bank
@@ -1906,6 +1990,59 @@ module frome_sf_tb;
     snoop(0, h);
     drain(20);
     wires_now(8'h00, 8'h40);
+
+    stale_ack();
+  endtask
+
+  // An ACK that finds its way gone must not bring the line back. Lines A, B and C share
+  // a set, and the snoops of A come from agents outside the cluster. The INVAL's response
+  // is held, so core 0 still takes A as held when it reads A and commits.
+  task automatic stale_ack();
+    logic [41:0] a = line(5, 90, fresh_tag++);
+    logic [41:0] b = line(5, 90, fresh_tag++);
+    logic [41:0] c = line(5, 90, fresh_tag++);
+    logic [41:0] d = line(6, 92, fresh_tag++);
+    int capacity_before;
+    int commits_before;
+
+    // A in way 0, B in way 1, replacement names way 0
+    update(0, 0, OP_FILL, a);
+    update(2, 0, OP_FILL, b);
+    drain();
+    begin_granted(8'h01);
+    capacity_before = aborts_seen[0][CAUSE_CAPACITY];
+    commits_before = commits_seen[0];
+
+    // READ of A delivered, way A P0 Q0
+    snoop(0, a);
+    drain(20);
+    if (model.pending_of(a) !== 4'b0001)
+      fail("directed case not reached: READ of A left no pending bit for core 0");
+
+    // ACK of A queued behind a late FILL of D
+    rsp_hold_low = 1;
+    update(0, 0, OP_FILL, d, now() + 40);
+    update(0, 0, OP_ACK, a);
+    update(0, 0, OP_TXRD, a);
+
+    // INVAL leaves way A pending only, and FILL C takes it without a recall
+    snoop(1, a);
+    update(1, 0, OP_FILL, c, now() + 10);
+    step(30);
+    if (model.find(a) >= 0 || model.presence_of(c) !== 4'b0010 || update_queue[0].size() != 3)
+      fail("directed case not reached: way A not taken by FILL C before the ACK");
+
+    // the ACK misses, so the TXRD aborts CAPACITY and the commit finds nothing open
+    while (update_busy[0] || update_queue[0].size() > 0)
+      step();
+    step(10);
+    schedule_commit(0, now() + 1);
+    step(20);
+    rsp_hold_low = 0;
+    update(0, 0, OP_EVICT, a);
+    drain(20, 4000);
+    expect_count("TXRD after an ACK of a taken way aborts CAPACITY", aborts_seen[0][CAUSE_CAPACITY] - capacity_before, 1);
+    expect_count("no tx_committed after the read of an overwritten line", commits_seen[0] - commits_before, 0);
   endtask
 
   // COMMIT AGAINST ABORT, IN EXACT CYCLES
@@ -1961,7 +2098,7 @@ module frome_sf_tb;
       race_sweep(target, kept, sweep == 0 ? -1 : -2, sweep);
       exact_mode = 0;
       for (int t = 0; t < 8; t++)
-        update(core_of(t), t % 2, OP_FILL, target[t]);
+        update(core_of(t), t % 2, OP_ACK, target[t]);
       drain();
     end
 
@@ -2479,6 +2616,9 @@ module frome_sf_tb;
       fail($sformatf("%0d response entries never delivered", expected_entries.size()));
     $display("responses %0d recalls %0d ring words %0d, cycles exact %0d held %0d random %0d pattern %0d",
              response_count, recall_count, ring_checked, cycles_exact, cycles_hold, cycles_random, cycles_pattern);
+    $display("updates FILL %0d TXRD %0d TXWR %0d EVICT %0d ACK %0d, codes 5 to 7 %0d",
+             op_count[OP_FILL], op_count[OP_TXRD], op_count[OP_TXWR], op_count[OP_EVICT], op_count[OP_ACK],
+             op_count[5] + op_count[6] + op_count[7]);
     $display("TRACE %016h", digest);
     if (errors == 0)
       $display("BENCH PASS");

@@ -5,6 +5,7 @@ package sf_ref_model_pkg;
   localparam int OP_TXRD = 1;
   localparam int OP_TXWR = 2;
   localparam int OP_EVICT = 3;
+  localparam int OP_ACK = 4;
 
   localparam int CAUSE_READ_HIT_WRITE_SET = 1;
   localparam int CAUSE_INVAL_HIT_SET = 2;
@@ -250,6 +251,12 @@ package sf_ref_model_pkg;
               way[b][s][k].write = way[b][s][k].write & ~(8'h01 << v);
             end
           end
+        end
+
+        // A late ACK can find its way taken or invalidated, so it never allocates
+        OP_ACK: begin
+          if (k >= 0 && way[b][s][k].presence[core])
+            way[b][s][k].pending = way[b][s][k].pending & ~(4'b0001 << core);
         end
 
         default: ;
