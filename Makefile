@@ -51,7 +51,7 @@ early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.def --out build/signoff/$(TOP).early
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
 signoff: $(FINAL_DEF) $(BUILD_DIR)/synth.v
 	signoff run $(CONFIG) -j $(THREADS)
