@@ -83,8 +83,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAM ROW
 # Bank b's SRAM is the b-th from the west. In each pair the west SRAM is mirrored, so both
-# pin edges face the channel, and pairs stand back to back.
-set east_offset [expr {floor(($pair_pitch - $sram_width) / $site_width + 1e-6) * $site_width}]
+# pin edges face the channel, and pairs stand back to back. The SRAMs' M4 obstructions reach
+# their edges, so back-to-back SRAMs keep the kit's wide-metal spacing between them.
+set east_offset [expr {floor(($pair_pitch - $sram_width - $sram_spacing) / $site_width + 1e-6) * $site_width}]
 set channel [expr {$east_offset - $sram_width}]
 set sram_y [expr {$core_lly + $band_height}]
 set bank_srams {}

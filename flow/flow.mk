@@ -23,6 +23,10 @@ layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) \
 	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl detail_place.tcl:flow/detail_place.tcl
 $(foreach entry,$(layout_files),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
+layout_files_routed = scan_stitch.tcl:flow/scan_stitch.tcl cts.tcl:flow/cts.tcl route.tcl:flow/route.tcl \
+	final.tcl:flow/final.tcl merge_gds.py:scripts/merge_gds.py
+$(foreach entry,$(layout_files_routed),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
+
 # Settings are stamped by section, so a change to one stage's settings reruns that stage
 # and the ones after it.
 sections_common = DESIGN AND FILES|LIBRARIES|ROUTING LAYERS|SHARED STEPS
@@ -30,6 +34,10 @@ sections_floorplan = FLOORPLAN
 sections_taps = TAPS
 sections_pdn = POWER GRID
 sections_place = PLACEMENT
+sections_scan = SCAN CHAINS
+sections_cts = SCAN CHAINS|CORNERS|CLOCK TREE
+sections_route = SCAN CHAINS|CORNERS|CLOCK TREE|ROUTE
+sections_final = SCAN CHAINS|CORNERS|CLOCK TREE|FINAL
 
 $(LAYOUT_HASH)/settings_%.sha: flow/settings.tcl FORCE_LAYOUT
 	@mkdir -p $(@D)
@@ -72,11 +80,47 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
 		$(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
 	$(call run_stage,detail_place,4_place)
 
+$(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_DIR)/5_1_scan.def $(LAYOUT_DIR)/5_1_scan.v &: \
+		$(LAYOUT_DIR)/4_place.odb $(layout_common) $(call stamp,settings_scan scan_stitch.tcl)
+	$(call run_stage,scan_stitch,5_1_scan)
+
+$(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_DIR)/5_2_cts.def &: $(LAYOUT_DIR)/5_1_scan.odb $(layout_common) \
+		$(call stamp,settings_cts cts.tcl)
+	$(call run_stage,cts,5_2_cts)
+
+$(LAYOUT_DIR)/5_3_route.odb: $(LAYOUT_DIR)/5_2_cts.odb $(layout_common) $(call stamp,settings_route route.tcl)
+	$(call run_stage,route,5_3_route)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: \
+		$(LAYOUT_DIR)/5_3_route.odb $(layout_common) $(call stamp,settings_final final.tcl)
+	$(call run_stage,final,6_final)
+
+# GDS
+# The cells' layouts come from the platform. The SRAM has no GDS there and is streamed as its
+# LEF outline alone, which sign-off takes as a black box.
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_LIBRARIES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def $(call stamp,merge_gds.py)
+	@echo "layout: gds"
+	@$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/6_final.def \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --gds ,$(GDS_LIBRARIES)) --abstract $(PLATFORM_DIR)/lef/fakeram_256x128.lef --out $@ \
+		> $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { cat $(LAYOUT_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/6_final_gds.log
+
 # TARGETS
-.PHONY: place check-floorplan picture readme-picture FORCE_LAYOUT
+.PHONY: place scan cts route final check-floorplan picture readme-picture FORCE_LAYOUT
 FORCE_LAYOUT:
 
 place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v
+scan: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_DIR)/5_1_scan.def $(LAYOUT_DIR)/5_1_scan.v
+cts: $(LAYOUT_DIR)/5_2_cts.odb
+route: $(LAYOUT_DIR)/5_3_route.odb
+final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.gds
 
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	CHECK_DEF=$(LAYOUT_DIR)/4_place.def $(OPENROAD) -no_splash -threads $(THREADS) -exit \

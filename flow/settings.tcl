@@ -53,6 +53,7 @@ set placed_utilization_max 62.0     ;# after taps and repair
 set macro_halo 2.0                  ;# row keep-out around each SRAM
 set short_row_limit 14.0            ;# row pieces under this beside a macro get no tap
 set macro_grid 2.16                 ;# SRAM y step that keeps rows and M4 pins on grid
+set sram_spacing 0.072              ;# wide-metal M4 spacing, kept between back-to-back SRAMs
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set clock_pin_layer M5
@@ -199,3 +200,145 @@ proc check_supplies {} {
     puts "Supply check: $open unconnected supply pins"
     return $faults
 }
+
+# SCAN CHAINS
+# Chains 0 to 6 share the clk flops, chain 7 takes the ring_clk flops.
+set scan_core_chains 7
+set scan_ring_chain 7
+set scan_curve_order 9              ;# Hilbert grid of 2^9 steps over the die, about 0.46 um
+set scan_sync_first {_sync\.stage\\?\[0\\?\]}
+
+# Scan stages load func.sdc and then free scan_en, so that the shift paths between flops
+# are timed and get hold repair like any other path.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# CORNERS
+# From the clock tree on, stages time SS and FF together, so that hold is repaired at the
+# fast corner. The SRAM has one typical view, which serves both.
+set corners {ss ff}
+set ff_lvt_libs [lmap lib $lvt_libs {string map {_SS_ _FF_} $lib}]
+set ff_slvt_libs [lmap lib $slvt_libs {string map {_SS_ _FF_} $lib}]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+proc read_corner_libraries {netlist_file} {
+    global tech_lef cell_lefs slvt_lef macro_lefs lvt_libs slvt_libs ff_lvt_libs ff_slvt_libs macro_libs corners
+    set uses_slvt [netlist_uses_slvt $netlist_file]
+    define_corners {*}$corners
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    if {$uses_slvt} { read_lef $slvt_lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    set ss $lvt_libs
+    set ff $ff_lvt_libs
+    if {$uses_slvt} {
+        lappend ss {*}$slvt_libs
+        lappend ff {*}$ff_slvt_libs
+    }
+    foreach lib [concat $ss $macro_libs] { read_liberty -corner ss $lib }
+    foreach lib [concat $ff $macro_libs] { read_liberty -corner ff $lib }
+    puts "Libraries: SS and FF LVT[expr {$uses_slvt ? { and SLVT} : {}}], $macro_libs at both"
+}
+
+# Extracted wires reach the timer through a SPEF file, which stays beside the stage's database.
+proc extract_wires {spef} {
+    global extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Port budgets follow the tree once it is built, so the SDC is read with the flag set.
+proc read_clocked_constraints {} {
+    global sdc_file sdc_messages
+    set ::clock_tree_built 1
+    sta::with_output_to_variable sdc_messages { read_sdc $sdc_file }
+    puts -nonewline $sdc_messages
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+}
+
+proc load_clocked_stage {database} {
+    global netlist signal_layers dont_use_cells
+    read_corner_libraries $netlist
+    read_db $database
+    read_clocked_constraints
+    set_layer_parasitics
+    set_routing_layers -signal $signal_layers
+    set_dont_use $dont_use_cells
+}
+
+proc report_corner_slack {} {
+    global corners
+    foreach corner $corners {
+        puts [format "Slack at %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+            [string toupper $corner] \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+# CLOCK TREE
+# LVT buffers only, also where the netlist brings SLVT libraries. The tree builder spends skew
+# on timing unless bounded, and the bound sits below the 80 ps target to leave room for routing.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 60                 ;# ps
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set skew_target 80                  ;# ps, at SS
+set insertion_target 350            ;# ps, at SS
+set hold_margin 10                  ;# ps, over the SDC's hold uncertainty
+
+# Spread of the late rising clock arrival over every register and SRAM clock pin, by clock.
+proc report_clock_spread {} {
+    global macro_master skew_target insertion_target
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set pin_name CLK
+        } elseif {$master eq $macro_master} {
+            set pin_name clk
+        } else {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+        if {$pin eq ""} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_property $clocks name]
+        dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] [string equal $master $macro_master]]
+    }
+    dict for {clock entries} $arrivals {
+        set values {}
+        set srams {}
+        foreach entry $entries {
+            lassign $entry arrival is_sram
+            lappend values $arrival
+            if {$is_sram} { lappend srams $arrival }
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "Clock %s: %d pins, late arrival at SS %.1f to %.1f ps (mean %.1f), spread %.1f ps\
+ (target %d), insertion %.1f ps (target %d)" $clock [llength $values] $low $high $mean \
+            [expr {$high - $low}] $skew_target $high $insertion_target]
+        if {[llength $srams]} {
+            puts [format "Clock %s: SRAM clock pins %s ps" $clock [join [lmap value $srams {format %.1f $value}] " "]]
+        }
+    }
+}
+
+# ROUTE
+set clock_layers M4-M7
+# Share of each layer's capacity that global route holds back for the router. M2 and M4 get
+# less, because the nets along the SRAM row and out of the channel mouths run on them.
+set layer_adjustments {M2 0.05 M3 0.20 M4 0.05 M5 0.20 M6 0.10 M7 0.20}
+set route_threads 8                 ;# pinned, since the router repeats a run only at a fixed count
+set route_time_limit 2700           ;# s; a route still open by then stops with its violations
+
+# FINAL
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# The gaps beside the RVT taps take RVT fillers alone (DPL-0050 without them).
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,201 @@
+source flow/settings.tcl
+
+# DESIGN
+read_corner_libraries $netlist
+read_db $build_dir/5_1_scan.odb
+sta::with_output_to_variable sdc_messages { read_sdc $sdc_file }
+puts -nonewline $sdc_messages
+free_scan_enable
+set_layer_parasitics
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# Left on clk, the SRAMs would get a macro tree of their own, clocked well before the flops.
+# Each SRAM clock pin gets a buffer of its own at the top of the channel instead, and the
+# tree builder takes that buffer as one more sink of the register tree, balanced with
+# the time behind it.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getName] ne "clk"} {
+        error "SRAM [$inst getName] is not clocked straight from clk"
+    }
+    set box [$pin getBBox]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu + $side * ($macro_halo + 1.0)}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu - 1.0}]
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+        -location [list $x $y] -buffer_name sram_clock_$bank -net_name sram_clock_$bank
+    lappend srams $inst
+}
+detailed_placement
+puts "SRAM clock buffers: [llength $srams]"
+
+# TREE
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+foreach sram $srams {
+    set net [[$sram findITerm clk] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    puts "SRAM [$sram getName]: clock [$net getName] from [$buffer getName] on [[[$buffer findITerm A] getNet] getName]"
+}
+
+# SCAN ORDER BY CLOCK LEAF
+# Neighbours in a chain that hang on different leaves see the tree's skew on their shift
+# path, and most such pairs need hold buffers. Each chain keeps its flops and is stitched
+# again so that the flops of one leaf follow each other, leaves in their order along the chain.
+set channel [open $build_dir/5_1_scan_chains.txt]
+set chains {}
+while {[gets $channel line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line " "] chain position name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "scan flop $name of chain $chain is gone" }
+    dict lappend chains $chain $inst
+}
+close $channel
+
+proc leaf_of {flop} { return [[[$flop findITerm CLK] getNet] getName] }
+
+proc leaf_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach flop $flops {
+        set leaf [leaf_of $flop]
+        if {$previous ne "" && $leaf ne $previous} { incr changes }
+        set previous $leaf
+    }
+    return $changes
+}
+
+set released {}
+set changes_before 0
+set changes_after 0
+dict for {chain flops} $chains {
+    incr changes_before [leaf_changes $flops]
+    set groups {}
+    foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
+    set order [concat {*}[dict values $groups]]
+
+    set last [expr {[llength $order] - 1}]
+    set swap $last
+    while {$swap >= 0 && [regexp $scan_sync_first [[lindex $order $swap] getName]]} { incr swap -1 }
+    if {$swap != $last} {
+        set tail [lindex $order $last]
+        lset order $last [lindex $order $swap]
+        lset order $swap $tail
+    }
+    incr changes_after [leaf_changes $order]
+    dict set chains $chain $order
+
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        lappend released [$si getNet]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer_input [[$iterm getInst] findITerm A]
+            lappend released [$buffer_input getNet]
+            $buffer_input disconnect
+            $buffer_input connect $previous
+        }
+    }
+}
+
+# Buffers that repair put on the old shift nets are left without a load.
+set removed 0
+set destroyed {}
+set pending [lsort -unique $released]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $destroyed $net] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lappend pending [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict set destroyed $net 1
+    incr removed
+}
+puts "Scan order by clock leaf: leaf changes along the chains $changes_before before, $changes_after after;\
+ $removed buffers removed"
+
+set report [open $build_dir/5_2_scan_chains.txt w]
+puts $report "# chain position instance x_um y_um"
+dict for {chain flops} $chains {
+    set position 0
+    foreach flop $flops {
+        set box [$flop getBBox]
+        puts $report [format "%d %d %s %.3f %.3f" $chain $position [$flop getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        incr position
+    }
+    puts "Chain $chain: [llength $flops] flops, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+}
+close $report
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING WITH THE TREE
+read_clocked_constraints
+estimate_parasitics -placement
+puts "After the tree, before repair:"
+report_clock_spread
+report_corner_slack
+
+# REPAIR
+repair_timing -setup
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+puts "After repair:"
+report_clock_spread
+report_clock_skew -setup -corner ss
+report_clock_skew -hold -corner ff
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+report_corner_slack
+puts "Hold buffers: $hold_buffers"
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
+}
+puts "Clock tree buffers: $clock_buffers, besides the [llength $srams] SRAM clock buffers"
+puts "Slew misses: [sta::max_slew_violation_count]; capacitance misses: [sta::max_capacitance_violation_count];\
+ fanout misses: [sta::max_fanout_violation_count]"
+report_check_types -max_slew -max_capacitance -max_fanout
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count $report_path_count -format end
+    report_checks -path_delay min -corner $corner -group_path_count $report_path_count -format end
+}
+report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner ff -format full_clock_expanded -fields {slew cap fanout}
+report_design_area
+
+write_stage 5_2_cts 1
