@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run of the flow that decided something.
-Slack is setup at SS from the placement stage's own report, with ideal clocks and estimated parasitics, so hold, overflow and DRC are not measured before the clock tree and routing.
+Slack is setup at SS from the last stage's own report: with ideal clocks and estimated parasitics for placement runs, and with the tree and extracted parasitics for routed runs.
+Hold, overflow and DRC are measured only once a run reaches the clock tree and routing.
 Cells are placed standard cells without taps and end caps.
 
 .. list-table::
@@ -56,3 +57,15 @@ Cells are placed standard cells without taps and end caps.
      - 47,898
      - 7,435
      - 52.2% at the floorplan, 53.1% placed
+   * - :doc:`r01_first_route`
+     - ``219f335``
+     - 320
+     - routed, final database and GDS
+     - +49.3 at SS
+     - 0
+     - +27.9 at SS, +9.6 at FF
+     - 0
+     - 0 router violations
+     - 53,788
+     - 8,082
+     - 54.9%
