@@ -47,12 +47,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken only by its two-stage synchronizer (u_reset_sync, u_ring_reset_sync)"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the scan mux in front of each reset synchronizer's first stage selects the chain, so the pin reaches the stage only through that mux"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

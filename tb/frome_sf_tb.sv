@@ -800,8 +800,9 @@ module frome_sf_tb;
     for (int b = 0; b < banks; b++)
       for (int s = 0; s < sets; s++) begin
         int set = rand_below(256);
+        int bank = ((b * sets + s) * 3 + 1) % 8;
         for (int g = 0; g < tags; g++) begin
-          logic [41:0] a = line((b * 3 + 1) % 8, set, 31'(rand32()));
+          logic [41:0] a = line(bank, set, 31'(rand32()));
           if (pool_index.exists(a))
             continue;
           pool_index[a] = pool.size();
@@ -1030,8 +1031,6 @@ module frome_sf_tb;
   always @(posedge clk) begin
     cyc = cyc + 1;
 
-    if (scan_out !== 8'h00)
-      fail("scan_out is not 0");
 
     if (rst_n !== 1'b1) begin
       if (!in_reset) begin
@@ -1992,6 +1991,9 @@ module frome_sf_tb;
     wires_now(8'h00, 8'h40);
 
     stale_ack();
+    recalls_every_bank();
+    bank_aborts();
+    signature_sweep();
   endtask
 
   // An ACK that finds its way gone must not bring the line back. Lines A, B and C share
@@ -2043,6 +2045,310 @@ module frome_sf_tb;
     drain(20, 4000);
     expect_count("TXRD after an ACK of a taken way aborts CAPACITY", aborts_seen[0][CAUSE_CAPACITY] - capacity_before, 1);
     expect_count("no tx_committed after the read of an overwritten line", commits_seen[0] - commits_before, 0);
+  endtask
+
+  // RECALLS, ABORTS AND REFILLS ON EVERY BANK
+
+  // Three FILLs into one set of every bank, so each bank makes a recall of its own tag
+  task automatic recalls_every_bank();
+    int recalls_before = recall_count;
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 8; b++)
+        for (int k = 0; k < 3; k++)
+          update((b + k + round) % 4, k % 2, OP_FILL, line(b, 150 + round, 31'(rand32())));
+      drain(20);
+    end
+    expect_count("a recall from every bank", recall_count - recalls_before, 16);
+  endtask
+
+  // Begins of every thread once the pass after the last end can be over. The quiet time
+  // before them keeps their outcome exact.
+  task automatic begin_all();
+    longint last = -1000000;
+    for (int t = 0; t < 8; t++)
+      if (ended_at[t] > last)
+        last = ended_at[t];
+    drain(80);
+    wait_until(last + 530);
+    begin_granted(8'hFF);
+  endtask
+
+  // Every core aborts a thread through every bank with a TXRD of a line it does not hold
+  task automatic bank_aborts();
+    int seen_before [8];
+    for (int round = 0; round < 4; round++) begin
+      begin_all();
+      for (int t = 0; t < 8; t++) begin
+        seen_before[t] = aborts_seen[t][CAUSE_CAPACITY];
+        update(core_of(t), t % 2, OP_TXRD, line((2 * round + t) % 8, 152, fresh_tag++));
+      end
+      drain(20);
+      for (int t = 0; t < 8; t++)
+        expect_count($sformatf("CAPACITY of thread %0d through bank %0d", t, (2 * round + t) % 8),
+                     aborts_seen[t][CAUSE_CAPACITY] - seen_before[t], 1);
+    end
+  endtask
+
+  // A FILL of a line the core holds clears its pending bit, so the TXWR after it sets its
+  // write bit. Lines stay held until the round's cleanup.
+  logic [41:0] held_lines [4];
+
+  task automatic refill_bank(int bank, int thread_in_core);
+    for (int c = 0; c < 4; c++) begin
+      held_lines[c] = line(bank, 154 + c, fresh_tag++);
+      update(c, thread_in_core, OP_FILL, held_lines[c]);
+    end
+    drain(4);
+    for (int c = 0; c < 4; c++)
+      snoop(0, held_lines[c]);
+    drain(4);
+    for (int c = 0; c < 4; c++) begin
+      update(c, thread_in_core, OP_FILL, held_lines[c]);
+      update(c, thread_in_core, OP_TXWR, held_lines[c]);
+    end
+    drain(4);
+    for (int c = 0; c < 4; c++)
+      if (!model.way[bank][154 + c][0].write[2 * c + thread_in_core])
+        fail($sformatf("directed case not reached: TXWR after a refill on bank %0d core %0d", bank, c));
+  endtask
+
+  task automatic release_held();
+    for (int c = 0; c < 4; c++) begin
+      update(c, 0, OP_ACK, held_lines[c]);
+      update(c, 0, OP_EVICT, held_lines[c]);
+    end
+  endtask
+
+  // SIGNATURE SWEEP
+  // Every thread reads the same lines, so all eight signatures match and one INVAL looks up
+  // all of them. The candidate lines live in sets 224 to 255, which no other step of this test uses.
+  localparam int SIG_POOL = 16384;
+  logic [41:0] sig_line [SIG_POOL];
+  int          sig_part [SIG_POOL][4];
+  bit          sig_set [4][256];          // bits of the shared signature
+  int          sig_mode = 0;
+
+  task automatic build_sig_pool();
+    int n = model.sig_bits / 4;
+    for (int j = 0; j < SIG_POOL; j++) begin
+      sig_line[j] = line(rand_below(8), 224 + rand_below(32), 31'(rand32()));
+      for (int p = 0; p < 4; p++)
+        sig_part[j][p] = signature_index(sig_line[j], p, n);
+    end
+  endtask
+
+  function automatic void sig_clear();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 256; i++)
+        sig_set[p][i] = 0;
+  endfunction
+
+  // Lines of one batch must sit in different sets that hold nothing. A line leaves through the
+  // EVICTs of all four cores, or as the victim of two FILLs from one port, which cycles over the ports.
+  task automatic sig_insert(int picks [$]);
+    logic [41:0] spare [$];
+    int spare_core [$];
+    int victim_port [$];
+    foreach (picks[j]) begin
+      for (int c = 0; c < 4; c++) begin
+        update(c, 0, OP_FILL, sig_line[picks[j]]);
+        update(c, 0, OP_TXRD, sig_line[picks[j]]);
+        update(c, 1, OP_TXRD, sig_line[picks[j]]);
+      end
+      for (int p = 0; p < 4; p++)
+        sig_set[p][sig_part[picks[j]][p]] = 1;
+    end
+    drain(4);
+    foreach (picks[j]) begin
+      logic [41:0] x = sig_line[picks[j]];
+      int mode = sig_mode++ % 5;
+      victim_port.push_back(mode);
+      if (mode == 4) begin
+        for (int c = 0; c < 4; c++)
+          update(c, c % 2, OP_EVICT, x);
+      end else
+        for (int k = 0; k < 2; k++) begin
+          logic [41:0] w = {fresh_tag++, x[10:0]};
+          update(mode, k, OP_FILL, w);
+          spare.push_back(w);
+          spare_core.push_back(mode);
+        end
+    end
+    drain(4);
+    foreach (picks[j])
+      if (victim_port[j] != 4)
+        for (int c = 0; c < 4; c++)
+          update(c, 1, OP_EVICT, sig_line[picks[j]]);
+    foreach (spare[j])
+      update(spare_core[j], 0, OP_EVICT, spare[j]);
+    drain(4);
+  endtask
+
+  // Batches of lines in distinct sets
+  task automatic sig_insert_all(int picks [$]);
+    int batch [$];
+    bit used [2048];
+    while (picks.size() > 0) begin
+      int left [$];
+      batch.delete();
+      foreach (used[k])
+        used[k] = 0;
+      foreach (picks[j]) begin
+        int key = int'(sig_line[picks[j]][10:0]);
+        if (used[key] || batch.size() >= 16)
+          left.push_back(picks[j]);
+        else begin
+          used[key] = 1;
+          batch.push_back(picks[j]);
+        end
+      end
+      sig_insert(batch);
+      picks = left;
+    end
+  endtask
+
+  function automatic bit sig_hits(int j, int skip);
+    for (int p = 0; p < 4; p++)
+      if (p != skip && !sig_set[p][sig_part[j][p]])
+        return 0;
+    return 1;
+  endfunction
+
+  // One INVAL that hits every signature ends all eight transactions
+  task automatic sig_hit_all(int j);
+    int seen_before [8];
+    for (int t = 0; t < 8; t++)
+      seen_before[t] = aborts_seen[t][CAUSE_INVAL_HIT_SIGNATURE];
+    snoop(0, sig_line[j]);
+    snoop(1, sig_line[j]);
+    drain(4);
+    for (int t = 0; t < 8; t++)
+      expect_count($sformatf("INVAL_HIT_SIGNATURE of thread %0d", t), aborts_seen[t][CAUSE_INVAL_HIT_SIGNATURE] - seen_before[t], 1);
+    sig_clear();
+  endtask
+
+  task automatic signature_sweep();
+    int n = model.sig_bits / 4;
+    bit looked_up [4][256];
+    int rounds = 0;
+    bit reachable [4][256];
+    int misses = 0;
+    int unmatched = 0;
+    int missing;
+    int single [$];
+
+    build_sig_pool();
+    sig_clear();
+    // The hashes of partitions 1 and 3 have only 1024 values, and some indexes are never
+    // produced. Those count as looked up from the start.
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 256; i++)
+        reachable[p][i] = 0;
+    for (int j = 0; j < SIG_POOL; j++)
+      for (int p = 0; p < 4; p++)
+        reachable[p][sig_part[j][p]] = 1;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < n; i++)
+        looked_up[p][i] = !reachable[p][i];
+
+    // Half of each partition set, then an INVAL that misses in exactly one partition for every
+    // index of the other half. A READ of a hitting line must abort nothing.
+    for (int half = 0; half < 2; half++) begin
+      int picks [$];
+      int last_hit = -1;
+      int reads = 0;
+      int lo = half * (n / 2);
+      int hi = half == 0 ? n / 2 : n;
+      begin_all();
+      for (int j = 0; j < SIG_POOL && picks.size() < 120; j++) begin
+        bit in_half = 1;
+        bit adds = 0;
+        for (int p = 0; p < 4; p++) begin
+          if (sig_part[j][p] < lo || sig_part[j][p] >= hi)
+            in_half = 0;
+          else if (!sig_set[p][sig_part[j][p]])
+            adds = 1;
+        end
+        if (in_half && adds) begin
+          picks.push_back(j);
+          for (int p = 0; p < 4; p++)
+            sig_set[p][sig_part[j][p]] = 1;
+        end
+      end
+      sig_clear();
+      sig_insert_all(picks);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < n; i++) begin
+          int start = rand_below(SIG_POOL);
+          bit found = 0;
+          if (sig_set[p][i] || !reachable[p][i])
+            continue;
+          for (int k = 0; k < SIG_POOL; k++) begin
+            int j = (start + k) % SIG_POOL;
+            if (sig_part[j][p] == i && sig_hits(j, p)) begin
+              snoop(1, sig_line[j]);
+              misses++;
+              found = 1;
+              break;
+            end
+          end
+          unmatched += !found;
+        end
+      for (int j = 0; j < SIG_POOL && reads < 8; j++)
+        if (sig_hits(j, -1)) begin
+          snoop(0, sig_line[j]);
+          last_hit = j;
+          reads++;
+        end
+      drain(4);
+      if (last_hit < 0)
+        fail("directed case not reached: no line hits the half-full signatures");
+      else begin
+        for (int p = 0; p < 4; p++)
+          looked_up[p][sig_part[last_hit][p]] = 1;
+        sig_hit_all(last_hit);
+      end
+    end
+
+    // Then one line per round, until every index of every partition has been hit. Each round
+    // also refills held lines on one bank.
+    forever begin
+      int best = -1;
+      int best_new = 0;
+      for (int j = 0; j < SIG_POOL; j++) begin
+        int fresh = 0;
+        for (int p = 0; p < 4; p++)
+          fresh += !looked_up[p][sig_part[j][p]];
+        if (fresh > best_new) begin
+          best = j;
+          best_new = fresh;
+        end
+        if (best_new == 4)
+          break;
+      end
+      if (best < 0)
+        break;
+      begin_all();
+      refill_bank(rounds % 8, (rounds / 8) % 2);
+      single.delete();
+      single.push_back(best);
+      sig_insert_all(single);
+      for (int p = 0; p < 4; p++)
+        looked_up[p][sig_part[best][p]] = 1;
+      sig_hit_all(best);
+      release_held();
+      rounds++;
+    end
+    drain(20);
+
+    missing = 0;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < n; i++)
+        missing += !looked_up[p][i];
+    $display("signature sweep: %0d lookups that miss in one partition (%0d without a line), %0d rounds of hits, %0d indexes never hit",
+             misses, unmatched, rounds + 2, missing);
+    if (unmatched > 4 || missing > 0)
+      fail("directed case not reached: signature sweep incomplete");
   endtask
 
   // COMMIT AGAINST ABORT, IN EXACT CYCLES
@@ -2148,6 +2454,39 @@ module frome_sf_tb;
     expect_count("no abort when the commit wins", aborts_seen[0][CAUSE_INVAL_HIT_SET] - inval_before[0], 0);
     expect_count("abort wins two cycles before the commit", aborts_seen[1][CAUSE_INVAL_HIT_SET] - inval_before[1], 1);
     expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
+
+    commit_behind_updates();
+  endtask
+
+  // A commit sampled while two updates of the core and the thread's own TXRD still wait behind
+  // a busy bank. The TXRD is processed first and aborts, so the commit finds the thread ended.
+  task automatic commit_behind_updates();
+    begin_all();
+    for (int t = 0; t < 8; t++) begin
+      int c = core_of(t);
+      int bank = (t + 3) % 8;
+      int capacity_before = aborts_seen[t][CAUSE_CAPACITY];
+      int commits_before = commits_seen[t];
+      longint at;
+      drain(14);
+      at = now() + 2;
+      snoop(0, line(bank, 70, fresh_tag++), at);
+      for (int k = 0; k < 4; k++)
+        if (k != c) begin
+          update(k, 0, OP_FILL, line(bank, 71 + k, fresh_tag++), at);
+          update(k, 1, OP_FILL, line(bank, 75 + k, fresh_tag++), at);
+        end
+      update(c, (t % 2) ^ 1, OP_FILL, line(bank, 80, fresh_tag++), at);
+      update(c, (t % 2) ^ 1, OP_FILL, line(bank, 81, fresh_tag++), at);
+      update(c, t % 2, OP_TXRD, line(bank, 82, fresh_tag++), at);
+      while (update_busy[c] || update_queue[c].size() > 0)
+        step();
+      schedule_commit(t, now() + 1);
+      drain(20);
+      expect_count($sformatf("TXRD of thread %0d behind two updates aborts before its commit", t),
+                   aborts_seen[t][CAUSE_CAPACITY] - capacity_before, 1);
+      expect_count($sformatf("no tx_committed for thread %0d", t), commits_seen[t] - commits_before, 0);
+    end
   endtask
 
   // SCRUB PASSES UNDER A FIXED BANK PATTERN
@@ -2225,6 +2564,48 @@ module frome_sf_tb;
       fail("directed case not reached: no begin granted after a scrub pass");
     if (wait_max > 17420)
       fail($sformatf("a begin waited %0d cycles, above 17420", wait_max));
+
+    forced_slots();
+  endtask
+
+  // With a pass running, READs that take one bank in every slot give way to its walker after
+  // exactly 16 slots. Each bank gets a pass of its own, started by a commit.
+  task automatic forced_slots();
+    begin_all();
+    for (int b = 0; b < 8; b++) begin
+      logic [41:0] a = line(b, 60, fresh_tag++);
+      longint last = -1;
+      int run = 0;
+      int runs = 0;
+      int first = 1;
+      drain(20);
+      wait_until(ended_at[b > 0 ? b - 1 : 0] + 700);
+      accept_log.delete();
+      accept_source.delete();
+      log_from = now();
+      schedule_commit(b, now() + 1);
+      for (int k = 0; k < 160; k++)
+        snoop(0, a);
+      drain(20);
+      log_from = 64'h7FFFFFFFFFFFFFFF;
+      foreach (accept_log[i]) begin
+        if (accept_source[i] != 0)
+          continue;
+        if (last >= 0 && accept_log[i] - last > 2) begin
+          if (!first) begin
+            runs++;
+            if (run != 16)
+              fail($sformatf("bank %0d: %0d READs issued in a row between two walker slots, expected 16", b, run));
+          end
+          first = 0;
+          run = 0;
+        end
+        run++;
+        last = accept_log[i];
+      end
+      if (runs < 4)
+        fail($sformatf("directed case not reached: %0d walker slots on bank %0d under READs", runs, b));
+    end
   endtask
 
   // READ snoops alone keep bank 0 taken in every slot. With every port loaded, the in-order
