@@ -11,24 +11,24 @@ The picture is the placed layout of run p03 (`make readme-picture`): the eight S
 ## Status
 
 The design is **not signed off**.
-It is at full size and placed on its designed floorplan, and placed setup timing at SS meets the clock with ideal clocks.
-Scan stitching, the clock tree, routing, GDS and a whole sign-off run are the next steps, and the RTL is not frozen.
+It has been taken at full size from RTL to a routed database and GDS, and a whole sign-off run has been made on it (run s01).
+The RTL is not frozen, the clock tree is the tree builder's own rather than the planned trunk and spines, and the ECO revision does not exist yet.
 Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz at SS | WNS +95.8 ps, TNS 0, placed, ideal clocks | p03, `c8e64ab` |
-| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met at placement, +704 ps on the worst crossing | p03, `c8e64ab` |
-| scan shift | 100 MHz | constraints written, not yet timed | |
-| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | constraints checked by the early sign-off run (sdc, constrained, exceptions pass) | p03, `c8e64ab` |
-| clock skew and insertion | 80 ps, 350 ps | not measured, no clock tree yet | |
-| SLVT share | at most 25% of cells | 0 of 47,898 cells (`make slvt-share`) | p03 |
-| utilization | 52% at RTL freeze | 52.2% at the floorplan, 53.1% after repair (before freeze) | p03, `c8e64ab` |
-| size | about 48,000 cells | 47,898 placed cells, `SIG_BITS` = 320 | p03, `c8e64ab` |
-| static IR drop | 3% per rail, 6 mW per SRAM | not run | |
+| core clock | 800 MHz at SS | setup slack +62 ps, hold +9.7 ps over all modes and corners (sign-off) | s01, `219f335` layout |
+| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s01 |
+| scan shift | 100 MHz | met in the same run (mode `shift`) | s01 |
+| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass | s01 |
+| clock skew and insertion | 80 ps, 350 ps | 56.0 ps spread and 315.4 ps insertion at SS over the `clk` sinks, from the final stage's report | r01 |
+| SLVT share | at most 25% of cells | 0 of 47,898 placed cells (`make slvt-share`) | p03 |
+| utilization | 52% at RTL freeze | 52.2% at the floorplan (before freeze) | p03 |
+| size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode | p03, r01 |
+| static IR drop | 3% per rail, 6 mW per SRAM | not yet judged, see s01 | s01 |
 | throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
 | snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
-| equivalence | placed netlist equal to the RTL | proved in 17 s | p03, `c8e64ab` |
+| equivalence | final netlist equal to the RTL | equiv and rtl pass | s01 |
 
 The run records are in `runs/`.
 
@@ -36,6 +36,8 @@ The run records are in `runs/`.
 
     make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check
     make place       # synthesis and the layout flow through placement and repair
+    make final       # on through scan, clock tree, routing, the final database and GDS
+    make signoff     # the whole sign-off run on the final layout
     make model       # the two Murphi models (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
