@@ -69,3 +69,15 @@ Cells are placed standard cells without taps and end caps.
      - 53,788
      - 8,082
      - 54.9%
+   * - :doc:`s01_signoff`
+     - ``219f335`` layout
+     - 320
+     - whole sign-off run, SIGNOFF PASS
+     - +62.2 at SS (sign-off)
+     - 0
+     - +9.7 at FF
+     - 0
+     - DRC and LVS clean
+     - 53,788
+     - 8,082
+     - 54.9%
