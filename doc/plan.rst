@@ -988,21 +988,27 @@ It starts from a warm state to save the requests that would build it.
 Status
 ------
 
-The RTL is not frozen.
-The current revision has the 3-bit update op with ACK, which came after the last recorded placement (p03), so the counts and pins of p03 are those of the 2-bit op.
+RTL freeze
+^^^^^^^^^^
 
-What exists:
+The RTL is frozen at commit ``fd587a4`` (the ACK update), the last commit that changes ``rtl/``.
+The port-trace digests of that revision for every bench run are in ``tests/cases/trace_digests.txt`` (``make trace-record``), and ``make trace-match`` holds later revisions to them.
+From here an RTL change needs a reason from a report, a review or a failing test, and a restructuring must keep every digest.
 
-* the whole RTL at ``SIG_BITS`` = 320, synthesized and placed at full size on its floorplan, with placed setup slack at SS of +95.8 ps on ideal clocks (p03),
-* equivalence of the placed netlist to the RTL, proved in 17 s (p03),
-* the early sign-off run, whose constraint checks pass (p03),
-* the self-checking bench and its ten runs,
+At freeze the netlist has 46,171 cells, 7,313 um2 with its 8,892 flops as scan twins.
+With the SRAMs that needs 35,672 um2 for 52%, or 231.3 x 154.2 um at 1.5:1.
+We keep the outline of p03 (230.7 x 153.8 um set, 230.688 x 153.360 um on the grid, die 235.008 x 157.680 um, 37,056 um2), which gives 52.4% at the floorplan, so that the layout of the sign-off run stands.
+
+What exists
+^^^^^^^^^^^
+
+* the whole flow from RTL to a routed database and GDS at full size (r01), with scan chains, clock tree and hold repair,
+* a whole sign-off run on that layout, which gave SIGNOFF PASS (s01),
+* the bench's ten runs, coverage of 100% of lines and 99.5% of branches, and 27 of 30 and 18 of 20 mutants caught,
 * both protocol models, with the results under Model findings,
 * our own checks (floorplan and scan targets, port-trace match, four-state reset, SLVT share, utilization).
 
-What does not exist yet: scan stitching, the clock tree, routing, GDS and a whole sign-off run.
-Hold, clock skew and insertion, routed timing and static IR drop are therefore not measured.
-The outline is set again from the floorplan's derivation at RTL freeze.
+Not done yet: the planned clock trunk and spines (the tree is the builder's own), a scan shift simulation through every chain, a skew and insertion check that fails when over its target, and the ECO revision.
 The locked planned size is 96,000 cells, twice the 48,000 that the slice is sized to, and the sign-off's open items record it.
 
 These points of the interface need an answer.

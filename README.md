@@ -11,8 +11,9 @@ The picture is the placed layout of run p03 (`make readme-picture`): the eight S
 ## Status
 
 The design is **not signed off**.
-It has been taken at full size from RTL to a routed database and GDS, and a whole sign-off run has been made on it (run s01).
-The RTL is not frozen, the clock tree is the tree builder's own rather than the planned trunk and spines, and the ECO revision does not exist yet.
+The base revision has been taken at full size from RTL to a routed database and GDS, and a whole sign-off run on it gave SIGNOFF PASS (run s01).
+The RTL is frozen at commit `fd587a4`.
+The ECO revision does not exist yet, the clock tree is the tree builder's own rather than the planned trunk and spines, and the scan shift simulation and a failing skew check are still to be written.
 Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
@@ -21,11 +22,11 @@ Open items stand in `signoff/pending`.
 | ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s01 |
 | scan shift | 100 MHz | met in the same run (mode `shift`) | s01 |
 | uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass | s01 |
-| clock skew and insertion | 80 ps, 350 ps | 56.0 ps spread and 315.4 ps insertion at SS over the `clk` sinks, from the final stage's report | r01 |
+| clock skew and insertion | 80 ps, 350 ps | 56.0 ps spread and 315.4 ps insertion at SS over the `clk` sinks (final stage's report); sign-off's skew 21.9 ps, latency 283.8 ps | r01, s01 |
 | SLVT share | at most 25% of cells | 0 of 47,898 placed cells (`make slvt-share`) | p03 |
-| utilization | 52% at RTL freeze | 52.2% at the floorplan (before freeze) | p03 |
+| utilization | 52% at RTL freeze | 52.4% at the floorplan at freeze | r01 |
 | size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode | p03, r01 |
-| static IR drop | 3% per rail, 6 mW per SRAM | not yet judged, see s01 | s01 |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.79%, fed at the M9 pin shapes (estimate: typical SRAM view) | s01 |
 | throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
 | snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
 | equivalence | final netlist equal to the RTL | equiv and rtl pass | s01 |
