@@ -1,2 +1,3 @@
 # SIMULATION
 FOUR_STATE_SIM = poppy sim -nospecify --top four_state_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS)
+SCAN_SHIFT_SIM = poppy sim -nospecify --top scan_shift_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS)
