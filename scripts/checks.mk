@@ -1,5 +1,6 @@
 # PROJECT CHECKS
 -include tools/checks.mk
+include scripts/scan_shift.mk
 
 PYTHON ?= python3
 VERILATOR ?= verilator
