@@ -1008,7 +1008,8 @@ What exists
 * both protocol models, with the results under Model findings,
 * our own checks (floorplan and scan targets, port-trace match, four-state reset, SLVT share, utilization).
 
-Not done yet: the planned clock trunk and spines (the tree is the builder's own), a scan shift simulation through every chain, a skew and insertion check that fails when over its target, and the ECO revision.
+A scan shift simulation of the final netlist passes on all eight chains (``make scan-shift``).
+Not done yet: the planned clock trunk and spines (the tree is the builder's own), a skew and insertion check that fails when over its target, and the ECO revision.
 The locked planned size is 96,000 cells, twice the 48,000 that the slice is sized to, and the sign-off's open items record it.
 
 These points of the interface need an answer.

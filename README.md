@@ -13,7 +13,7 @@ The picture is the placed layout of run p03 (`make readme-picture`): the eight S
 The design is **not signed off**.
 The base revision has been taken at full size from RTL to a routed database and GDS, and a whole sign-off run on it gave SIGNOFF PASS (run s01).
 The RTL is frozen at commit `fd587a4`.
-The ECO revision does not exist yet, the clock tree is the tree builder's own rather than the planned trunk and spines, and the scan shift simulation and a failing skew check are still to be written.
+The ECO revision does not exist yet, the clock tree is the tree builder's own rather than the planned trunk and spines, and a skew and insertion check that fails when over its target is still to be written. The scan shift simulation passes on all eight chains (`make scan-shift`).
 Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
