@@ -40,7 +40,7 @@ module four_state_tb;
   logic         snp_rsp_ready = 1;
   logic         upd0_valid = 0, upd1_valid = 0, upd2_valid = 0, upd3_valid = 0;
   logic         upd0_ready, upd1_ready, upd2_ready, upd3_ready;
-  logic [1:0]   upd0_op = 0, upd1_op = 0, upd2_op = 0, upd3_op = 0;
+  logic [2:0]   upd0_op = 0, upd1_op = 0, upd2_op = 0, upd3_op = 0;
   logic         upd0_thread = 0, upd1_thread = 0, upd2_thread = 0, upd3_thread = 0;
   logic [41:0]  upd0_addr = 0, upd1_addr = 0, upd2_addr = 0, upd3_addr = 0;
   logic [7:0]   tx_begin = 0;
