@@ -7,7 +7,7 @@ sta::with_output_to_variable sdc_messages { read_sdc $sdc_file }
 puts -nonewline $sdc_messages
 free_scan_enable
 set_layer_parasitics
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -37,6 +37,62 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "SRAM clock buffers: [llength $srams]"
+
+# CLOCK SPINES
+# Each pair channel gets a spine buffer at its top edge, which drives every sink in that pair's
+# quarter of the die, its two SRAM clock buffers included. The spines are kept, so the tree
+# builder runs the trunk from the northeast pin along the north edge to the four channel tops
+# and grows a tree below each spine, balancing the quarters against each other.
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set pairs {}
+foreach sram $srams {
+    regexp {g_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank
+    set box [$sram getBBox]
+    dict set pairs [expr {$bank / 2}] [expr {$bank % 2}] [list \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+set quarters {}
+foreach pair [lsort -integer [dict keys $pairs]] {
+    lassign [dict get $pairs $pair 0] west_llx west_urx sram_lly
+    lassign [dict get $pairs $pair 1] east_llx east_urx
+    set channel_x [expr {($west_urx + $east_llx) / 2.0}]
+    lappend quarters [list $pair $west_llx $east_urx $channel_x $sram_lly]
+}
+lset quarters 0 1 $core_llx
+lset quarters end 2 $core_urx
+
+proc quarter_of {x} {
+    global quarters
+    foreach quarter $quarters {
+        lassign $quarter pair llx urx
+        if {$x < $urx} { return $pair }
+    }
+    return [lindex $quarters end 0]
+}
+
+set trunk_y [expr {$core_ury - $trunk_inset}]
+set clock_net [$block findNet clk]
+set spines {}
+foreach quarter $quarters {
+    lassign $quarter pair llx urx channel_x sram_lly
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x
+        if {[quarter_of [expr {double($x) / $dbu}]] != $pair} continue
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set spine [insert_buffer -buffer_cell $spine_buffer -load_pins $loads \
+        -location [list $channel_x $trunk_y] -buffer_name clock_spine_$pair -net_name clock_spine_$pair]
+    set_dont_touch [get_cells [$spine getName]]
+    lappend spines $spine
+    puts [format "Quarter %d: %.1f to %.1f um, spine at x %.1f, %d sinks" $pair $llx $urx $channel_x [llength $loads]]
+}
+detailed_placement
 
 # TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew

@@ -286,6 +286,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 60                 ;# ps
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set spine_buffer BUFx12_ASAP7_75t_L
+set trunk_inset 1.0                 ;# um, spine buffers below the core's top edge
+# Clock nets above the leaves, the trunk over the SRAM row among them, run on M6 and M7,
+# whose resistance is about 60% of M5's.
+set clock_layers M6-M7
 set skew_target 80                  ;# ps, at SS
 set insertion_target 350            ;# ps, at SS
 set hold_margin 10                  ;# ps, over the SDC's hold uncertainty
@@ -331,7 +336,6 @@ proc report_clock_spread {} {
 }
 
 # ROUTE
-set clock_layers M4-M7
 # Share of each layer's capacity that global route holds back for the router. M2 and M4 get
 # less, because the nets along the SRAM row and out of the channel mouths run on them.
 set layer_adjustments {M2 0.05 M3 0.20 M4 0.05 M5 0.20 M6 0.10 M7 0.20}
