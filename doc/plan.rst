@@ -766,14 +766,19 @@ Clock and power
 ---------------
 
 The clock enters at the northeast corner.
-Its trunk runs west along the north edge over the SRAM row on M6, with M7 for the drops, where every SRAM clock pin sits at the top of its channel.
-A spine runs down each pair channel into the band, and a balanced tree of LVT buffers below the spines drives the flops.
+A spine buffer stands at the top of each pair channel and drives every register, clock gate and SRAM clock buffer in its pair's quarter of the die.
+The tree builder runs the trunk from the pin west along the north edge to the four spine buffers, balancing the quarters against each other, and grows a balanced tree of LVT buffers below each spine.
+Clock nets above the leaves are routed on M6 and M7, so the trunk runs over the SRAM row on M6 with M7 for the drops.
 The SRAM clock pins hang on the register tree rather than on a separate macro tree.
-An SRAM and the bank registers beside it are clocked together.
+Each has a buffer of its own at the top of its channel, which the tree builder balances like a register.
 The flow estimates clock wires with the layers' own resistance rather than the platform's single clock figure, which is more than twice that of M5.
 
 The targets are 80 ps of skew and 350 ps of insertion at SS, the figures of the cluster L2 on the same tap.
-Our own script will measure both over every register and SRAM clock pin after the first tree.
+``make clock-check`` measures both on the routed layout over every register and SRAM clock pin, in both modes.
+The first routed tree with spines reached its sinks at SS between 230.3 and 286.7 ps (r02).
+
+We tried buffering the trunk and spines ourselves and naming only the nets below them to the tree builder.
+Its sinks spread over 284.7 ps with 540.4 ps of insertion before repair, because the builder does not balance the nets behind clock gates once nets are named, and a 173 um trunk of minimum width gave the far spine a 243 ps slew (r02).
 
 We do not root the tree at the centre.
 Finding R7 of the design review measured the path from the pin to the register centre and back up to SRAM 0's clock pin at 440 um, against 206 um along the north edge.

@@ -81,3 +81,15 @@ Cells are placed standard cells without taps and end caps.
      - 53,788
      - 8,082
      - 54.9%
+   * - :doc:`r02_clock_trunk`
+     - ``328c306`` flow, RTL ``219f335``
+     - 320
+     - routed with channel spines and the trunk on M6 and M7
+     - +51.9 at SS
+     - 0
+     - +30.6 at SS, +10.8 at FF
+     - 0
+     - 0 router violations
+     - 53,611
+     - 8,067
+     - 54.9%
