@@ -5,14 +5,14 @@ include scripts/scan_shift.mk
 PYTHON ?= python3
 VERILATOR ?= verilator
 TRACE_REFERENCE ?= tests/cases/trace_digests.txt
-CHECK_NETLIST ?= $(BUILD_DIR)/4_place.v
-UTILIZATION_DEF ?= $(BUILD_DIR)/4_place.def
+CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+UTILIZATION_DEF ?= $(BUILD_DIR)/6_final.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: checks trace-match trace-record four-state slvt-share utilization
+.PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check
 
-checks: trace-match four-state slvt-share utilization
+checks: trace-match four-state slvt-share utilization clock-check
 
 # TRACE MATCH
 trace-match:
@@ -33,3 +33,18 @@ slvt-share:
 
 utilization:
 	$(PYTHON) scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_LEFS)
+
+# CLOCK TREE
+# Each mode is timed in a session of its own, so that no constraint of one mode is left in the other.
+CLOCK_CHECK_DB ?= $(BUILD_DIR)/6_final.odb
+CLOCK_CHECK_MODES = func shift
+
+clock-check:
+	@if [ -z "$(PNR_RUN)" ]; then echo "clock-check: FAIL no layout tool command, tools/tools.mk is missing"; exit 1; fi
+	@failed=; \
+	for mode in $(CLOCK_CHECK_MODES); do \
+		CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) CLOCK_CHECK_SDC=constraints/$$mode.sdc $(PNR_RUN) scripts/clock_check.tcl \
+			|| failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-check: FAIL in mode$$failed"; exit 1; fi; \
+	echo "clock-check: PASS"
