@@ -9,6 +9,7 @@ SIG_BITS ?=
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
 
