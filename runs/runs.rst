@@ -93,3 +93,15 @@ Cells are placed standard cells without taps and end caps.
      - 53,611
      - 8,067
      - 54.9%
+   * - :doc:`s02_signoff`
+     - r02 layout, ``1745da5``
+     - 320
+     - whole sign-off run, SIGNOFF PASS
+     - +63.1 at SS (sign-off)
+     - 0
+     - +10.3 at FF
+     - 0
+     - DRC and LVS clean
+     - 53,611
+     - 8,067
+     - 54.9%

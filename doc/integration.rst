@@ -1,0 +1,106 @@
+Integration notes
+=================
+
+Frome-SF is handed to the cluster as one hard block, ``frome_sf``, routed on M1 to M7 with its supply on the cluster's M8 and M9 grid.
+The ports and their behaviour are specified in the interface document, and the floorplan, pins and clocking in the plan.
+These notes cover what the cluster needs besides: the views, the clock tap, the port budgets, the supply and the test modes.
+
+Views
+-----
+
+``make views`` writes the views of the routed block into ``build/frome_sf/views/``, after ``make final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``frome_sf.lef``
+     - abstract of the 235.008 um x 157.680 um block, with 473 signal pins on M4, M5 and M6, and VDD and VSS as 11 M9 straps each, 1.6 um wide. M1 to M7 are obstructed over the whole block, and the 15 M8 supply straps are obstructions too.
+   * - ``frome_sf_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written with only its corner loaded, from the routed parasitics, in functional mode
+   * - ``frome_sf_func.sdc``, ``frome_sf_shift.sdc``
+     - the block's constraints per mode, written from the routed database with propagated clocks and with every port budget resolved to a register clock pin inside the block
+   * - ``frome_sf.v``
+     - the routed netlist, without taps, fillers or supply connections
+   * - ``frome_sf.spef``
+     - the routed block's extracted wires, one RC set for every corner
+   * - ``frome_sf.gds``
+     - the routed layout, with the eight ``fakeram_256x128`` SRAMs as their LEF outlines (black boxes to be replaced by the memory views)
+
+Limits of the models:
+
+* ``scan_en`` is held at 0, so it has no arcs, and shift-mode timing at the top needs the netlist, the SPEF and ``frome_sf_shift.sdc``.
+* Setup and hold arcs already include the block's 5% OCV, while clock-to-output arcs are nominal and take the top's cell derates.
+* ``rst_n`` and ``ring_rst_n`` have setup arcs only, since their 1.25 ns arrival bound is an exception that the models cannot carry. The bound stands in the SDC.
+* The SRAM has only a typical view, which serves every corner with a doubled derate.
+* The model's area is the cell area, not the block's.
+
+Clock
+-----
+
+``clk`` enters at the northeast corner (M5, in the die margin east of SRAM 7), and ``ring_clk`` on the north edge above channel 1.
+The cluster spine taps ``clk`` beside the L2, and the two must agree in insertion delay.
+The routed block reaches its ``clk`` sinks at SS between 230.3 and 286.7 ps after the pin, and its ``ring_clk`` sinks between 72.6 and 75.0 ps (run r02, ``make clock-check``).
+Sign-off puts the mean ``clk`` latency of the registers at 259.7 ps at SS, 195.2 ps at TT and 158.7 ps at FF (run s02).
+The block's own targets are 80 ps of skew and 350 ps of insertion at SS.
+
+The two clocks are asynchronous.
+The only crossings are the CSR request and acknowledge, each through a two-flop synchronizer, with held data behind them, and both resets through their own synchronizers.
+
+Port budgets
+------------
+
+The functional SDC gives each port group its external share of the period, counted from the mean clock arrival at the block's registers, so the cluster must deliver the inputs and take the outputs within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - mesh stop (``snp_req_*``, ``snp_rsp_*``)
+     - ``clk``
+     - 680 ps
+     - 680 ps
+   * - core updates and transactions (``upd*``, ``tx_*``)
+     - ``clk``
+     - 500 ps
+     - 560 ps
+   * - register ring (``ring_in_*``, ``ring_out_*``)
+     - ``ring_clk``
+     - 2,500 ps
+     - 2,500 ps
+   * - scan (``scan_in``, ``scan_out``)
+     - their chain's clock
+     - 500 ps
+     - 560 ps
+
+Minimum delays are 0.
+The inputs are timed with a BUFx4 driver and the outputs with a 5 fF load.
+``rst_n`` and ``ring_rst_n`` are asynchronous and must reach the block within one ``clk`` period.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS.
+Its M8 and M9 straps (1.6 um wide, 21.6 um pitch) stand for the cluster's grid, and the block expects to be fed on its M9 straps.
+Sign-off's static drop was computed with the sources at the M9 pin shapes, since the cluster's bump positions are not known to the block, and the SRAMs at 6 mW each.
+The block drops at most 3% of the supply on each rail from those points, and what the cluster grid drops above them adds to it.
+
+Test
+----
+
+There are eight scan chains, seven in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, stitched by location and clock leaf after placement.
+In shift mode ``scan_en`` is 1 and both clock ports carry the 100 MHz tester clock.
+The scan flop has only an inverted output, so each flop inverts the shifted value, and a bit reaches ``scan_out`` inverted once for each flop of its chain.
+``make scan-shift`` shifts a pattern through every chain of the final netlist, and the chain lengths and order are in ``build/frome_sf/5_2_scan_chains.txt``.
+``scan_en`` must be 0 in functional mode.
+
+ECO region
+----------
+
+A region of about 9 um by 9 um at the middle of the southern band is kept at a fifth of its capacity for the planned commit-handshake ECO of up to 200 instances.
+The block's pins, outline and clock tree do not change for it.
