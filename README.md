@@ -10,26 +10,28 @@ The picture is the placed layout of run p03 (`make readme-picture`): the eight S
 
 ## Status
 
-The design is **not signed off**.
-The base revision has been taken at full size from RTL to a routed database and GDS, and a whole sign-off run on it gave SIGNOFF PASS (run s01).
+The design is **not signed off** for release, since the ECO revision does not exist yet.
+The base revision has been taken at full size from RTL to a routed database and GDS, with the clock trunk on M6 and M7 and a spine down each pair channel, and a whole sign-off run on it gave SIGNOFF PASS (run s02).
 The RTL is frozen at commit `fd587a4`.
-The ECO revision does not exist yet, the clock tree is the tree builder's own rather than the planned trunk and spines, and a skew and insertion check that fails when over its target is still to be written. The scan shift simulation passes on all eight chains (`make scan-shift`).
+The project's own checks pass on that layout: clock skew and insertion in both modes, the scan shift through all eight chains, the four-state reset check, the SLVT share, utilization and the port-trace match.
+Five mutants survive the bench and have no catching test yet (runs s01 and s02).
 Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz at SS | setup slack +62 ps, hold +9.7 ps over all modes and corners (sign-off) | s01, `219f335` layout |
-| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s01 |
-| scan shift | 100 MHz | met in the same run (mode `shift`) | s01 |
-| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass | s01 |
-| clock skew and insertion | 80 ps, 350 ps | 56.0 ps spread and 315.4 ps insertion at SS over the `clk` sinks (final stage's report); sign-off's skew 21.9 ps, latency 283.8 ps | r01, s01 |
-| SLVT share | at most 25% of cells | 0 of 47,898 placed cells (`make slvt-share`) | p03 |
-| utilization | 52% at RTL freeze | 52.4% at the floorplan at freeze | r01 |
-| size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode | p03, r01 |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.79%, fed at the M9 pin shapes (estimate: typical SRAM view) | s01 |
+| core clock | 800 MHz at SS | setup slack +63.1 ps, hold +10.3 ps over all modes and corners (sign-off) | s02, r02 layout |
+| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s02 |
+| scan shift | 100 MHz | met in the same run (mode `shift`), all eight chains shift (`make scan-shift`) | s02 |
+| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass, port skew 8.2 ps | s02 |
+| clock skew and insertion | 80 ps, 350 ps at SS | 56.4 ps and 286.7 ps on `clk` over every register and SRAM clock pin in both modes (`make clock-check`); sign-off's skew 19.5 ps, mean latency 259.7 ps | r02, s02 |
+| SLVT share | at most 25% of cells | 0 of 53,611 final cells (`make slvt-share`) | r02 |
+| utilization | 52% at RTL freeze | 52.4% at the floorplan at freeze, 54.9% routed (`make utilization`) | r01, r02 |
+| size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode, 53,611 routed with tree and hold buffers | p03, r01, r02 |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.79% on VDD, 0.60% on VSS, fed at the M9 pin shapes (estimate: typical SRAM view) | s02 |
 | throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
 | snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
-| equivalence | final netlist equal to the RTL | equiv and rtl pass | s01 |
+| equivalence | final netlist equal to the RTL | equiv and rtl pass | s02 |
+| coverage, mutants | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 27 of 30 and 18 of 20 | s02 |
 
 The run records are in `runs/`.
 
@@ -38,6 +40,9 @@ The run records are in `runs/`.
     make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check
     make place       # synthesis and the layout flow through placement and repair
     make final       # on through scan, clock tree, routing, the final database and GDS
+    make views       # the hand-off views: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF and GDS
+    make checks      # the project's own checks on the final layout
+    make scan-shift  # a pattern through every scan chain of the final netlist
     make signoff     # the whole sign-off run on the final layout
     make model       # the two Murphi models (outside CI)
 
@@ -52,8 +57,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `tb/` | the testbench, its reference model and the project's overwriting SRAM model |
 | `model/` | Murphi models of the message protocol and of the pipeline |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/`, `scripts/` | layout scripts by stage, the floorplan target check and the picture |
+| `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | the plan, the interface and the design review |
+| `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
