@@ -63,6 +63,10 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) final
+	$(MAKE) checks
+	$(MAKE) scan-shift
+	$(MAKE) views
 
 model:
 	$(MAKE) -C model

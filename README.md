@@ -37,7 +37,8 @@ The run records are in `runs/`.
 
 ## Using it
 
-    make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check
+    make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check,
+                     # the routed layout, the own checks, the scan shift and the views
     make place       # synthesis and the layout flow through placement and repair
     make final       # on through scan, clock tree, routing, the final database and GDS
     make views       # the hand-off views: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF and GDS
