@@ -59,7 +59,8 @@
       "+test=scrub +seed=1",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring +seed=1",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=signature +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

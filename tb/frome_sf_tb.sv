@@ -2351,6 +2351,250 @@ module frome_sf_tb;
       fail("directed case not reached: signature sweep incomplete");
   endtask
 
+  // SIGNATURE INSERTS FROM EVERY PORT
+  // The partition hashes are linear in the address bits, so lines that differ by a vector of
+  // their common kernel share all four indexes. Every thread reads its own such twin of a base
+  // line, and one INVAL of a further twin then hits all eight signatures. The eight
+  // transactions end in one conflict cycle, so each round waits for a single scrub pass.
+  typedef logic [41:0] line_list_t [$];
+
+  function automatic logic [47:0] hashes(logic [41:0] a);
+    logic [47:0] v;
+    for (int p = 0; p < 4; p++)
+      v[12*p +: 12] = 12'(signature_index(a, p, 4096));
+    return v;
+  endfunction
+
+  function automatic logic [47:0] partition_field(int p);
+    return 48'hFFF << (12 * p);
+  endfunction
+
+  // Gaussian elimination over the hash bits in field
+  function automatic void eliminate(line_list_t lines, logic [47:0] field,
+                                    output line_list_t independent, output line_list_t kernel);
+    logic [47:0] pivot_hash [48];
+    logic [41:0] pivot_line [48];
+    bit          pivot_set [48];
+    independent.delete();
+    kernel.delete();
+    foreach (pivot_set[b])
+      pivot_set[b] = 0;
+    foreach (lines[k]) begin
+      logic [47:0] v = hashes(lines[k]) & field;
+      logic [41:0] x = lines[k];
+      for (int b = 47; b >= 0; b--)
+        if (v[b]) begin
+          if (!pivot_set[b]) begin
+            pivot_set[b] = 1;
+            pivot_hash[b] = v;
+            pivot_line[b] = x;
+            independent.push_back(x);
+            break;
+          end
+          v ^= pivot_hash[b];
+          x ^= pivot_line[b];
+        end
+      if (v == 0)
+        kernel.push_back(x);
+    end
+  endfunction
+
+  logic [41:0] twin [9];                 // 0 to 7 read by the threads, 8 looked up
+  logic [41:0] near_line [4][$];         // moves the hash of one partition only
+  bit          miss_checked [4][256];
+
+  task automatic build_twins();
+    line_list_t units;
+    line_list_t spanning;
+    line_list_t kernel;
+    int found = 0;
+    for (int k = 0; k < 42; k++)
+      units.push_back(42'(1) << k);
+
+    // twins in distinct sets
+    eliminate(units, '1, spanning, kernel);
+    for (int m = 0; m < (1 << kernel.size()) && found < 9; m++) begin
+      logic [41:0] d = '0;
+      bit fresh = 1;
+      foreach (kernel[k])
+        if (m[k])
+          d ^= kernel[k];
+      for (int i = 0; i < found; i++)
+        if (twin[i][10:0] == d[10:0])
+          fresh = 0;
+      if (fresh)
+        twin[found++] = d;
+    end
+    if (found < 9)
+      fail($sformatf("directed case not reached: %0d hash twins in distinct sets", found));
+
+    // near twins, every value that one partition's hash can take alone
+    for (int q = 0; q < 4; q++) begin
+      line_list_t others;
+      line_list_t moving;
+      eliminate(units, ~partition_field(q), spanning, others);
+      eliminate(others, partition_field(q), moving, kernel);
+      near_line[q].delete();
+      for (int m = 1; m < (1 << moving.size()); m++) begin
+        logic [41:0] x = '0;
+        foreach (moving[k])
+          if (m[k])
+            x ^= moving[k];
+        near_line[q].push_back(x);
+      end
+    end
+  endtask
+
+  function automatic int moved_index(logic [41:0] a, int q, int m, int n);
+    return signature_index(a ^ near_line[q][m], q, n);
+  endfunction
+
+  // Base lines that together reach every index of every partition. Each partition of a
+  // random line is steered by a near twin to an index that no base has reached yet.
+  task automatic pick_bases(output line_list_t bases);
+    int n = model.sig_bits / 4;
+    bit reached [4][256];
+    bit covered [4][256];
+    int left = 0;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 256; i++) begin
+        reached[p][i] = 0;
+        covered[p][i] = 0;
+      end
+    for (int j = 0; j < 4096; j++) begin
+      logic [41:0] a = {31'(rand32()), 8'(rand32()), 3'(rand32())};
+      for (int p = 0; p < 4; p++)
+        reached[p][signature_index(a, p, n)] = 1;
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < n; i++)
+        left += reached[p][i];
+    bases.delete();
+    while (left > 0) begin
+      logic [41:0] best;
+      int best_new = -1;
+      for (int attempt = 0; attempt < 32 && best_new < 4; attempt++) begin
+        logic [41:0] a = {31'(rand32()), 8'(rand32()), 3'(rand32())};
+        int fresh = 0;
+        for (int q = 0; q < 4; q++) begin
+          if (covered[q][signature_index(a, q, n)])
+            foreach (near_line[q][m])
+              if (!covered[q][moved_index(a, q, m, n)]) begin
+                a ^= near_line[q][m];
+                break;
+              end
+          fresh += !covered[q][signature_index(a, q, n)];
+        end
+        if (fresh > best_new) begin
+          best = a;
+          best_new = fresh;
+        end
+      end
+      if (best_new <= 0) begin
+        fail($sformatf("directed case not reached: %0d signature indexes never steered to", left));
+        break;
+      end
+      for (int p = 0; p < 4; p++) begin
+        int i = signature_index(best, p, n);
+        left -= !covered[p][i];
+        covered[p][i] = 1;
+      end
+      bases.push_back(best);
+    end
+  endtask
+
+  // INVALs of near twins must miss, each at an index not yet looked up if there is one
+  task automatic near_misses(logic [41:0] base);
+    int n = model.sig_bits / 4;
+    for (int q = 0; q < 4; q++) begin
+      int own = signature_index(base, q, n);
+      int pick = -1;
+      foreach (near_line[q][m]) begin
+        int i = moved_index(base, q, m, n);
+        if (i == own)
+          continue;
+        if (pick < 0 || !miss_checked[q][i])
+          pick = m;
+        if (!miss_checked[q][i])
+          break;
+      end
+      if (pick >= 0) begin
+        miss_checked[q][moved_index(base, q, pick, n)] = 1;
+        snoop(1, base ^ near_line[q][pick]);
+      end
+    end
+  endtask
+
+  // Thread t's twin enters through port (t + rotation) % 4 as the victim of two FILLs there,
+  // or by the thread's own EVICT when that port is its core and use_evict is set
+  task automatic insert_round(logic [41:0] base, int rotation, bit use_evict);
+    logic [41:0] held [8];
+    logic [41:0] spare [8][2];
+    bit          by_victim [8];
+    int          port [8];
+    int          seen_before [8];
+
+    // read sets
+    begin_all();
+    for (int t = 0; t < 8; t++) begin
+      held[t] = base ^ twin[t];
+      port[t] = (t + rotation) % 4;
+      by_victim[t] = !(use_evict && port[t] == core_of(t));
+      seen_before[t] = aborts_seen[t][CAUSE_INVAL_HIT_SIGNATURE];
+      update(core_of(t), t % 2, OP_FILL, held[t]);
+      update(core_of(t), t % 2, OP_TXRD, held[t]);
+    end
+    drain(4);
+
+    // inserts
+    for (int t = 0; t < 8; t++)
+      if (by_victim[t])
+        for (int k = 0; k < 2; k++) begin
+          spare[t][k] = {fresh_tag++, held[t][10:0]};
+          update(port[t], k, OP_FILL, spare[t][k]);
+        end
+      else
+        update(core_of(t), t % 2, OP_EVICT, held[t]);
+    drain(4);
+
+    // The recalled twins and the spares leave before the lookups, so that the banks are idle
+    // in the pass that follows.
+    for (int t = 0; t < 8; t++)
+      if (by_victim[t]) begin
+        update(core_of(t), t % 2, OP_EVICT, held[t]);
+        for (int k = 0; k < 2; k++)
+          update(port[t], k, OP_EVICT, spare[t][k]);
+      end
+
+    // lookups
+    near_misses(base);
+    snoop(1, base ^ twin[8]);
+    drain(4);
+    for (int t = 0; t < 8; t++)
+      expect_count($sformatf("INVAL_HIT_SIGNATURE of thread %0d, line %h entered through port %0d", t, held[t], port[t]),
+                   aborts_seen[t][CAUSE_INVAL_HIT_SIGNATURE] - seen_before[t], 1);
+  endtask
+
+  task automatic test_signature();
+    line_list_t bases;
+    int misses = 0;
+    int n = model.sig_bits / 4;
+    build_twins();
+    pick_bases(bases);
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 256; i++)
+        miss_checked[q][i] = 0;
+    foreach (bases[j])
+      for (int rotation = 0; rotation < 4; rotation++)
+        insert_round(bases[j], rotation, j % 2 == 1);
+    drain(20);
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < n; i++)
+        misses += miss_checked[q][i];
+    $display("signature inserts: %0d base lines through every port into every thread, %0d partition indexes looked up to miss",
+             bases.size(), misses);
+  endtask
+
   // COMMIT AGAINST ABORT, IN EXACT CYCLES
 
   task automatic race_sweep(logic [41:0] target [8], logic [41:0] kept [8], int offset_base, int parity);
@@ -2945,6 +3189,7 @@ module frome_sf_tb;
       "scrub":        test_scrub();
       "reset":        test_reset();
       "ring":         test_ring();
+      "signature":    test_signature();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
