@@ -14,7 +14,7 @@ include tools/tools.mk
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-units equiv early bench ci model signoff
+.PHONY: synth synth-units equiv early bench ci model signoff feed-points
 
 $(BUILD_DIR) $(BUILD_DIR)/units:
 	mkdir -p $@
@@ -50,6 +50,10 @@ equiv: $(BUILD_DIR)/synth.v
 # SIGN-OFF
 early:
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.def --out build/signoff/$(TOP).early
+
+# The [power] block of the configuration, from the final layout's M9 supply pins.
+feed-points: $(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF)
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
