@@ -122,8 +122,11 @@ cts: $(LAYOUT_DIR)/5_2_cts.odb
 route: $(LAYOUT_DIR)/5_3_route.odb
 final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.gds
 
-check-floorplan: $(LAYOUT_DIR)/4_place.def
-	CHECK_DEF=$(LAYOUT_DIR)/4_place.def $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+# The placed layout by default; the routed one with FLOORPLAN_DEF=$(LAYOUT_DIR)/6_final.def.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/4_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
 		scripts/check_floorplan.tcl
 
 picture: $(LAYOUT_DIR)/4_place.def

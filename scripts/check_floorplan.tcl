@@ -57,6 +57,7 @@ set cells {}
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set fillers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -65,6 +66,8 @@ foreach inst [$block getInsts] {
         if {[$master getName] eq $macro_master} { lappend srams $inst }
     } elseif {[$master getName] eq $tap_master} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        incr fillers
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]
@@ -74,7 +77,7 @@ set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($width 
 check utilization [expr {$utilization >= $target_utilization - 2.0 && $utilization <= $placed_utilization_max}] \
     [format "%.1f%% of the core in cells, taps and macros, allowed %.0f to %.0f%%" \
         $utilization [expr {$target_utilization - 2.0}] $placed_utilization_max]
-check placed [expr {[llength $cells] > 0}] "[llength $cells] standard cells besides taps"
+check placed [expr {[llength $cells] > 0}] "[llength $cells] standard cells besides taps and $fillers fillers"
 set unplaced 0
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { incr unplaced }

@@ -13,6 +13,7 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFOR
 .PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check
 
 checks: trace-match four-state slvt-share utilization clock-check
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 
 # TRACE MATCH
 trace-match:
