@@ -86,9 +86,10 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at SS.
-Its M8 and M9 straps (1.6 um wide, 21.6 um pitch) stand for the cluster's grid, and the block expects to be fed on its M9 straps.
-Sign-off's static drop was computed with the sources at the M9 pin shapes, since the cluster's bump positions are not known to the block, and the SRAMs at 6 mW each.
-The block drops at most 3% of the supply on each rail from those points, and what the cluster grid drops above them adds to it.
+Its M8 and M9 straps (1.6 um wide, 21.6 um pitch for each net) stand for the cluster's grid, and the block is fed from the cluster's bumps on its M9 straps.
+The block meets its 3% static drop when each rail has a bump on every second M9 strap of its net and every 50 um along it, each a pad of about 16 um over the strap (2.1% on VDD in run i01).
+The cluster must feed it at least that densely: fed only at the ends of its M9 straps, VDD drops 4.4%, and with point contacts in place of pads 3.9% (i01).
+The SRAMs were taken at 6 mW each, and what the cluster grid drops up to the bumps adds to the block's share.
 
 Test
 ----

@@ -792,6 +792,11 @@ The power grid has these layers:
 The static drop is held to 3% of the supply on each rail (about 19 mV at 0.63 V), with 6 mW for each SRAM (about 9.5 mA) and the cells' power from the workload run's activity.
 What the cluster grid drops above the feed points is the integrator's share, since the drops of the levels add.
 
+The feed points are the cluster's bumps over the block.
+The bump map is not known to the block, so we take a bump of each rail on every second M9 strap of its net (43.2 um apart) and every 50 um along it, with the VDD rows at 27, 77 and 127 um and the VSS rows at 52, 102 and 152 um from the die's lower edge.
+Each bump is a 16 um pad, fed at points 2 um apart along the strap under it.
+Fed only at the ends of its M9 straps, the block drops 4.4% on VDD, and with one point per bump 3.9% (i01).
+
 LVT is the base flavour, for the flops and the clock tree too.
 SLVT is kept to at most 25% of cells, counted by our own check.
 Synthesis and repair used LVT only in p03.
@@ -829,9 +834,14 @@ These are its runs, with the plusargs of the design description.
      - CSR reads and writes, read-only and unused addresses, the 10-cycle spacing of hop-0 requests, the counters and CONTROL, frames of every kind with ``clk`` traffic
    * - ``+test=backpressure +seed=3``
      - random traffic with ``snp_rsp_ready`` low for long stretches, stale updates, misaligned heads and random ring frames
+   * - ``+test=signature +seed=1``
+     - 320 rounds in which each thread reads a line whose four signature indexes it shares with an INVAL, inserted through each update port in turn, so that every reachable index of every partition is set from every port and the INVAL aborts all eight threads, with INVALs that differ in one partition checked to miss
 
-The ten runs passed in both simulators before the update op widened to 3 bits.
-``+test=victims`` now ends with a directed case of the message model's counterexample (an ACK whose way was taken as a pending-only victim), which has no recorded pass yet.
+All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator.
+The trace digest of ``+test=victims`` differs between the two simulators although both pass, so the recorded digests hold for Verilator only.
+
+The partition hashes are linear in the address bits, so in every set each line shares all four indexes with 31 other tags, and a signature hit between such lines is certain rather than rare.
+The interface allows it, since other lines can hit, but a larger signature would not remove these hits, only those of the other lines.
 
 ``make model`` runs the two Murphi models outside CI.
 The message model has the L1s, the mesh stop and the slice exchanging messages through finite buffers, treats any message that a state does not expect as an error, and checks that no write-set line leaves an L1 without an abort, that data and order hold, and that nothing deadlocks.
@@ -1007,14 +1017,14 @@ We keep the outline of p03 (230.7 x 153.8 um set, 230.688 x 153.360 um on the gr
 What exists
 ^^^^^^^^^^^
 
-* the whole flow from RTL to a routed database and GDS at full size (r01), with scan chains, clock tree and hold repair,
-* a whole sign-off run on that layout, which gave SIGNOFF PASS (s01),
-* the bench's ten runs, coverage of 100% of lines and 99.5% of branches, and 27 of 30 and 18 of 20 mutants caught,
+* the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, hold repair and the hand-off views (r02),
+* whole sign-off runs on that layout, which gave SIGNOFF PASS (s02, s03),
+* the bench's eleven runs, coverage of 100% of lines and 99.5% of branches, and 28 of 30 and 18 of 20 mutants caught,
 * both protocol models, with the results under Model findings,
-* our own checks (floorplan and scan targets, port-trace match, four-state reset, SLVT share, utilization).
+* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization).
 
-A scan shift simulation of the final netlist passes on all eight chains (``make scan-shift``).
-Not done yet: the planned clock trunk and spines (the tree is the builder's own), a skew and insertion check that fails when over its target, and the ECO revision.
+The four mutants that survive change nothing at the ports, or only a cycle that the interface leaves free (s03).
+Not done yet: the ECO revision.
 The locked planned size is 96,000 cells, twice the 48,000 that the slice is sized to, and the sign-off's open items record it.
 
 These points of the interface need an answer.

@@ -105,3 +105,27 @@ Cells are placed standard cells without taps and end caps.
      - 53,611
      - 8,067
      - 54.9%
+   * - :doc:`i01_supply_feed`
+     - r02 layout, trial feeds before ``bbce1d7``
+     - 320
+     - static drop only, five feeds
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 53,611
+     - 8,067
+     - 54.9%
+   * - :doc:`s03_signoff`
+     - r02 layout, ``bbce1d7``
+     - 320
+     - whole sign-off run with the bump feed, SIGNOFF PASS
+     - +63.1 at SS (sign-off)
+     - 0
+     - +10.3 at FF
+     - 0
+     - DRC and LVS clean
+     - 53,611
+     - 8,067
+     - 54.9%

@@ -11,15 +11,16 @@ The picture is the placed layout of run p03 (`make readme-picture`): the eight S
 ## Status
 
 The design is **not signed off** for release, since the ECO revision does not exist yet.
-The base revision has been taken at full size from RTL to a routed database and GDS, with the clock trunk on M6 and M7 and a spine down each pair channel, and a whole sign-off run on it gave SIGNOFF PASS (run s02).
+The base revision has been taken at full size from RTL to a routed database and GDS, with the clock trunk on M6 and M7 and a spine down each pair channel, and whole sign-off runs on it gave SIGNOFF PASS (runs s02 and s03).
 The RTL is frozen at commit `fd587a4`.
-The project's own checks pass on that layout: clock skew and insertion in both modes, the scan shift through all eight chains, the four-state reset check, the SLVT share, utilization and the port-trace match.
-Five mutants survive the bench and have no catching test yet (runs s01 and s02).
+The project's own checks pass on that layout: clock skew and insertion in both modes, the scan shift through all eight chains, the four-state reset check, the floorplan and scan targets, the SLVT share, utilization and the port-trace match.
+Four mutants survive the bench, and each changes nothing that the interface lets the bench see (run s03).
+The static drop is judged with the cluster's bumps taken on a 50 um array of pads, since the real bump map is not known to the block (run i01).
 Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz at SS | setup slack +63.1 ps, hold +10.3 ps over all modes and corners (sign-off) | s02, r02 layout |
+| core clock | 800 MHz at SS | setup slack +63.1 ps, hold +10.3 ps over all modes and corners (sign-off) | s03, r02 layout |
 | ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s02 |
 | scan shift | 100 MHz | met in the same run (mode `shift`), all eight chains shift (`make scan-shift`) | s02 |
 | uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass, port skew 8.2 ps | s02 |
@@ -27,11 +28,11 @@ Open items stand in `signoff/pending`.
 | SLVT share | at most 25% of cells | 0 of 53,611 final cells (`make slvt-share`) | r02 |
 | utilization | 52% at RTL freeze | 52.4% at the floorplan at freeze, 54.9% routed (`make utilization`) | r01, r02 |
 | size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode, 53,611 routed with tree and hold buffers | p03, r01, r02 |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.79% on VDD, 0.60% on VSS, fed at the M9 pin shapes (estimate: typical SRAM view) | s02 |
+| static IR drop | 3% per rail, 6 mW per SRAM | 2.12% on VDD, 2.01% on VSS, fed at bump pads every 50 um on the M9 straps (estimate: typical SRAM view) | i01, s03 |
 | throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
 | snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
-| equivalence | final netlist equal to the RTL | equiv and rtl pass | s02 |
-| coverage, mutants | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 27 of 30 and 18 of 20 | s02 |
+| equivalence | final netlist equal to the RTL | equiv and rtl pass | s03 |
+| coverage, mutants | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 18 of 20 | s03 |
 
 The run records are in `runs/`.
 
