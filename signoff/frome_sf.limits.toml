@@ -76,3 +76,7 @@ max = 7
 [[goal]]
 figure = "macro_area_um2"
 min = 11235
+
+[[goal]]
+figure = "die_area_um2"
+max = 37057
