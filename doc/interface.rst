@@ -380,9 +380,72 @@ A second pulse of ``tx_begin[t]`` or ``tx_commit[t]`` while one is waiting is ig
 A begin or commit that takes effect in cycle ``k`` raises ``tx_committed[t]`` (a commit) or ``tx_abort[t]`` with BUSY (a refused begin) in cycle ``k + 1``.
 
 The requests of conflict cycle ``k`` see the threads as they were before the wires of cycle ``k``.
-A commit of thread ``t`` and a request that aborts ``t`` in the same conflict cycle resolve as commit wins: ``t`` commits, and the request's abort of ``t`` has no effect, so ``snp_rsp_aborted[t]`` is 0.
+An update that aborts thread ``t`` in the conflict cycle in which ``t``'s commit takes effect has no effect on ``t``: ``t`` commits.
+A snoop that aborts ``t`` in that conflict cycle is resolved by the revision, as the next section gives.
 An abort in conflict cycle ``k - 2`` or earlier ends the transaction first, and the commit then has no effect.
+A request whose conflict cycle comes after ``k`` finds ``t`` inactive and does not abort it.
 A core that sees neither ``tx_abort[t]`` nor ``tx_committed[t]`` must take its transaction as still open.
+
+Commit against a snoop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The slice ships in two revisions with the same ports and timing.
+They differ only when a snoop that aborts thread ``t`` (with READ_HIT_WRITE_SET, INVAL_HIT_SET or INVAL_HIT_SIGNATURE) has its conflict cycle ``j`` equal to the conflict cycle ``k`` in which ``t``'s commit, sampled in cycle ``s``, takes effect.
+The snoop was accepted in cycle ``a``.
+
+* Base revision: the commit wins.
+  ``t`` commits, ``tx_committed[t]`` is raised in cycle ``k + 1``, and the snoop's ``snp_rsp_aborted[t]`` is 0.
+* ECO revision: the snoop wins when it was accepted first, that is in cycle ``a <= s``.
+  A snoop accepted in the commit's own cycle counts as first, in the same way as the requests of that cycle are processed before the wire.
+  ``t`` is then aborted with the snoop's cause, ``tx_abort[t]`` is raised in cycle ``k + 1``, ``snp_rsp_aborted[t]`` is 1, and the commit has no effect.
+  A snoop accepted in cycle ``a > s`` that meets the commit loses to it, as in the base revision.
+
+Only ``j = k`` is decided by the revision.
+The ECO revision does not hold a commit back for a snoop that was accepted first but is still queued, so with ``j > k`` the snoop finds ``t`` committed in both revisions, and with ``j < k`` it aborts ``t`` in both.
+
+Without contention, a request accepted in an issue cycle is issued 2 cycles later and one accepted in a conflict cycle 1 cycle later, and a commit sampled in an issue cycle takes effect 1 cycle later and one sampled in a conflict cycle 2 cycles later.
+The outcome for each order of a snoop that aborts ``t`` and ``t``'s commit is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - conflict cycles
+     - base revision
+     - ECO revision
+   * - snoop accepted in cycle ``s - 5`` or earlier when ``s`` is an issue cycle, ``s - 4`` or earlier when it is a conflict cycle
+     - ``j < k``
+     - abort
+     - abort
+   * - snoop accepted in cycle ``s - 4`` or ``s - 3`` when ``s`` is an issue cycle, ``s - 3`` or ``s - 2`` when it is a conflict cycle
+     - ``j = k``
+     - commit
+     - abort
+   * - snoop accepted in cycle ``s - 2`` or ``s - 1`` when ``s`` is an issue cycle, ``s - 1`` when it is a conflict cycle
+     - ``j > k``
+     - commit
+     - commit
+   * - snoop accepted in cycle ``s``
+     - ``j > k``
+     - commit
+     - commit
+   * - snoop accepted after ``s``
+     - ``j > k``
+     - commit
+     - commit
+
+A commit that waits for its thread's updates takes effect in the first conflict cycle after that of the thread's last update accepted in cycle ``s`` or earlier.
+Since requests are issued in acceptance order, the snoop that can meet it is the first one accepted after that update:
+
+* a snoop accepted before that update, or in the same cycle, has ``j < k`` and aborts ``t`` in both revisions,
+* a snoop accepted after that update and in cycle ``s`` or earlier that meets the commit aborts ``t`` in the ECO revision and loses to the commit in the base revision,
+* a snoop accepted after ``s`` that meets the commit loses to it in both revisions.
+
+A snoop that waits behind a busy bank (the walker's slot, or a full response queue) moves its own conflict cycle and those of every request behind it.
+The outcome follows ``j`` and ``k`` as above.
+So a snoop accepted first that is held past ``k`` finds ``t`` committed in both revisions, and one that holds back a later update of ``t`` also holds back the commit, which then comes after it.
+
+In either revision an abort is recorded in its conflict cycle and raised in the cycle after, before the snoop that caused it can be answered.
 
 Scrubbing and busy threads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
