@@ -774,8 +774,18 @@ Each has a buffer of its own at the top of its channel, which the tree builder b
 The flow estimates clock wires with the layers' own resistance rather than the platform's single clock figure, which is more than twice that of M5.
 
 The targets are 80 ps of skew and 350 ps of insertion at SS, the figures of the cluster L2 on the same tap.
-``make clock-check`` measures both on the routed layout over every register and SRAM clock pin, in both modes.
-The first routed tree with spines reached its sinks at SS between 230.3 and 286.7 ps (r02).
+The cluster sees the skew between the slice's sinks and the L2's as well as the skew inside the slice.
+The L2's sinks arrive at 350 ps, so every ``clk`` sink of the slice must arrive at SS between 270 and 350 ps, in both modes.
+A sink before 270 ps would lead the L2 by more than the skew target, and one after 350 ps would trail it.
+``make clock-check`` holds the skew, the 350 ps ceiling and, on ``clk``, the 270 ps floor on the routed layout over every register and SRAM clock pin, in both modes.
+
+The first routed tree with spines reached its sinks at SS between 230.3 and 286.7 ps (r02), 56.4 ps apart, so it led the L2 by 63 to 120 ps.
+Its spread fits the 80 ps window, so the whole tree only has to start later.
+The shift that centres the spread in the window is 270 + (80 - 56.4) / 2 - 230.3, about 52 ps.
+We put it at the root, as two kept BUFx4 in series beside the clock pin, ahead of the tree builder's root buffer.
+At the root the delay is common to every sink, so it changes neither the spread nor the port budgets, which follow the tree's mean arrival.
+The first takes 28 ps at SS and the second, which drives the root buffer's large input, 38 ps, and together they move every sink by 52 ps against the tree without them.
+The routed tree then reaches its sinks at SS between 282.3 and 340.3 ps (r03), 12 ps inside the floor and 10 ps inside the ceiling.
 
 We tried buffering the trunk and spines ourselves and naming only the nets below them to the tree builder.
 Its sinks spread over 284.7 ps with 540.4 ps of insertion before repair, because the builder does not balance the nets behind clock gates once nets are named, and a 173 um trunk of minimum width gave the far spine a 243 ps slew (r02).

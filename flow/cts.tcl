@@ -97,6 +97,26 @@ detailed_placement
 # TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
+# ROOT DELAY
+# The cluster L2 on the same tap has 350 ps of insertion, and the tree alone reaches the sinks
+# 60 to 120 ps ahead of it. A kept chain of buffers beside the clock pin, ahead of the trunk,
+# delays every sink alike and leaves the spread and the trunk as they are.
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {double([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2 / $dbu}]
+set root_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $dbu - $root_delay_inset}]
+set root_x [expr {min($root_x, $core_urx - $root_delay_inset)}]
+set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+set delay_buffers {}
+for {set stage [expr {$root_delay_count - 1}]} {$stage >= 0} {incr stage -1} {
+    set delay_buffer [insert_buffer -buffer_cell $root_delay_cell -load_pins $loads \
+        -location [list $root_x $root_y] -buffer_name clock_root_delay -net_name clock_root_delay]
+    lappend delay_buffers [$delay_buffer getName]
+    set loads [get_pins [$delay_buffer getName]/A]
+}
+set_dont_touch [get_cells $delay_buffers]
+detailed_placement
+puts "Root delay: $root_delay_count x $root_delay_cell at ([format %.1f $root_x], [format %.1f $root_y]) um"
+
 foreach sram $srams {
     set net [[$sram findITerm clk] getNet]
     set buffer ""

@@ -291,8 +291,12 @@ set trunk_inset 1.0                 ;# um, spine buffers below the core's top ed
 # Clock nets above the leaves, the trunk over the SRAM row among them, run on M6 and M7,
 # whose resistance is about 60% of M5's.
 set clock_layers M6-M7
+set root_delay_cell BUFx4_ASAP7_75t_L
+set root_delay_count 2
+set root_delay_inset 3.0            ;# um, from the clock pin into the core
 set skew_target 80                  ;# ps, at SS
-set insertion_target 350            ;# ps, at SS
+set insertion_target 350            ;# ps, at SS, the L2's insertion on the same tap
+set insertion_floor 270             ;# ps, at SS, the L2's insertion less the skew target
 set hold_margin 10                  ;# ps, over the SDC's hold uncertainty
 
 # Spread of the late rising clock arrival over every register and SRAM clock pin, by clock.

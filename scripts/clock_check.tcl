@@ -147,7 +147,7 @@ try {
         }
         if {$clock ne "clk" && $sram_pins} { lappend faults "$sram_pins SRAM clk pins on $clock" }
         if {![llength $entries]} {
-            lappend table [format "%-6s %-9s %9d %5d %6d %9s %9s %7s %9s %9s   FAIL" \
+            lappend table [format "%-6s %-9s %9d %5d %6d %9s %9s %7s %9s %11s   FAIL" \
                 $mode $clock 0 0 0 - - - - "$skew_target/$insertion_target"]
             continue
         }
@@ -165,9 +165,15 @@ try {
             lappend faults [format "%s insertion %.1f ps over %d" $clock $latest $insertion_target]
             set result FAIL
         }
-        lappend table [format "%-6s %-9s %9d %5d %6d %9.1f %9.1f %7.1f %9.1f %9s   %s" $mode $clock \
+        # The cluster L2 shares the clk tap, so a clk sink may not lead the L2's sinks by more than the skew target.
+        set floor [expr {$clock eq "clk" ? $insertion_floor : 0}]
+        if {$earliest < $floor} {
+            lappend faults [format "%s earliest sink %.1f ps under %d" $clock $earliest $floor]
+            set result FAIL
+        }
+        lappend table [format "%-6s %-9s %9d %5d %6d %9.1f %9.1f %7.1f %9.1f %11s   %s" $mode $clock \
             $registers $sram_pins [llength $entries] $earliest $latest $skew $latest \
-            "$skew_target/$insertion_target" $result]
+            "$skew_target/$floor-$insertion_target" $result]
         dict set extremes $clock latest [lreverse [lrange $sorted end-4 end]]
         dict set extremes $clock earliest [lrange $sorted 0 4]
     }
@@ -182,7 +188,7 @@ try {
             }
         }
     }
-    puts [format "%-6s %-9s %9s %5s %6s %9s %9s %7s %9s %9s   %s" mode clock registers srams pins \
+    puts [format "%-6s %-9s %9s %5s %6s %9s %9s %7s %9s %11s   %s" mode clock registers srams pins \
         earliest latest skew insertion target result]
     foreach line $table { puts $line }
     finish $faults
