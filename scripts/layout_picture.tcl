@@ -6,6 +6,12 @@ read_def $::env(PICTURE_DEF)
 
 # Cells vanish from the picture below about 1,200 pixels across this die.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Misc/Scale bar} true} $::env(PICTURE_PNG)
+set options {{Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}}
+
+# ROUTED LAYOUT
+# Signal wires and fill hide everything else once routed, so only the clock's wires are drawn.
+if {[info exists ::env(PICTURE_CLOCK_ONLY)] && $::env(PICTURE_CLOCK_ONLY)} {
+    lappend options {Nets/Signal false} {{Instances/Physical/Fill cell} false}
+}
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

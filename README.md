@@ -4,9 +4,9 @@ Frome-SF is the snoop filter slice of one server core cluster of four cores with
 It records which L1 data caches hold each line and which lines are in each thread's transactional read and write sets, answers the mesh stop's snoops with the holders and the transactions that the snoop aborts, and recalls lines when a fill takes a valid victim.
 It is built flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells.
 
-![Placed layout, run p03](doc/img/frome_sf_placed.png)
+![Routed layout of run r03, clock wires only: the trunk along the north edge and a spine in each pair channel](doc/img/frome_sf_routed.png)
 
-The picture is the placed layout of run p03 (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the logic in the southern band and the pair channels.
+The picture is the routed layout of run r03 with only its clock wires drawn (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band.
 
 ## Status
 
