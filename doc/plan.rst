@@ -1035,7 +1035,7 @@ What exists
 
 The four mutants that survive change nothing at the ports, or only a cycle that the interface leaves free (s03).
 Not done yet: the ECO revision.
-The locked planned size is 96,000 cells, twice the 48,000 that the slice is sized to, and the sign-off's open items record it.
+The locked cell count of 96,000 is a ceiling against runaway growth, not the size target. We hold the size to about 48,000 placed cells without the tree, hold and scan-stitch buffers: 48,784 in the placed layout with the ACK opcode (r01, unchanged since).
 
 These points of the interface need an answer.
 
