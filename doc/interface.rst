@@ -380,7 +380,7 @@ A second pulse of ``tx_begin[t]`` or ``tx_commit[t]`` while one is waiting is ig
 A begin or commit that takes effect in cycle ``k`` raises ``tx_committed[t]`` (a commit) or ``tx_abort[t]`` with BUSY (a refused begin) in cycle ``k + 1``.
 
 The requests of conflict cycle ``k`` see the threads as they were before the wires of cycle ``k``.
-An update that aborts thread ``t`` in the conflict cycle in which ``t``'s commit takes effect has no effect on ``t``: ``t`` commits.
+An update that aborts thread ``t`` in the conflict cycle in which ``t``'s commit takes effect has no effect on ``t``, which commits unless a snoop of that cycle wins as the next section gives.
 A snoop that aborts ``t`` in that conflict cycle is resolved by the revision, as the next section gives.
 An abort in conflict cycle ``k - 2`` or earlier ends the transaction first, and the commit then has no effect.
 A request whose conflict cycle comes after ``k`` finds ``t`` inactive and does not abort it.
