@@ -42,9 +42,10 @@ Clock
 
 ``clk`` enters at the northeast corner (M5, in the die margin east of SRAM 7), and ``ring_clk`` on the north edge above channel 1.
 The cluster spine taps ``clk`` beside the L2, and the two must agree in insertion delay.
-The routed block reaches its ``clk`` sinks at SS between 230.3 and 286.7 ps after the pin, and its ``ring_clk`` sinks between 72.6 and 75.0 ps (run r02, ``make clock-check``).
-Sign-off puts the mean ``clk`` latency of the registers at 259.7 ps at SS, 195.2 ps at TT and 158.7 ps at FF (run s02).
-The block's own targets are 80 ps of skew and 350 ps of insertion at SS.
+The L2 reaches its sinks 350 ps after the tap at SS, so every ``clk`` sink of the block must arrive at SS between 270 and 350 ps, within the 80 ps skew target of the L2's.
+The routed block reaches its ``clk`` sinks at SS between 282.3 and 340.3 ps after the pin, and its ``ring_clk`` sinks between 73.4 and 75.3 ps (run r03, ``make clock-check``, both modes).
+Two kept buffers beside the pin delay the whole tree by 52 ps to meet that window, and the cluster must not remove them.
+Sign-off puts the mean ``clk`` arrival at the registers at 308.6 ps at SS, 230.8 ps at TT and 186.6 ps at FF, and the mean ``ring_clk`` arrival at 67.9, 50.3 and 40.3 ps (run s04).
 
 The two clocks are asynchronous.
 The only crossings are the CSR request and acknowledge, each through a two-flop synchronizer, with held data behind them, and both resets through their own synchronizers.

@@ -129,3 +129,27 @@ Cells are placed standard cells without taps and end caps.
      - 53,611
      - 8,067
      - 54.9%
+   * - :doc:`r03_root_delay`
+     - ``8bd91d8`` flow, RTL ``fd587a4``
+     - 320
+     - routed with two root delay buffers ahead of the tree
+     - +45.2 at SS
+     - 0
+     - +31.5 at SS, +10.9 at FF
+     - 0
+     - 0 router violations
+     - 54,022
+     - 8,098
+     - 55.0%
+   * - s04 (in :doc:`r03_root_delay`)
+     - r03 layout, ``fbfcbf4``
+     - 320
+     - logic, timing, layout and decks only, all passed
+     - +56.9 at SS (sign-off)
+     - 0
+     - +10.0 at FF
+     - 0
+     - DRC and LVS clean
+     - 54,022
+     - 8,098
+     - 55.0%
