@@ -45,11 +45,22 @@ except (OSError, ValueError, KeyError, IndexError) as error:
     fail(f"cannot read the bench from {root / 'design.json'}: {error}")
 
 # MACRO MODELS
-models = []
+# The configuration and the files that it includes, since the macros stand in a common file.
+def macro_models(config):
+    text = tomllib.loads(config.read_text())
+    found = [name for macro in text.get("macro", []) for name in macro.get("model", [])]
+    included = text.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found += macro_models(root / name)
+    return found
+
+
 config = root / "signoff" / f"{design['top']}.toml"
-if config.exists():
-    for macro in tomllib.loads(config.read_text()).get("macro", []):
-        models += macro.get("model", [])
+if not config.is_file():
+    fail(f"no sign-off configuration {config}")
+models = macro_models(config)
+if not models:
+    fail(f"no macro model in {config} or the files that it includes")
 missing = [name for name in design["files"] + bench["files"] + models if not (root / name).exists()]
 if missing:
     fail(f"missing sources: {' '.join(missing)}")
