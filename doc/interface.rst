@@ -403,7 +403,7 @@ The snoop was accepted in cycle ``a``.
 Only ``j = k`` is decided by the revision.
 The ECO revision does not hold a commit back for a snoop that was accepted first but is still queued, so with ``j > k`` the snoop finds ``t`` committed in both revisions, and with ``j < k`` it aborts ``t`` in both.
 
-Without contention, a request accepted in an issue cycle is issued 2 cycles later and one accepted in a conflict cycle 1 cycle later, and a commit sampled in an issue cycle takes effect 1 cycle later and one sampled in a conflict cycle 2 cycles later.
+Without contention and with no update of the thread still to be processed, a request accepted in an issue cycle is issued 2 cycles later and one accepted in a conflict cycle 1 cycle later, and a commit sampled in an issue cycle takes effect 1 cycle later and one sampled in a conflict cycle 2 cycles later.
 The outcome for each order of a snoop that aborts ``t`` and ``t``'s commit is then:
 
 .. list-table::
@@ -441,7 +441,7 @@ Since requests are issued in acceptance order, the snoop that can meet it is the
 * a snoop accepted after that update and in cycle ``s`` or earlier that meets the commit aborts ``t`` in the ECO revision and loses to the commit in the base revision,
 * a snoop accepted after ``s`` that meets the commit loses to it in both revisions.
 
-A snoop that waits behind a busy bank (the walker's slot, or a full response queue) moves its own conflict cycle and those of every request behind it.
+A snoop that is held back, by its bank's walker taking the slot or by a full response queue, moves its own conflict cycle and those of every request behind it.
 The outcome follows ``j`` and ``k`` as above.
 So a snoop accepted first that is held past ``k`` finds ``t`` committed in both revisions, and one that holds back a later update of ``t`` also holds back the commit, which then comes after it.
 
