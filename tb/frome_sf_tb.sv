@@ -1372,19 +1372,56 @@ module frome_sf_tb;
     return {d[40:0], d[63:41]} ^ d;
   endfunction
 
-  always @(posedge clk or posedge ring_clk) begin
-    automatic logic [63:0] d = digest;
-    d = fold(d, {37'h0, clk, ring_clk, rst_n, ring_rst_n, snp_req_valid, snp_req_ready, snp_req_op, snp_rsp_valid, snp_rsp_hit,
-                 snp_rsp_ready, ring_in_valid, ring_out_valid, scan_en, snp_rsp_recall_valid, upd_valid, upd_ready, upd_thread});
-    d = fold(d, {16'h0, snp_req_id, snp_rsp_id, snp_rsp_presence, snp_rsp_aborted, snp_rsp_recall_presence, scan_in, scan_out});
+  // Outputs count once the power-on reset has acted in their domain, and a response payload or
+  // a ring word only while its valid is high. Outside these a four-state simulator holds x where
+  // a two-state one starts at random, so the two would fold different values.
+  int clk_edges = 0;
+  int ring_edges = 0;
+
+  function automatic void fold_ports();
+    bit          clk_on = clk_edges > 4;
+    bit          ring_on = ring_edges > 3;
+    bit          rsp_on = clk_on && snp_rsp_valid === 1'b1;
+    bit          lane_on [2];
+    logic [19:0] rsp_payload = rsp_on ? {snp_rsp_id, snp_rsp_presence, snp_rsp_aborted} : 20'h0;
+    logic [83:0] recall_addr = '0;
+    logic [7:0]  recall_presence = '0;
+    logic [3:0]  upd_ready_on = clk_on ? upd_ready : 4'h0;
+    logic [39:0] tx_out = clk_on ? {tx_abort, tx_committed, 8'h0, tx_abort_cause} : 40'h0;
+    logic [15:0] ring_word = ring_on && ring_out_valid === 1'b1 ? ring_out_data : 16'h0;
+    logic [63:0] d = digest;
+    for (int k = 0; k < 2; k++) begin
+      lane_on[k] = clk_on && snp_rsp_recall_valid[k] === 1'b1;
+      if (lane_on[k]) begin
+        recall_addr[42*k +: 42] = snp_rsp_recall_addr[42*k +: 42];
+        recall_presence[4*k +: 4] = snp_rsp_recall_presence[4*k +: 4];
+      end
+    end
+
+    d = fold(d, {37'h0, clk, ring_clk, rst_n, ring_rst_n, snp_req_valid, clk_on & snp_req_ready, snp_req_op, rsp_on, rsp_on & snp_rsp_hit,
+                 snp_rsp_ready, ring_in_valid, ring_on & ring_out_valid, scan_en, lane_on[1], lane_on[0], upd_valid, upd_ready_on, upd_thread});
+    d = fold(d, {16'h0, snp_req_id, rsp_payload, recall_presence, scan_in, scan_out});
     d = fold(d, {22'h0, snp_req_addr});
-    d = fold(d, {snp_rsp_recall_addr[63:0]});
-    d = fold(d, {44'h0, snp_rsp_recall_addr[83:64]});
+    d = fold(d, {recall_addr[63:0]});
+    d = fold(d, {44'h0, recall_addr[83:64]});
     for (int c = 0; c < 4; c++)
       d = fold(d, {19'h0, upd_op[c], upd_addr[c]});
-    d = fold(d, {tx_begin, tx_commit, tx_abort, tx_committed, 8'h0, tx_abort_cause});
-    d = fold(d, {ring_in_data, ring_out_data, 32'h0});
+    d = fold(d, {tx_begin, tx_commit, tx_out});
+    d = fold(d, {ring_in_data, ring_word, 32'h0});
     digest = d;
+  endfunction
+
+  // One block for each clock, so that each counter is moved and read in the same block
+  always @(posedge clk) begin
+    if (clk_edges < 5)
+      clk_edges++;
+    fold_ports();
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_edges < 4)
+      ring_edges++;
+    fold_ports();
   end
 
   // SEQUENCE HELPERS, CALLED FROM THE TEST THREAD AT NEGEDGE
@@ -2128,10 +2165,16 @@ module frome_sf_tb;
   bit          sig_set [4][256];          // bits of the shared signature
   int          sig_mode = 0;
 
+  // The draws of a line are made one statement each, last argument first, because simulators
+  // evaluate the arguments of a call in different orders.
   task automatic build_sig_pool();
     int n = model.sig_bits / 4;
     for (int j = 0; j < SIG_POOL; j++) begin
-      sig_line[j] = line(rand_below(8), 224 + rand_below(32), 31'(rand32()));
+      logic [30:0] tag;
+      int set;
+      tag = 31'(rand32());
+      set = 224 + rand_below(32);
+      sig_line[j] = line(rand_below(8), set, tag);
       for (int p = 0; p < 4; p++)
         sig_part[j][p] = signature_index(sig_line[j], p, n);
     end
@@ -3006,7 +3049,9 @@ module frome_sf_tb;
       ring_reset(4 + rand_below(10));
       begin
         int n;
-        ring_frame(2, 16'h8000 | 16'(rand32()), 16'(rand32()), 0, 0, 0, n);
+        logic [15:0] data;
+        data = 16'(rand32());              // drawn apart from the call, see build_sig_pool
+        ring_frame(2, 16'h8000 | 16'(rand32()), data, 0, 0, 0, n);
       end
       step(100);
       random_traffic = 0;
