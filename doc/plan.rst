@@ -847,8 +847,83 @@ These are its runs, with the plusargs of the design description.
    * - ``+test=signature +seed=1``
      - 320 rounds in which each thread reads a line whose four signature indexes it shares with an INVAL, inserted through each update port in turn, so that every reachable index of every partition is set from every port and the INVAL aborts all eight threads, with INVALs that differ in one partition checked to miss
 
-All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator.
-The trace digest of ``+test=victims`` differs between the two simulators although both pass, so the recorded digests hold for Verilator only.
+All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator, and give the recorded trace digests in both.
+The digest folds an output only once the power-on reset has acted in its domain, and a response payload or ring word only while its valid is high, because a four-state simulator holds unknowns where a two-state one starts at random.
+A random draw is made one statement at a time, because the two simulators evaluate a call's arguments in opposite orders, which once gave ``+test=victims`` a different line pool in each.
+Four concatenations still draw twice in one expression, which both simulators evaluate left to right, although the language does not fix that order.
+
+The ECO revision
+^^^^^^^^^^^^^^^^
+
+The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace_file``, and the run ``+test=commit_order``.
+With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
+``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (69 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
+Each case is run on both revisions, and the run prints how many of its cases each revision decides and how many come out alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 12 12 12
+
+   * - case
+     - cycles
+     - base
+     - ECO
+     - alike
+   * - snoop accepted at ``s - 5`` (``s`` an issue cycle) or ``s - 4`` (a conflict cycle)
+     - ``j < k``
+     - abort
+     - abort
+     - yes
+   * - snoop accepted at ``s - 4`` or ``s - 3`` (issue), ``s - 3`` or ``s - 2`` (conflict)
+     - ``j = k``
+     - commit
+     - abort
+     - no
+   * - snoop accepted at ``s - 2`` or ``s - 1`` (issue), ``s - 1`` (conflict)
+     - ``j > k``
+     - commit
+     - commit
+     - yes
+   * - snoop accepted in ``s``, or at ``s + 1``, with no update waiting
+     - ``j > k``
+     - commit
+     - commit
+     - yes
+   * - a TXRD of the thread at ``u = s - 3``, snoop accepted before it or with it
+     - ``j < k``
+     - abort
+     - abort
+     - yes
+   * - a TXRD of the thread at ``s - 3`` or ``s - 2``, snoop accepted after it at ``s - 2``, ``s - 1`` or in ``s``, meeting the waiting commit
+     - ``j = k``
+     - commit
+     - abort
+     - no
+   * - a TXRD in ``s``, snoop accepted after ``s`` meeting the waiting commit
+     - ``j = k``
+     - commit
+     - commit
+     - yes
+   * - snoop accepted at ``s - 3`` and held past ``k`` by a full response queue, or by the walker's forced slot
+     - ``j > k``
+     - commit
+     - commit
+     - yes
+   * - snoop held by a full response queue with a later TXRD of the thread behind it
+     - ``j < k``
+     - abort
+     - abort
+     - yes
+
+Every case in which the snoop meets the commit and was accepted in ``s`` or earlier differs between the revisions (21 of 69), and the others test the order rule on both.
+``make eco-bench`` runs ``+test=commit_order`` on the base RTL with ``+revision=base`` and on the ECO RTL with ``+revision=eco``.
+Crossed, each fails with the expected errors, so the switch decides the outcome.
+
+``make eco-trace-compare`` runs every base run with the patched bench on both revisions and compares the port traces cycle by cycle.
+A run may differ only first at ``k + 1`` of a conflict cycle ``k`` in which a snoop accepted first met its thread's commit, and only in that thread's end pulse ports.
+Ten of the eleven runs are identical, and ``+test=race`` first differs at cycle 818, the pulse of a snoop accepted in cycle 813 that meets thread 3's commit, sampled in cycle 815, in conflict cycle 817.
+The comparison fails on a trace with one flipped bit where no meeting is, on another port flipped at a meeting's pulse, and on a flip at a meeting where the commit was sampled first.
+The ECO bench runs in Verilator only, and ``make eco-bench`` runs seed 1 (seeds 2, 3 and 7 also passed once).
 
 The partition hashes are linear in the address bits, so in every set each line shares all four indexes with 31 other tags, and a signature hit between such lines is certain rather than rare.
 The interface allows it, since other lines can hit, but a larger signature would not remove these hits, only those of the other lines.
@@ -882,12 +957,18 @@ Our own checks are make targets, and each fails when it cannot run.
    * - ``make utilization``
      - utilization of the placed layout within 3 points of the 52% target
      - in place
-   * - scan shift
-     - a shift through every chain
-     - planned, after stitching
-   * - clock skew and insertion
-     - 80 ps and 350 ps at SS over every register and SRAM clock pin
-     - planned, after the tree
+   * - ``make scan-shift``
+     - a shift through every chain of the final netlist, with the chains' lengths from the stitch
+     - in place
+   * - ``make clock-check``
+     - 80 ps of skew, 350 ps of insertion and, on ``clk``, no sink before 270 ps, at SS over every register and SRAM clock pin in both modes
+     - in place
+   * - ``make eco-bench``, ``make eco-trace-compare``
+     - the ECO's order cases on both revisions, and the base runs' traces on both revisions
+     - in place
+   * - ECO instance count
+     - at most 200 instances added and moved by the ECO, hold buffers included
+     - in place
 
 The sign-off command covers the rest.
 
