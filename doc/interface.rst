@@ -311,7 +311,7 @@ FILL (the L1 has received the line):
   An invalid way is taken first (way 0 before way 1), and in a full set the way that the replacement bit names is the victim.
   The victim's read-set lines go into the signatures of their threads, and each thread with the victim in its write set is aborted with CAPACITY.
   A victim with any ``P`` bit set makes a recall with its line address and ``P``.
-* Except where nothing changes, the replacement bit then names the other way than the one hit or allocated.
+* Except on a hit with ``P[c] = 0`` and ``Q[c] = 1``, the replacement bit then names the other way than the one hit or allocated, also on a hit where no core bit changes.
 
 TXRD and TXWR (the thread read or wrote the line inside its transaction):
 
@@ -368,6 +368,8 @@ The first cycle in which ``snp_req_ready`` is high after a reset is an issue cyc
 The cycle after each issue cycle is a conflict cycle, in which the state of the threads changes.
 
 A request accepted in cycle ``a`` with nothing ahead of it is issued in the first issue cycle after ``a``.
+Requests are issued in acceptance order, and the requests issued in one issue cycle share its conflict cycle.
+A request is issued in the same cycle as one accepted before it only when its port comes later in the order snoop, ``upd0`` to ``upd3``, so a snoop is never issued in the same cycle as a request accepted before it.
 A request issued in cycle ``i`` has its conflict cycle in ``i + 3``.
 A snoop issued in cycle ``i`` is answered with ``snp_rsp_valid`` high from cycle ``i + 5``, so a snoop with no contention is answered 6 or 7 cycles after the cycle in which it was accepted.
 An abort in conflict cycle ``k`` raises ``tx_abort[t]`` in cycle ``k + 1``, which is before the snoop that caused it can be answered.
