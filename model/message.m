@@ -25,8 +25,8 @@ const
   -- have one. That deadlocks, so it stays cleared.
   KEEP_PENDING: false;
 
-  -- Set, the READ acknowledgement (ACK) allocates nothing on a miss. Cleared, it
-  -- is a FILL, and a way dropped as a pending-only victim comes back present.
+  -- Set, the L1 acknowledges a READ with ACK. Cleared, it sends FILL, and a way
+  -- dropped as a pending-only victim comes back present.
   ACK_NO_ALLOCATE: true;
 
 -- TYPES
@@ -40,7 +40,7 @@ type
   CoreMask: array [Core] of boolean;
   LineMask: array [Line] of boolean;
 
-  UpdateOp: enum { FILL, TXRD, TXWR, EVICT };
+  UpdateOp: enum { FILL, TXRD, TXWR, EVICT, ACK };
   SnoopOp: enum { READ, INVAL };
   CopyState: enum { INVALID, SHARED, MODIFIED };
 
@@ -71,13 +71,12 @@ type
   Update: record
     op: UpdateOp;
     line: Line;
-    ack: boolean;           -- a FILL that acknowledges a READ
   end;
 
   Cache: record
     copy: array [Line] of CopyState;
     fillMark: LineMask;     -- FILL owed, kept in the tag
-    ackMark: LineMask;      -- that FILL only acknowledges a READ
+    ackMark: LineMask;      -- the mark owes ACK, not FILL
     evictMark: LineMask;    -- EVICT owed, kept in the tag
     buffer: array [0..UPDATE_DEPTH - 1] of Update;
     count: 0..UPDATE_DEPTH;
@@ -188,7 +187,7 @@ begin
   responseCount := responseCount + 1;
 end;
 
-procedure Fill(c: Core; x: Line; ack: boolean);
+procedure Fill(c: Core; x: Line);
 var hit: Lookup;
 var w: Way;
 var recall: Response;
@@ -200,9 +199,9 @@ begin
       way[w].Q[c] := false;
     elsif !way[w].Q[c] then
       way[w].P[c] := true;
+    else
+      return;
     endif;
-  elsif ACK_NO_ALLOCATE & ack then
-    return;
   else
     if isundefined(way[0].tag) then
       w := 0;
@@ -241,25 +240,37 @@ begin
   replace := 1 - w;
 end;
 
+procedure Acknowledge(c: Core; x: Line);
+var hit: Lookup;
+begin
+  hit := Find(x);
+  if hit != 2 then
+    if way[hit].P[c] then
+      way[hit].Q[c] := false;
+    endif;
+  endif;
+end;
+
 procedure Transactional(c: Core; op: UpdateOp; x: Line);
 var hit: Lookup;
 var w: Way;
 begin
+  hit := Find(x);
+  if hit != 2 then
+    w := hit;
+    if way[w].P[c] then
+      replace := 1 - w;
+    endif;
+  endif;
   if !active[c] then
     return;
   endif;
-  hit := Find(x);
   if hit = 2 then
     Abort(c);
-    return;
-  endif;
-  w := hit;
-  if way[w].P[c] & op = TXRD then
+  elsif way[w].P[c] & op = TXRD then
     way[w].R[c] := true;
-    replace := 1 - w;
   elsif way[w].P[c] & !way[w].Q[c] then
     way[w].W[c] := true;
-    replace := 1 - w;
   else
     Abort(c);
   endif;
@@ -363,12 +374,11 @@ begin
   return false;
 end;
 
-procedure Send(c: Core; op: UpdateOp; x: Line; ack: boolean);
+procedure Send(c: Core; op: UpdateOp; x: Line);
 begin
   assert cache[c].count < UPDATE_DEPTH "update buffer overflows";
   cache[c].buffer[cache[c].count].op := op;
   cache[c].buffer[cache[c].count].line := x;
-  cache[c].buffer[cache[c].count].ack := ack;
   cache[c].count := cache[c].count + 1;
 end;
 
@@ -488,7 +498,7 @@ begin
       return true;
     endif;
   endif;
-  if cache[c].fillMark[x] then
+  if cache[c].fillMark[x] & !(cache[c].ackMark[x] & ACK_NO_ALLOCATE) then
     return true;
   endif;
   for i := 0 to UPDATE_DEPTH - 1 do
@@ -595,7 +605,8 @@ ruleset c: Core do
     cache[c].count := cache[c].count - 1;
 
     switch u.op
-      case FILL: Fill(c, u.line, u.ack);
+      case FILL: Fill(c, u.line);
+      case ACK: Acknowledge(c, u.line);
       case EVICT: Evict(c, u.line);
       else Transactional(c, u.op, u.line);
     endswitch;
@@ -664,7 +675,7 @@ ruleset c: Core; x: Line do
     & cache[c].count < UPDATE_DEPTH & thread[c].accesses < ACCESSES
   ==>
   begin
-    Send(c, TXRD, x, false);
+    Send(c, TXRD, x);
     thread[c].accesses := thread[c].accesses + 1;
     thread[c].readLines[x] := true;
   end;
@@ -675,7 +686,7 @@ ruleset c: Core; x: Line do
     & cache[c].count < UPDATE_DEPTH & thread[c].accesses < ACCESSES
   ==>
   begin
-    Send(c, TXWR, x, false);
+    Send(c, TXWR, x);
     thread[c].accesses := thread[c].accesses + 1;
     thread[c].writtenLines[x] := true;
   end;
@@ -688,11 +699,15 @@ ruleset c: Core; x: Line do
     Drop(c, x);
   end;
 
-  rule "L1 sends FILL"
+  rule "L1 sends FILL or ACK"
     cache[c].fillMark[x] & cache[c].count < UPDATE_DEPTH
   ==>
   begin
-    Send(c, FILL, x, cache[c].ackMark[x]);
+    if cache[c].ackMark[x] & ACK_NO_ALLOCATE then
+      Send(c, ACK, x);
+    else
+      Send(c, FILL, x);
+    endif;
     cache[c].fillMark[x] := false;
     cache[c].ackMark[x] := false;
   end;
@@ -702,7 +717,7 @@ ruleset c: Core; x: Line do
   ==>
   begin
     cache[c].evictMark[x] := false;
-    Send(c, EVICT, x, false);
+    Send(c, EVICT, x);
   end;
 endruleset;
 

@@ -14,6 +14,14 @@ const
   -- request reads its set from before the previous request to the bank.
   BYPASS: true;
 
+  -- Revision of the commit against a snoop: false for the base, true for the
+  -- ECO with its commit-pending flop per thread.
+  ECO: false;
+
+  -- The thread's update clears its flop. Cleared, a snoop accepted before that
+  -- update keeps the flop set, and a later snoop wins over the commit.
+  FLOP_CLEARED_BY_UPDATE: true;
+
 -- TYPES
 
 type
@@ -107,11 +115,13 @@ var
   passDone: array [Bank] of boolean;
   abortPulse: array [Thread] of Cause;
   committedPulse: ThreadMask;
+  snoopFirst: ThreadMask;   -- the ECO flop, a snoop since the thread's last update
 
   -- reference in acceptance order
   refSet: array [Bank] of Set;
   refActive: ThreadMask;
   refSignature: Signatures;
+  sampledAfter: array [Thread] of Seq;  -- requests accepted up to the commit's cycle
 
 -- HELPERS
 
@@ -310,6 +320,8 @@ begin
         s.way[v].Q[c] := false;
       elsif !s.way[v].Q[c] then
         s.way[v].P[c] := true;
+      else
+        return;
       endif;
     else
       -- two lines to a set, so an invalid way is always there
@@ -329,6 +341,11 @@ begin
     s.replace := 1 - v;
 
   case TXRD, TXWR:
+    if w != 2 then
+      if s.way[v].P[c] then
+        s.replace := 1 - v;
+      endif;
+    endif;
     if !live[t] then
       return;
     endif;
@@ -336,10 +353,8 @@ begin
       Kill(t, CAPACITY, snoop, live, cause, result);
     elsif s.way[v].P[c] & request.op = TXRD then
       Mark(s, v, t, false, pipelined);
-      s.replace := 1 - v;
     elsif s.way[v].P[c] & !s.way[v].Q[c] then
       Mark(s, v, t, true, pipelined);
-      s.replace := 1 - v;
     elsif s.way[v].P[c] then
       Kill(t, READ_HIT_WRITE_SET, snoop, live, cause, result);
     elsif s.way[v].Q[c] then
@@ -419,7 +434,14 @@ begin
     scrubWait[t] := false;
     abortPulse[t] := NONE;
     committedPulse[t] := false;
+    snoopFirst[t] := false;
+    sampledAfter[t] := 0;
   endfor;
+
+  -- A snoop of a line outside the model has come since the last update of
+  -- thread 0. A right flop gives the same results from either value, and a
+  -- flop that is not cleared by the update fails only from this one.
+  snoopFirst[0] := ECO;
 
   -- warm entries, as left by earlier traffic
   for b: Bank do
@@ -572,6 +594,12 @@ var refCause: array [Thread] of Cause;
 var live: ThreadMask;
 var refLive: ThreadMask;
 var commits: ThreadMask;
+var snoopWins: ThreadMask;
+var refSnoopWins: ThreadMask;
+var refAbort: array [Thread] of Cause;
+var refCommitted: ThreadMask;
+var before: ThreadMask;
+var refBefore: ThreadMask;
 begin
   -- age order of the two banks' requests
   n := 0;
@@ -595,11 +623,15 @@ begin
     n := n + 1;
   endif;
 
-  -- commits that take effect here win over this cycle's aborts
+  -- commits that take effect here
   for t: Thread do
     commits[t] := waiting[t] = COMMIT & active[t] & !UpdateOfThreadAhead(t, true);
     cause[t] := NONE;
     refCause[t] := NONE;
+    snoopWins[t] := false;
+    refSnoopWins[t] := false;
+    refAbort[t] := NONE;
+    refCommitted[t] := false;
   endfor;
   live := active;
   refLive := refActive;
@@ -612,16 +644,45 @@ begin
         Scrub(s);
         passDone[order[i]] := true;
       else
+        before := live;
+        refBefore := refLive;
         Step(r, s, live, signature, cause, result, true);
         Step(r, refSet[order[i]], refLive, refSignature, refCause, expected, false);
         Tidy(s);
         Tidy(refSet[order[i]]);
+
+        -- An update's abort has no effect on a thread that commits here, so a
+        -- later snoop of the cycle still finds it active.
+        if r.kind = UPDATE then
+          for t: Thread do
+            if commits[t] & before[t] & !live[t] then
+              live[t] := true;
+              cause[t] := NONE;
+            endif;
+            if commits[t] & refBefore[t] & !refLive[t] then
+              refLive[t] := true;
+              refCause[t] := NONE;
+            endif;
+          endfor;
+        endif;
+
+        -- The pipeline trusts the flop, the reference compares acceptance with
+        -- the commit's sampling cycle.
         for t: Thread do
           if commits[t] then
-            result.aborted[t] := false;
-            expected.aborted[t] := false;
+            if ECO & r.kind = SNOOP & result.aborted[t] & snoopFirst[t] then
+              snoopWins[t] := true;
+            else
+              result.aborted[t] := false;
+            endif;
+            if ECO & r.kind = SNOOP & expected.aborted[t] & r.seq < sampledAfter[t] then
+              refSnoopWins[t] := true;
+            else
+              expected.aborted[t] := false;
+            endif;
           endif;
         endfor;
+
         if r.kind = SNOOP then
           assert result.hit = expected.hit "snoop hit differs from the sequential order";
           assert result.presence = expected.presence "presence differs from the sequential order";
@@ -638,9 +699,12 @@ begin
   for t: Thread do
     assert (cause[t] = NONE) = (refCause[t] = NONE) "aborts differ from the sequential order";
     assert cause[t] = refCause[t] "abort cause differs from the sequential order";
-    if cause[t] != NONE & !commits[t] then
+    if cause[t] != NONE & (!commits[t] | snoopWins[t]) then
       abortPulse[t] := cause[t];
       EndPipelined(t);
+    endif;
+    if refCause[t] != NONE & (!commits[t] | refSnoopWins[t]) then
+      refAbort[t] := refCause[t];
       EndReference(t);
     endif;
   endfor;
@@ -652,11 +716,16 @@ begin
         if active[t] then
           committedPulse[t] := true;
           EndPipelined(t);
+        endif;
+        if refActive[t] then
+          refCommitted[t] := true;
           EndReference(t);
         endif;
+        sampledAfter[t] := 0;
       elsif !active[t] then
         if REFUSE_BUSY & (scrubNeed[t] | scrubWait[t]) then
           abortPulse[t] := BUSY;
+          refAbort[t] := BUSY;
         else
           active[t] := true;
           refActive[t] := true;
@@ -674,6 +743,8 @@ begin
   for t: Thread do
     assert active[t] = refActive[t] "transaction table differs from the sequential order";
     assert signature[t] = refSignature[t] "signature differs from the sequential order";
+    assert abortPulse[t] = refAbort[t] & committedPulse[t] = refCommitted[t]
+      "end of a transaction differs from the sequential order";
   endfor;
 end;
 
@@ -778,6 +849,8 @@ rule "clock"
   true
 ==>
 var ready: CoreMask;
+var snoopTaken: boolean;
+var updateTaken: ThreadMask;
 begin
   -- pulses last one cycle
   for t: Thread do
@@ -833,7 +906,12 @@ begin
     ready[c] := inUpdate[c].kind = NOTHING
                 & !(exists t: Thread do CoreOf(t) = c & waiting[t] != IDLE endexists);
   endfor;
-  if offerSnoop.kind != NOTHING & inSnoop.kind = NOTHING then
+  snoopTaken := offerSnoop.kind != NOTHING & inSnoop.kind = NOTHING;
+  for t: Thread do
+    updateTaken[t] := offerUpdate[CoreOf(t)].kind != NOTHING & ready[CoreOf(t)]
+                      & offerUpdate[CoreOf(t)].thread = t;
+  endfor;
+  if snoopTaken then
     inSnoop := offerSnoop;
     inSnoop.seq := accepted;
     accepted := accepted + 1;
@@ -850,11 +928,27 @@ begin
     endif;
   endfor;
 
+  -- ECO flop, held while the thread's commit waits
+  if ECO then
+    for t: Thread do
+      if waiting[t] != COMMIT then
+        if updateTaken[t] & FLOP_CLEARED_BY_UPDATE then
+          snoopFirst[t] := false;
+        elsif snoopTaken then
+          snoopFirst[t] := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+
   -- sample the wires, commit over begin, a second pulse is ignored
   for t: Thread do
     if offerWire[t] != IDLE & waiting[t] = IDLE then
       if offerWire[t] = COMMIT & active[t] then
         waiting[t] := COMMIT;
+        if ECO then
+          sampledAfter[t] := accepted;
+        endif;
       elsif offerWire[t] = START & !active[t] then
         waiting[t] := START;
       endif;
