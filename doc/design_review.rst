@@ -2,7 +2,7 @@ Frome-SF design review
 ======================
 
 Each row is a fault that a review of the plan showed with a concrete case, with its fix and the run that covers it.
-Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, and rows M from counterexamples and failing checks of the protocol models.
+Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, rows M from counterexamples and failing checks of the protocol models, and rows E from the review of the ECO revision by a reader who had no part in it.
 Bench runs are named by their plusargs, and "planned" marks a test or check that is not written yet.
 
 .. list-table::
@@ -150,5 +150,41 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - high
      - A begin or commit takes effect in the first conflict cycle strictly after the conflict cycle of every earlier-accepted update of its thread.
      - pipeline model, ``+test=victims`` (TXRD held behind a busy bank and under backpressure while its thread commits), ``+test=race``
+   * - M3
+     - The pipeline model with the ECO flop, on a front end that lets a snoop accepted after the thread's last update share that update's issue cycle.
+       That snoop sets the flop but meets the update's conflict cycle, and a later snoop accepted after the commit was sampled then meets the commit and wins, where the commit should.
+     - medium
+     - The RTL issues a slot only in rising port order with the snoop first, so the first snoop after the update is the one that can meet the commit.
+       The interface now states that issue rule, on which the ECO's meeting rule rests.
+     - pipeline model (``pipeline_eco``, and a copy with four requests that fails after 2,147 states on the other issue rule)
+   * - E1
+     - TXRD of thread 0 accepted in cycle 606, a READ of one of its write-set lines in 607, ``tx_commit[0]`` sampled in 608, an issue cycle.
+       The READ cannot share the TXRD's slot, so the TXRD's conflict cycle is 611, the commit's 613, and the READ meets it in 613: the ECO aborts the thread and the base commits.
+       The interface gave the issue cycle only for a request with nothing ahead, so a reader could put the READ in 611, where it aborts in both revisions, and the bench's own timing model did.
+     - medium
+     - The interface now gives the slot rule: a slot takes requests from the head of the acceptance order while the ports rise, the banks differ, no walker takes the slot and the response queue has room.
+       The bench's timing model follows it, with directed cases at both parities.
+     - ``+test=commit_order`` of the ECO bench, on both revisions
+   * - E2
+     - A commit sampled in issue cycle ``s`` with no update waiting takes effect in ``s + 1``, and a ``tx_begin`` sampled in ``s + 2`` is refused with BUSY, but the interface did not say where the wait ends.
+       A begin that takes effect raises nothing, so a core that sends ``tx_begin`` in 584 beside a FILL of the thread and ``tx_commit`` in 587 has its commit ignored, because the begin takes effect only in 591, and the thread stays active with no end pulse.
+     - medium
+     - The wait is the cycles ``s + 1`` to ``k``, and the L1 raises neither wire of the thread again until it has seen its core's ``upd<c>_ready`` high after ``s``, which is low for exactly that wait.
+       The bench's window for an ignored pulse ended at ``k + 1`` and now ends at ``k``.
+     - ``+test=commit_order`` (a begin in ``k`` and in ``k + 1``)
+   * - E3
+     - ``tx_commit[0]`` high in the first cycle of ``rst_n`` low raises ``tx_committed[0]`` two cycles later, since the reset synchronizer reaches the thread state only then.
+       The interface said that the wires are ignored while ``rst_n`` is low.
+     - low
+     - The interface now says that a wire sampled in the first two cycles of ``rst_n`` low can take effect and its pulse can come before the outputs are cleared.
+       Gating the wires with the raw ``rst_n`` would add an asynchronous path.
+     - not covered: ``+test=reset`` does not check pulses while the reset clears the outputs
+   * - E4
+     - Thread 0 has line L in its write set, and core 0 sends EVICT L, accepted in ``s - 3``, with ``tx_commit[0]`` sampled in issue cycle ``s``.
+       Sent with ``upd0_thread`` = 1, the EVICT meets the commit, which wins; sent as thread 0's, the commit waits for it and the thread aborts with WRITE_SET_EVICTED.
+     - low
+     - None in the RTL, since nothing is processed between the EVICT and the commit, so no conflict is missed.
+       The interface now says that a commit waits only for updates with its own thread's number, so the L1 sends such an EVICT as an update of that thread.
+     - ``+test=race`` (an INVAL, an EVICT and the commit in one conflict cycle)
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

@@ -338,6 +338,7 @@ EVICT (the L1 has lost the line, for any reason):
 The L1 must send FILL for every line that it receives before any TXRD or TXWR of that line, and EVICT for every line that it loses, including lines taken by an INVAL or a recall.
 A TXRD or TXWR sent between losing a line and sending its EVICT is stale, and the rules above abort its thread.
 After a READ has been delivered to it, the L1 sends ACK for that line.
+A commit waits only for the updates sent with its own thread's number, so the L1 sends an EVICT of a line in the read or write set of thread ``t`` as an update of ``t`` while ``t`` is in a transaction.
 The L1 raises ``tx_commit[t]`` only after every update of thread ``t`` that it owes has been accepted, and it sends no EVICT of a line in the thread's write set between ``tx_commit[t]`` and the thread's end pulse.
 The mesh stop sends no snoop of a line that it has granted to a core before that core's FILL or EVICT of the line has been accepted.
 
@@ -369,7 +370,9 @@ The cycle after each issue cycle is a conflict cycle, in which the state of the 
 
 A request accepted in cycle ``a`` with nothing ahead of it is issued in the first issue cycle after ``a``.
 Requests are issued in acceptance order, and the requests issued in one issue cycle share its conflict cycle.
-A request is issued in the same cycle as one accepted before it only when its port comes later in the order snoop, ``upd0`` to ``upd3``, so a snoop is never issued in the same cycle as a request accepted before it.
+An issue cycle takes requests from the head of the acceptance order while each one comes from a later port than the one before it, in the order snoop, ``upd0`` to ``upd3``, goes to a bank that no earlier request of the slot takes and whose walker does not take the slot, and finds room in the response queue.
+The first request that fails ends the slot.
+So a request is issued no earlier than the issue cycle after that of every request accepted before it from the same or a later port, and a snoop is never issued in the same cycle as a request accepted before it.
 A request issued in cycle ``i`` has its conflict cycle in ``i + 3``.
 A snoop issued in cycle ``i`` is answered with ``snp_rsp_valid`` high from cycle ``i + 5``, so a snoop with no contention is answered 6 or 7 cycles after the cycle in which it was accepted.
 An abort in conflict cycle ``k`` raises ``tx_abort[t]`` in cycle ``k + 1``, which is before the snoop that caused it can be answered.
@@ -378,7 +381,8 @@ An abort in conflict cycle ``k`` raises ``tx_abort[t]`` in cycle ``k + 1``, whic
 They take effect in conflict cycle ``k``, the first conflict cycle after ``s`` that also comes after the conflict cycle of every update of thread ``t`` accepted in cycle ``s`` or earlier.
 So an update of the thread accepted in the same cycle as the wire is processed before it.
 From cycle ``s + 1`` until cycle ``k``, ``upd<c>_ready`` of the thread's core is low.
-A second pulse of ``tx_begin[t]`` or ``tx_commit[t]`` while one is waiting is ignored.
+A pulse of ``tx_begin[t]`` or ``tx_commit[t]`` sampled in cycles ``s + 1`` to ``k`` is ignored.
+A begin that takes effect raises nothing, so the L1 raises neither wire of thread ``t`` again until it has seen its core's ``upd<c>_ready`` high in a cycle after ``s``.
 A begin or commit that takes effect in cycle ``k`` raises ``tx_committed[t]`` (a commit) or ``tx_abort[t]`` with BUSY (a refused begin) in cycle ``k + 1``.
 
 The requests of conflict cycle ``k`` see the threads as they were before the wires of cycle ``k``.
@@ -476,7 +480,8 @@ The slice then writes zeros into every set of every bank, which takes 512 cycles
 Every ready is high again at most 530 cycles after ``rst_n`` rises.
 Then every thread is inactive, every signature is empty and every way is invalid.
 A request can be accepted in the first cycle in which its ready is high.
-``tx_begin`` and ``tx_commit`` are ignored while ``rst_n`` is low, and a begin during the walk is refused with BUSY.
+``tx_begin`` and ``tx_commit`` are ignored from the third cycle in which ``rst_n`` is low until the walk, and a begin during the walk is refused with BUSY.
+A wire sampled in the first two cycles of ``rst_n`` low can still take effect, and its pulse can come before the outputs are cleared.
 
 A reset of one domain alone does not disturb the other.
 A ring access to the CSRs while the ``clk`` domain is in reset or in its walk gets an error response.

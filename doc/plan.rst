@@ -474,7 +474,7 @@ A commit raises ``tx_committed[t]`` in ``k+1``, and a refused begin raises ``tx_
 A commit and an abort of the same thread in one conflict cycle resolve as commit wins in this base revision.
 That is why the wait must end strictly after the update's conflict cycle.
 If a commit could take effect in the same cycle as its thread's last update, a CAPACITY abort raised by that update would lose to the commit (see Model findings).
-The ECO adds a commit-pending flop per thread so that the abort wins when the snoop was accepted before the commit.
+The ECO adds a flop per thread, ``snoop_first``, so that a snoop's abort wins over a commit in the same conflict cycle when the snoop was accepted in the commit's sampling cycle or earlier (*Frome-SF interface*, section Commit against a snoop).
 
 A commit or an abort flips the thread's epoch, which removes its read and write set at once.
 The stale bits stay in the SRAMs until a scrub pass clears them.
@@ -714,7 +714,7 @@ Placement is free within the band and the channels apart from a 2 um halo around
 
 The ECO region sits at the middle of the band.
 It holds twice the area of the ECO's 200 instances at the netlist's mean cell size (about 64 um2 at 0.16 um2 a cell), and placement may fill a fifth of it, which makes it about 9 um by 9 um.
-The ECO adds a commit-pending flop per thread and about 60 gates inside the loop, and its new flops join existing chains and clock leaves.
+The ECO adds one flop per thread (``snoop_first``) and about 30 gates inside the loop, and its new flops join existing chains and clock leaves.
 
 Pins
 ^^^^
