@@ -185,6 +185,6 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - low
      - None in the RTL, since nothing is processed between the EVICT and the commit, so no conflict is missed.
        The interface now says that a commit waits only for updates with its own thread's number, so the L1 sends such an EVICT as an update of that thread.
-     - ``+test=race`` (an INVAL, an EVICT and the commit in one conflict cycle)
+     - not covered by a directed case with both thread numbers; ``+test=race`` has an INVAL, an EVICT of the thread's own and the commit in one conflict cycle
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.
