@@ -58,8 +58,42 @@ feed-points: $(FINAL_DEF)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
-signoff: $(FINAL_DEF) $(BUILD_DIR)/synth.v
-	signoff run $(CONFIG) -j $(THREADS)
+# Every level is rebuilt to GDS, then each level's configuration and all of our own checks run
+# on its layout. Every step runs even when one before it fails, and only SIGNOFF PASS passes.
+SIGNOFF_OUT = build/signoff
+ECO_DIR = build/eco
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
+
+signoff:
+	$(MAKE) final
+	$(MAKE) eco-final
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, base and ECO revisions"
+
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(1) -j $(THREADS) --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log
+	@tail -1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: $(2) is not SIGNOFF PASS"; exit 1; }
+endef
+
+.PHONY: signoff-base signoff-eco checks-base checks-eco
+signoff-base:
+	$(call signoff_level,$(CONFIG),$(TOP))
+
+signoff-eco: eco-sources
+	$(call signoff_level,$(ECO_CONFIG),$(TOP)_eco)
+
+checks-base:
+	$(MAKE) -k checks scan-shift
+
+checks-eco:
+	$(MAKE) -k eco-checks
 
 ci:
 	$(MAKE) bench
@@ -75,4 +109,18 @@ ci:
 model:
 	$(MAKE) -C model
 
+# HAND-OFF VIEWS
+# Each revision's views beside its final layout, in build/frome_sf/views and build/eco/views.
+.PHONY: views views-base views-eco
+views: views-base views-eco
+
+views-base:
+	$(MAKE) level-views
+
+views-eco:
+	$(MAKE) level-views LAYOUT_DIR=$(ECO_DIR)
+
 -include scripts/checks.mk
+-include eco/eco.mk
+-include eco/bench.mk
+-include eco/layout.mk

@@ -82,10 +82,10 @@ $(VIEWS_WORK)/sdc_%_check.txt: $(VIEWS_DIR)/$(TOP)_%.sdc $(view_layout) $(call v
 	fi
 
 # TARGET
-.PHONY: views FORCE_VIEWS
+.PHONY: level-views FORCE_VIEWS
 FORCE_VIEWS:
 
-views: $(view_files) $(view_checks)
+level-views: $(view_files) $(view_checks)
 	@missing=""; \
 	for file in $(view_files); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "views: missing or empty:$$missing"; exit 1; fi

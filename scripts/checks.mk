@@ -49,3 +49,28 @@ clock-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-check: FAIL in mode$$failed"; exit 1; fi; \
 	echo "clock-check: PASS"
+
+# ECO REVISION
+# The same checks on the ECO layout, with the port-trace comparison against the base in place
+# of the recorded digests, the proof against the patched RTL and the instance count.
+ECO_DIR ?= build/eco
+ECO_CHECK_STEPS = eco-layout-checks eco-floorplan eco-equiv-final eco-bench eco-trace-compare eco-count
+
+.PHONY: eco-checks eco-layout-checks eco-floorplan eco-equiv-final
+eco-checks:
+	@failed=; \
+	for step in $(ECO_CHECK_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "eco-checks: PASS"
+
+eco-layout-checks:
+	$(MAKE) -k four-state slvt-share utilization clock-check scan-shift BUILD_DIR=$(ECO_DIR) \
+		SCAN_CHAINS=$(ECO_DIR)/5_2_scan_chains.txt
+
+eco-floorplan:
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/6_final.def
+
+eco-equiv-final:
+	$(MAKE) eco-equiv NETLIST=$(ECO_DIR)/6_final.v
