@@ -153,3 +153,15 @@ Cells are placed standard cells without taps and end caps.
      - 54,022
      - 8,098
      - 55.0%
+   * - :doc:`s05_signoff`
+     - r03 layout, ``24dcfe1``
+     - 320
+     - whole sign-off run, SIGNOFF PASS
+     - +56.9 at SS (sign-off)
+     - 0
+     - +10.0 at FF
+     - 0
+     - DRC and LVS clean
+     - 54,022
+     - 8,098
+     - 55.0%
