@@ -3,7 +3,7 @@ Whole sign-off run on the root-delayed tree
 
 The run reads the r03 layout, with ``signoff run signoff/frome_sf.toml -j 4 --out build/signoff/s05`` from a clean work tree at commit ``24dcfe1``.
 Since s03 the tree starts 52 ps later (r03), the locked limits bound the die area, the configuration's common part stands in its own file, and the bench's trace digest folds only what the interface defines.
-It gave ``SIGNOFF PASS frome_sf: 28 passed`` in about 35 minutes on four threads, beside other work.
+It gave ``SIGNOFF PASS frome_sf: 28 passed`` in 35 minutes on four threads, beside other work.
 The lock check, which a work tree cannot run, passed alone from the main checkout at commit ``1ffe351`` (``--only lock``).
 
 .. list-table::
