@@ -104,7 +104,10 @@ ci:
 	$(MAKE) final
 	$(MAKE) checks
 	$(MAKE) scan-shift
-	$(MAKE) views
+	$(MAKE) views-base
+	$(MAKE) eco-synth
+	$(MAKE) eco-equiv
+	$(MAKE) eco-bench
 
 model:
 	$(MAKE) -C model
