@@ -8,7 +8,8 @@ These notes cover what the cluster needs besides: the views, the clock tap, the 
 Views
 -----
 
-``make views`` writes the views of the routed block into ``build/frome_sf/views/``, after ``make final``.
+``make views`` writes the views of the routed base revision into ``build/frome_sf/views/``, after ``make final``, and those of the ECO revision into ``build/eco/views/``, after ``make eco-final``.
+The ECO revision's views do not exist yet, since its layout is not built (see Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,16 @@ The scan flop has only an inverted output, so each flop inverts the shifted valu
 ``make scan-shift`` shifts a pattern through every chain of the final netlist, and the chain lengths and order are in ``build/frome_sf/5_2_scan_chains.txt``.
 ``scan_en`` must be 0 in functional mode.
 
-ECO region
-----------
+Revisions
+---------
 
-A region of about 9 um by 9 um at the middle of the southern band is kept at a fifth of its capacity for the planned commit-handshake ECO of up to 200 instances.
-The block's pins, outline and clock tree do not change for it.
+The block comes in two revisions, and the cluster integrates one of them per stepping.
+They differ only when a snoop that aborts a thread and that thread's commit meet in one conflict cycle: the base revision lets the commit win, and the ECO revision lets the snoop win when it was accepted in the commit's sampling cycle or earlier.
+Every other port-level behaviour, and the ID register (0x5F01), are the same, so software cannot tell the revisions apart by the registers.
+
+The ECO stage (``make eco-final``) patches the ECO revision into the base's routed database.
+It keeps the base's ports, pins, pin order, outline, the placement of every base cell and the clock tree, which the ECO's sign-off configuration freezes, so the LEF abstract, the supply feed, the clock tap and the port budgets of the base are meant to hold for it, and only the netlist, SPEF, GDS and timing models change.
+A region of about 9 um by 9 um at the middle of the southern band is kept at a fifth of its capacity for the ECO's new cells, up to 200 instances.
+The cluster picks a revision by taking that revision's netlist, SPEF, GDS and Liberty models, and by the behaviour its L1s and mesh stop expect at a commit.
+
+In this release the ECO revision has no layout and no views: the smallest proved patch of the routed base has 252 cells, over the 200 for which the region and the frozen check are sized (run e01).

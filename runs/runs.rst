@@ -165,3 +165,15 @@ Cells are placed standard cells without taps and end caps.
      - 54,022
      - 8,098
      - 55.0%
+   * - :doc:`e01_eco_patch`
+     - r03 layout, ECO RTL of ``00098a6``
+     - 320
+     - ECO patch derivation and one routed trial; not closed
+     - +45.3 at SS (trial, wrong patch)
+     - 0
+     - +10.9 at FF (trial)
+     - not run
+     - 0 router violations (trial)
+     - 252-cell proved patch, over the budget of 200
+     - not run
+     - not run

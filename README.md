@@ -10,43 +10,57 @@ The picture is the routed layout of run r03 with only its clock wires drawn (`ma
 
 ## Status
 
-The design is **not signed off** for release, since the ECO revision does not exist yet.
-The base revision has been taken at full size from RTL to a routed database and GDS, with the clock trunk on M6 and M7 and a spine down each pair channel, and whole sign-off runs on it gave SIGNOFF PASS (runs s02 and s03).
-The RTL is frozen at commit `fd587a4`.
-The project's own checks pass on that layout: clock skew and insertion in both modes, the scan shift through all eight chains, the four-state reset check, the floorplan and scan targets, the SLVT share, utilization and the port-trace match.
-Four mutants survive the bench, and each changes nothing that the interface lets the bench see (run s03).
-The static drop is judged with the cluster's bumps taken on a 50 um array of pads, since the real bump map is not known to the block (run i01).
-Open items stand in `signoff/pending`.
+Release 1.0 of Frome-SF has two revisions with the same ports, pins and outline, which differ only in how a commit meets a snoop that aborts its thread in the same conflict cycle (*Frome-SF interface*, section Commit against a snoop).
+In the base revision the commit wins; in the ECO revision the snoop wins when it was accepted in the commit's sampling cycle or earlier.
 
-| target | specification | measured | run, commit |
+**Release 1.0 is not signed off.**
+The base revision is closed: its routed layout (r03, RTL frozen at `fd587a4`) gave SIGNOFF PASS in a whole sign-off run (s05, commit `24dcfe1`), and every own check passes on it.
+The ECO revision is open: its RTL, bench, models and sign-off configuration exist and pass where they can run, but no ECO layout within the budget of 200 instances has been built, because the smallest proved patch of the routed base has 252 cells (run e01).
+So `make signoff` fails at the ECO layout, and `signoff run --release` has not been run on either configuration.
+
+| target | specification | base revision | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz at SS | setup slack +63.1 ps, hold +10.3 ps over all modes and corners (sign-off) | s03, r02 layout |
-| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s02 |
-| scan shift | 100 MHz | met in the same run (mode `shift`), all eight chains shift (`make scan-shift`) | s02 |
-| uncertainty, derates, port budgets | 40/8 ps, 5% OCV, the port delays of the specification | sdc, constrained and exceptions pass, port skew 8.2 ps | s02 |
-| clock skew and insertion | 80 ps, 350 ps at SS | 56.4 ps and 286.7 ps on `clk` over every register and SRAM clock pin in both modes (`make clock-check`); sign-off's skew 19.5 ps, mean latency 259.7 ps | r02, s02 |
-| SLVT share | at most 25% of cells | 0 of 53,611 final cells (`make slvt-share`) | r02 |
-| utilization | 52% at RTL freeze | 52.4% at the floorplan at freeze, 54.9% routed (`make utilization`) | r01, r02 |
-| size | about 48,000 cells | 47,898 placed cells at `SIG_BITS` = 320, 48,784 with the ACK opcode, 53,611 routed with tree and hold buffers | p03, r01, r02 |
-| static IR drop | 3% per rail, 6 mW per SRAM | 2.12% on VDD, 2.01% on VSS, fed at bump pads every 50 um on the M9 straps (estimate: typical SRAM view) | i01, s03 |
-| throughput | one snoop and four updates a round of 2 cycles | `round_cycles` 2.000 with four recalls a round | bench workload |
-| snoop latency | at most 7 cycles | `snoop_latency` 7 | bench latency |
-| equivalence | final netlist equal to the RTL | equiv and rtl pass | s03 |
-| coverage, mutants | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 18 of 20 | s03 |
+| core clock | 800 MHz at SS | setup slack +56.9 ps, hold +10.0 ps over all modes and corners (sign-off) | s05, `24dcfe1` |
+| ring clock, crossing | 200 MHz, crossings bounded to 1.25 ns | met in the same run | s05 |
+| scan shift | 100 MHz | met in the same run (mode `shift`), and all eight chains shift (`make scan-shift`) | s05, r03 |
+| clock skew and insertion | 80 ps, 350 ps at SS, matched to the L2's 350 ps | every `clk` sink at SS between 282.3 and 340.3 ps, 58.0 ps apart, in both modes (`make clock-check`, window 270 to 350 ps); sign-off's skew 22.1 ps, mean arrival 308.6 ps | r03, `8bd91d8`; s05 |
+| die area | at most 37,057 um2 | 37,056 um2 (235.008 x 157.680 um) | s05 |
+| size | about 48,000 cells | 48,784 placed cells without tree, hold and scan-stitch buffers; 54,022 routed | r01, r03 |
+| utilization, SLVT share | 52% at RTL freeze, at most 25% SLVT | 52.4% at the floorplan, 55.0% routed; no SLVT cell | p03, r03 |
+| static IR drop | 3% per rail, 6 mW per SRAM | 2.12% on VDD, 2.01% on VSS, fed at bump pads every 50 um on the M9 straps (estimate: typical SRAM view) | s05 |
+| throughput, snoop latency | a round of 2 cycles, at most 7 cycles | `round_cycles` 2.000, `snoop_latency` 7 | s05 |
+| equivalence | final netlist equal to the RTL | equiv and rtl pass | s05 |
+| coverage, mutants | 90% of lines and branches | 100% of lines, 99.5% of branches; mutants 28 of 30 and 18 of 20 | s05 |
 
-The run records are in `runs/`.
+| target | ECO revision | run, commit |
+|---|---|---|
+| function | patched RTL proved equal to its synthesis (`make eco-equiv`); 69 of 69 commit-order cases pass on each revision, 21 of them differ between the revisions (`make eco-bench`); ten base runs give identical port traces on both revisions and the race run first differs at a snoop meeting its thread's commit (`make eco-trace-compare`) | `d31ab79` |
+| protocol models | `pipeline_eco` (4.0 M states) and `pipeline_base` pass, and a wrong flop rule fails (`make model`) | `24dcfe1` |
+| ECO layout | not built: the smallest proved patch of the routed base has 252 cells, over the budget of 200 | e01 |
+| sign-off, views | not run, since there is no ECO layout | |
+
+Open items, each with its cause:
+
+* The ECO layout, its frozen check, instance count, sign-off run, own checks and views (run e01 gives the cause).
+* The bench's own cycle model does not yet follow the issue slot rule or the end of a wire's wait, which the review of the ECO found (design review rows E1 and E2). The interface now states both, and the bench's own runs avoid those orders, but the reviewer's cases gave false errors against correct RTL.
+* E3 (a wire in the first two reset cycles) and E4 (an EVICT sent with the other thread's number) have no directed case.
+* Four mutants survive, and each changes nothing that the interface lets the bench see (s03, s05); the bank 3 SRAM write enable stuck at 1 has no directed run that can show it.
+* The static drop rests on an assumed bump map, SRAM timing and power on its typical-only view, DRC on 77 of 384 sampled windows, and one SPEF serves every corner.
+* The partition hashes are linear, so each line shares all four signature indexes with 31 other tags of its set.
 
 ## Using it
 
     make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check,
-                     # the routed layout, the own checks, the scan shift and the views
+                     # the routed layout, the own checks, the scan shift, the base's views, and the ECO's
+                     # synthesis, proof and commit-order cases
     make place       # synthesis and the layout flow through placement and repair
     make final       # on through scan, clock tree, routing, the final database and GDS
-    make views       # the hand-off views: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF and GDS
+    make views       # the hand-off views of both revisions: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF, GDS
     make checks      # the project's own checks on the final layout
     make scan-shift  # a pattern through every scan chain of the final netlist
-    make signoff     # the whole sign-off run on the final layout
-    make model       # the two Murphi models (outside CI)
+    make signoff     # both revisions to GDS, sign-off of each and every own check on each layout
+    make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
+    make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
 `build/` holds every output and is never committed.
@@ -61,6 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
 | `tools/` | tool-specific scripts and make include |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both revisions, their common part and the locked limits |
+| `eco/` | the ECO revision: RTL and bench patches, its design description, and its make includes |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
