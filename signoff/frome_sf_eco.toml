@@ -8,14 +8,14 @@ gds = "build/eco/6_final.gds"
 
 # FROZEN BASE
 # The ECO starts from the base revision's routed database and keeps its ports, pins, outline,
-# placement and clock tree. Only the ECO's own instances, all named eco_*, may differ: the
-# commit-pending flop of each thread (new clock sinks on the leaf of that thread's transaction
-# registers) and the gates and hold buffers of the patch (new cells in the reserved region).
+# placement and clock tree. Only the ECO's own instances may differ: the snoop_first flop of each
+# thread (new clock sinks on the leaf of that thread's transaction registers), the gates of the
+# patch (eco_cell_*) and the fill that the ECO stage puts back around them (ECO_FILLER_*).
 [frozen]
 start = "build/frome_sf/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "the ECO's new flops, gates and hold buffers, all placed in the ECO region and named eco_*"
+except = ["u_conflict.snoop_first*", "eco_cell_*", "ECO_FILLER_*"]
+reason = "the ECO's new flops, its gates in the ECO region, and the fill put back around them"
 
 # ECO SIZE
 [[goal]]
