@@ -1108,14 +1108,15 @@ We keep the outline of p03 (230.7 x 153.8 um set, 230.688 x 153.360 um on the gr
 What exists
 ^^^^^^^^^^^
 
-* the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, hold repair and the hand-off views (r02),
-* whole sign-off runs on that layout, which gave SIGNOFF PASS (s02, s03),
+* the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03),
+* whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05),
+* the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration,
 * the bench's eleven runs, coverage of 100% of lines and 99.5% of branches, and 28 of 30 and 18 of 20 mutants caught,
 * both protocol models, with the results under Model findings,
 * our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization).
 
 The four mutants that survive change nothing at the ports, or only a cycle that the interface leaves free (s03).
-Not done yet: the ECO revision.
+Not done yet: the ECO revision's layout, since the smallest proved patch of the routed base has 252 cells against the budget of 200 (e01), and with it the ECO's sign-off run, own checks and views.
 The locked cell count of 96,000 is a ceiling against runaway growth, not the size target. We hold the size to about 48,000 placed cells without the tree, hold and scan-stitch buffers: 48,784 in the placed layout with the ACK opcode (r01, unchanged since).
 
 These points of the interface need an answer.
