@@ -23,6 +23,7 @@ endef
 eco_files = base_odb:$(ECO_BASE_DIR)/6_final.odb base_netlist:$(ECO_BASE_DIR)/6_final.v \
 	base_spef:$(ECO_BASE_DIR)/6_final.spef base_chains:$(ECO_BASE_DIR)/5_2_scan_chains.txt \
 	netlist:$(ECO_NETLIST) patch:$(ECO_DIR)/patch.txt eco_patch.py:scripts/eco_patch.py \
+	eco_rewire.py:scripts/eco_rewire.py \
 	eco.tcl:flow/eco.tcl settings.tcl:flow/settings.tcl merge_gds.py:scripts/merge_gds.py
 $(foreach entry,$(eco_files),$(eval $(call eco_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
@@ -30,17 +31,17 @@ eco_stamps = $(patsubst %,$(ECO_HASH)/%.sha,$(1))
 
 # PATCH
 # Functional mode holds scan_en at 0, and the scan outputs are wired to the chains in the base
-# alone, so they are not compared. The patch is proved against the synthesized netlist before
-# it is written.
+# alone, so they are not compared. The patch moves the base's commit masks to the new flops
+# (scripts/eco_rewire.py), and is proved against the synthesized netlist before it is written.
 ECO_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
 
-$(ECO_DIR)/patch.txt: $(call eco_stamps,base_netlist netlist eco_patch.py)
+$(ECO_DIR)/patch.txt: $(call eco_stamps,base_netlist netlist eco_patch.py eco_rewire.py)
 	@echo "eco: patch"
-	@$(ECO_PYTHON) scripts/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --patched $(ECO_NETLIST) \
+	@$(ECO_PYTHON) scripts/eco_rewire.py --base $(ECO_BASE_DIR)/6_final.v --patched $(ECO_NETLIST) \
 		$(ECO_PATCH_ARGS) --prove $(ECO_DIR)/patch_proof --out $@.new > $(ECO_DIR)/patch.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -E '^(Changed register inputs|Patch|Check|Proof):' $(ECO_DIR)/patch.log
+	@grep -E '^(Check|Proof|Patch):' $(ECO_DIR)/patch.log
 
 eco-patch: $(ECO_DIR)/patch.txt
 

@@ -65,12 +65,13 @@ proc find_inst {name} {
     return $inst
 }
 
-# Every D pin that the patch moves, for the timing of the conflict loop before and after.
+# The conflict loop's thread registers, whose inputs the patch changes, for its timing before
+# and after.
 set changed_ends {}
-foreach record $records {
-    if {[lindex $record 0] eq "rewire" && [lindex $record 2] eq "D"} {
-        lappend changed_ends [get_pins "[lindex $record 1]/D"]
-    }
+foreach register {tx_abort tx_abort_cause tx_committed queue_snoop_aborted thread_epoch thread_active thread_flip} {
+    set pins [get_pins -quiet "u_conflict.${register}\\\[*/D"]
+    if {![llength $pins]} { error "no register u_conflict.$register in the base" }
+    lappend changed_ends {*}$pins
 }
 read_spef $base_dir/6_final.spef
 conflict_timing before $changed_ends

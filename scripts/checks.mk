@@ -56,7 +56,7 @@ clock-check:
 ECO_DIR ?= build/eco
 ECO_CHECK_STEPS = eco-layout-checks eco-floorplan eco-equiv-final eco-bench eco-trace-compare eco-count
 
-.PHONY: eco-checks eco-layout-checks eco-floorplan eco-equiv-final
+.PHONY: eco-checks eco-layout-checks eco-floorplan eco-equiv-final eco-count
 eco-checks:
 	@failed=; \
 	for step in $(ECO_CHECK_STEPS); do \
@@ -67,10 +67,19 @@ eco-checks:
 
 eco-layout-checks:
 	$(MAKE) -k four-state slvt-share utilization clock-check scan-shift BUILD_DIR=$(ECO_DIR) \
-		SCAN_CHAINS=$(ECO_DIR)/5_2_scan_chains.txt
+		SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 
 eco-floorplan:
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/6_final.def
 
 eco-equiv-final:
 	$(MAKE) eco-equiv NETLIST=$(ECO_DIR)/6_final.v
+
+# Added, moved, resized and removed cells of the ECO layout against the base's, fill apart, within
+# the ECO budget of flow/settings.tcl.
+ECO_BUDGET = $(shell awk '/^set eco_instances / {print $$3}' flow/settings.tcl)
+ECO_FILL = $(shell awk '/^set fill_cells / {gsub(/[{}]/, ""); for (i = 3; i <= NF; i++) print $$i}' flow/settings.tcl)
+eco-count:
+	@if [ -z "$(ECO_BUDGET)" ]; then echo "eco-count: FAIL no budget in flow/settings.tcl"; exit 1; fi
+	$(PYTHON) scripts/eco_count.py --base $(BUILD_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def \
+		--budget $(ECO_BUDGET) $(addprefix --fill ,$(ECO_FILL))
