@@ -163,15 +163,15 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
        The interface gave the issue cycle only for a request with nothing ahead, so a reader could put the READ in 611, where it aborts in both revisions, and the bench's own timing model did.
      - medium
      - The interface now gives the slot rule: a slot takes requests from the head of the acceptance order while the ports rise, the banks differ, no walker takes the slot and the response queue has room.
-       The bench's own cycle model does not follow it yet, and gave 3 to 5 false errors a case on the reviewer's cases against correct RTL; its own commit-order cases avoid these orders.
-     - planned: directed cases at both parities in ``+test=commit_order``, once the bench's model applies the slot rule
+       The bench's cycle model applies the rule in its exact-timing mode, which the commit-order cases use; outside that mode it keeps a per-bank and per-port lower bound, since the random runs read the model's state and their recorded digests would change.
+     - ``+test=commit_order``: a TXRD at ``s - 2`` and a snoop at ``s - 1``, with ``s`` an issue and a conflict cycle, each snoop cause (six cases, the ECO aborts and the base commits)
    * - E2
      - A commit sampled in issue cycle ``s`` with no update waiting takes effect in ``s + 1``, and a ``tx_begin`` sampled in ``s + 2`` is refused with BUSY, but the interface did not say where the wait ends.
        A begin that takes effect raises nothing, so a core that sends ``tx_begin`` in 584 beside a FILL of the thread and ``tx_commit`` in 587 has its commit ignored, because the begin takes effect only in 591, and the thread stays active with no end pulse.
      - medium
      - The wait is the cycles ``s + 1`` to ``k``, and the L1 raises neither wire of the thread again until it has seen its core's ``upd<c>_ready`` high after ``s``, which is low for exactly that wait.
-       The bench's window for an ignored pulse still ends at ``k + 1``, so it would flag a begin in ``k + 1`` that is rightly refused; no run of the bench raises one.
-     - planned: a begin in ``k`` and in ``k + 1`` in ``+test=commit_order``
+       The bench's window for an ignored pulse now ends at ``k``.
+     - ``+test=commit_order``: a begin of each thread in ``k`` (ignored) and in ``k + 1`` (refused with BUSY in ``k + 3``), 16 cases
    * - E3
      - ``tx_commit[0]`` high in the first cycle of ``rst_n`` low raises ``tx_committed[0]`` two cycles later, since the reset synchronizer reaches the thread state only then.
        The interface said that the wires are ignored while ``rst_n`` is low.

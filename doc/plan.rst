@@ -857,7 +857,9 @@ The ECO revision
 
 The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace_file``, and the run ``+test=commit_order``.
 With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
-``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (69 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
+``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (78 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
+In these cases the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot.
+Sixteen more cases send a ``tx_begin`` of each thread in the commit's conflict cycle ``k``, where it is ignored, and in ``k + 1``, where it is refused with BUSY in ``k + 3``; they come out alike on both revisions.
 Each case is run on both revisions, and the run prints how many of its cases each revision decides and how many come out alike.
 
 .. list-table::
@@ -899,6 +901,11 @@ Each case is run on both revisions, and the run prints how many of its cases eac
      - commit
      - abort
      - no
+   * - a TXRD of the thread at ``s - 2``, snoop accepted at ``s - 1`` (``s`` an issue or a conflict cycle), issued in the slot after the TXRD's and meeting the waiting commit
+     - ``j = k``
+     - commit
+     - abort
+     - no
    * - a TXRD in ``s``, snoop accepted after ``s`` meeting the waiting commit
      - ``j = k``
      - commit
@@ -915,7 +922,7 @@ Each case is run on both revisions, and the run prints how many of its cases eac
      - abort
      - yes
 
-Every case in which the snoop meets the commit and was accepted in ``s`` or earlier differs between the revisions (21 of 69), and the others test the order rule on both.
+Every case in which the snoop meets the commit and was accepted in ``s`` or earlier differs between the revisions (27 of the 94 cases), and the others test the order rule on both.
 ``make eco-bench`` runs ``+test=commit_order`` on the base RTL with ``+revision=base`` and on the ECO RTL with ``+revision=eco``.
 Crossed, each fails with the expected errors, so the switch decides the outcome.
 

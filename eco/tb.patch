@@ -1,6 +1,6 @@
 --- tb/frome_sf_tb.sv
 +++ tb/frome_sf_tb.sv
-@@ -324,6 +324,7 @@
+@@ -327,6 +327,7 @@
        update_busy[c] = 0;
      end
      model = new();
@@ -8,7 +8,7 @@
      unavailable_start.push_back(0.0);
      unavailable_stop.push_back(1.0e18);
    end
-@@ -349,6 +350,8 @@
+@@ -352,6 +353,8 @@
    longint last_snoop_accept = -1;
    longint ring_start_at = 0;
  
@@ -17,7 +17,7 @@
    // ADDRESS HELPERS
    function automatic logic [41:0] line(int bank, int set, logic [30:0] tag);
      return {tag, 8'(set), 3'(bank)};
-@@ -461,9 +464,11 @@
+@@ -483,9 +486,11 @@
      entry_t e;
      logic [7:0] mask;
      mask = commits_at(r.conflict);
@@ -32,7 +32,7 @@
        model.update_into(r.source - 1, r.thread, r.op, r.addr, mask, res);
      if (debug)
        $display("cycle %0d: request %0d from %0d accepted %0d conflict %0d: %s %h thread %0d -> hit %b presence %b aborted %b cause %h recall %b %h %b",
-@@ -712,6 +717,7 @@
+@@ -738,6 +743,7 @@
        fail($sformatf("snoop response id %h hit %b presence %b aborted %b, expected id %h hit %b presence %b aborted %b (%s line %h)",
                       snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, e.id, e.hit, e.presence, e.aborted,
                       e.inval ? "INVAL" : "READ", e.addr));
@@ -40,7 +40,7 @@
      for (int t = 0; t < 8; t++)
        if (e.aborted[t]) begin
          if (!pulse_seen_cycle.exists(e.number * 8 + t))
-@@ -1107,6 +1113,7 @@
+@@ -1134,6 +1140,7 @@
        $finish;
      end
  
@@ -48,7 +48,7 @@
      drive_channels();
    end
  
-@@ -2659,6 +2666,8 @@
+@@ -2686,6 +2693,8 @@
        k = next_conflict_after(at + d);
        if (k == cc && commits_seen[t] == commits_before + 1)
          commit_wins_same++;
@@ -57,7 +57,7 @@
        if (k == cc + 2 && aborts_seen[t][CAUSE_READ_HIT_WRITE_SET] == aborts_before + 1)
          abort_wins_next++;
      end
-@@ -2704,8 +2713,9 @@
+@@ -2731,8 +2740,9 @@
      end
      drain(14);
      exact_mode = 0;
@@ -69,7 +69,7 @@
  
      // an INVAL, a write-set EVICT and a commit meeting in one conflict cycle
      for (int i = 0; i < 3; i++) begin
-@@ -2737,8 +2747,13 @@
+@@ -2764,8 +2774,13 @@
        drain(14);
      end
      exact_mode = 0;
@@ -85,7 +85,7 @@
      expect_count("abort wins two cycles before the commit", aborts_seen[1][CAUSE_INVAL_HIT_SET] - inval_before[1], 1);
      expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
  
-@@ -3235,6 +3250,7 @@
+@@ -3262,6 +3277,7 @@
        "reset":        test_reset();
        "ring":         test_ring();
        "signature":    test_signature();
@@ -174,7 +174,7 @@
      function void update_into(int core, int t, int op, logic [41:0] addr, logic [7:0] commit_mask, output result_t res);
 --- /dev/null
 +++ tb/frome_sf_tb_eco.svh
-@@ -0,0 +1,345 @@
+@@ -0,0 +1,416 @@
 +  // REVISION AND PORT TRACE
 +  bit          eco_revision = 0;         // +revision=eco, else the base revision
 +  int          trace_file = 0;           // +trace_file=PATH
@@ -317,17 +317,29 @@
 +    add_order("update_meet_after_issue", 1, 2,  0, HELD_NONE,  0, 0, 0);
 +    add_order("update_meet_after_conflict", 0, 1, 0, HELD_NONE, 0, 0, 0);
 +
++    // A snoop accepted in the cycle after the thread's TXRD is issued in a later slot, also where
++    // both are due in one issue cycle. A TXRD in s and the snoop in s + 1 with s a conflict cycle
++    // is update_meet_after_conflict above.
++    add_order("update_slot_issue_s-1",     1, -1, -2, HELD_NONE, 0, 0, 1);
++    add_order("update_slot_conflict_s-1",  0, -1, -2, HELD_NONE, 0, 0, 1);
++    add_order("update_slot_issue_s+1",     1,  1,  0, HELD_NONE, 0, 0, 0);
++
 +    // Busy banks. The snoop is accepted where it would meet the commit (s - 3) unless stated.
 +    add_order("held_queue_past_commit", 0, -3, NO_UPDATE, HELD_QUEUE, 1, 0, 0);
 +    add_order("held_queue_update_behind", 0, -2, -1, HELD_QUEUE_UPDATE, -1, 1, 1);
 +    add_order("held_walker_past_commit", 0, -3, NO_UPDATE, HELD_WALKER, 1, 0, 0);
 +  endfunction
 +
-+  // Moves the conflict cycles of requests accepted from cycle a on to at least floor
++  // Moves the conflict cycles of requests accepted from cycle a on to at least floor, and
++  // every later request behind them
 +  function automatic void hold_from(longint a, longint floor);
 +    foreach (pending[i])
 +      if (pending[i].accepted >= a && pending[i].conflict < floor)
 +        pending[i].conflict = floor;
++    if (slot_issue < floor - 3) begin
++      slot_issue = floor - 3;
++      slot_source = 4;
++    end
 +  endfunction
 +
 +  // Lines that no core holds, in sets that the cases leave empty
@@ -485,6 +497,54 @@
 +    drain(14);
 +  endtask
 +
++  // BEGIN AFTER A COMMIT
++  // A begin sampled in the commit's conflict cycle k is ignored. One sampled in k + 1 takes
++  // effect in k + 2 and is refused with BUSY in k + 3, well inside 512 cycles of the end.
++  int begin_runs [2];
++  int begin_passed [2];
++
++  task automatic run_begin_case(int t, bit issue, int offset);
++    int     errors_before;
++    int     commits_before;
++    int     busy_before;
++    longint s;
++    longint k;
++    bit     planned;
++
++    drain();
++    begin_granted(8'h01 << t);
++    exact_mode = 1;
++    drain(14);
++    errors_before = errors;
++    commits_before = commits_seen[t];
++    busy_before = aborts_seen[t][CAUSE_BUSY];
++    s = now() + 10;
++    if (is_issue(s) != issue)
++      s++;
++    k = next_conflict_after(s);
++    schedule_commit(t, s);
++    schedule_begin(t, k + offset);
++    wait_until(k + offset + 1);
++    if (offset == 0)
++      planned = wire_sample[t] == s && wire_effect[t] == k;
++    else
++      planned = wire_sample[t] == k + 1 && wire_effect[t] == k + 2;
++    drain(14);
++    exact_mode = 0;
++    if (!planned)
++      fail($sformatf("bench: begin of thread %0d in k + %0d not planned as sampled", t, offset));
++
++    // the thread stays inactive and busy in STATUS
++    check_status();
++    begin_runs[offset]++;
++    if (planned && errors == errors_before && !model.active[t] && commits_seen[t] == commits_before + 1 &&
++        aborts_seen[t][CAUSE_BUSY] == busy_before + offset)
++      begin_passed[offset]++;
++    else
++      fail($sformatf("begin of thread %0d in k + %0d after a commit in %0d (k = %0d): %0d commits, %0d BUSY refusals, active %0d",
++                     t, offset, s, k, commits_seen[t] - commits_before, aborts_seen[t][CAUSE_BUSY] - busy_before, model.active[t]));
++  endtask
++
 +  function automatic string outcome_name(bit abort);
 +    return abort ? "abort" : "commit";
 +  endfunction
@@ -500,6 +560,9 @@
 +    foreach (causes[i])
 +      foreach (order_cases[n])
 +        run_order_case(order_cases[n], causes[i], number++);
++    for (int t = 0; t < 8; t++)
++      for (int offset = 0; offset < 2; offset++)
++        run_begin_case(t, t % 2, offset);
 +
 +    $display("commit against a snoop, revision %s:", eco_revision ? "eco" : "base");
 +    foreach (order_cases[n]) begin
@@ -515,6 +578,14 @@
 +        decided += order_runs[c.name];
 +      end
 +      $display("  %-28s %s  %0d of %0d as expected, %s", c.name, order, order_passed[c.name], order_runs[c.name], outcome);
++    end
++    $display("commit order: begin in k after a commit, %0d of %0d ignored as expected, same on both revisions",
++             begin_passed[0], begin_runs[0]);
++    $display("commit order: begin in k + 1 after a commit, %0d of %0d refused with BUSY in k + 3 as expected, same on both revisions",
++             begin_passed[1], begin_runs[1]);
++    for (int offset = 0; offset < 2; offset++) begin
++      total += begin_runs[offset];
++      passed += begin_passed[offset];
 +    end
 +    $display("commit order: %0d of %0d cases as expected, %0d decided by the revision, %0d the same on both revisions, %0d meetings",
 +             passed, total, decided, total - decided, meetings);

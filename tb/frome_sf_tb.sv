@@ -184,6 +184,9 @@ module frome_sf_tb;
   request_t pending[$];
   longint   bank_free [8];
   longint   source_free [5];
+  longint   slot_issue = -1;             // latest issue cycle given to a request
+  int       slot_source = 0;             // source of the last request in it
+  logic [7:0] slot_banks = '0;           // banks taken in it
   int       request_count = 0;
   longint   last_accept = 0;
   int       op_count [8];                // accepted updates by code
@@ -387,6 +390,7 @@ module frome_sf_tb;
       bank_free[b] = 0;
     for (int s = 0; s < 5; s++)
       source_free[s] = 0;
+    slot_issue = -1;
     first_issue = -1;
   endfunction
 
@@ -401,13 +405,31 @@ module frome_sf_tb;
     r.addr = addr;
     r.id = id;
     r.accepted = cyc;
+
+    // Issue is in acceptance order. A request shares the slot of the one before it only from a
+    // later port and a bank that the slot leaves free, so a snoop never joins an earlier request.
+    // Outside exact mode the conflict cycle is only a lower bound, and the looser per-bank and
+    // per-port bound is kept there, because the random stimulus reads the model's state.
     issue = next_issue_after(cyc);
-    if (bank_free[addr[2:0]] > issue)
-      issue = bank_free[addr[2:0]];
-    if (source_free[source] > issue)
-      issue = source_free[source];
+    if (exact_mode) begin
+      if (issue <= slot_issue)
+        issue = source > slot_source && !slot_banks[addr[2:0]] ? slot_issue : slot_issue + 2;
+    end else begin
+      if (bank_free[addr[2:0]] > issue)
+        issue = bank_free[addr[2:0]];
+      if (source_free[source] > issue)
+        issue = source_free[source];
+    end
     bank_free[addr[2:0]] = issue + 2;
     source_free[source] = issue + 2;
+    if (issue > slot_issue) begin
+      slot_issue = issue;
+      slot_banks = '0;
+    end
+    if (issue == slot_issue) begin
+      slot_source = source;
+      slot_banks[addr[2:0]] = 1;
+    end
     r.conflict = issue + 3;
     r.exact = exact_mode;
     r.number = request_count++;
@@ -571,6 +593,10 @@ module frome_sf_tb;
           walk_refusal_maybe[t] = cyc + 8;
         continue;
       end
+
+      // A pulse sampled after the last wire's effect counts, so that wire is applied first
+      if ((wire_kind[t] == 1 || wire_kind[t] == 2) && cyc > wire_effect[t])
+        process_due();
       if (wire_kind[t] != 0)
         continue;
       k = next_conflict_after(cyc);
@@ -1073,6 +1099,7 @@ module frome_sf_tb;
           first_issue = cyc;
           for (int b = 0; b < 8; b++)
             bank_free[b] = 0;
+          slot_issue = -1;
         end else if (cyc == reset_rise + 530)
           fail("readys still low 530 cycles after rst_n rose");
       end
