@@ -218,7 +218,6 @@ foreach blockage [$block getBlockages] {
 }
 if {$eco_blockage eq ""} { error "no ECO region in the floorplan" }
 set eco_box [$eco_blockage getBBox]
-set eco_density [$eco_blockage getMaxDensity]
 set region [list [$eco_box xMin] [$eco_box yMin] [$eco_box xMax] [$eco_box yMax]]
 
 set removed_fill {}
@@ -455,10 +454,9 @@ if {$violations} {
 }
 
 # OUTPUTS
-# The ECO region's blockage is put back as the floorplan drew it, so that the ECO layout keeps
-# the base's floorplan. Written before extraction, which drops the router's patches.
-set eco_blockage [odb::dbBlockage_create $block {*}$region]
-$eco_blockage setMaxDensity $eco_density
+# The ECO region's blockage stays out, since a cell inside a partial blockage fails the placement
+# check; the floorplan check takes the region from the base. Written before extraction, which
+# drops the router's patches.
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $eco_dir/6_final.v

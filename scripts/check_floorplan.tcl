@@ -205,6 +205,28 @@ foreach inst $cells {
 check short_rows [expr {$stranded == 0}] \
     "[llength $short_rows] row pieces under $short_row_limit um, $stranded cells in them"
 
+# The ECO layout has used the ECO region, and its partial blockage is gone, since a cell inside
+# one fails the placement check. ECO_REGION_DEF names the layout whose region is judged instead
+# (the base's final DEF), and the ECO layout's cells are counted in it.
+if {[info exists ::env(ECO_REGION_DEF)]} {
+    set region_def $::env(ECO_REGION_DEF)
+    if {![file readable $region_def]} { give_up "no readable DEF in ECO_REGION_DEF" }
+    set channel [open $region_def]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^UNITS DISTANCE MICRONS (\d+)} $text -> region_units] || $region_units != $dbu} {
+        give_up "$region_def has no UNITS line of $dbu"
+    }
+    set found 0
+    foreach {- density x0 y0 x1 y1} [regexp -all -inline -line \
+            {^\s*- PLACEMENT \+ PARTIAL ([\d.]+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text] {
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setMaxDensity $density
+        incr found
+    }
+    puts "ECO region taken from $region_def: $found partial blockages"
+}
+
 set eco {}
 foreach blockage [$block getBlockages] {
     set density [$blockage getMaxDensity]

@@ -74,8 +74,9 @@ eco-layout-checks:
 		SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 	$(PYTHON) scripts/utilization.py --waive-band "$(ECO_UTILIZATION_WAIVER)" $(ECO_DIR)/6_final.def $(UTILIZATION_LEFS)
 
+# The ECO region is judged where the base's floorplan drew it, with the ECO layout's cells in it.
 eco-floorplan:
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/6_final.def
+	ECO_REGION_DEF=$(BUILD_DIR)/6_final.def $(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DIR)/6_final.def
 
 eco-equiv-final:
 	$(MAKE) eco-equiv NETLIST=$(ECO_DIR)/6_final.v
