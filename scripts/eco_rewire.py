@@ -349,7 +349,11 @@ def main():
         acc_pos, acc_neg = find(accepted)
         if not acc_pos or not acc_neg:
             raise ValueError(f"update port {core}: no nets carry its handshake in both polarities")
-        thread_port = f"upd{core}_thread"
+        # The thread number from behind the port's input buffer: no port may meet logic directly.
+        thread_copies = [net for net in find(port(f"upd{core}_thread"))[0] if net not in base_netlist.ports]
+        if not thread_copies:
+            raise ValueError(f"upd{core}_thread has no buffered copy")
+        thread_port = nearest(thread_copies, "u_")
         wait_pos, _ = find(reg(f"u_conflict.wire_wait\\[{t}\\]"))
         commit_pos, _ = find(reg(f"u_conflict.wire_commit\\[{t}\\]"))
         if wait_pos and commit_pos:
