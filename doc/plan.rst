@@ -855,7 +855,7 @@ Four concatenations still draw twice in one expression, which both simulators ev
 The ECO revision
 ^^^^^^^^^^^^^^^^
 
-The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace_file``, and the run ``+test=commit_order``.
+The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace`` (printed as ``@trace`` lines, since the bench writes no file), and the run ``+test=commit_order``.
 With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
 ``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (78 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
 In these cases the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot.

@@ -174,10 +174,10 @@
      function void update_into(int core, int t, int op, logic [41:0] addr, logic [7:0] commit_mask, output result_t res);
 --- /dev/null
 +++ tb/frome_sf_tb_eco.svh
-@@ -0,0 +1,416 @@
+@@ -0,0 +1,407 @@
 +  // REVISION AND PORT TRACE
 +  bit          eco_revision = 0;         // +revision=eco, else the base revision
-+  int          trace_file = 0;           // +trace_file=PATH
++  bit          trace_on = 0;             // +trace: the port trace on standard output, as @trace lines
 +  logic [7:0]  seen_aborted [int];       // snp_rsp_aborted of each answered snoop, by id
 +  longint      snoop_conflict [int];     // conflict cycle of each processed snoop, by id
 +  int          meetings = 0;
@@ -186,7 +186,6 @@
 +  // Called where the model is made, so that every run reads its revision before the first edge
 +  function automatic void read_revision();
 +    string value = "base";
-+    string path;
 +    void'($value$plusargs("revision=%s", value));
 +    if (value == "eco")
 +      eco_revision = 1;
@@ -196,40 +195,32 @@
 +      $finish;
 +    end
 +    model.eco = eco_revision;
-+    if (!$value$plusargs("trace_file=%s", path))
++    if (!$test$plusargs("trace"))
 +      return;
-+    trace_file = $fopen(path, "w");
-+    if (trace_file == 0) begin
-+      fail($sformatf("cannot write the trace file %s", path));
-+      return;
-+    end
-+    $fwrite(trace_file, "# revision %s\n", value);
-+    $fwrite(trace_file, "# T cycle rst_n ring_rst_n snp_req_valid snp_req_ready snp_req_id snp_req_op snp_req_addr");
-+    $fwrite(trace_file, " snp_rsp_valid snp_rsp_id snp_rsp_hit snp_rsp_presence snp_rsp_aborted snp_rsp_recall_valid");
-+    $fwrite(trace_file, " snp_rsp_recall_addr snp_rsp_recall_presence snp_rsp_ready upd_valid upd_ready upd_thread");
-+    $fwrite(trace_file, " upd0_op upd0_addr upd1_op upd1_addr upd2_op upd2_addr upd3_op upd3_addr");
-+    $fwrite(trace_file, " tx_begin tx_commit tx_abort tx_abort_cause tx_committed");
-+    $fwrite(trace_file, " ring_in_valid ring_in_data ring_out_valid ring_out_data scan_en scan_in scan_out\n");
-+    $fwrite(trace_file, "# M conflict_cycle thread snoop_first snoop_accepted commit_sampled\n");
++    trace_on = 1;
++    $write("@trace # revision %s\n", value);
++    $write("@trace # T cycle rst_n ring_rst_n snp_req_valid snp_req_ready snp_req_id snp_req_op snp_req_addr");
++    $write(" snp_rsp_valid snp_rsp_id snp_rsp_hit snp_rsp_presence snp_rsp_aborted snp_rsp_recall_valid");
++    $write(" snp_rsp_recall_addr snp_rsp_recall_presence snp_rsp_ready upd_valid upd_ready upd_thread");
++    $write(" upd0_op upd0_addr upd1_op upd1_addr upd2_op upd2_addr upd3_op upd3_addr");
++    $write(" tx_begin tx_commit tx_abort tx_abort_cause tx_committed");
++    $write(" ring_in_valid ring_in_data ring_out_valid ring_out_data scan_en scan_in scan_out\n");
++    $write("@trace # M conflict_cycle thread snoop_first snoop_accepted commit_sampled\n");
 +  endfunction
 +
 +  // Every port as the monitor sees it at this clk edge
 +  function automatic void trace_ports();
-+    if (trace_file == 0)
++    if (!trace_on)
 +      return;
-+    $fwrite(trace_file, "T %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
++    $write("@trace T %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
 +            cyc, rst_n, ring_rst_n, snp_req_valid, snp_req_ready, snp_req_id, snp_req_op, snp_req_addr,
 +            snp_rsp_valid, snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, snp_rsp_recall_valid,
 +            snp_rsp_recall_addr, snp_rsp_recall_presence, snp_rsp_ready, upd_valid, upd_ready, upd_thread,
 +            upd_op[0], upd_addr[0], upd_op[1], upd_addr[1], upd_op[2], upd_addr[2], upd_op[3], upd_addr[3]);
-+    $fwrite(trace_file, " %h %h %h %h %h %h %h %h %h %h %h %h\n",
++    $write(" %h %h %h %h %h %h %h %h %h %h %h %h\n",
 +            tx_begin, tx_commit, tx_abort, tx_abort_cause, tx_committed,
 +            ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, scan_en, scan_in, scan_out);
 +  endfunction
-+
-+  final
-+    if (trace_file != 0)
-+      $fclose(trace_file);
 +
 +  // Commits taking effect in conflict cycle k that were sampled in or after the snoop's acceptance
 +  function automatic logic [7:0] commits_after(longint accepted, longint k);
@@ -248,8 +239,8 @@
 +        if (debug)
 +          $display("cycle %0d: snoop %h accepted %0d meets the commit of thread %0d sampled %0d in conflict cycle %0d",
 +                   cyc, r.id, r.accepted, t, wire_sample[t], r.conflict);
-+        if (trace_file != 0)
-+          $fwrite(trace_file, "M %0d %0d %0d %0d %0d\n", r.conflict, t, first[t], r.accepted, wire_sample[t]);
++        if (trace_on)
++          $write("@trace M %0d %0d %0d %0d %0d\n", r.conflict, t, first[t], r.accepted, wire_sample[t]);
 +      end
 +  endfunction
 +

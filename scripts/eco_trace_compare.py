@@ -211,7 +211,7 @@ for entry in runs:
         trace.unlink(missing_ok=True)
         outputs[revision] = (trace, build / f"{stem}.{revision}.log")
         processes[revision] = subprocess.Popen(
-            [str(binaries[revision]), *words, f"+revision={revision}", f"+trace_file={trace}", f"+period_ns={period}"],
+            [str(binaries[revision]), *words, f"+revision={revision}", "+trace", f"+period_ns={period}"],
             cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     problems = []
     for revision, process in processes.items():
@@ -220,6 +220,12 @@ for entry in runs:
         except subprocess.TimeoutExpired:
             process.kill()
             text = process.communicate()[0] + f"timed out after {args.timeout} s\n"
+        # The bench writes no file: its trace lines come on standard output, marked @trace.
+        lines = text.splitlines(keepends=True)
+        traced = [line[len("@trace "):] for line in lines if line.startswith("@trace ")]
+        text = "".join(line for line in lines if not line.startswith("@trace "))
+        if traced:
+            outputs[revision][0].write_text("".join(traced))
         outputs[revision][1].write_text(text)
         if "BENCH PASS" not in text or "BENCH FAIL" in text:
             problems.append(f"the {revision} run failed its own checks, see {outputs[revision][1]}")
