@@ -64,6 +64,8 @@ SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 ECO_CONFIG = signoff/$(TOP)_eco.toml
 SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
+# Sign-off's own parallel jobs; the layout keeps THREADS, at which it repeats exactly.
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	$(MAKE) final
@@ -78,7 +80,7 @@ signoff:
 
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(1) -j $(THREADS) --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log
+	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log
 	@tail -1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: $(2) is not SIGNOFF PASS"; exit 1; }
 endef
 
@@ -108,6 +110,12 @@ ci:
 	$(MAKE) eco-synth
 	$(MAKE) eco-equiv
 	$(MAKE) eco-bench
+	$(MAKE) eco-final
+	$(MAKE) eco-count
+	$(MAKE) eco-floorplan
+	$(MAKE) eco-equiv-final
+	$(MAKE) eco-layout-checks
+	$(MAKE) views-eco
 
 model:
 	$(MAKE) -C model
