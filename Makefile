@@ -69,6 +69,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	$(MAKE) final
+	$(MAKE) eco-synth
 	$(MAKE) eco-final
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
