@@ -14,3 +14,20 @@ frome_sf,setup_slack_ns,0.056887
 frome_sf,synth_cells,46171
 frome_sf,timed_endpoints,38378
 frome_sf,wire_length_um,478057
+frome_sf_eco,bench_commit_order_cases,94
+frome_sf_eco,bench_round_cycles,2
+frome_sf_eco,bench_snoop_latency,7
+frome_sf_eco,cell_area_um2,8109.1
+frome_sf_eco,core_area_um2,35378.3
+frome_sf_eco,die_area_um2,37056.1
+frome_sf_eco,eco_instances,93
+frome_sf_eco,excepted_endpoints,660
+frome_sf_eco,exceptions,14
+frome_sf_eco,hold_slack_ns,0.010033
+frome_sf_eco,max_delays_ns,1.25
+frome_sf_eco,period_ns,1.25
+frome_sf_eco,power_mw,72.7975
+frome_sf_eco,setup_slack_ns,0.051163
+frome_sf_eco,synth_cells,45202
+frome_sf_eco,timed_endpoints,38410
+frome_sf_eco,wire_length_um,480286
