@@ -9,7 +9,7 @@ Views
 -----
 
 ``make views`` writes the views of the routed base revision into ``build/frome_sf/views/``, after ``make final``, and those of the ECO revision into ``build/eco/views/``, after ``make eco-final``.
-The ECO revision's views do not exist yet, since its layout is not built (see Revisions).
+Both sets have the same files, written the same way (``make views-base`` and ``make views-eco`` build one set each).
 
 .. list-table::
    :header-rows: 1
@@ -114,4 +114,11 @@ It keeps the base's ports, pins, pin order, outline, the placement of every base
 A region of about 9 um by 9 um at the middle of the southern band is kept at a fifth of its capacity for the ECO's new cells, up to 200 instances.
 The cluster picks a revision by taking that revision's netlist, SPEF, GDS and Liberty models, and by the behaviour its L1s and mesh stop expect at a commit.
 
-In this release the ECO revision has no layout and no views: the smallest proved patch of the routed base has 252 cells, over the 200 for which the region and the frozen check are sized (run e01).
+The ECO layout (run e02) adds 93 cells in that region, the eight ``snoop_first`` flops, 72 gates and 13 hold buffers, and moves, resizes and removes no base cell.
+Each new flop hangs on the clock leaf of its thread's ``tx_abort`` register and follows it in scan chain 1, which grows from 1,242 to 1,250 flops; the other chains keep their lengths.
+So the two revisions' LEF abstracts agree pin for pin, and they differ in:
+
+* the netlist, SPEF and GDS, by the ECO's cells and the 175 nets routed again;
+* the Liberty models, each written from its own layout; the arcs of the two sets were not compared, but the block's worst setup and hold are the base's (+45.2 ps at SS, +10.9 ps at FF in the layout's own timing), and the latest ``clk`` sink moves from 340.3 to 342.1 ps at SS (``make clock-check``), still inside the L2's window;
+* scan chain 1's length, which a tester's pattern set must follow;
+* the behaviour at a commit that meets a snoop accepted first (*Frome-SF interface*, section Commit against a snoop).

@@ -57,3 +57,5 @@ Not done
 * An ECO layout from the proved patch, its instance count (at least 252 plus hold buffers, over 200), and its timing.
 * ``signoff run signoff/frome_sf_eco.toml``, the frozen check and the own checks on an ECO layout.
 * The ECO's hand-off views.
+
+Run e02 closes the ECO with another derivation, which moves the base's commit masks instead of copying cones: 80 cells, proved, and 93 cells added in the layout.

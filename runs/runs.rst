@@ -177,3 +177,63 @@ Cells are placed standard cells without taps and end caps.
      - 252-cell proved patch, over the budget of 200
      - not run
      - not run
+   * - :doc:`e02_eco_layout`
+     - r03 layout, ``f622a81``
+     - 320
+     - ECO stage on the routed base: patch of 80 cells moving the commit masks, 93 cells added, none moved
+     - +45.2 at SS
+     - 0
+     - +31.5 at SS, +10.9 at FF
+     - 0
+     - 0 router violations
+     - 54,115
+     - 8,109
+     - 55.02%
+   * - s06 (in :doc:`e02_eco_layout`)
+     - ECO layout of ``5e269c7``
+     - 320
+     - whole ECO sign-off run, stopped after 13 minutes with four failures (placement, bench file, frozen list, port buffers)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 54,139
+     - not read
+     - not read
+   * - s07 (in :doc:`e02_eco_layout`)
+     - e02 layout, ``f622a81``
+     - 320
+     - whole ECO sign-off run, 28 checks passed, record failed for want of the ECO's row
+     - +51.2 at SS (sign-off)
+     - 0
+     - +10.0 at FF
+     - 0
+     - DRC and LVS clean
+     - 54,115
+     - 8,109
+     - 55.02%
+   * - :doc:`s08_release`
+     - r03 and e02 rebuilt in a clean clone, ``68ccb05``
+     - 320
+     - ``make signoff``: both layouts rebuilt, SIGNOFF PASS on both configurations, every own check on both layouts
+     - +56.9 base, +51.2 ECO at SS (sign-off)
+     - 0
+     - +10.0 at FF, both
+     - 0
+     - DRC and LVS clean
+     - 54,022 and 54,115
+     - 8,098 and 8,109
+     - 54.99% and 55.02%
+   * - s09 (in :doc:`s08_release`)
+     - r03 and e02, ``68ccb05``
+     - 320
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS
+     - +56.9 base, +51.2 ECO at SS (sign-off)
+     - 0
+     - +10.0 at FF, both
+     - 0
+     - DRC and LVS clean
+     - 54,022 and 54,115
+     - 8,098 and 8,109
+     - 54.99% and 55.02%
