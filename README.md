@@ -60,13 +60,15 @@ Open items, each with its cause:
 
     make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check,
                      # the routed layout, the own checks, the scan shift, the base's views, and the ECO's
-                     # synthesis, proof and commit-order cases
+                     # synthesis, proof, commit-order cases, layout, instance count, own checks and views
     make place       # synthesis and the layout flow through placement and repair
     make final       # on through scan, clock tree, routing, the final database and GDS
     make views       # the hand-off views of both revisions: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF, GDS
     make checks      # the project's own checks on the final layout
     make scan-shift  # a pattern through every scan chain of the final netlist
     make signoff     # both revisions to GDS, sign-off of each and every own check on each layout
+    make eco-final   # the ECO patch of the base's routed database, its layout, GDS and proof
+    make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
