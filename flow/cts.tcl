@@ -128,8 +128,9 @@ foreach sram $srams {
 
 # SCAN ORDER BY CLOCK LEAF
 # Neighbours in a chain that hang on different leaves see the tree's skew on their shift
-# path, and most such pairs need hold buffers. Each chain keeps its flops and is stitched
-# again so that the flops of one leaf follow each other, leaves in their order along the chain.
+# path. Each chain keeps its flops and is stitched again so that the flops of one leaf follow
+# each other, and the leaves follow in falling order of their clock arrival. Every step to the
+# next leaf then goes to an earlier clock, so the skew adds to the shift path's hold slack.
 set channel [open $build_dir/5_1_scan_chains.txt]
 set chains {}
 while {[gets $channel line] >= 0} {
@@ -143,25 +144,45 @@ close $channel
 
 proc leaf_of {flop} { return [[[$flop findITerm CLK] getNet] getName] }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrival {}
+dict for {chain flops} $chains {
+    foreach flop $flops {
+        set leaf [leaf_of $flop]
+        if {![dict exists $leaf_arrival $leaf]} {
+            dict set leaf_arrival $leaf [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+        }
+    }
+}
+
+# Leaf changes along the flops, and those of them that step to a later clock.
 proc leaf_changes {flops} {
+    global leaf_arrival
     set changes 0
+    set later 0
     set previous ""
     foreach flop $flops {
         set leaf [leaf_of $flop]
-        if {$previous ne "" && $leaf ne $previous} { incr changes }
+        if {$previous ne "" && $leaf ne $previous} {
+            incr changes
+            if {[dict get $leaf_arrival $leaf] > [dict get $leaf_arrival $previous]} { incr later }
+        }
         set previous $leaf
     }
-    return $changes
+    return [list $changes $later]
 }
 
 set released {}
-set changes_before 0
-set changes_after 0
+set changes_before {0 0}
+set changes_after {0 0}
 dict for {chain flops} $chains {
-    incr changes_before [leaf_changes $flops]
+    set changes_before [lmap total $changes_before count [leaf_changes $flops] { expr {$total + $count} }]
     set groups {}
     foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
-    set order [concat {*}[dict values $groups]]
+    set ranked [lmap leaf [dict keys $groups] { list $leaf [dict get $leaf_arrival $leaf] }]
+    set order {}
+    foreach entry [lsort -real -decreasing -index 1 $ranked] { lappend order {*}[dict get $groups [lindex $entry 0]] }
 
     set last [expr {[llength $order] - 1}]
     set swap $last
@@ -171,7 +192,7 @@ dict for {chain flops} $chains {
         lset order $last [lindex $order $swap]
         lset order $swap $tail
     }
-    incr changes_after [leaf_changes $order]
+    set changes_after [lmap total $changes_after count [leaf_changes $order] { expr {$total + $count} }]
     dict set chains $chain $order
 
     set previous [[[lindex $flops 0] findITerm SI] getNet]
@@ -211,8 +232,9 @@ while {[llength $pending]} {
     dict set destroyed $net 1
     incr removed
 }
-puts "Scan order by clock leaf: leaf changes along the chains $changes_before before, $changes_after after;\
- $removed buffers removed"
+puts "Scan order by clock leaf: leaf changes along the chains [lindex $changes_before 0] before\
+ ([lindex $changes_before 1] to a later clock), [lindex $changes_after 0] after ([lindex $changes_after 1]\
+ to a later clock); $removed buffers removed"
 
 set report [open $build_dir/5_2_scan_chains.txt w]
 puts $report "# chain position instance x_um y_um"
@@ -240,10 +262,33 @@ report_clock_spread
 report_corner_slack
 
 # REPAIR
+# Hold is repaired ahead of setup, because setup repair that starts from hold misses repairs
+# them itself first, with the buffer cells of setup repair.
+#
+# Input ports come first, with the nets behind their input buffers held. A register that
+# takes an input straight from its port is clocked later than the port's reference by the
+# derates alone, and an address bit feeds a queue's head and second stage, so the delay goes
+# once ahead of the input buffer and serves both. Only ports with setup slack to spare are
+# held, since the delay then lies on every path from the port.
+set held {}
+foreach port [all_inputs] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+    set buffer [get_property $loads instance]
+    if {![string match BUF* [get_property $buffer ref_name]]} continue
+    set output [get_pins [get_full_name $buffer]/Y]
+    if {[get_property $output slack_max] < $port_hold_setup_room} continue
+    lappend held [get_nets -of_objects $output]
+}
+set_dont_touch $held
+repair_hold "tree stage, input ports ([llength $held] input buffers held)"
+unset_dont_touch $held
+repair_hold "tree stage"
+
+set before [hold_cell_count]
 repair_timing -setup
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+report_hold_cells "tree stage, setup repair" $before
+repair_hold "tree stage, after setup repair"
 detailed_placement
 check_placement -verbose
 
@@ -256,7 +301,6 @@ report_clock_skew -hold -corner ff
 report_clock_latency -corner ss
 report_clock_latency -corner ff
 report_corner_slack
-puts "Hold buffers: $hold_buffers"
 
 set clock_buffers 0
 foreach inst [$block getInsts] {

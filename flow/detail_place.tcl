@@ -11,8 +11,11 @@ repair_design
 detailed_placement
 
 # TIMING REPAIR
+# Setup repair repairs hold against the ideal clocks first, and its hold cells are counted.
 estimate_parasitics -placement
+set before [hold_cell_count]
 repair_timing -setup
+report_hold_cells "placement, setup repair" $before
 detailed_placement
 improve_placement
 check_placement -verbose

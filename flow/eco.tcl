@@ -352,14 +352,14 @@ detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit -ver
 puts "Router violations: [count_markers $drc_report]"
 
 # HOLD ON EXTRACTED WIRES
-# The base meets hold, so a miss here lies on the patch's paths. Repair may buffer only the
-# patch's own nets and the new flops' shift inputs, and moves no base cell.
+# The base meets the hold margin, so an end under it here lies on the patch's paths. Repair
+# may buffer only the patch's own nets and the new flops' shift inputs, and moves no base cell.
 extract_wires $eco_dir/6_final.spef
 puts "After the ECO route, extracted:"
 report_corner_slack
 
 set hold_buffers {}
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $hold_margin} {
     set repair_nets [get_nets eco_net_*]
     set repair_wires [lmap name $patch_nets {find_net $name}]
     foreach entry $flops {
@@ -375,7 +375,7 @@ if {[worst_slack -min] < 0} {
 
     global_route -start_incremental
     set statuses [lock_base]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold "ECO"
     foreach inst [$block getInsts] {
         if {![dict exists $cells_before [$inst getName]]} {
             lappend hold_buffers [$inst getName]

@@ -26,12 +26,15 @@ report_clock_spread
 report_corner_slack
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the round on extracted wires, whose figures are the final ones. Setup
+# repair runs only where setup misses, because setup repair also repairs hold first.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+if {[worst_slack -max] < 0} {
+    set before [hold_cell_count]
+    repair_timing -setup
+    report_hold_cells "global routes, setup repair" $before
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -40,26 +43,22 @@ estimate_parasitics -global_routing
 puts "After repair on global routes:"
 report_clock_spread
 report_corner_slack
-puts "Hold buffers added on global routes: $hold_buffers"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/5_3_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 puts "Router violations: [count_markers $build_dir/5_3_route_drc.rpt]"
 
 # HOLD ON EXTRACTED WIRES
-# The estimates put the clock about 40 ps later than the routed tree, so hold that met on
-# them can miss once the wires are extracted. Such ends are padded here and routed again.
+# The ends that the tree stage left under the hold margin, or that routing took under it, are
+# padded here on extracted wires and routed again.
 extract_wires $build_dir/5_3_route.spef
 puts "After detailed route, extracted:"
 report_clock_spread
 report_corner_slack
 
-set eco_buffers 0
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $hold_margin} {
     global_route -start_incremental
-    set cells_before_hold [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $hold_margin
-    set eco_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+    repair_hold "extracted wires"
     detailed_placement
     global_route -end_incremental
     check_placement -verbose
@@ -70,7 +69,7 @@ if {[worst_slack -min] < 0} {
     report_clock_spread
     report_corner_slack
 }
-puts "Hold buffers added on extracted wires: $eco_buffers"
+report_hold_cells "routed design" [hold_cell_count]
 puts "Router violations: [count_markers $build_dir/5_3_route_drc.rpt]"
 
 write_stage 5_3_route

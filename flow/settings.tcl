@@ -30,9 +30,11 @@ set slvt_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib]
 set macro_libs [list $lib_dir/fakeram_256x128.lib]
 set macro_master fakeram_256x128
+# The RVT buffer library is read from the clock tree on, for its hold cells alone.
+set hold_libs [list $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
 
 # Repair keeps to the cells that synthesis may use, but may resize scan flops and clock gates.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
 
 # ROUTING LAYERS
 # M1 holds the cell pins and rails, so signals start on M2. M8 and M9 carry supply only.
@@ -122,6 +124,20 @@ proc load_stage {database} {
     set_layer_parasitics
     set_routing_layers -signal $signal_layers
     set_dont_use $dont_use_cells
+}
+
+# Hold cells by the name that hold repair gives them, wherever a repair puts them in.
+proc hold_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr count }
+    }
+    return $count
+}
+
+proc report_hold_cells {step before} {
+    set count [hold_cell_count]
+    puts "Hold cells: $step +[expr {$count - $before}], $count in the design"
 }
 
 proc write_stage {name {with_def 0}} {
@@ -223,15 +239,15 @@ set ff_slvt_libs [lmap lib $slvt_libs {string map {_SS_ _FF_} $lib}]
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 proc read_corner_libraries {netlist_file} {
-    global tech_lef cell_lefs slvt_lef macro_lefs lvt_libs slvt_libs ff_lvt_libs ff_slvt_libs macro_libs corners
+    global tech_lef cell_lefs slvt_lef macro_lefs lvt_libs slvt_libs ff_lvt_libs ff_slvt_libs hold_libs macro_libs corners
     set uses_slvt [netlist_uses_slvt $netlist_file]
     define_corners {*}$corners
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     if {$uses_slvt} { read_lef $slvt_lef }
     foreach lef $macro_lefs { read_lef $lef }
-    set ss $lvt_libs
-    set ff $ff_lvt_libs
+    set ss [concat $lvt_libs $hold_libs]
+    set ff [concat $ff_lvt_libs [lmap lib $hold_libs {string map {_SS_ _FF_} $lib}]]
     if {$uses_slvt} {
         lappend ss {*}$slvt_libs
         lappend ff {*}$ff_slvt_libs
@@ -298,6 +314,23 @@ set skew_target 80                  ;# ps, at SS
 set insertion_target 350            ;# ps, at SS, the L2's insertion on the same tap
 set insertion_floor 270             ;# ps, at SS, the L2's insertion less the skew target
 set hold_margin 10                  ;# ps, over the SDC's hold uncertainty
+set port_hold_setup_room 150        ;# ps of setup slack for a port's shared hold delay
+
+# Hold repair may also take the library's hold buffers. In RVT they give the most delay per
+# area of any buffer, about twice a BUFx2's at FF (HB4xp67 42 ps, BUFx2 14 ps, same footprint
+# as BUFx4), and leak less. The platform bars every fractional drive (*xp*) cell and we bar
+# RVT, so the HB cells are freed for hold repair alone. Ends that meet the margin get nothing
+# more.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {step} {
+    global hold_cells hold_margin
+    set before [hold_cell_count]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    set_dont_use $hold_cells
+    report_hold_cells "$step, hold repair" $before
+}
 
 # Spread of the late rising clock arrival over every register and SRAM clock pin, by clock.
 proc report_clock_spread {} {

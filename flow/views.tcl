@@ -76,7 +76,7 @@ if {$view eq "lef"} {
 if {$view eq "liberty"} {
     set corner $::env(VIEW_CORNER)
     set corner_names [list _SS_ _[string toupper $corner]_]
-    set libs [lmap lib $lvt_libs {string map $corner_names $lib}]
+    set libs [lmap lib [concat $lvt_libs $hold_libs] {string map $corner_names $lib}]
     if {[netlist_uses_slvt $final_netlist]} {
         lappend libs {*}[lmap lib $slvt_libs {string map $corner_names $lib}]
     }

@@ -243,6 +243,7 @@ def main():
                 return net
         return sorted(nets)[0]
 
+    handshake_copies = {}
     for t in range(THREADS):
         sf_net = f"eco_sf_qn_{t}"
         patch.nets.append(sf_net)
@@ -347,8 +348,18 @@ def main():
         core, odd = divmod(t, 2)
         accepted = port(f"upd{core}_valid") & port(f"upd{core}_ready")
         acc_pos, acc_neg = find(accepted)
+        if not acc_pos and not acc_neg:
+            raise ValueError(f"update port {core}: no net carries its handshake")
+        # Where the base holds the handshake in one polarity alone, one inverter a port makes the other.
         if not acc_pos or not acc_neg:
-            raise ValueError(f"update port {core}: no nets carry its handshake in both polarities")
+            if core not in handshake_copies:
+                source = nearest(acc_pos or acc_neg, "u_conflict")
+                handshake_copies[core] = patch.gate("INVx1", {"A": source}, f"update port {core} taken, inverted")
+                report.append(f"update port {core}: handshake inverted from {source}")
+            if acc_pos:
+                acc_neg = [handshake_copies[core]]
+            else:
+                acc_pos = [handshake_copies[core]]
         # The thread number from behind the port's input buffer: no port may meet logic directly.
         thread_copies = [net for net in find(port(f"upd{core}_thread"))[0] if net not in base_netlist.ports]
         if not thread_copies:
