@@ -10,9 +10,9 @@ UTILIZATION_DEF ?= $(BUILD_DIR)/6_final.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check
+.PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes
 
-checks: trace-match four-state slvt-share utilization clock-check
+checks: trace-match four-state slvt-share utilization clock-check hold-count
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 
 # TRACE MATCH
@@ -49,6 +49,23 @@ clock-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-check: FAIL in mode$$failed"; exit 1; fi; \
 	echo "clock-check: PASS"
+
+# HOLD REPAIR
+# Hold-repair instances of the base's final layout, from its netlist and the stage logs, against
+# the release's goal of a third of release 1.0's 3,641.
+HOLD_CELL_GOAL = 1200
+HOLD_LOGS = $(addprefix $(BUILD_DIR)/,4_place.log 5_2_cts.log 5_3_route.log)
+
+hold-count:
+	$(PYTHON) scripts/hold_count.py --netlist $(BUILD_DIR)/6_final.v --goal $(HOLD_CELL_GOAL) \
+		$(addprefix --log ,$(HOLD_LOGS))
+
+# Each hold cell by the worst hold path through it, on any stage's database (the final one by default).
+HOLD_CLASSES_DB ?= $(BUILD_DIR)/6_final.odb
+
+hold-classes:
+	@if [ -z "$(PNR_RUN)" ]; then echo "hold-classes: FAIL no layout tool command, tools/tools.mk is missing"; exit 1; fi
+	HOLD_CLASSES_DB=$(HOLD_CLASSES_DB) $(PNR_RUN) scripts/hold_classes.tcl
 
 # ECO REVISION
 # The same checks on the ECO layout, with the port-trace comparison against the base in place
