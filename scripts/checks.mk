@@ -82,14 +82,10 @@ eco-checks:
 	if [ -n "$$failed" ]; then echo "eco-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "eco-checks: PASS"
 
-# The utilization band is the floorplan's target at RTL freeze, which the base meets. The ECO keeps
-# the base's outline and adds its own cells, which takes the routed figure from 54.99% to 55.03%,
-# over the band; the figure is printed, and the band is waived on the ECO layout alone.
-ECO_UTILIZATION_WAIVER = the ECO revision keeps the base's outline and adds only its own cells after RTL freeze
 eco-layout-checks:
 	$(MAKE) -k four-state slvt-share clock-check scan-shift BUILD_DIR=$(ECO_DIR) \
 		SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
-	$(PYTHON) scripts/utilization.py --waive-band "$(ECO_UTILIZATION_WAIVER)" $(ECO_DIR)/6_final.def $(UTILIZATION_LEFS)
+	$(PYTHON) scripts/utilization.py $(ECO_DIR)/6_final.def $(UTILIZATION_LEFS)
 
 # The ECO region is judged where the base's floorplan drew it, with the ECO layout's cells in it.
 eco-floorplan:

@@ -12,17 +12,9 @@ def fail(message):
     sys.exit(1)
 
 
-# A layout past RTL freeze (the ECO revision) may have the band waived with a written reason:
-# the figure is still computed and printed, and anything that stops it still fails.
 arguments = sys.argv[1:]
-waiver = None
-if arguments[:1] == ["--waive-band"]:
-    if len(arguments) < 2 or not arguments[1].strip():
-        fail("--waive-band needs a reason")
-    waiver = arguments[1]
-    arguments = arguments[2:]
 if len(arguments) < 2:
-    fail("usage: utilization.py [--waive-band REASON] DEF LEF...")
+    fail("usage: utilization.py DEF LEF...")
 def_file, *lef_files = map(Path, arguments)
 missing = [str(name) for name in [def_file, SETTINGS, *lef_files] if not name.is_file()]
 if missing:
@@ -81,8 +73,5 @@ utilization = 100.0 * area / core
 verdict = "PASS" if abs(utilization - target) <= TOLERANCE else "FAIL"
 figure = (f"{utilization:.2f}% ({count} instances, {area:.1f} um2 over a core of "
           f"{x_max - x_min:.3f} x {y_max - y_min:.3f} um, {core:.0f} um2), target {target:g}% +/- {TOLERANCE:g}")
-if waiver is not None and verdict == "FAIL":
-    print(f"utilization: WAIVED {figure}, outside the band: {waiver}")
-    sys.exit(0)
 print(f"utilization: {verdict} {figure}")
 sys.exit(0 if verdict == "PASS" else 1)
