@@ -24,7 +24,7 @@ Both sets have the same files, written the same way (``make views-base`` and ``m
    * - ``frome_sf_func.sdc``, ``frome_sf_shift.sdc``
      - the block's constraints per mode, written from the routed database with propagated clocks and with every port budget resolved to a register clock pin inside the block
    * - ``frome_sf.v``
-     - the routed netlist, without taps, fillers or supply connections
+     - the routed netlist, without taps, fillers or supply connections. Its cells are LVT but for the hold cells (HB1xp67 to HB4xp67), which are RVT, so a top that reads the netlist needs the kit's RVT buffer Liberty beside the LVT set
    * - ``frome_sf.spef``
      - the routed block's extracted wires, one RC set for every corner
    * - ``frome_sf.gds``
@@ -44,7 +44,7 @@ Clock
 ``clk`` enters at the northeast corner (M5, in the die margin east of SRAM 7), and ``ring_clk`` on the north edge above channel 1.
 The cluster spine taps ``clk`` beside the L2, and the two must agree in insertion delay.
 The L2 reaches its sinks 350 ps after the tap at SS, so every ``clk`` sink of the block must arrive at SS between 270 and 350 ps, within the 80 ps skew target of the L2's.
-The routed block reaches its ``clk`` sinks at SS between 282.3 and 340.3 ps after the pin, and its ``ring_clk`` sinks between 73.4 and 75.3 ps (run r03, ``make clock-check``, both modes).
+The routed base of release 1.1 reaches its ``clk`` sinks at SS between 281.5 and 339.8 ps after the pin, and the ECO revision between 281.5 and 342.0 ps, and both reach their ``ring_clk`` sinks between 73.0 and 75.0 ps (runs r04 and e03, ``make clock-check``, both modes).
 Two kept buffers beside the pin delay the whole tree by 52 ps to meet that window, and the cluster must not remove them.
 Sign-off puts the mean ``clk`` arrival at the registers at 308.6 ps at SS, 230.8 ps at TT and 186.6 ps at FF, and the mean ``ring_clk`` arrival at 67.9, 50.3 and 40.3 ps (run s04).
 

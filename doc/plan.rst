@@ -142,8 +142,7 @@ The 20-place queue added about 1,500 cells, which made 320 the nearest size (102
 CONFIG reads 5.
 
 The count is taken after placement and its repair.
-The hold buffers on the SRAM inputs come after the clock tree and are recorded apart.
-The SRAM needs 50 ps of hold plus 8 ps of uncertainty at every corner against about 35 ps of flop clock-to-output at FF, and we estimate 1,000 to 3,000 of them.
+Hold cells come after the clock tree and are counted apart (Hold repair).
 
 Addresses and entries
 ---------------------
@@ -715,7 +714,7 @@ Placement is free within the band and the channels apart from a 2 um halo around
 The ECO region sits at the middle of the band.
 It holds twice the area of the ECO's 200 instances at the netlist's mean cell size (about 64 um2 at 0.16 um2 a cell), and placement may fill a fifth of it, which makes it about 9 um by 9 um.
 The ECO adds one flop per thread (``snoop_first``) and about 30 gates inside the loop, and its new flops join existing chains and clock leaves.
-On the r03 base the ECO stage added 93 cells there, 8 flops, 72 gates and 13 hold buffers, and moved none (e02).
+On the r04 base of release 1.1 the ECO stage added 82 cells there, 8 flops, 73 gates and one hold cell, and moved none (e03); on r03 it added 93 (e02).
 
 Pins
 ^^^^
@@ -811,6 +810,28 @@ Fed only at the ends of its M9 straps, the block drops 4.4% on VDD, and with one
 LVT is the base flavour, for the flops and the clock tree too.
 SLVT is kept to at most 25% of cells, counted by our own check.
 Synthesis and repair used LVT only in p03.
+Hold cells are RVT, as below.
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired to a margin of 10 ps over the 8 ps hold uncertainty, at SS and FF, and the base's final layout holds at most 1,200 hold cells (``make hold-count``).
+Release 1.0 held 3,641, and their classes set the rules below (h01).
+
+* An input that goes straight into a register misses hold by the derates alone, because the port's minimum input delay of 0 counts from the early arrival of its reference register and the capture from the late arrival of its own.
+  The address bits go into a queue's second stage and head stage, so their delay goes once on the port's net ahead of the input buffer, where it serves both.
+  Only inputs whose buffer keeps 150 ps of setup slack get it there.
+* The SRAM asks 50 ps of hold at every corner, against about 55 ps of clock-to-output and inverter on the write data at FF, so most ``wd_in`` pins take one hold cell.
+  The clock window leaves no room to move the SRAM clocks further ahead of the ``write_data`` registers (h03).
+* Scan chains visit their clock leaves in falling order of arrival, so every shift step to another leaf goes to an earlier clock.
+* Hold repair runs before setup repair, because setup repair repairs any standing hold miss itself first, with the larger buffers of setup repair.
+* Hold repair takes the library's hold cells, HB1xp67 to HB4xp67 in RVT, which give about twice the delay per area of a BUFx2 at FF (42 ps for HB4xp67 against 14 ps, in the footprint of a BUFx4).
+  The platform bars every fractional drive (``*xp*``) cell, and we bar RVT, so the hold cells are freed for hold repair alone.
+  They routed without a router violation and passed sign-off's DRC.
+* Ends that meet the margin get nothing more, and there is no hold repair on global routes.
+  The round on extracted wires after the detailed route pads every end still under the margin.
+
+The release 1.1 base holds 1,046 hold cells: 600 on SRAM pins, 340 on input ports, 52 on shift paths and 54 between gated registers (r04).
 
 Verification
 ------------
@@ -964,22 +985,28 @@ Our own checks are make targets, and each fails when it cannot run.
      - in place
    * - ``make utilization``
      - utilization of the placed layout within 3 points of the 52% target
-     - in place; on the ECO layout the band is waived, since the ECO adds its cells after RTL freeze to the base's outline (55.02%, e02)
+     - in place; 54.36% on the base and 54.39% on the ECO layout (r04, e03)
    * - ``make scan-shift``
      - a shift through every chain of the final netlist, with the chains' lengths from the stitch
      - in place
    * - ``make clock-check``
      - 80 ps of skew, 350 ps of insertion and, on ``clk``, no sink before 270 ps, at SS over every register and SRAM clock pin in both modes
      - in place
+   * - ``make hold-count``
+     - at most 1,200 hold cells in the base's final netlist and over the stage logs' repairs, and the logs account for the netlist's
+     - 1,046 of 1,200 (r04); fails on r03 (3,641)
+   * - ``make hold-classes``
+     - each hold cell in the class of the worst hold path through it, on any stage's database
+     - in place (h01)
    * - ``make eco-bench``, ``make eco-trace-compare``
      - the ECO's order cases on both revisions, and the base runs' traces on both revisions
      - in place
    * - ``make eco-count``
      - at most 200 cells added, moved, resized and removed by the ECO, hold buffers included, from the two final DEFs
-     - 93 of 200 (e02)
+     - 82 of 200 (e03)
    * - ``make eco-checks``
      - on the ECO layout: the floorplan check with the base's ECO region, the equivalence proof of the routed netlist against the patched RTL, four-state, SLVT share, clock check, scan shift, utilization, the order cases, the trace comparison and the instance count
-     - all pass, utilization waived (e02)
+     - all pass (e03)
 
 The sign-off command covers the rest.
 
@@ -1119,15 +1146,15 @@ We keep the outline of p03 (230.7 x 153.8 um set, 230.688 x 153.360 um on the gr
 What exists
 ^^^^^^^^^^^
 
-* the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03),
+* the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03), and the hold repair of release 1.1 with 1,046 hold cells against r03's 3,641 (r04),
 * whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), and on both revisions from ``make signoff`` in a clean clone (s08) and with the release bars (s09),
-* the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved, with its own checks and views (e02),
+* the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved (e02), and on the r04 base, 82 cells added and none moved (e03), with its own checks and views,
 * the bench's eleven runs, coverage of 100% of lines and 99.5% of branches, and 28 of 30 and 18 of 20 mutants caught,
 * both protocol models, with the results under Model findings,
-* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization).
+* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization, hold-cell count).
 
 The four mutants that survive change nothing at the ports, or only a cycle that the interface leaves free (s03).
-The ECO patch moves the base's commit masks to the new flops instead of copying the patched synthesis's cones, which took at least 252 cells (e01); it has 80 cells and is proved equal to the patched synthesis (e02).
+The ECO patch moves the base's commit masks to the new flops instead of copying the patched synthesis's cones, which took at least 252 cells (e01); it has 80 cells on r03 (e02) and 81 on r04, where it adds one inverter for a handshake that the base holds in one polarity only (e03), and is proved equal to the patched synthesis.
 The locked cell count of 96,000 is a ceiling against runaway growth, not the size target. We hold the size to about 48,000 placed cells without the tree, hold and scan-stitch buffers: 48,784 in the placed layout with the ACK opcode (r01, unchanged since).
 
 These points of the interface need an answer.

@@ -90,3 +90,10 @@ Worst paths at sign-off
      - a shift path between two gated leaves, held to the 10 ps repair margin
 
 Not done in this run: the bench, coverage and mutants (left to the whole run on the final tree).
+
+Correction of the hold count
+----------------------------
+
+The hold counts above are those that the stages printed, and they miss the cells that setup repair put in when it repaired hold first.
+The r03 layout holds 3,641 hold cells: 5 from setup repair at placement, 1,425 from setup repair and 1,403 from hold repair at the tree stage, 39 from setup repair and 769 from hold repair on global routes, and none on extracted wires (:doc:`h01_hold_classes`).
+The r02 figures were not recounted.
