@@ -46,7 +46,7 @@ The cluster spine taps ``clk`` beside the L2, and the two must agree in insertio
 The L2 reaches its sinks 350 ps after the tap at SS, so every ``clk`` sink of the block must arrive at SS between 270 and 350 ps, within the 80 ps skew target of the L2's.
 The routed base of release 1.1 reaches its ``clk`` sinks at SS between 281.5 and 339.8 ps after the pin, and the ECO revision between 281.5 and 342.0 ps, and both reach their ``ring_clk`` sinks between 73.0 and 75.0 ps (runs r04 and e03, ``make clock-check``, both modes).
 Two kept buffers beside the pin delay the whole tree by 52 ps to meet that window, and the cluster must not remove them.
-Sign-off puts the mean ``clk`` arrival at the registers at 308.6 ps at SS, 230.8 ps at TT and 186.6 ps at FF, and the mean ``ring_clk`` arrival at 67.9, 50.3 and 40.3 ps (run s04).
+Sign-off puts the mean ``clk`` arrival at the registers of the release 1.1 base at 306.5 ps at SS, 229.3 ps at TT and 185.5 ps at FF, and the mean ``ring_clk`` arrival at 68.6, 50.8 and 40.6 ps (run s10).
 
 The two clocks are asynchronous.
 The only crossings are the CSR request and acknowledge, each through a two-flop synchronizer, with held data behind them, and both resets through their own synchronizers.
@@ -114,11 +114,11 @@ It keeps the base's ports, pins, pin order, outline, the placement of every base
 A region of about 9 um by 9 um at the middle of the southern band is kept at a fifth of its capacity for the ECO's new cells, up to 200 instances.
 The cluster picks a revision by taking that revision's netlist, SPEF, GDS and Liberty models, and by the behaviour its L1s and mesh stop expect at a commit.
 
-The ECO layout (run e02) adds 93 cells in that region, the eight ``snoop_first`` flops, 72 gates and 13 hold buffers, and moves, resizes and removes no base cell.
+The ECO layout of release 1.1 (run e03) adds 82 cells in that region, the eight ``snoop_first`` flops, 73 gates and one hold cell, and moves, resizes and removes no base cell.
 Each new flop hangs on the clock leaf of its thread's ``tx_abort`` register and follows it in scan chain 1, which grows from 1,242 to 1,250 flops; the other chains keep their lengths.
 So the two revisions' LEF abstracts agree pin for pin, and they differ in:
 
 * the netlist, SPEF and GDS, by the ECO's cells and the 175 nets routed again;
-* the Liberty models, each written from its own layout; the arcs of the two sets were not compared, but the block's worst setup and hold are the base's (+45.2 ps at SS, +10.9 ps at FF in the layout's own timing), and the latest ``clk`` sink moves from 340.3 to 342.1 ps at SS (``make clock-check``), still inside the L2's window;
+* the Liberty models, each written from its own layout; the arcs of the two sets were not compared, but the block's worst hold is the base's (+10.1 ps at FF in the layout's own timing), its worst setup falls from +50.4 to +42.7 ps at SS, and the latest ``clk`` sink moves from 339.8 to 342.0 ps at SS (``make clock-check``), still inside the L2's window;
 * scan chain 1's length, which a tester's pattern set must follow;
 * the behaviour at a commit that meets a snoop accepted first (*Frome-SF interface*, section Commit against a snoop).

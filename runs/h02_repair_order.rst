@@ -55,7 +55,7 @@ Trials
 
 ``-few_cells`` only kept setup repair from closing the clock gates' enables, and setup repair still repaired the standing hold misses first (t02).
 That repair is what put in r03's 1,425: once hold repair runs first, setup repair adds one cell (t05).
-The HB cells were taken wherever they were free, and the hold cells of t05 are 1,429 HB and 7 BUFx2.
+Hold repair took the HB cells wherever they were free: t05's hold cells are 1,428 HB cells and 8 BUFx2, where t00's were 2,148 BUFx2 and 685 BUFx4.
 Reordering the chains left their 691 leaf changes but turned all of them towards an earlier clock (2,376 had gone to a later one), and shift took 33 cells instead of 170.
 
 Routed

@@ -56,22 +56,22 @@ Each of these moved the clock of the registers of one class, and each moved the 
    * - t09
      - SRAM clock buffers' inputs 15 ps early
      - 5,951
-     - the SRAMs came about 150 ps late
+     - the SRAM clock pins came about 150 ps before their write-data registers, and hold between gated registers took 5,150 cells
    * - t10
      - port registers 12 ps early alone
      - 1,325
      - ports fell to 430, but the tree came 50 ps later
    * - t12 to t14
      - SRAM writers and their direct feeders 10 to 15 ps late
-     - 1,937 to 2,011
-     - the SRAM pins moved with the tree, and their class grew to 1,010 to 1,036
+     - 1,840 to 2,011
+     - the SRAM pins moved with the tree (mean 392 to 407 ps at SS), and their class grew to 1,010 to 1,038
    * - t19
      - t20, and the queues' gates drive their registers directly (28 leaf buffers removed)
      - 1,053; final 1,170
-     - ports 587 to 375, but across gates 53 to 145, with gates of ICGx5p33DC driving up to 52 registers
+     - against t20, ports 481 to 375 but across gates 53 to 144, with gates as small as ICGx5p33DC driving up to 52 registers
 
 The clock check's window (every ``clk`` sink between 270 and 350 ps at SS, within 80 ps) leaves little room: the SRAM pins already start the window at 282 ps on the routed layout and the late registers end it at 340 ps, so the SRAMs can come 12 ps sooner at most, and the ``write_data`` registers 14 ps later.
-A path from ``write_data`` to ``wd_in`` misses the margin by up to 18 ps at FF without its cell, which that room does not cover.
+Without its cell, a path from ``write_data`` to ``wd_in`` misses the margin at FF by about 10 ps in the median and 18 ps at the tenth percentile (t15), which that room does not cover.
 
 What limits it
 --------------

@@ -237,3 +237,99 @@ Cells are placed standard cells without taps and end caps.
      - 54,022 and 54,115
      - 8,098 and 8,109
      - 54.99% and 55.02%
+   * - :doc:`h01_hold_classes`
+     - r03 layout rebuilt at ``68ccb05``
+     - 320
+     - hold cells of release 1.0 classed by path: 3,641 (ports 1,902, SRAM pins 1,174, shift 367, across gates 198)
+     - +45.2 at SS
+     - 0
+     - +31.5 at SS, +10.9 at FF
+     - 0
+     - 0 router violations
+     - 54,022
+     - 8,098
+     - 54.99%
+   * - :doc:`h02_repair_order`
+     - trials on ``27e59c3``
+     - 320
+     - hold repair first, HB cells, no padding over the margin, scan order by arrival; best routed trial t15 with 1,352 hold cells
+     - +55.7 at SS (t15)
+     - 0
+     - +5.3 at FF (t15), under the margin
+     - 0
+     - 0 router violations
+     - not read
+     - not read
+     - not read
+   * - :doc:`h03_port_delay`
+     - trials on ``27e59c3``, flow of ``298e8fb`` with LVT hold cells
+     - 320
+     - port delay ahead of the input buffers; clock offsets dropped; best flow run 1,187 hold cells
+     - +45.0 at SS
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0 router violations
+     - not read
+     - not read
+     - not read
+   * - :doc:`h04_rvt_hold_cells` (r04)
+     - ``2bd5fef``
+     - 320
+     - routed with RVT hold cells, 1,046 hold cells; release 1.1 base
+     - +50.4 at SS
+     - 0
+     - +30.0 at SS, +10.1 at FF
+     - 0
+     - 0 router violations
+     - 51,549
+     - 7,876
+     - 54.36%
+   * - :doc:`e03_eco_layout`
+     - r04 layout, ``2bd5fef``
+     - 320
+     - ECO stage on r04: 82 cells added (8 flops, 73 gates, 1 hold cell), none moved
+     - +42.7 at SS
+     - 0
+     - +30.0 at SS, +10.1 at FF
+     - 0
+     - 0 router violations
+     - 51,631
+     - 7,885
+     - 54.39%
+   * - :doc:`s10_release_1_1`
+     - r04 and e03, ``2bd5fef``
+     - 320
+     - whole sign-off runs with ``--record``, SIGNOFF PASS on both
+     - +56.8 base, +49.5 ECO at SS (sign-off)
+     - 0
+     - +8.1 base, +7.5 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,549 and 51,631
+     - 7,876 and 7,885
+     - 54.36% and 54.39%
+   * - s11 (in :doc:`s10_release_1_1`)
+     - r04 and e03 rebuilt in a clean clone, ``3a4b26f``
+     - 320
+     - ``make signoff``: both layouts rebuilt byte for byte, SIGNOFF PASS on both configurations, every own check on both layouts
+     - +56.8 base, +49.5 ECO at SS (sign-off)
+     - 0
+     - +8.1 base, +7.5 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,549 and 51,631
+     - 7,876 and 7,885
+     - 54.36% and 54.39%
+   * - s12 (in :doc:`s10_release_1_1`)
+     - r04 and e03, ``3a4b26f``
+     - 320
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS
+     - +56.8 base, +49.5 ECO at SS (sign-off)
+     - 0
+     - +8.1 base, +7.5 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,549 and 51,631
+     - 7,876 and 7,885
+     - 54.36% and 54.39%
