@@ -492,6 +492,7 @@ module frome_sf_tb;
                cyc, r.number, r.source, r.accepted, r.conflict,
                r.source == 0 ? (r.inval ? "INVAL" : "READ") : op_name(r.op),
                r.addr, r.thread, res.hit, res.presence, res.aborted, res.cause, res.recall, res.recall_addr, res.recall_presence);
+    note_result(r, res);
     for (int t = 0; t < 8; t++)
       if (res.aborted[t])
         push_pulse(t, 0, int'(res.cause[3*t +: 3]), r.conflict + 1, r.exact, r.source == 0 ? r.number : -1, -1);
@@ -526,6 +527,7 @@ module frome_sf_tb;
   function automatic void apply_wire(int t);
     longint s = wire_sample[t];
     longint k = wire_effect[t];
+    note_wire(t);
     if (wire_kind[t] == 2) begin
       if (model.commit(t)) begin
         push_pulse(t, 1, 0, k + 1, wire_exact[t], -1, s);
@@ -568,6 +570,7 @@ module frome_sf_tb;
           wire_t = t;
         end
       if (pending.size() > 0 && pending[0].conflict <= cyc - 1 && pending[0].conflict <= wire_k) begin
+        note_due(pending[0]);
         process_request(pending.pop_front());
       end else if (wire_t >= 0) begin
         apply_wire(wire_t);
@@ -585,6 +588,7 @@ module frome_sf_tb;
       bit exact;
       if (!b && !c)
         continue;
+      note_wire_sample(t, b, c);
       if (walking) begin
         if (b && !c && cyc >= reset_rise + 4) begin
           walk_refusal_owed[t] = 1;
@@ -1217,6 +1221,7 @@ module frome_sf_tb;
   function automatic void ring_arrive(logic [15:0] data, frame_t f, int index);
     longint due = ring_cycle + 8;
     if (ring_in_reset || ring_cycle < ring_reset_rise + 2) begin
+      note_ring_lost(f);
       ring_frame_lost[f.number] = 1;
       return;
     end
@@ -1264,6 +1269,7 @@ module frome_sf_tb;
         if ({ring_out_data[15:9], ring_out_data[7:0]} !== {s.data[15:9], s.data[7:0]})
           fail($sformatf("CSR response word 0 %h, expected %h", ring_out_data, s.data));
         ring_error[s.frame] = ring_out_data[8];
+        note_csr_response(f, cls);
         if (f.must_error) begin
           if (!ring_out_data[8])
             fail($sformatf("CSR access to %h completed while the previous hop-0 access was open", f.word0[7:0]));
@@ -1323,6 +1329,7 @@ module frome_sf_tb;
           longint due [$];
           foreach (ring_expect[m])
             due.push_back(m);
+          note_ring_reset(due);
           foreach (due[i]) begin
             ring_frame_lost[ring_expect[due[i]].frame] = 1;
             if (due[i] <= ring_cycle + 2)
@@ -2908,6 +2915,7 @@ module frome_sf_tb;
         if (last >= 0 && accept_log[i] - last > 2) begin
           if (!first) begin
             runs++;
+            note_forced_slot(run);
             if (run != 16)
               fail($sformatf("bank %0d: %0d READs issued in a row between two walker slots, expected 16", b, run));
           end
@@ -3305,6 +3313,8 @@ module frome_sf_tb;
     end
   end
 
+`include "frome_sf_meetings.svh"
+
   task automatic finish_run();
     drain();
     for (int t = 0; t < 8; t++)
@@ -3317,6 +3327,7 @@ module frome_sf_tb;
     $display("updates FILL %0d TXRD %0d TXWR %0d EVICT %0d ACK %0d, codes 5 to 7 %0d",
              op_count[OP_FILL], op_count[OP_TXRD], op_count[OP_TXWR], op_count[OP_EVICT], op_count[OP_ACK],
              op_count[5] + op_count[6] + op_count[7]);
+    print_meetings();
     $display("TRACE %016h", digest);
     if (errors == 0)
       $display("BENCH PASS");
