@@ -2777,6 +2777,7 @@ module frome_sf_tb;
     expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
 
     commit_behind_updates();
+    race_meetings();
   endtask
 
   // A commit sampled while two updates of the core and the thread's own TXRD still wait behind
@@ -3167,6 +3168,8 @@ module frome_sf_tb;
       @(negedge ring_clk);
     csr_read(8'h01, 16'h0001);
     csr_read(8'h00, 16'h5F01);
+    begins_in_walk();
+    ring_resets_in_access();
   endtask
 
   // RING AND REGISTERS
@@ -3251,6 +3254,8 @@ module frome_sf_tb;
     drain();
     check_counters();
     check_status();
+    hop0_pairs();
+    clear_during_refusals();
   endtask
 
 
