@@ -174,7 +174,7 @@
      function void update_into(int core, int t, int op, logic [41:0] addr, logic [7:0] commit_mask, output result_t res);
 --- /dev/null
 +++ tb/frome_sf_tb_eco.svh
-@@ -0,0 +1,407 @@
+@@ -0,0 +1,440 @@
 +  // REVISION AND PORT TRACE
 +  bit          eco_revision = 0;         // +revision=eco, else the base revision
 +  bit          trace_on = 0;             // +trace: the port trace on standard output, as @trace lines
@@ -249,6 +249,7 @@
 +  localparam int HELD_QUEUE = 1;         // response queue full, the commit does not wait
 +  localparam int HELD_QUEUE_UPDATE = 2;  // response queue full, a later update of the thread waits behind
 +  localparam int HELD_WALKER = 3;        // the bank's walker takes the snoop's slot
++  localparam int HELD_INPUT = 4;         // snoop input queue full in s, the snoop offered there
 +  localparam int NO_UPDATE = 99;
 +  localparam int RESPONSE_PLACES = 20;
 +
@@ -314,6 +315,17 @@
 +    add_order("update_slot_issue_s-1",     1, -1, -2, HELD_NONE, 0, 0, 1);
 +    add_order("update_slot_conflict_s-1",  0, -1, -2, HELD_NONE, 0, 0, 1);
 +    add_order("update_slot_issue_s+1",     1,  1,  0, HELD_NONE, 0, 0, 0);
++
++    // The thread's last update comes one or two cycles before s and no snoop is offered from it
++    // to s, so the snoop taken after s that meets the waiting commit was not first.
++    add_order("update_s-1_meet_issue_s+1",    1, 1, -1, HELD_NONE, 0, 0, 0);
++    add_order("update_s-2_meet_issue_s+1",    1, 1, -2, HELD_NONE, 0, 0, 0);
++    add_order("update_s-1_meet_conflict_s+1", 0, 1, -1, HELD_NONE, 0, 0, 0);
++    add_order("update_s-1_meet_conflict_s+2", 0, 2, -1, HELD_NONE, 0, 0, 0);
++
++    // The snoop is offered in s but the input queue is full, so it is taken in s + 1 and is not
++    // first either. The queue fills only towards an issue cycle, so s is one.
++    add_order("offered_in_s_taken_s+1",       1, 1, -1, HELD_INPUT, 0, 0, 0);
 +
 +    // Busy banks. The snoop is accepted where it would meet the commit (s - 3) unless stated.
 +    add_order("held_queue_past_commit", 0, -3, NO_UPDATE, HELD_QUEUE, 1, 0, 0);
@@ -450,6 +462,27 @@
 +        exact_mode = 0;
 +      end
 +
++      // Two snoops from s - 2 fill the snoop input queue, the second one with the thread's TXRD
++      HELD_INPUT: begin
++        exact_mode = 1;
++        drain(14);
++        s = now() + 10;
++        if (!is_issue(s))
++          s++;
++        a = s + c.snoop_at;
++        u = s + c.update_at;
++        for (int i = 0; i < 2; i++)
++          snoop(0, filler_line((t + 2) % 8), s - 2);
++        push_snoop(inval, target, s, id);
++        update(core, t % 2, OP_TXRD, other, u);
++        schedule_commit(t, s);
++        wait_until(s);
++        if (snp_req_valid !== 1'b1 || snp_req_id !== id || snp_req_ready !== 1'b0)
++          fail($sformatf("directed case not reached: %s snoop %h not waiting for snp_req_ready in %0d", c.name, id, s));
++        drain(14);
++        exact_mode = 0;
++      end
++
 +      default: fail($sformatf("bench: unknown hold %0d", c.held));
 +    endcase
 +
@@ -460,7 +493,7 @@
 +      fail($sformatf("directed case not reached: %s update accepted in %0d, planned %0d", c.name, last_update_of_thread[t], u));
 +    if (wire_sample[t] != s)
 +      fail($sformatf("directed case not reached: %s commit sampled in %0d, planned %0d", c.name, wire_sample[t], s));
-+    if (c.held == HELD_NONE && is_issue(s) != c.issue)
++    if ((c.held == HELD_NONE || c.held == HELD_INPUT) && is_issue(s) != c.issue)
 +      fail($sformatf("bench: %s commit sampled in %0d, not of the planned parity", c.name, s));
 +    j = snoop_conflict.exists(int'(id)) ? snoop_conflict[int'(id)] : -1;
 +    k = wire_effect[t];
