@@ -152,7 +152,7 @@ module frome_sf_tb;
   longint reset_fall = 1;                // rst_n is first sampled low at edge 1
   longint reset_rise = 0;
   longint first_issue = -1;             // an issue cycle, known after the walk
-  bit     exact_mode = 0;               // requests accepted now are contention-free
+  bit     exact_mode = 0;               // snoops accepted now count in the latency figure
   sf_ref_model model;
 
   function automatic bit is_issue(longint c);
@@ -176,18 +176,24 @@ module frome_sf_tb;
     logic [41:0] addr;
     logic [7:0]  id;
     longint      accepted;
-    longint      conflict;
+    longint      conflict;               // earliest over the readings, NEVER until issued
     bit          exact;
+    bit          reserve;                // holds a response place from issue
     int          number;
   } request_t;
 
-  request_t pending[$];
-  longint   bank_free [8];
-  longint   source_free [5];
-  longint   slot_issue = -1;             // latest issue cycle given to a request
-  int       slot_source = 0;             // source of the last request in it
-  logic [7:0] slot_banks = '0;           // banks taken in it
+  request_t pending[$];                  // not yet processed
+  request_t unissued[$];                 // not yet issued in every reading
+  slot_reading readings[$];
   int       request_count = 0;
+  longint   departed = 0;                // response entries taken since reset
+  longint   last_departure = -1;         // cycle in which the last entry was taken
+  bit       held_at [longint];           // cycles in which an offered beat waited
+  int       last_update_number [8];
+  int       undetermined_requests = 0;
+  int       undetermined_wires = 0;
+  int       readings_most = 1;
+  int       readings_dropped = 0;
   longint   last_accept = 0;
   int       op_count [8];                // accepted updates by code
 
@@ -204,6 +210,7 @@ module frome_sf_tb;
     longint      conflict;
     bit          exact;
     int          number;
+    longint      ahead_left;             // cycle in which the entry before it was taken
   } entry_t;
 
   entry_t expected_entries[$];
@@ -217,7 +224,7 @@ module frome_sf_tb;
     bit     committed;
     int     cause;
     longint earliest;
-    bit     exact;
+    int     number;                      // request number of the aborting request, else -1
     int     snoop;                       // request number of the aborting snoop, else -1
     longint wire_sample;                 // sample cycle of the wire that raised it, else -1
   } pulse_t;
@@ -231,10 +238,11 @@ module frome_sf_tb;
   int     aborts_seen [8][8];
 
   // WIRES WAITING FOR THEIR CONFLICT CYCLE
-  int     wire_kind [8];                 // 0 none, 1 begin, 2 commit
+  int     wire_kind [8];                 // 0 none, 1 begin, 2 commit, 3 applied in an open window
   longint wire_sample [8];
-  longint wire_effect [8];
-  bit     wire_exact [8];
+  longint wire_effect [8];               // earliest over the readings
+  longint wire_effect_latest [8];        // NEVER while a reading has it open
+  int     wire_update [8];               // the thread's last update accepted by the sample, else -1
   bit     wire_wait_pulse [8];           // a pulse is owed, and the wire counts as waiting until it is seen
   longint walk_refusal_until [8];        // a begin in the walk must be refused by then
   bit     walk_refusal_owed [8];
@@ -307,7 +315,9 @@ module frome_sf_tb;
       wire_kind[t] = 0;
       wire_sample[t] = 0;
       wire_effect[t] = 0;
-      wire_exact[t] = 0;
+      wire_effect_latest[t] = 0;
+      wire_update[t] = -1;
+      last_update_number[t] = -1;
       wire_wait_pulse[t] = 0;
       walk_refusal_until[t] = 0;
       walk_refusal_owed[t] = 0;
@@ -319,12 +329,12 @@ module frome_sf_tb;
       for (int c = 0; c < 8; c++)
         aborts_seen[t][c] = 0;
     end
-    for (int b = 0; b < 8; b++)
-      bank_free[b] = 0;
-    for (int s = 0; s < 5; s++)
-      source_free[s] = 0;
     for (int c = 0; c < 4; c++) begin
       update_busy[c] = 0;
+    end
+    begin
+      slot_reading h = new(0);
+      readings.push_back(h);
     end
     model = new();
     unavailable_start.push_back(0.0);
@@ -365,6 +375,14 @@ module frome_sf_tb;
   function automatic void clear_clk_state();
     model.reset();
     pending.delete();
+    unissued.delete();
+    readings.delete();
+    begin
+      slot_reading h = new(request_count);
+      readings.push_back(h);
+    end
+    departed = 0;
+    last_departure = -1;
     expected_entries.delete();
     for (int t = 0; t < 8; t++) begin
       expected_pulses[t].delete();
@@ -386,18 +404,12 @@ module frome_sf_tb;
         l1_ack_owed[c][j] = 0;
       end
     end
-    for (int b = 0; b < 8; b++)
-      bank_free[b] = 0;
-    for (int s = 0; s < 5; s++)
-      source_free[s] = 0;
-    slot_issue = -1;
     first_issue = -1;
   endfunction
 
   // ACCEPTANCE
   function automatic void accept_request(int source, bit inval, int op, int thread, logic [41:0] addr, logic [7:0] id);
     request_t r;
-    longint issue;
     r.source = source;
     r.inval = inval;
     r.op = op;
@@ -405,35 +417,12 @@ module frome_sf_tb;
     r.addr = addr;
     r.id = id;
     r.accepted = cyc;
-
-    // Issue is in acceptance order. A request shares the slot of the one before it only from a
-    // later port and a bank that the slot leaves free, so a snoop never joins an earlier request.
-    // Outside exact mode the conflict cycle is only a lower bound, and the looser per-bank and
-    // per-port bound is kept there, because the random stimulus reads the model's state.
-    issue = next_issue_after(cyc);
-    if (exact_mode) begin
-      if (issue <= slot_issue)
-        issue = source > slot_source && !slot_banks[addr[2:0]] ? slot_issue : slot_issue + 2;
-    end else begin
-      if (bank_free[addr[2:0]] > issue)
-        issue = bank_free[addr[2:0]];
-      if (source_free[source] > issue)
-        issue = source_free[source];
-    end
-    bank_free[addr[2:0]] = issue + 2;
-    source_free[source] = issue + 2;
-    if (issue > slot_issue) begin
-      slot_issue = issue;
-      slot_banks = '0;
-    end
-    if (issue == slot_issue) begin
-      slot_source = source;
-      slot_banks[addr[2:0]] = 1;
-    end
-    r.conflict = issue + 3;
+    r.conflict = NEVER;
     r.exact = exact_mode;
+    r.reserve = source == 0 || op == OP_FILL;
     r.number = request_count++;
     pending.push_back(r);
+    unissued.push_back(r);
     last_accept = cyc;
     if (cyc >= log_from) begin
       accept_log.push_back(cyc);
@@ -443,7 +432,180 @@ module frome_sf_tb;
       last_snoop_accept = cyc;
     if (source > 0) begin
       last_update_of_thread[thread] = cyc;
+      last_update_number[thread] = r.number;
       op_count[op]++;
+    end
+  endfunction
+
+  // ISSUE SLOTS
+  // Each reading decides the slot in its issue cycle from the requests accepted before it. A
+  // walker slot that the open cycles of a pass leave undecided splits the reading in two.
+  function automatic void decide_slot(slot_reading h, longint i, output slot_reading branch);
+    logic [7:0] taken = '0;
+    int         last = -1;
+    int         need = 0;
+    int         n = h.issued_upto;
+    longint     free;
+    int         issued [$];
+    longint     due [$];
+    branch = null;
+    h.take_flips(i);
+    foreach (h.release_due[j])
+      if (h.release_due[j] <= i)
+        h.released++;
+      else
+        due.push_back(h.release_due[j]);
+    h.release_due = due;
+    free = QUEUE_PLACES - (h.reserved - h.released - departed);
+
+    while (unissued.size() > 0 && n - unissued[0].number < unissued.size()) begin
+      request_t q = unissued[n - unissued[0].number];
+      int b = q.addr[2:0];
+      int walker;
+      if (q.accepted >= i || q.source <= last || taken[b])
+        break;
+      walker = h.walker_takes(b, i);
+      if (walker == 2) begin
+        branch = h.copy();
+        h.narrow(b, i, 1);
+        branch.narrow(b, i, 0);
+        return;
+      end
+      if (walker == 1 || (q.reserve && need + 1 > free))
+        break;
+      taken[b] = 1;
+      last = q.source;
+      need += q.reserve;
+      issued.push_back(q.number);
+      n++;
+    end
+
+    foreach (issued[j]) begin
+      int number = issued[j];
+      int k [$];
+      h.issue_of[number] = i;
+      if (pending.size() > 0 && number >= pending[0].number && pending[number - pending[0].number].conflict > i + 3)
+        pending[number - pending[0].number].conflict = i + 3;
+      k = h.flip_requests.find_first_index(x) with (x == number);
+      if (k.size() > 0) begin
+        h.flips.push_back(i + 3);
+        h.flip_requests.delete(k[0]);
+      end
+      k = h.release_requests.find_first_index(x) with (x == number);
+      if (k.size() > 0) begin
+        h.release_due.push_back(i + 6);
+        h.release_requests.delete(k[0]);
+      end
+    end
+    h.issued_upto = n;
+    h.reserved += need;
+    h.end_slot(i, taken);
+  endfunction
+
+  // Oldest request number that a check still needs
+  function automatic int oldest_needed();
+    int floor = request_count;
+    if (pending.size() > 0 && pending[0].number < floor)
+      floor = pending[0].number;
+    if (unissued.size() > 0 && unissued[0].number < floor)
+      floor = unissued[0].number;
+    foreach (expected_entries[j])
+      if (!expected_entries[j].recall && expected_entries[j].number < floor)
+        floor = expected_entries[j].number;
+    for (int t = 0; t < 8; t++)
+      foreach (expected_pulses[t][j])
+        if (expected_pulses[t][j].number >= 0 && expected_pulses[t][j].number < floor)
+          floor = expected_pulses[t][j].number;
+    return floor;
+  endfunction
+
+  function automatic void issue_slot(longint i);
+    int r = 0;
+    int floor;
+    while (r < readings.size()) begin
+      slot_reading branch;
+      decide_slot(readings[r], i, branch);
+      if (branch == null)
+        r++;
+      else
+        readings.push_back(branch);
+      if (readings.size() > 16) begin
+        fail("bench: more than 16 readings of the slot timing");
+        readings = readings[0:0];
+      end
+    end
+
+    // readings that issue alike from here on are one
+    floor = oldest_needed();
+    for (int a = 0; a < readings.size(); a++)
+      for (int b = readings.size() - 1; b > a; b--)
+        if (readings[a].same_issue(readings[b], floor)) begin
+          readings[a].widen(readings[b]);
+          readings.delete(b);
+        end
+    if (readings.size() > readings_most)
+      readings_most = readings.size();
+
+    begin
+      int upto = readings[0].issued_upto;
+      foreach (readings[j])
+        if (readings[j].issued_upto < upto)
+          upto = readings[j].issued_upto;
+      while (unissued.size() > 0 && unissued[0].number < upto)
+        void'(unissued.pop_front());
+    end
+    if (i % 512 == 0)
+      foreach (readings[j])
+        readings[j].trim(floor);
+    resolve_wires();
+  endfunction
+
+  // Keeps the readings in mask, after the ports have ruled out the others
+  function automatic void keep_readings(logic [15:0] mask);
+    slot_reading kept [$];
+    foreach (readings[j])
+      if (mask[j])
+        kept.push_back(readings[j]);
+    readings_dropped += readings.size() - kept.size();
+    readings = kept;
+    foreach (pending[j]) begin
+      pending[j].conflict = NEVER;
+      foreach (readings[r])
+        if (readings[r].issue_of.exists(pending[j].number) && readings[r].issue_of[pending[j].number] + 3 < pending[j].conflict)
+          pending[j].conflict = readings[r].issue_of[pending[j].number] + 3;
+    end
+    resolve_wires();
+  endfunction
+
+  // A wire's conflict cycle is known in a reading once the thread's updates up to its sample are issued there
+  function automatic void resolve_wires();
+    for (int t = 0; t < 8; t++) begin
+      if (wire_kind[t] == 0)
+        continue;
+      wire_effect[t] = NEVER;
+      wire_effect_latest[t] = 0;
+      foreach (readings[r]) begin
+        slot_reading h = readings[r];
+        int n = wire_update[t];
+        if (h.wire_k[t] == NEVER && (n < 0 || n < h.issued_upto)) begin
+          longint k = next_conflict_after(wire_sample[t]);
+          if (n >= 0 && h.issue_of.exists(n) && h.issue_of[n] + 5 > k)
+            k = h.issue_of[n] + 5;
+          h.wire_k[t] = k;
+        end
+        if (wire_kind[t] == 3 && h.owed_k[t] == NEVER && h.wire_k[t] != NEVER) begin
+          int j [$] = h.flip_wires.find_first_index(x) with (x == t);
+          h.owed_k[t] = h.wire_k[t];
+          if (j.size() > 0) begin
+            h.flips.push_back(h.owed_k[t]);
+            h.flip_wires.delete(j[0]);
+          end
+        end
+        if (h.wire_k[t] < wire_effect[t])
+          wire_effect[t] = h.wire_k[t];
+        if (h.wire_k[t] > wire_effect_latest[t])
+          wire_effect_latest[t] = h.wire_k[t];
+      end
     end
   endfunction
 
@@ -456,12 +618,12 @@ module frome_sf_tb;
     return mask;
   endfunction
 
-  function automatic void push_pulse(int t, bit committed, int cause, longint earliest, bit exact, int snoop_number, longint wire_cycle);
+  function automatic void push_pulse(int t, bit committed, int cause, longint earliest, int number, int snoop_number, longint wire_cycle);
     pulse_t p;
     p.committed = committed;
     p.cause = cause;
     p.earliest = earliest;
-    p.exact = exact;
+    p.number = number;
     p.snoop = snoop_number;
     p.wire_sample = wire_cycle;
     expected_pulses[t].push_back(p);
@@ -478,6 +640,13 @@ module frome_sf_tb;
     endcase
   endfunction
 
+  function automatic bit issued_alike(int number);
+    foreach (readings[j])
+      if (!readings[j].issue_of.exists(number) || readings[j].issue_of[number] != readings[0].issue_of[number])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void process_request(request_t r);
     result_t res;
     entry_t e;
@@ -492,9 +661,23 @@ module frome_sf_tb;
                cyc, r.number, r.source, r.accepted, r.conflict,
                r.source == 0 ? (r.inval ? "INVAL" : "READ") : op_name(r.op),
                r.addr, r.thread, res.hit, res.presence, res.aborted, res.cause, res.recall, res.recall_addr, res.recall_presence);
+    if (!issued_alike(r.number))
+      undetermined_requests++;
     for (int t = 0; t < 8; t++)
       if (res.aborted[t])
-        push_pulse(t, 0, int'(res.cause[3*t +: 3]), r.conflict + 1, r.exact, r.source == 0 ? r.number : -1, -1);
+        push_pulse(t, 0, int'(res.cause[3*t +: 3]), r.conflict + 1, r.number, r.source == 0 ? r.number : -1, -1);
+    if (res.aborted != 0)
+      foreach (readings[j])
+        if (readings[j].issue_of.exists(r.number))
+          readings[j].flips.push_back(readings[j].issue_of[r.number] + 3);
+        else
+          readings[j].flip_requests.push_back(r.number);
+    if (r.source > 0 && r.op == OP_FILL && !res.recall)
+      foreach (readings[j])
+        if (readings[j].issue_of.exists(r.number))
+          readings[j].release_due.push_back(readings[j].issue_of[r.number] + 6);
+        else
+          readings[j].release_requests.push_back(r.number);
     if (r.source == 0) begin
       e.recall = 0;
       e.addr = r.addr;
@@ -526,10 +709,21 @@ module frome_sf_tb;
   function automatic void apply_wire(int t);
     longint s = wire_sample[t];
     longint k = wire_effect[t];
+    bit     open = wire_effect_latest[t] != k;
+    bit     owed = 0;
+    if (open)
+      undetermined_wires++;
+    foreach (readings[j])
+      readings[j].owed_k[t] = readings[j].wire_k[t];
     if (wire_kind[t] == 2) begin
       if (model.commit(t)) begin
-        push_pulse(t, 1, 0, k + 1, wire_exact[t], -1, s);
-        wire_wait_pulse[t] = !wire_exact[t];
+        push_pulse(t, 1, 0, k + 1, -1, -1, s);
+        owed = 1;
+        foreach (readings[j])
+          if (readings[j].owed_k[t] != NEVER)
+            readings[j].flips.push_back(readings[j].owed_k[t]);
+          else
+            readings[j].flip_wires.push_back(t);
       end
     end else if (!model.active[t]) begin
       bit refuse;
@@ -539,23 +733,21 @@ module frome_sf_tb;
       else if (s - ended_at[t] >= 17420)
         refuse = 0;
       else begin
-        if (!wire_exact[t])
-          fail($sformatf("bench: begin of thread %0d in the busy window without exact timing", t));
+        if (open)
+          fail($sformatf("bench: begin of thread %0d in the busy window with its conflict cycle open", t));
         refuse = seen_busy;
       end
       if (refuse) begin
-        push_pulse(t, 0, CAUSE_BUSY, k + 1, wire_exact[t], -1, s);
-        wire_wait_pulse[t] = !wire_exact[t];
+        push_pulse(t, 0, CAUSE_BUSY, k + 1, -1, -1, s);
+        owed = 1;
         refusals_seen[t]++;
       end else begin
         model.begin_transaction(t);
         grants_seen[t]++;
       end
     end
-    if (!wire_wait_pulse[t])
-      wire_kind[t] = 0;
-    else
-      wire_kind[t] = 3;                  // applied, pulse still owed
+    wire_wait_pulse[t] = open && owed;
+    wire_kind[t] = open ? 3 : 0;
   endfunction
 
   function automatic void process_due();
@@ -581,8 +773,6 @@ module frome_sf_tb;
     for (int t = 0; t < 8; t++) begin
       bit b = tx_begin[t];
       bit c = tx_commit[t];
-      longint k;
-      bit exact;
       if (!b && !c)
         continue;
       if (walking) begin
@@ -597,27 +787,28 @@ module frome_sf_tb;
       // A pulse sampled after the last wire's effect counts, so that wire is applied first
       if ((wire_kind[t] == 1 || wire_kind[t] == 2) && cyc > wire_effect[t])
         process_due();
+      if (wire_kind[t] == 3)
+        fail($sformatf("bench: wire of thread %0d sampled while the effect of the one before is open", t));
       if (wire_kind[t] != 0)
         continue;
-      k = next_conflict_after(cyc);
-      exact = 1;
-      foreach (pending[i])
-        if (pending[i].source > 0 && pending[i].thread == t) begin
-          if (pending[i].conflict >= k)
-            k = next_conflict_after(pending[i].conflict);
-          if (!pending[i].exact)
-            exact = 0;
-        end
-      if (!exact_mode && cyc - last_update_of_thread[t] < 80)
-        exact = 0;
       wire_kind[t] = c ? 2 : 1;
       wire_sample[t] = cyc;
-      wire_effect[t] = k;
-      wire_exact[t] = exact;
+      wire_update[t] = last_update_number[t];
+      foreach (readings[j])
+        readings[j].wire_k[t] = NEVER;
     end
+    resolve_wires();
   endfunction
 
   // END PULSES
+  // A pulse is due in the cycle after its conflict cycle in every reading, and the readings
+  // that the ports contradict are dropped.
+  function automatic longint pulse_due(slot_reading h, pulse_t p, int t);
+    if (p.number >= 0)
+      return h.issue_of.exists(p.number) ? h.issue_of[p.number] + 4 : NEVER;
+    return h.owed_k[t] == NEVER ? NEVER : h.owed_k[t] + 1;
+  endfunction
+
   function automatic void check_pulses();
     for (int t = 0; t < 8; t++) begin
       bit a = tx_abort[t];
@@ -630,9 +821,16 @@ module frome_sf_tb;
       if (a && m)
         fail($sformatf("thread %0d has tx_abort and tx_committed together", t));
       if (!a && !m) begin
-        if (expected_pulses[t].size() > 0 && expected_pulses[t][0].exact && expected_pulses[t][0].earliest == cyc)
-          fail($sformatf("thread %0d: expected %s in this cycle, none seen", t,
-                         expected_pulses[t][0].committed ? "tx_committed" : $sformatf("tx_abort cause %0d", expected_pulses[t][0].cause)));
+        if (expected_pulses[t].size() > 0) begin
+          logic [15:0] later = '0;
+          foreach (readings[j])
+            later[j] = pulse_due(readings[j], expected_pulses[t][0], t) != cyc;
+          if (later == '0)
+            fail($sformatf("thread %0d: expected %s in this cycle, none seen", t,
+                           expected_pulses[t][0].committed ? "tx_committed" : $sformatf("tx_abort cause %0d", expected_pulses[t][0].cause)));
+          else if (later != (16'hFFFF >> (16 - readings.size())))
+            keep_readings(later);
+        end
         if (walk_refusal_owed[t] && cyc >= walk_refusal_until[t]) begin
           fail($sformatf("thread %0d: begin in the init walk not refused", t));
           walk_refusal_owed[t] = 0;
@@ -659,12 +857,17 @@ module frome_sf_tb;
       end
       begin
         pulse_t p = expected_pulses[t].pop_front();
+        logic [15:0] fits = '0;
         if (p.committed != m || (a && p.cause != cause))
           fail($sformatf("thread %0d: expected %s, seen %s", t,
                          p.committed ? "tx_committed" : $sformatf("tx_abort cause %0d", p.cause),
                          m ? "tx_committed" : $sformatf("tx_abort cause %0d", cause)));
-        if (p.exact ? cyc != p.earliest : cyc < p.earliest)
-          fail($sformatf("thread %0d: end pulse in cycle %0d, expected %s%0d", t, cyc, p.exact ? "" : "from ", p.earliest));
+        foreach (readings[j])
+          fits[j] = pulse_due(readings[j], p, t) == cyc;
+        if (fits == '0)
+          fail($sformatf("thread %0d: end pulse in cycle %0d, expected %0d", t, cyc, pulse_due(readings[0], p, t)));
+        else if (fits != (16'hFFFF >> (16 - readings.size())))
+          keep_readings(fits);
         if (p.snoop >= 0)
           pulse_seen_cycle[p.snoop * 8 + t] = cyc;
         if (p.cause != CAUSE_BUSY)
@@ -676,14 +879,25 @@ module frome_sf_tb;
     end
   endfunction
 
-  // Updates of the thread's core stay off from the wire's sample to its effect
+  // Updates of the thread's core stay off from the wire's sample to its effect. A ready seen high
+  // in an open window keeps the readings in which the wire has already taken effect.
   function automatic void check_wire_readies();
-    for (int t = 0; t < 8; t++)
-      if (((wire_kind[t] == 1 || wire_kind[t] == 2) && cyc > wire_sample[t] && cyc <= wire_effect[t]) ||
-          (wire_kind[t] == 3 && cyc > wire_sample[t]))
-        if (upd_ready[core_of(t)] !== 1'b0)
-          fail($sformatf("upd%0d_ready high in cycle %0d, between the wire of thread %0d (cycle %0d) and its effect (%0d)",
-                         core_of(t), cyc, t, wire_sample[t], wire_effect[t]));
+    for (int t = 0; t < 8; t++) begin
+      logic [15:0] past = '0;
+      if (wire_kind[t] == 3 && !wire_wait_pulse[t] && cyc > wire_effect_latest[t])
+        wire_kind[t] = 0;
+      if (wire_kind[t] == 0 || cyc <= wire_sample[t] || upd_ready[core_of(t)] === 1'b0)
+        continue;
+      foreach (readings[j]) begin
+        longint k = wire_kind[t] == 3 ? readings[j].owed_k[t] : readings[j].wire_k[t];
+        past[j] = k != NEVER && k < cyc;
+      end
+      if (past == '0)
+        fail($sformatf("upd%0d_ready high in cycle %0d, between the wire of thread %0d (cycle %0d) and its effect (%0d)",
+                       core_of(t), cyc, t, wire_sample[t], wire_effect[t]));
+      else if (past != (16'hFFFF >> (16 - readings.size())))
+        keep_readings(past);
+    end
   endfunction
 
   // L1 REACTIONS TO DELIVERED BEATS
@@ -720,7 +934,23 @@ module frome_sf_tb;
     end
     if (e.addr !== addr || e.presence !== presence)
       fail($sformatf("recall lane %0d: line %h cores %b, expected line %h cores %b", lane, addr, presence, e.addr, e.presence));
+    departed++;
+    last_departure = cyc;
     l1_lose(e.addr, e.presence);
+  endfunction
+
+  // A snoop issued in i is answered from i + 5, and exactly then when the entry before it was
+  // taken by i + 4 and the beat of i + 4 did not wait
+  function automatic bit response_fits(slot_reading h, entry_t e, longint first);
+    longint i;
+    if (!h.issue_of.exists(e.number))
+      return 0;
+    i = h.issue_of[e.number];
+    if (first < i + 5)
+      return 0;
+    if (e.ahead_left <= i + 4 && !held_at.exists(i + 4))
+      return first == i + 5;
+    return 1;
   endfunction
 
   function automatic void check_entry_snoop();
@@ -734,6 +964,9 @@ module frome_sf_tb;
       fail($sformatf("snoop response %h where recall of line %h comes next", snp_rsp_id, e.addr));
       return;
     end
+    e.ahead_left = last_departure;
+    departed++;
+    last_departure = cyc;
     if (snp_rsp_id !== e.id || snp_rsp_hit !== e.hit || snp_rsp_presence !== e.presence || snp_rsp_aborted !== e.aborted)
       fail($sformatf("snoop response id %h hit %b presence %b aborted %b, expected id %h hit %b presence %b aborted %b (%s line %h)",
                      snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, e.id, e.hit, e.presence, e.aborted,
@@ -748,9 +981,17 @@ module frome_sf_tb;
           pulse_seen_cycle.delete(e.number * 8 + t);
         end
       end
+    begin
+      logic [15:0] fits = '0;
+      foreach (readings[j])
+        fits[j] = response_fits(readings[j], e, beat_snoop_first);
+      if (fits == '0)
+        fail($sformatf("snoop %h accepted in %0d, issued in %0d, answered from %0d", e.id, e.accepted,
+                       readings[0].issue_of.exists(e.number) ? readings[0].issue_of[e.number] : -1, beat_snoop_first));
+      else if (fits != (16'hFFFF >> (16 - readings.size())))
+        keep_readings(fits);
+    end
     if (e.exact) begin
-      if (beat_snoop_first != e.conflict + 2)
-        fail($sformatf("contention-free snoop %h accepted in %0d answered from %0d, expected %0d", e.id, e.accepted, beat_snoop_first, e.conflict + 2));
       if (int'(beat_snoop_first - e.accepted) > snoop_latency_max)
         snoop_latency_max = int'(beat_snoop_first - e.accepted);
       snoop_latency_count++;
@@ -795,6 +1036,7 @@ module frome_sf_tb;
       beat_waiting = 0;
     end else begin
       beat_waiting = 1;
+      held_at[cyc] = 1;
       beat_recall_valid = snp_rsp_recall_valid;
       beat_recall_addr = snp_rsp_recall_addr;
       beat_recall_presence = snp_rsp_recall_presence;
@@ -1097,9 +1339,6 @@ module frome_sf_tb;
           if (snp_req_ready !== 1'b1)
             fail("an update ready rose before snp_req_ready after the walk");
           first_issue = cyc;
-          for (int b = 0; b < 8; b++)
-            bank_free[b] = 0;
-          slot_issue = -1;
         end else if (cyc == reset_rise + 530)
           fail("readys still low 530 cycles after rst_n rose");
       end
@@ -1119,8 +1358,11 @@ module frome_sf_tb;
         end
       check_beat();
       check_pulses();
-      if (!walking)
+      if (!walking) begin
         check_wire_readies();
+        if (is_issue(cyc + 1))
+          issue_slot(cyc + 1);
+      end
     end
 
     cycles_exact += exact_mode;
@@ -3317,6 +3559,8 @@ module frome_sf_tb;
     $display("updates FILL %0d TXRD %0d TXWR %0d EVICT %0d ACK %0d, codes 5 to 7 %0d",
              op_count[OP_FILL], op_count[OP_TXRD], op_count[OP_TXWR], op_count[OP_EVICT], op_count[OP_ACK],
              op_count[5] + op_count[6] + op_count[7]);
+    $display("cycle model: %0d requests and %0d wires undetermined, at most %0d readings, %0d dropped at the ports",
+             undetermined_requests, undetermined_wires, readings_most, readings_dropped);
     $display("TRACE %016h", digest);
     if (errors == 0)
       $display("BENCH PASS");

@@ -302,4 +302,204 @@ package sf_ref_model_pkg;
 
   endclass
 
+  // ISSUE SLOTS
+  // One reading of the slot timing. The interface leaves some cycles of a scrub pass open, so
+  // the walker is known only within windows, and the bench keeps one reading for each issue
+  // that those windows allow.
+  localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
+  localparam int QUEUE_PLACES = 20;
+  localparam int WALK_SETS = 256;
+  localparam int BUSY_SLOTS = 16;
+
+  class slot_reading;
+    int     issued_upto;                 // number of the first request not issued
+    int     trimmed;                     // issue cycles below this number are dropped
+    longint issue_of [int];              // issue cycle by request number
+    int     busy_run [8];                // slots in a row in which requests took the bank
+    longint reserved;                    // response places reserved since reset
+    longint released;                    // FILL places given back since reset
+    longint release_due [$];             // issue cycle from which a given-back place counts
+    int     release_requests [$];        // FILLs without a recall that are not issued here yet
+    longint wire_k [8];                  // conflict cycle of each thread's wire, NEVER while open
+    longint owed_k [8];                  // conflict cycle of the applied wire whose pulse is owed
+    longint flips [$];                   // transaction ends not yet seen by the scrubber
+    int     flip_requests [$];           // ends by requests not issued here yet
+    int     flip_wires [$];              // ends by wires whose cycle is open here
+
+    // PASS
+    bit     pass_on;
+    bit     pass_owed;                   // a transaction ended while the pass ran
+    longint owed_from;
+    longint first_lo;                    // first walker slot, earliest and latest
+    longint first_hi;
+    longint force_lo;                    // first slot that the walker can take from requests
+    longint force_hi;
+    int     walked_lo [8];               // sets visited, fewest and most
+    int     walked_hi [8];
+    longint done_lo;                     // earliest last walker slot, once every bank may be done
+
+    function new(int first_number);
+      issued_upto = first_number;
+      trimmed = first_number;
+      reserved = 0;
+      released = 0;
+      pass_on = 0;
+      pass_owed = 0;
+      owed_from = 0;
+      done_lo = NEVER;
+      for (int t = 0; t < 8; t++) begin
+        wire_k[t] = NEVER;
+        owed_k[t] = NEVER;
+      end
+      for (int b = 0; b < 8; b++) begin
+        busy_run[b] = 0;
+        walked_lo[b] = 0;
+        walked_hi[b] = 0;
+      end
+    endfunction
+
+    function slot_reading copy();
+      slot_reading h = new(issued_upto);
+      h.trimmed = trimmed;
+      h.issue_of = issue_of;
+      h.busy_run = busy_run;
+      h.reserved = reserved;
+      h.released = released;
+      h.release_due = release_due;
+      h.release_requests = release_requests;
+      h.wire_k = wire_k;
+      h.owed_k = owed_k;
+      h.flips = flips;
+      h.flip_requests = flip_requests;
+      h.flip_wires = flip_wires;
+      h.pass_on = pass_on;
+      h.pass_owed = pass_owed;
+      h.owed_from = owed_from;
+      h.first_lo = first_lo;
+      h.first_hi = first_hi;
+      h.force_lo = force_lo;
+      h.force_hi = force_hi;
+      h.walked_lo = walked_lo;
+      h.walked_hi = walked_hi;
+      h.done_lo = done_lo;
+      return h;
+    endfunction
+
+    // Same issue from here on, apart from the windows of the pass
+    function bit same_issue(slot_reading h, int floor);
+      if (issued_upto != h.issued_upto || busy_run != h.busy_run || reserved != h.reserved || released != h.released ||
+          release_due != h.release_due || release_requests != h.release_requests || wire_k != h.wire_k ||
+          owed_k != h.owed_k || flips != h.flips || flip_requests != h.flip_requests || flip_wires != h.flip_wires ||
+          pass_on != h.pass_on || pass_owed != h.pass_owed)
+        return 0;
+      for (int n = floor; n < issued_upto; n++)
+        if (issue_of.exists(n) != h.issue_of.exists(n) || (issue_of.exists(n) && issue_of[n] != h.issue_of[n]))
+          return 0;
+      return 1;
+    endfunction
+
+    function void widen(slot_reading h);
+      if (h.owed_from < owed_from) owed_from = h.owed_from;
+      if (h.first_lo < first_lo) first_lo = h.first_lo;
+      if (h.first_hi > first_hi) first_hi = h.first_hi;
+      if (h.force_lo < force_lo) force_lo = h.force_lo;
+      if (h.force_hi > force_hi) force_hi = h.force_hi;
+      if (h.done_lo < done_lo) done_lo = h.done_lo;
+      for (int b = 0; b < 8; b++) begin
+        if (h.walked_lo[b] < walked_lo[b]) walked_lo[b] = h.walked_lo[b];
+        if (h.walked_hi[b] > walked_hi[b]) walked_hi[b] = h.walked_hi[b];
+      end
+    endfunction
+
+    function void start_pass(longint lo, longint hi);
+      pass_on = 1;
+      first_lo = lo;
+      first_hi = hi;
+      force_lo = lo;
+      force_hi = hi + 2;
+      done_lo = NEVER;
+      for (int b = 0; b < 8; b++) begin
+        walked_lo[b] = 0;
+        walked_hi[b] = 0;
+      end
+    endfunction
+
+    // An end in conflict cycle k reaches the scrubber in k + 1, and the walker's first slot is
+    // the issue cycle after that. Whether that slot can already be taken from a busy bank is open.
+    function void take_flips(longint i);
+      longint left [$];
+      foreach (flips[j]) begin
+        if (flips[j] + 3 > i)
+          left.push_back(flips[j]);
+        else if (!pass_on)
+          start_pass(flips[j] + 3, flips[j] + 3);
+        else if (!pass_owed) begin
+          pass_owed = 1;
+          owed_from = flips[j] + 3;
+        end
+      end
+      flips = left;
+    endfunction
+
+    // 0 the walker leaves the slot, 1 it takes it, 2 open
+    function int walker_takes(int b, longint i);
+      if (busy_run[b] < BUSY_SLOTS || !pass_on || i < force_lo || walked_lo[b] >= WALK_SETS)
+        return 0;
+      if (i >= force_hi && walked_hi[b] < WALK_SETS)
+        return 1;
+      return 2;
+    endfunction
+
+    function void narrow(int b, longint i, bit takes);
+      if (takes) begin
+        if (force_hi > i) force_hi = i;
+        if (first_hi > i) first_hi = i;
+        if (walked_hi[b] >= WALK_SETS) walked_hi[b] = WALK_SETS - 1;
+      end else if (i < force_hi)
+        force_lo = i + 2;
+      else begin
+        walked_lo[b] = WALK_SETS;
+        walked_hi[b] = WALK_SETS;
+      end
+    endfunction
+
+    // The walker visits one set in each slot that no request takes. A pass has finished five
+    // cycles after its last walker slot, and the next one starts a cycle later and takes its
+    // first slot at the issue cycle after that.
+    function void end_slot(longint i, logic [7:0] taken);
+      bit all_lo = 1;
+      bit all_hi = 1;
+      for (int b = 0; b < 8; b++)
+        busy_run[b] = taken[b] ? (busy_run[b] < BUSY_SLOTS ? busy_run[b] + 1 : BUSY_SLOTS) : 0;
+      if (!pass_on)
+        return;
+      for (int b = 0; b < 8; b++) begin
+        if (!taken[b] && i >= first_hi && walked_lo[b] < WALK_SETS)
+          walked_lo[b]++;
+        if (!taken[b] && i >= first_lo && walked_hi[b] < WALK_SETS)
+          walked_hi[b]++;
+        all_lo &= walked_lo[b] == WALK_SETS;
+        all_hi &= walked_hi[b] == WALK_SETS;
+      end
+      if (all_hi && done_lo == NEVER)
+        done_lo = i;
+      if (!all_lo)
+        return;
+      pass_on = 0;
+      if (pass_owed) begin
+        start_pass(done_lo + 6 > owed_from ? done_lo + 6 : owed_from, i + 8 > owed_from ? i + 8 : owed_from);
+        pass_owed = 0;
+      end
+    endfunction
+
+    function void trim(int floor);
+      for (int n = trimmed; n < floor; n++)
+        if (issue_of.exists(n))
+          issue_of.delete(n);
+      if (floor > trimmed)
+        trimmed = floor;
+    endfunction
+
+  endclass
+
 endpackage
