@@ -1,14 +1,14 @@
 --- tb/frome_sf_tb.sv
 +++ tb/frome_sf_tb.sv
-@@ -327,6 +327,7 @@
-       update_busy[c] = 0;
+@@ -337,6 +337,7 @@
+       readings.push_back(h);
      end
      model = new();
 +    read_revision();
      unavailable_start.push_back(0.0);
      unavailable_stop.push_back(1.0e18);
    end
-@@ -352,6 +353,8 @@
+@@ -362,6 +363,8 @@
    longint last_snoop_accept = -1;
    longint ring_start_at = 0;
  
@@ -17,7 +17,7 @@
    // ADDRESS HELPERS
    function automatic logic [41:0] line(int bank, int set, logic [30:0] tag);
      return {tag, 8'(set), 3'(bank)};
-@@ -483,9 +486,11 @@
+@@ -652,9 +655,11 @@
      entry_t e;
      logic [7:0] mask;
      mask = commits_at(r.conflict);
@@ -32,7 +32,7 @@
        model.update_into(r.source - 1, r.thread, r.op, r.addr, mask, res);
      if (debug)
        $display("cycle %0d: request %0d from %0d accepted %0d conflict %0d: %s %h thread %0d -> hit %b presence %b aborted %b cause %h recall %b %h %b",
-@@ -738,6 +743,7 @@
+@@ -971,6 +976,7 @@
        fail($sformatf("snoop response id %h hit %b presence %b aborted %b, expected id %h hit %b presence %b aborted %b (%s line %h)",
                       snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, e.id, e.hit, e.presence, e.aborted,
                       e.inval ? "INVAL" : "READ", e.addr));
@@ -40,7 +40,7 @@
      for (int t = 0; t < 8; t++)
        if (e.aborted[t]) begin
          if (!pulse_seen_cycle.exists(e.number * 8 + t))
-@@ -1134,6 +1140,7 @@
+@@ -1376,6 +1382,7 @@
        $finish;
      end
  
@@ -48,7 +48,7 @@
      drive_channels();
    end
  
-@@ -2686,6 +2693,8 @@
+@@ -2928,6 +2935,8 @@
        k = next_conflict_after(at + d);
        if (k == cc && commits_seen[t] == commits_before + 1)
          commit_wins_same++;
@@ -57,7 +57,7 @@
        if (k == cc + 2 && aborts_seen[t][CAUSE_READ_HIT_WRITE_SET] == aborts_before + 1)
          abort_wins_next++;
      end
-@@ -2731,8 +2740,9 @@
+@@ -2973,8 +2982,9 @@
      end
      drain(14);
      exact_mode = 0;
@@ -69,7 +69,7 @@
  
      // an INVAL, a write-set EVICT and a commit meeting in one conflict cycle
      for (int i = 0; i < 3; i++) begin
-@@ -2764,8 +2774,13 @@
+@@ -3006,8 +3016,13 @@
        drain(14);
      end
      exact_mode = 0;
@@ -85,7 +85,7 @@
      expect_count("abort wins two cycles before the commit", aborts_seen[1][CAUSE_INVAL_HIT_SET] - inval_before[1], 1);
      expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
  
-@@ -3262,6 +3277,7 @@
+@@ -3504,6 +3519,7 @@
        "reset":        test_reset();
        "ring":         test_ring();
        "signature":    test_signature();
@@ -174,7 +174,7 @@
      function void update_into(int core, int t, int op, logic [41:0] addr, logic [7:0] commit_mask, output result_t res);
 --- /dev/null
 +++ tb/frome_sf_tb_eco.svh
-@@ -0,0 +1,407 @@
+@@ -0,0 +1,391 @@
 +  // REVISION AND PORT TRACE
 +  bit          eco_revision = 0;         // +revision=eco, else the base revision
 +  bit          trace_on = 0;             // +trace: the port trace on standard output, as @trace lines
@@ -321,18 +321,6 @@
 +    add_order("held_walker_past_commit", 0, -3, NO_UPDATE, HELD_WALKER, 1, 0, 0);
 +  endfunction
 +
-+  // Moves the conflict cycles of requests accepted from cycle a on to at least floor, and
-+  // every later request behind them
-+  function automatic void hold_from(longint a, longint floor);
-+    foreach (pending[i])
-+      if (pending[i].accepted >= a && pending[i].conflict < floor)
-+        pending[i].conflict = floor;
-+    if (slot_issue < floor - 3) begin
-+      slot_issue = floor - 3;
-+      slot_source = 4;
-+    end
-+  endfunction
-+
 +  // Lines that no core holds, in sets that the cases leave empty
 +  function automatic logic [41:0] filler_line(int bank);
 +    logic [30:0] tag = fresh_tag++;
@@ -422,8 +410,6 @@
 +        if (c.held == HELD_QUEUE_UPDATE)
 +          update(core, t % 2, OP_TXRD, other, u);
 +        schedule_commit(t, s);
-+        wait_until(s);
-+        hold_from(a, release_at + 3);
 +        wait_until(release_at - 1);
 +        rsp_hold_low = 0;
 +        drain(14);
@@ -444,8 +430,6 @@
 +        s = a - c.snoop_at;
 +        push_snoop(inval, target, a, id);
 +        schedule_commit(t, s);
-+        wait_until(a + 1);
-+        hold_from(a, next_issue_after(a) + 5);
 +        drain(14);
 +        exact_mode = 0;
 +      end
