@@ -194,6 +194,7 @@ module frome_sf_tb;
   int       undetermined_wires = 0;
   int       readings_most = 1;
   int       readings_dropped = 0;
+  int       walker_slots = 0;            // slots that a walker took from requests, in the first reading
   longint   last_accept = 0;
   int       op_count [8];                // accepted updates by code
 
@@ -471,6 +472,8 @@ module frome_sf_tb;
         branch.narrow(b, i, 0);
         return;
       end
+      if (walker == 1 && h == readings[0])
+        walker_slots++;
       if (walker == 1 || (q.reserve && need + 1 > free))
         break;
       taken[b] = 1;
@@ -3559,8 +3562,8 @@ module frome_sf_tb;
     $display("updates FILL %0d TXRD %0d TXWR %0d EVICT %0d ACK %0d, codes 5 to 7 %0d",
              op_count[OP_FILL], op_count[OP_TXRD], op_count[OP_TXWR], op_count[OP_EVICT], op_count[OP_ACK],
              op_count[5] + op_count[6] + op_count[7]);
-    $display("cycle model: %0d requests and %0d wires undetermined, at most %0d readings, %0d dropped at the ports",
-             undetermined_requests, undetermined_wires, readings_most, readings_dropped);
+    $display("cycle model: %0d requests and %0d wires undetermined, at most %0d readings, %0d dropped at the ports, %0d walker slots taken from requests",
+             undetermined_requests, undetermined_wires, readings_most, readings_dropped, walker_slots);
     $display("TRACE %016h", digest);
     if (errors == 0)
       $display("BENCH PASS");
