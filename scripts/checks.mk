@@ -20,9 +20,12 @@ trace-match:
 	$(PYTHON) scripts/trace_match.py --build $(BUILD_DIR)/trace_match --reference $(TRACE_REFERENCE) \
 		--verilator $(VERILATOR) --threads $(THREADS)
 
+# The reference comes from the frozen RTL, read from git, whatever the work tree holds.
+RTL_FREEZE ?= fd587a4
+
 trace-record:
-	$(PYTHON) scripts/trace_match.py --record --build $(BUILD_DIR)/trace_match --reference $(TRACE_REFERENCE) \
-		--verilator $(VERILATOR) --threads $(THREADS)
+	$(PYTHON) scripts/trace_match.py --record --rtl-revision $(RTL_FREEZE) --build $(BUILD_DIR)/trace_match \
+		--reference $(TRACE_REFERENCE) --verilator $(VERILATOR) --threads $(THREADS)
 
 # NETLIST AND LAYOUT
 four-state:
