@@ -313,7 +313,7 @@ Response queue
 
 A snoop makes one entry, and a FILL makes one when it takes a valid victim.
 The front end reserves a place at issue for every snoop and every FILL of the slot.
-The bank releases a FILL's place at compare when it takes no valid victim, and the front end counts it free from the third issue cycle after the FILL's own.
+The bank releases a FILL's place at compare when it makes no recall, that is when it takes no victim or one without a ``P`` bit, and the front end counts it free from the third issue cycle after the FILL's own.
 
 The front end reads a registered count of free places.
 The queue forms it in the cycle before each issue cycle, after that cycle's beat has left.
@@ -840,6 +840,22 @@ A SystemVerilog reference model serves as the scoreboard of the self-checking to
 It processes the accepted requests one at a time in acceptance order as the interface defines, and predicts every response, recall, abort, commit, register value and ring word.
 The bench checks values and order exactly, and checks cycles where the interface fixes them (latency without contention, the conflict cycle of a begin or commit, the ring's 8-cycle delay, the reset bounds).
 It is written from the interface, apart from the RTL.
+
+The bench's cycle model applies the interface's issue slot rule in every run.
+It decides each slot in its issue cycle from the requests accepted before it.
+The room in the response queue follows the registered free count of Response queue, with the beats taken at the ports, and each bank's walker visits one set in every slot that no request takes.
+From these issue cycles the bench checks every end pulse at its cycle, every snoop response from ``i + 5`` (exactly then when the entry before it has left by ``i + 4`` and the beat of ``i + 4`` did not wait), and that ``upd<c>_ready`` stays low while a wire waits.
+
+Two cycles of a pass are left open, because the step table under Transactions, epochs and scrubbing gives budgets and not exact cycles.
+One is the first slot in which the walker of a new pass can take a slot from a bank that requests have held for 16 slots, and the other is the start of a pass that waits for the running one.
+Where either changes an issue, the bench keeps one reading of the slot timing for each outcome, checks the ports against every reading, and drops the readings that a port contradicts.
+A request on whose issue cycle the remaining readings still differ when it is processed counts as undetermined, and each run prints how many there were.
+
+* ``+test=signature`` has 320, one a round, because each round ends every transaction while requests hold bank 7, and the request in the open slot is an EVICT, which shows nothing at the ports.
+* ``+test=scrub`` has 15, each settled by its snoop's response.
+* The other runs have none, although ``+test=conflicts`` and ``+test=victims`` meet the walker's forced slot.
+
+The RTL takes a new pass's first walker slot only from an idle bank, and first takes a slot from a busy bank one slot later.
 These are its runs, with the plusargs of the design description.
 
 .. list-table::
@@ -880,7 +896,7 @@ The ECO revision
 The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace`` (printed as ``@trace`` lines, since the bench writes no file), and the run ``+test=commit_order``.
 With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
 ``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (78 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
-In these cases the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot.
+As in every run, the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot, and a snoop held by a full response queue or by the walker's forced slot is issued where the model's room and walker put it.
 Sixteen more cases send a ``tx_begin`` of each thread in the commit's conflict cycle ``k``, where it is ignored, and in ``k + 1``, where it is refused with BUSY in ``k + 3``; they come out alike on both revisions.
 Each case is run on both revisions, and the run prints how many of its cases each revision decides and how many come out alike.
 

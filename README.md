@@ -76,7 +76,7 @@ Each with its cause:
 * The base's hold slack at FF is +8.1 ps at sign-off (ECO +7.5 ps), 2 ps under the 10 ps repair margin that the flow's own timing reaches; the target (hold met with 8 ps of uncertainty) is met, and release 1.0 read +10.0 ps.
 * About 600 hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks no further room ahead of the write-data registers (h03).
 * The scan chains' new order lengthens the wiring by 15.6 mm (3.3%).
-* The bench's cycle model applies the issue slot rule only in its exact-timing mode, which the commit-order cases use; the random runs keep a looser per-bank bound, since the rule would change seven recorded digests (design review E1).
+* Where a scrub pass leaves a cycle open, the bench keeps more than one reading of the slot timing. The 320 undetermined EVICTs of ``+test=signature`` show nothing at the ports, so no port settles them (design plan, Verification).
 * E3 (a wire in the first two reset cycles) and E4 (an EVICT sent with the other thread's number) have no directed case.
 * Three or four mutants survive in each revision, and each changes nothing that the interface lets the bench see (s03, s05, s07, s10); the bank 3 SRAM write enable stuck at 1 has no directed run that can show it.
 * The static drop rests on an assumed bump map, SRAM timing and power on its typical-only view, and one SPEF serves every corner. Sign-off's DRC runs its deck on 77 of the die's 384 windows, which it draws; whether a window covered the ECO region or every kind of hold cell was not checked, and the router reported no violation anywhere.
