@@ -20,4 +20,66 @@ module fakeram_256x128 (
     end
   end
 
+  // WRITE-BACK CHECK
+  // A bank writes a word only in the write-back slot of an access that read it three cycles
+  // earlier. The check starts once the pins have shown a walk over all 256 words at one word a
+  // slot, which only the walk after a reset gives, so that the state before the first reset and
+  // the garbage of a scan shift are never judged.
+  reg       recent_read [0:2];
+  reg [7:0] recent_addr [0:2];
+  reg [7:0] walk_next;
+  reg [8:0] walk_count;
+  reg [1:0] walk_gap;
+  reg       armed;
+  integer   misses;
+
+  initial begin
+    recent_read[0] = 1'b0;
+    recent_read[1] = 1'b0;
+    recent_read[2] = 1'b0;
+    recent_addr[0] = 8'd0;
+    recent_addr[1] = 8'd0;
+    recent_addr[2] = 8'd0;
+    walk_next = 8'd0;
+    walk_count = 9'd0;
+    walk_gap = 2'd0;
+    armed = 1'b0;
+    misses = 0;
+  end
+
+  always @(posedge clk) begin
+    if (armed && ce_in === 1'b1 && we_in === 1'b1 && !(recent_read[2] && recent_addr[2] == addr_in)) begin
+      misses = misses + 1;
+      if (misses <= 4)
+        $error("fakeram_256x128 %m: write of word %0d without a read of it three cycles earlier", addr_in);
+    end
+
+    // walk over every word
+    if (!armed) begin
+      if (walk_gap != 2'd3)
+        walk_gap = walk_gap + 2'd1;
+      if (ce_in === 1'b1 && walk_count != 9'd0 && walk_gap == 2'd2 && addr_in === walk_next) begin
+        walk_count = walk_count + 9'd1;
+        walk_next = walk_next + 8'd1;
+        walk_gap = 2'd0;
+      end else if (walk_gap == 2'd3) begin
+        walk_count = 9'd0;
+      end
+      if (ce_in === 1'b1 && walk_count == 9'd0 && addr_in === 8'd0) begin
+        walk_count = 9'd1;
+        walk_next = 8'd1;
+        walk_gap = 2'd0;
+      end
+      if (walk_count == 9'd256)
+        armed = 1'b1;
+    end
+
+    recent_read[2] = recent_read[1];
+    recent_addr[2] = recent_addr[1];
+    recent_read[1] = recent_read[0];
+    recent_addr[1] = recent_addr[0];
+    recent_read[0] = ce_in === 1'b1 && we_in === 1'b0;
+    recent_addr[0] = addr_in;
+  end
+
 endmodule
