@@ -46,7 +46,9 @@
       "tb/sf_ref_model.sv",
       "tb/frome_sf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

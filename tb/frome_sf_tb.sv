@@ -2770,6 +2770,8 @@ module frome_sf_tb;
     expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
 
     commit_behind_updates();
+    evict_against_commit();
+    snoops_after_commit();
   endtask
 
   // A commit sampled while two updates of the core and the thread's own TXRD still wait behind
@@ -2880,6 +2882,8 @@ module frome_sf_tb;
       fail($sformatf("a begin waited %0d cycles, above 17420", wait_max));
 
     forced_slots();
+    walker_ends();
+    walker_after_txwr();
   endtask
 
   // With a pass running, READs that take one bank in every slot give way to its walker after
@@ -3021,6 +3025,8 @@ module frome_sf_tb;
     pattern_count[c + 1]++;
   endfunction
 
+`include "frome_sf_cases.svh"
+
   // RESETS
   task automatic test_reset();
     logic [15:0] r;
@@ -3159,6 +3165,7 @@ module frome_sf_tb;
       @(negedge ring_clk);
     csr_read(8'h01, 16'h0001);
     csr_read(8'h00, 16'h5F01);
+    reset_wires();
   endtask
 
   // RING AND REGISTERS
