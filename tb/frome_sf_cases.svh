@@ -4,6 +4,7 @@
     int     who;                         // thread of a pulse, or port of an acceptance
     longint cycle;
     bit     committed;
+    bit     aborted;
     int     cause;
   } port_event_t;
 
@@ -11,11 +12,13 @@
   port_event_t accepts_seen[$];          // ports are 0 for the snoop, then 1 to 4 for upd0 to upd3
   bit          port_log_on = 0;
 
-  function automatic void log_event(ref port_event_t log[$], input int who, input bit committed, input int cause);
+  function automatic void log_event(ref port_event_t log[$], input int who, input bit committed, input bit aborted,
+                                    input int cause);
     port_event_t e;
     e.who = who;
     e.cycle = now();
     e.committed = committed;
+    e.aborted = aborted;
     e.cause = cause;
     log.push_back(e);
   endfunction
@@ -24,12 +27,12 @@
     if (port_log_on && rst_n === 1'b1) begin
       for (int t = 0; t < 8; t++)
         if (tx_abort[t] === 1'b1 || tx_committed[t] === 1'b1)
-          log_event(ends_seen, t, tx_committed[t] === 1'b1, int'(tx_abort_cause[3*t +: 3]));
+          log_event(ends_seen, t, tx_committed[t] === 1'b1, tx_abort[t] === 1'b1, int'(tx_abort_cause[3*t +: 3]));
       if (snp_req_valid && snp_req_ready === 1'b1)
-        log_event(accepts_seen, 0, 0, 0);
+        log_event(accepts_seen, 0, 0, 0, 0);
       for (int c = 0; c < 4; c++)
         if (upd_valid[c] && upd_ready[c] === 1'b1)
-          log_event(accepts_seen, c + 1, 0, 0);
+          log_event(accepts_seen, c + 1, 0, 0, 0);
     end
   end
 
@@ -41,14 +44,17 @@
 
   function automatic string ends_text(int t, output int count, output port_event_t first);
     string s = "";
+    string kind;
     count = 0;
     foreach (ends_seen[i])
       if (ends_seen[i].who == t) begin
         if (count == 0)
           first = ends_seen[i];
         count++;
-        s = {s, $sformatf(" %s in %0d", ends_seen[i].committed ? "tx_committed" : $sformatf("tx_abort cause %0d", ends_seen[i].cause),
-                          ends_seen[i].cycle)};
+        kind = ends_seen[i].committed ? " tx_committed" : "";
+        if (ends_seen[i].aborted)
+          kind = {kind, ends_seen[i].committed ? " and" : "", $sformatf(" tx_abort cause %0d", ends_seen[i].cause)};
+        s = {s, kind, $sformatf(" in %0d", ends_seen[i].cycle)};
       end
     return s == "" ? " nothing" : s;
   endfunction
@@ -58,7 +64,8 @@
     int count;
     port_event_t first;
     string seen = ends_text(t, count, first);
-    if (count != 1 || first.cycle != at || first.committed != committed || (!committed && first.cause != cause))
+    if (count != 1 || first.cycle != at || first.committed != committed || first.aborted == committed ||
+        (!committed && first.cause != cause))
       fail($sformatf("%s, thread %0d: expected %s in %0d, seen%s", what, t,
                      committed ? "tx_committed" : $sformatf("tx_abort cause %0d", cause), at, seen));
   endfunction
@@ -167,7 +174,7 @@
             (kind != ALLOW_ABORT || reset_allowed[i].cause == 0 || reset_allowed[i].cause == cause))
           found = i;
       if (found < 0) begin
-        fail($sformatf("thread %0d: %s in the cycle %0d of rst_n low, with no wire of the first two cycles or owed pulse to explain it",
+        fail($sformatf("thread %0d: %s in cycle %0d of rst_n low, with no wire of the first two cycles or owed pulse to explain it",
                        t, m ? "tx_committed" : $sformatf("tx_abort cause %0d", cause), reset_low));
         continue;
       end
@@ -193,9 +200,11 @@
   end
 
   // WIRES AROUND A RESET
-  // Each round gives every role to another thread: a commit of an active thread and a begin of
-  // a thread that has just ended, in the first, second and third cycle of rst_n low and in the
-  // first cycle after the walk. Rounds alternate the fall between an issue and a conflict cycle.
+  // Each round gives every role to another thread: a commit of an active thread and a begin of an
+  // inactive one, in the first, second and third cycle of rst_n low and in the first cycle after
+  // the walk. The inactive threads have just ended in the first two rounds, and have not ended
+  // since an earlier reset in the last two. Rounds alternate the fall between an issue and a
+  // conflict cycle.
   task automatic reset_wires();
     longint ready_offset;
     longint pulses_before = reset_wire_pulses;
@@ -209,6 +218,7 @@
     for (int round = 0; round < 4; round++) begin
       int committer [4];
       int beginner [4];
+      logic [7:0] commit_mask = '0;
       logic [7:0] begin_mask = '0;
       longint fall;
       longint rise;
@@ -216,11 +226,18 @@
       for (int w = 0; w < 4; w++) begin
         committer[w] = (2 * w + round) % 8;
         beginner[w] = (2 * w + 1 + round) % 8;
+        commit_mask[committer[w]] = 1;
         begin_mask[beginner[w]] = 1;
       end
 
-      begin_granted(8'hFF);
-      wires_now(8'h00, begin_mask);
+      if (round < 2) begin
+        begin_granted(8'hFF);
+        wires_now(8'h00, begin_mask);
+      end else begin
+        clk_reset(4);
+        wait_ready();
+        wires_now(commit_mask, 8'h00);
+      end
       drain(20);
       fall = now() + 3;
       if (is_issue(fall) != (round % 2 == 0))
