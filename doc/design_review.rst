@@ -178,13 +178,13 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - low
      - The interface now says that a wire sampled in the first two cycles of ``rst_n`` low can take effect and its pulse can come before the outputs are cleared.
        Gating the wires with the raw ``rst_n`` would add an asynchronous path.
-     - not covered: ``+test=reset`` does not check pulses while the reset clears the outputs
+     - ``+test=reset``: a commit of an active thread and a begin of an inactive one in each of the first three cycles of ``rst_n`` low and in the first ready cycle, four rounds, with each pulse before the outputs clear matched to a wire of the first two cycles or a pulse owed at the fall
    * - E4
      - Thread 0 has line L in its write set, and core 0 sends EVICT L, accepted in ``s - 3``, with ``tx_commit[0]`` sampled in issue cycle ``s``.
        Sent with ``upd0_thread`` = 1, the EVICT meets the commit, which wins; sent as thread 0's, the commit waits for it and the thread aborts with WRITE_SET_EVICTED.
      - low
      - None in the RTL, since nothing is processed between the EVICT and the commit, so no conflict is missed.
        The interface now says that a commit waits only for updates with its own thread's number, so the L1 sends such an EVICT as an update of that thread.
-     - not covered by a directed case with both thread numbers; ``+test=race`` has an INVAL, an EVICT of the thread's own and the commit in one conflict cycle
+     - ``+test=race``: EVICT L at ``s - 3`` with the thread's own number (abort in ``s + 2``) and with the other thread's (commit in ``s + 2``), on all eight threads
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

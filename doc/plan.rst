@@ -222,6 +222,8 @@ With it a bit once set can never be cleared, and zeros written over X stay X.
 Neither the walk nor an entry update can be simulated with it.
 We simulate the macro with our own model behind ``sf_sram``, which overwrites the word.
 It is named as the macro's model in the sign-off configuration, and the RTL, the netlists and the four-state run all see the same array.
+The model also checks its pins: every write must come three cycles after a read of the same word, as the bank's slot gives (Banks and the bypass).
+The check starts only after the pins have shown a walk over all 256 words at one word a slot, which only the walk after a reset gives, so the state before the first reset and a scan shift are never judged.
 
 Pipeline
 --------
@@ -857,11 +859,11 @@ These are its runs, with the plusargs of the design description.
    * - ``+test=victims +seed=1``
      - a full response queue of recalls drained under random ready, stale TXRD and TXWR after a recall and after an INVAL, TXWR after a READ before the ACK, a snoop behind a FILL held by a busy bank, a TXRD held behind a busy bank or under backpressure while its thread commits, a TXWR held while its thread commits, begins and commits again, an ACK whose way was taken as a pending-only victim
    * - ``+test=race +seed=1``
-     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), and an INVAL, a write-set EVICT and a commit in one conflict cycle
+     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), an INVAL, a write-set EVICT and a commit in one conflict cycle, a write-set EVICT at ``s - 3`` with the thread's own and the other thread's number, and READs accepted after the commit that they meet, one of them offered while ``snp_req_ready`` is low
    * - ``+test=scrub +seed=1``
-     - bank 0 kept taken by READ snoops so that its walker needs its forced slots, with the 8,704-cycle pass bound and the 17,420-cycle grant, then 60,000 cycles of a fixed bank pattern with continuous begins and commits
+     - bank 0 kept taken by READ snoops so that its walker needs its forced slots, with the 8,704-cycle pass bound and the 17,420-cycle grant, then 60,000 cycles of a fixed bank pattern with continuous begins and commits, a pass that each bank in turn finishes last, which must end at the same cycle for every bank, and a walker slot after a TXWR of a line whose tag another set holds
    * - ``+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7``
-     - both resets at the minimum length from a random start state with accesses in the first cycles, each reset alone and both together in mid-traffic, each reset in every cycle of a CSR access, words lost in a long ring reset, the 530-cycle ready bound
+     - both resets at the minimum length from a random start state with accesses in the first cycles, each reset alone and both together in mid-traffic, each reset in every cycle of a CSR access, words lost in a long ring reset, the 530-cycle ready bound, and begins and commits in the first three cycles of ``rst_n`` low and in the first ready cycle
    * - ``+test=ring +seed=1``
      - CSR reads and writes, read-only and unused addresses, the 10-cycle spacing of hop-0 requests, the counters and CONTROL, frames of every kind with ``clk`` traffic
    * - ``+test=backpressure +seed=3``
