@@ -11,6 +11,7 @@
   port_event_t ends_seen[$];
   port_event_t accepts_seen[$];          // ports are 0 for the snoop, then 1 to 4 for upd0 to upd3
   bit          port_log_on = 0;
+  int          recalls_seen = 0;         // recall lanes taken while the log is on
 
   function automatic void log_event(ref port_event_t log[$], input int who, input bit committed, input bit aborted,
                                     input int cause);
@@ -33,12 +34,15 @@
       for (int c = 0; c < 4; c++)
         if (upd_valid[c] && upd_ready[c] === 1'b1)
           log_event(accepts_seen, c + 1, 0, 0, 0);
+      if (snp_rsp_ready)
+        recalls_seen += (snp_rsp_recall_valid[0] === 1'b1) + (snp_rsp_recall_valid[1] === 1'b1);
     end
   end
 
   function automatic void port_log_start();
     ends_seen.delete();
     accepts_seen.delete();
+    recalls_seen = 0;
     port_log_on = 1;
   endfunction
 
@@ -467,4 +471,43 @@
       end
       drain();
     end
+  endtask
+
+  // A FILL THAT WAITS FOR ITS CORE'S EVICT
+  // After an INVAL, line A's way holds only core c's pending bit, and the replacement bit names
+  // that way. Core c's FILL of A changes nothing, the replacement bit included, so the next FILL
+  // into the full set takes A's way, which makes no recall, and not the way of line B, which
+  // would recall B from core d. A sits in way 0 in one set and in way 1 in the other.
+  task automatic fill_before_evict();
+    for (int b = 0; b < 8; b++)
+      for (int way = 0; way < 2; way++) begin
+        int c = b % 4;
+        int d = (c + 1) % 4;
+        logic [41:0] waiting = line(b, 150 + way, fresh_tag++);
+        logic [41:0] held = line(b, 150 + way, fresh_tag++);
+        logic [41:0] incoming = line(b, 150 + way, fresh_tag++);
+        if (way == 1) begin
+          update(d, 0, OP_FILL, held);
+          drain(14);
+        end
+        update(c, 0, OP_FILL, waiting);
+        drain(14);
+        update(d, 0, OP_FILL, held);
+        drain(14);
+        snoop(1, waiting);
+        drain(14);
+        update(c, 0, OP_FILL, waiting);
+        drain(14);
+        port_log_start();
+        update(d, 0, OP_FILL, incoming);
+        drain(14);
+        port_log_on = 0;
+        if (recalls_seen != 0)
+          fail($sformatf("bank %0d: a FILL into a set whose pending-only way %0d waits for an EVICT recalled %0d lines, expected none",
+                         b, way, recalls_seen));
+        update(c, 0, OP_EVICT, waiting);
+        update(d, 0, OP_EVICT, held);
+        update(d, 0, OP_EVICT, incoming);
+        drain(14);
+      end
   endtask

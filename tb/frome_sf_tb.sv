@@ -2772,6 +2772,7 @@ module frome_sf_tb;
     commit_behind_updates();
     evict_against_commit();
     snoops_after_commit();
+    fill_before_evict();
   endtask
 
   // A commit sampled while two updates of the core and the thread's own TXRD still wait behind
