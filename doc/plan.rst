@@ -1012,6 +1012,23 @@ Our own checks are make targets, and each fails when it cannot run.
 
 The sign-off command covers the rest.
 
+Mutants that no test catches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Some drawn mutants change no port in any cycle, and we answer them with a short simulation of the mutated RTL beside the clean one instead of a test.
+With each of the kinds below, every bench run gives the same trace digest as the clean RTL.
+
+* A bank's ``update_valid`` or ``busy_count`` without its reset.
+  Either differs only in the first cycle of reset, and the next edge clears it, since the compare stage and ``issue_cycle`` are reset.
+* A bank's ``write_valid`` without its reset.
+  The write-back in flight when the reset comes is done in its first cycle, and the init walk then writes zeros over that word.
+* A signature partition whose clock gate runs on the inverted clock.
+  Inserts and clears come only in issue cycles, so the flops take their new value half a cycle early, and lookups come only in conflict cycles.
+* The ring station's acknowledge synchronizer with one stage.
+  The acknowledge is seen one ``ring_clk`` cycle earlier, but the response still leaves 8 cycles after the request with the same data, and the interface fixes no completion time within the 6-cycle window.
+* The snoop queue's head register loaded while the queue is empty.
+  Nothing reads the head while the count is 0.
+
 Model findings
 --------------
 
