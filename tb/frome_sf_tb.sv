@@ -3023,6 +3023,9 @@ module frome_sf_tb;
 
     commit_behind_updates();
     race_meetings();
+    evict_against_commit();
+    snoops_after_commit();
+    fill_before_evict();
   endtask
 
   // A commit sampled while two updates of the core and the thread's own TXRD still wait behind
@@ -3133,6 +3136,8 @@ module frome_sf_tb;
       fail($sformatf("a begin waited %0d cycles, above 17420", wait_max));
 
     forced_slots();
+    walker_ends();
+    walker_after_txwr();
   endtask
 
   // With a pass running, READs that take one bank in every slot give way to its walker after
@@ -3275,6 +3280,8 @@ module frome_sf_tb;
     pattern_count[c + 1]++;
   endfunction
 
+`include "frome_sf_cases.svh"
+
   // RESETS
   task automatic test_reset();
     logic [15:0] r;
@@ -3415,6 +3422,7 @@ module frome_sf_tb;
     csr_read(8'h00, 16'h5F01);
     begins_in_walk();
     ring_resets_in_access();
+    reset_wires();
   endtask
 
   // RING AND REGISTERS
