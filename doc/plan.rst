@@ -859,7 +859,7 @@ These are its runs, with the plusargs of the design description.
    * - ``+test=victims +seed=1``
      - a full response queue of recalls drained under random ready, stale TXRD and TXWR after a recall and after an INVAL, TXWR after a READ before the ACK, a snoop behind a FILL held by a busy bank, a TXRD held behind a busy bank or under backpressure while its thread commits, a TXWR held while its thread commits, begins and commits again, an ACK whose way was taken as a pending-only victim
    * - ``+test=race +seed=1``
-     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), an INVAL, a write-set EVICT and a commit in one conflict cycle, a write-set EVICT at ``s - 3`` with the thread's own and the other thread's number, and READs accepted after the commit that they meet, one of them offered while ``snp_req_ready`` is low
+     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), an INVAL, a write-set EVICT and a commit in one conflict cycle, a write-set EVICT at ``s - 3`` with the thread's own and the other thread's number, and READs accepted after the commit that they meet, one of them offered while ``snp_req_ready`` is low, and in every bank and way a FILL that waits for its core's EVICT, which must leave the replacement bit alone
    * - ``+test=scrub +seed=1``
      - bank 0 kept taken by READ snoops so that its walker needs its forced slots, with the 8,704-cycle pass bound and the 17,420-cycle grant, then 60,000 cycles of a fixed bank pattern with continuous begins and commits, a pass that each bank in turn finishes last, which must end at the same cycle for every bank, and a walker slot after a TXWR of a line whose tag another set holds
    * - ``+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7``
