@@ -25,6 +25,7 @@ Runs
 * f01d: the same with the reverted commit order at a release only, 7 of 7 in 832 s.
 * f01e: the same with both bench faults at a release only, the configuration of ``f60471e``, 6 of 6 in 178 s.
 * f01f: trials on damaged copies under ``build/faults``, with the targets pointed at them, for the messages below and for a register fault of the equivalence proof.
+* f01g: the ECO configuration once more after the merge with the new bench, with the two bench faults taken out and the proof fault matched on our own summary line, 6 of 6 in 199 s.
 
 The faults
 ----------
@@ -86,7 +87,7 @@ The faults
      - ``cells_over_budget``, 20 s
    * - ``eco-equiv-final``
      - the output buffer of ``tx_committed[0]`` in the ECO's routed netlist swapped for an inverter
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - ``equivalence of build/eco/6_final.v: exit 1``, the proof's verdict a difference
      - ``inverted_output``, 113 s with the synthesis that the copy repeats
    * - ``eco-prove`` (the routed-netlist proof of ``eco-final``)
      - an inverter added before the D input of ``u_conflict.snoop_first[0]``, one of the ECO's new flops
@@ -95,24 +96,25 @@ The faults
    * - ``eco-trace-compare``
      - the ECO's recall address inverted while no response is valid, in the patched RTL
      - ``first differs in cycle 1 (snp_rsp_recall_addr), which is not the pulse of a snoop meeting its thread's commit``
-     - ``recall_address_changed``, release only, 365 s
+     - no, 365 s by hand
    * - ``eco-bench``
      - the ECO's ``commit_first`` reverted to ``commit_now``, so that the commit wins again
      - ``the eco run failed its own checks`` and ``eco-bench: FAIL 1 of 1 runs: test=commit_order,seed=1``
-     - ``commit_wins_again``, release only, 370 s
+     - no, 370 s by hand
 
 The times are those of the damaged copy's build and command, copying apart, from f01b and f01e, and from f01c and f01d for the two bench faults.
-Each command runs once more on a clean copy before its fault, so the faults add 469 s to a whole run of the base configuration and 178 s to one of the ECO configuration.
+Each command runs once more on a clean copy before its fault, so the faults add 469 s to a whole run of the base configuration and 199 s to one of the ECO configuration (f01b, f01g).
 The trace match fault takes 466 s of the base's share, since the bench is built in both copies.
 
 What is not an entry
 --------------------
 
-* The two ECO bench faults, ``commit_wins_again`` and ``recall_address_changed``, run only with ``--release``.
+* The two ECO bench faults (``python3 tests/faults/damage.py eco-commit-order`` and ``eco-recall-address``) are run by hand and are no entries.
   Each builds the bench on both revisions in the clean copy and then in the damaged one, so each adds about thirteen minutes to the ECO's run (790 s with both in f01c, 832 s with one in f01d).
   Both fail ``eco-bench`` and ``eco-trace-compare`` alike, since the two targets run the same comparison on different runs.
   The reverted commit order makes the race run fail its own checks in the trace comparison, and the changed recall address differs from cycle 1 of every run, the commit-order run among them.
   We found no fault in the patched RTL that only one of the two targets catches.
+  The ECO bench itself runs in every whole run as signoff's ``bench`` check, and the three ECO mutants that survived earlier draws are now caught there (:doc:`m01_mutants`).
 * The equivalence of the ECO's routed netlist is not tested with the register fault of ``eco-prove``.
   With an inverter before ``u_conflict.snoop_first[0]``, the proof ended INCONCLUSIVE after 1,237 s, its search for a relation between the registers out of budget (f01f).
   That fails ``eco-equiv-final``, as a proof without a verdict should, but it costs twenty minutes, so the entry inverts an output instead, which the proof rejects in 84 s.

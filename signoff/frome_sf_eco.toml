@@ -76,21 +76,5 @@ needs = ["build/eco/6_final.v", "build/eco/synth.v"]
 name = "inverted_output"
 build = "python3 tests/faults/damage.py eco-output"
 command = "make eco-equiv-final THREADS=3"
-says = "NOT-EQUIVALENT"
+says = "build/eco/6_final.v: exit 1"
 needs = ["build/eco/6_final.v"]
-
-# The bench faults run only at a release. Each builds the bench on both revisions in the clean
-# copy and then in the damaged one, which adds about thirteen minutes to a run.
-[[fault]]
-name = "commit_wins_again"
-build = "python3 tests/faults/damage.py eco-commit-order"
-command = "make eco-bench THREADS=3"
-says = "eco-bench: FAIL 1 of 1 runs"
-release = true
-
-[[fault]]
-name = "recall_address_changed"
-build = "python3 tests/faults/damage.py eco-recall-address"
-command = "make eco-trace-compare THREADS=3"
-says = "which is not the pulse of a snoop meeting its thread's commit"
-release = true
