@@ -3366,8 +3366,8 @@ module frome_sf_tb;
       ring_frame(2, 16'h0000, 16'h0, 1, 16'h5F01, 16'hFFFF, n);
       while (!ring_sent.exists(n))
         step();
-      reset_fall_at = now() + offset;
-      reset_rise_at = now() + offset + 4;
+      reset_fall_at = now() + 1 + offset;
+      reset_rise_at = now() + 5 + offset;
       while (!ring_done[n] && !ring_frame_lost.exists(n))
         step();
       wait_ready();
@@ -3382,8 +3382,8 @@ module frome_sf_tb;
       ring_frame(2, offset % 2 ? 16'h4001 : 16'h0001, offset % 2 ? 16'h0000 : 16'h0001, 1, 16'h0001, 16'hFFFF, n);
       while (!ring_sent.exists(n))
         @(negedge ring_clk);
-      ring_reset_fall_at = ring_cycle + 1 + offset;
-      ring_reset_rise_at = ring_cycle + 5 + offset;
+      ring_reset_fall_at = ring_cycle + 2 + offset;
+      ring_reset_rise_at = ring_cycle + 6 + offset;
       while (ring_cycle < ring_reset_rise_at + 2)
         @(negedge ring_clk);
       csr_read(8'h01, 16'h0000, 16'hFFFE);
