@@ -119,7 +119,9 @@ with open(log, "w") as output:
 binary = build / "obj" / f"V{bench['top']}"
 
 # A digest moves with the stimulus too, so the reference notes the sources it came from.
-sources_now = {"rtl": digest_of(design["files"], rtl_root), "bench": digest_of(bench["files"] + models)}
+included = sorted(str(path.relative_to(root)) for folder in bench.get("inc", [])
+                  for path in (root / folder).glob("*.svh"))
+sources_now = {"rtl": digest_of(design["files"], rtl_root), "bench": digest_of(bench["files"] + models + included)}
 
 # RUNS
 digests = {}
