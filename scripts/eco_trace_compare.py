@@ -174,7 +174,10 @@ gate_models.write_text("".join(
 # Both revisions build side by side, each with half of the threads.
 jobs = {}
 for revision, files in sources.items():
+    # The bench's test thread compiles to one C++ file of about 17 MB, which took over twenty
+    # minutes at -O1 and takes about a minute at -O0, so that optimization stays off.
     command = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--output-split-cfuncs", "1000", "--output-groups", "4", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O1",
                "--top-module", bench["top"], "-Mdir", str(build / revision), "-j", str(max(1, args.threads // 2)),
                f"-I{bench_dir}"]
     command += [f"-I{root / folder}" for folder in design.get("inc", [])]

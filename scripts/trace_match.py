@@ -104,7 +104,10 @@ gate_models.write_text("".join(
 # BUILD
 sources = [str(rtl_root / name) for name in design["files"]]
 sources += [str(root / name) for name in models + bench["files"]] + [str(gate_models)]
+# The bench's test thread compiles to one C++ file of about 17 MB, which took over twenty
+# minutes at -O1 and takes about a minute at -O0, so that optimization stays off.
 command = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--output-split-cfuncs", "1000", "--output-groups", "4", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O1",
            "--top-module", bench["top"], "-Mdir", str(build / "obj"), "-j", str(args.threads)]
 command += [f"-I{root / folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
 for name, value in {**design.get("defines", {}), **bench.get("defines", {})}.items():
