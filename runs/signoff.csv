@@ -14,7 +14,7 @@ frome_sf,setup_slack_ns,0.056836
 frome_sf,synth_cells,46171
 frome_sf,timed_endpoints,38378
 frome_sf,wire_length_um,493705
-frome_sf_eco,bench_commit_order_cases,94
+frome_sf_eco,bench_commit_order_cases,109
 frome_sf_eco,bench_round_cycles,2
 frome_sf_eco,bench_snoop_latency,7
 frome_sf_eco,cell_area_um2,7885.29
