@@ -18,16 +18,16 @@ Each meeting is counted where the bench already decides its outcome, from its re
 * The ring's CSR response check, its reset and its lost-word path count the CSR and ring meetings.
   A counter clear counts as a meeting when an abort pulse that the model owes falls between the write's arrival and its response.
 * The walker's forced slot is counted where the scrub run finds 16 READs in a row between two walker slots.
+  The cycle model also prints how many slots a walker took from requests in each run (:doc:`v02_slot_rule`), 887 over the eleven runs.
 
-Outside exact mode the bench's conflict cycles are lower bounds, so in random traffic the bank, set, line and commit meetings follow the bench's cycle model rather than the slice's exact slots.
+The bank, set, line and commit meetings use the issue and conflict cycles of the bench's cycle model, which applies the issue slot rule in every run.
 
 Counts
 ------
 
-The counts are from ``signoff run signoff/frome_sf.toml --only design,bench`` at commit ``dc5d7c2``, summed over the eleven runs of the base bench, and from ``signoff run signoff/frome_sf_eco.toml --only bench`` at the same commit for the ECO bench (its twelve runs with ``+revision=eco`` on the ECO RTL).
-The ECO bench gives the same counts in the eleven runs that it shares with the base, except that ``+test=race`` counts 6 commits after the end instead of 1, since there the snoops that meet a commit win.
-Its column shows the totals that differ, which come from ``+test=commit_order`` and that difference.
-In the last column, random traffic stands for the workload, conflicts, backpressure, ring and reset runs, which have it.
+The counts are from the eleven runs of ``make trace-match`` on the bench of ``c76e9af`` (the base RTL), summed, and from the twelve ECO runs of ``make eco-trace-compare`` and ``make eco-bench`` on the same bench (``+revision=eco`` on the ECO RTL).
+The ECO column gives the totals that differ from the base's, which come from ``+test=commit_order`` and from ``+test=race``, where the snoops that meet a commit win.
+The last column gives each run's count.
 
 .. list-table::
    :header-rows: 1
@@ -42,69 +42,69 @@ In the last column, random traffic stands for the workload, conflicts, backpress
    * - ``bank_in_slot``
      - two requests for one bank due in one issue slot, the later one issued in a later slot
      - Timing of the wires
-     - 30,534
-     - 30,572
+     - 140,816
+     - 140,881
      - all
    * - ``set_in_next_slot``
      - two requests for one set in consecutive slots, where the later one reads the pending write-back
      - Order of processing
-     - 23,518
-     - 23,570
-     - all but latency
+     - 22,914
+     - 22,976
+     - workload (1,406), conflicts 1 (5,045), conflicts 2 (5,631), victims (4,071), race (138), scrub (1,237), reset (850), ring (571), backpressure (3,436), signature (529)
    * - ``line_in_cycle``
      - requests for one line accepted in one cycle, processed snoop first, then ``upd0`` to ``upd3``
      - Order of processing
-     - 2,240
+     - 2,164
      -
-     - random traffic, victims
+     - workload (61), conflicts 1 (353), conflicts 2 (371), victims (990), reset (75), ring (40), backpressure (274)
    * - ``victim_then_snoop``
      - a snoop of a line that a FILL took as victim in the slot before
      - Order of processing
-     - 48
+     - 37
      -
-     - random traffic
+     - workload (1), conflicts 1 (12), conflicts 2 (17), reset (3), ring (1), backpressure (3)
    * - ``snoop_then_victim``
      - a FILL whose victim is the line snooped in the slot before
      - Order of processing
-     - 54
+     - 68
      -
-     - random traffic
+     - workload (3), conflicts 1 (22), conflicts 2 (25), reset (2), ring (2), backpressure (14)
    * - ``update_after_inval``
      - a FILL, TXRD or TXWR of a core whose copy an INVAL took (``P`` clear, ``Q`` set)
      - Updates
-     - 1,539
+     - 1,626
      -
-     - random traffic, victims
+     - workload (75), conflicts 1 (353), conflicts 2 (399), victims (2), race (16), reset (105), ring (70), backpressure (606)
    * - ``txwr_after_read``
      - a TXWR of a line answered to a READ and not yet acknowledged (``P`` and ``Q`` set)
      - Updates
-     - 711
+     - 642
      -
-     - random traffic, victims
+     - workload (27), conflicts 1 (192), conflicts 2 (192), victims (1), reset (24), ring (18), backpressure (188)
    * - ``ack_without_copy``
      - an ACK whose way was taken or whose core's copy is gone
      - Updates
-     - 1,346
+     - 1,282
      -
-     - random traffic, victims
+     - workload (82), conflicts 1 (379), conflicts 2 (418), victims (1), reset (59), ring (49), backpressure (294)
    * - ``aborts_snoop_first``
      - a snoop and an update that would both abort one thread in one conflict cycle
      - Aborts
-     - 13
+     - 11
      -
-     - race (11), conflicts, reset
+     - race (11)
    * - ``aborts_update_first``
      - two updates that would both abort one thread in one conflict cycle
      - Aborts
-     - 12
+     - 11
      -
-     - race (10), conflicts
+     - conflicts 1 (1), race (10)
    * - ``snoop_at_commit``
      - a snoop that would abort a thread in the conflict cycle of its commit
      - Commit against a snoop
-     - 15
-     - 51
-     - race
+     - 31
+     - 82
+     - race (31)
    * - ``update_at_commit``
      - a FILL whose victim is in a thread's write set, in the conflict cycle of its commit
      - Timing of the wires
@@ -114,87 +114,87 @@ In the last column, random traffic stands for the workload, conflicts, backpress
    * - ``evict_at_commit``
      - a write-set EVICT in the conflict cycle of the thread's commit
      - Timing of the wires
-     - 11
+     - 19
      -
-     - race (10 and 1)
+     - race (19)
    * - ``abort_before_commit``
      - an abort in conflict cycle ``k - 2`` of a commit that takes effect in ``k``
      - Timing of the wires
-     - 15
-     - 30
-     - race, victims
+     - 23
+     - 38
+     - victims (2), race (21)
    * - ``commit_after_end``
      - a commit of a thread that has already ended
      - Transactions
-     - 65
-     - 97
-     - random traffic, victims, race
+     - 98
+     - 130
+     - workload (3), conflicts 1 (25), conflicts 2 (27), victims (1), race (1), reset (32), backpressure (9)
    * - ``begin_while_active``
      - a begin of an active thread
      - Transactions
-     - 10
+     - 19
      -
-     - race (10)
+     - race (10), scrub (9)
    * - ``begin_with_commit``
      - a begin and a commit of one thread in one cycle
      - Transactions
-     - 63
+     - 64
      -
-     - random traffic
+     - workload (3), conflicts 1 (25), conflicts 2 (27), backpressure (9)
    * - ``wire_in_window``
      - a begin or commit sampled between a wire's sample and its conflict cycle
      - Timing of the wires
-     - 10
-     - 18
-     - race (10)
+     - 13
+     - 21
+     - victims (3), race (10)
    * - ``begin_before_pass``
      - a begin fewer than 512 cycles after the thread's end, always refused
      - Scrubbing and busy threads
-     - 10,199
-     - 10,283
-     - all but latency, reset, signature
+     - 10,445
+     - 10,529
+     - workload (17), conflicts 1 (113), conflicts 2 (95), victims (7), race (313), scrub (201), reset (8), ring (9,628), backpressure (63)
    * - ``begin_in_pass_window``
      - a begin 512 to 17,419 cycles after the thread's end, while a pass may run
      - Scrubbing and busy threads
-     - 9,145
-     - 9,292
-     - all but latency, reset
+     - 9,488
+     - 9,650
+     - workload (44), conflicts 1 (252), conflicts 2 (260), victims (1,574), race (584), scrub (3,988), reset (1), ring (84), backpressure (149), signature (2,552)
    * - ``walker_slot``
      - a walker that takes the slot after 16 slots of requests to its bank
      - Scrubbing and busy threads
      - 43
      -
-     - scrub
+     - scrub (43)
    * - ``begin_in_walk``
      - a begin during the initialization walk
      - Reset
-     - 16
+     - 20
      -
-     - reset (10 and 6)
+     - reset (20)
    * - ``csr_in_clk_reset``
      - a CSR access while the ``clk`` domain is in reset or in its walk
      - Register ring
-     - 32
+     - 33
      -
-     - reset
+     - reset (33)
    * - ``ring_reset_in_access``
      - a ring reset while a CSR access waits in the station
      - Register ring
      - 19
      -
-     - reset (10 and 9)
+     - reset (19)
    * - ``words_in_ring_reset``
      - a frame whose words arrive in a ring reset or in the two cycles after it
      - Register ring
      - 10
      -
-     - reset
+     - reset (10)
    * - ``hop0_while_open``
      - a hop-0 request that arrives while the previous access is open
      - Register ring
      - 11
      -
-     - ring (10 and 1)
+     - ring (11)
    * - ``clear_with_aborts``
      - a counter clear written while aborts are raised
      - Registers
@@ -227,19 +227,15 @@ Not counted
 -----------
 
 Every counted meeting is reached at least ten times, and none is a miss.
-Two meetings that the interface names are not counted, because the bench does not decide them.
+Two meetings that the interface names are not counted on their own.
 
-* A ``tx_begin`` or ``tx_commit`` sampled in the first two cycles of ``rst_n`` low may or may not take effect, and the bench drops its view of the ``clk`` domain at the first low edge.
-* A snoop held past a commit by a full response queue or by the walker's forced slot moves its conflict cycle, which the base bench's cycle model does not follow.
-  Only ``+test=commit_order`` of the ECO bench sets these up, and its ``snoop_at_commit`` count includes them.
+* A ``tx_begin`` or ``tx_commit`` sampled in the first two cycles of ``rst_n`` low may or may not take effect, and the counters drop their view of the ``clk`` domain at the first low edge.
+  The reset run's cases for design review E3 set these up in four rounds and check each pulse against the interface.
+* A snoop held past a commit by a full response queue or by the walker's forced slot.
+  The cycle model follows both, and ``+test=commit_order`` of the ECO bench sets them up, so its ``snoop_at_commit`` count includes them.
 
 Runs
 ----
 
-Both sign-off runs passed at commit ``dc5d7c2``.
-The base bench passed 15 of 15 items in 95 s including the build, and its eleven runs took 5.1 s of simulation together, the longest being ``+test=signature`` at 2.0 s.
-The ECO bench passed 16 of 16 items in 118 s.
-``make eco-sources`` applies ``eco/tb.patch`` with offsets only.
-The coverage check at the same commit passed with 100% of lines (717) and 99.5% of branches (201 of 202, the one left being the ``else`` at ``rtl/sf_bank.sv`` line 532).
-The new stimulus moves the trace digests of ``+test=race``, ``+test=reset`` and ``+test=ring``, which ``make trace-record`` wrote again, and the other eight stay as they were.
-The project's simulator runs all eleven runs to ``BENCH PASS`` with the same digests and the same meeting counts as Verilator.
+v01a: the base bench's eleven runs in ``make trace-match`` and the ECO bench's twelve in ``make eco-trace-compare`` and ``make eco-bench``, all passing, on the bench of ``c76e9af``.
+The counts of the first version of the counters (commit ``dc5d7c2``, before the cycle model applied the slot rule everywhere) were lower for the bank and set meetings (30,534 and 23,518).
