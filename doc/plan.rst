@@ -888,6 +888,8 @@ These are its runs, with the plusargs of the design description.
      - 320 rounds in which each thread reads a line whose four signature indexes it shares with an INVAL, inserted through each update port in turn, so that every reachable index of every partition is set from every port and the INVAL aborts all eight threads, with INVALs that differ in one partition checked to miss
 
 All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator, and give the recorded trace digests in both.
+Each run also counts the meetings whose outcome the interface gives (two requests for one bank in a slot, a snoop or an update in a commit's conflict cycle, a begin in a pass, a reset in a CSR access and the others) and prints the counts at its end.
+Every meeting is reached at least ten times over the runs, the rare ones by directed cases (v01).
 The digest folds an output only once the power-on reset has acted in its domain, and a response payload or ring word only while its valid is high, because a four-state simulator holds unknowns where a two-state one starts at random.
 A random draw is made one statement at a time, because the two simulators evaluate a call's arguments in opposite orders, which once gave ``+test=victims`` a different line pool in each.
 Four concatenations still draw twice in one expression, which both simulators evaluate left to right, although the language does not fix that order.
@@ -897,7 +899,7 @@ The ECO revision
 
 The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace`` (printed as ``@trace`` lines, since the bench writes no file), and the run ``+test=commit_order``.
 With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
-``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (78 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
+``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (93 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
 As in every run, the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot, and a snoop held by a full response queue or by the walker's forced slot is issued where the model's room and walker put it.
 Sixteen more cases send a ``tx_begin`` of each thread in the commit's conflict cycle ``k``, where it is ignored, and in ``k + 1``, where it is refused with BUSY in ``k + 3``; they come out alike on both revisions.
 Each case is run on both revisions, and the run prints how many of its cases each revision decides and how many come out alike.
@@ -951,6 +953,11 @@ Each case is run on both revisions, and the run prints how many of its cases eac
      - commit
      - commit
      - yes
+   * - a TXRD of the thread at ``s - 2`` or ``s - 1`` with no snoop between, snoop accepted at ``s + 1`` or ``s + 2`` meeting the waiting commit, or offered in ``s`` while ``snp_req_ready`` is low and taken at ``s + 1``
+     - ``j = k``
+     - commit
+     - commit
+     - yes
    * - snoop accepted at ``s - 3`` and held past ``k`` by a full response queue, or by the walker's forced slot
      - ``j > k``
      - commit
@@ -962,7 +969,7 @@ Each case is run on both revisions, and the run prints how many of its cases eac
      - abort
      - yes
 
-Every case in which the snoop meets the commit and was accepted in ``s`` or earlier differs between the revisions (27 of the 94 cases), and the others test the order rule on both.
+Every case in which the snoop meets the commit and was accepted in ``s`` or earlier differs between the revisions (27 of the 109 cases), and the others test the order rule on both.
 ``make eco-bench`` runs ``+test=commit_order`` on the base RTL with ``+revision=base`` and on the ECO RTL with ``+revision=eco``.
 Crossed, each fails with the expected errors, so the switch decides the outcome.
 
@@ -1184,11 +1191,11 @@ What exists
 * the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03), and the hold repair of release 1.1 with 1,046 hold cells against r03's 3,641 (r04),
 * whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), and on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12),
 * the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved (e02), and on the r04 base, 82 cells added and none moved (e03), with its own checks and views,
-* the bench's eleven runs, coverage of 100% of lines and 99.5% of branches, and 28 of 30 and 18 of 20 mutants caught,
+* the bench's eleven runs, whose cycle model applies the issue slot rule in every run (v02), with directed cases for design review E3 and E4, a count of every meeting that the interface resolves (v01) and the SRAM model's write-back check, coverage of 100% of lines and branches, and 30 of 30 and 18 of 20 mutants caught in the default draw, with the survivors of three draws answered (m01),
 * both protocol models, with the results under Model findings,
-* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization, hold-cell count).
+* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization, hold-cell count), each seen to fail on a damaged input, and repeated that way by every whole sign-off run (f01).
 
-The four mutants that survive change nothing at the ports, or only a cycle that the interface leaves free (s03).
+The mutants that survive change nothing at the ports or at the SRAM model's pins (m01).
 The ECO patch moves the base's commit masks to the new flops instead of copying the patched synthesis's cones, which took at least 252 cells (e01); it has 80 cells on r03 (e02) and 81 on r04, where it adds one inverter for a handshake that the base holds in one polarity only (e03), and is proved equal to the patched synthesis.
 The locked cell count of 96,000 is a ceiling against runaway growth, not the size target. We hold the size to about 48,000 placed cells without the tree, hold and scan-stitch buffers: 48,784 in the placed layout with the ACK opcode (r01, unchanged since).
 

@@ -333,3 +333,32 @@ Cells are placed standard cells without taps and end caps.
      - 51,549 and 51,631
      - 7,876 and 7,885
      - 54.36% and 54.39%
+
+Verification runs
+-----------------
+
+Runs of the bench and of the own checks that changed no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+   * - :doc:`v01_meetings`
+     - bench of ``c76e9af``
+     - the meeting counts of the base and ECO benches
+     - 27 meetings, each reached at least ten times, 11 of them by directed cases
+   * - :doc:`v02_slot_rule`
+     - bench of ``c76e9af``
+     - the issue slot rule in every run, and the trace digests recorded from the RTL of ``fd587a4``
+     - 11 runs pass; 320 undetermined requests in ``+test=signature``, 15 settled in ``+test=scrub``, none elsewhere; 9 digests moved
+   * - :doc:`m01_mutants`
+     - ``26d3019``
+     - coverage and mutants, default draw and seeds 2 and 3, both revisions
+     - 100% of lines and branches; 30 of 30 and 18 of 20 (base), 30 of 30 and 19 of 20 (ECO) in the default draw; every survivor answered by a test or by simulation
+   * - :doc:`f01_check_faults`
+     - ``82b9899`` to ``d698603``
+     - each own check on a damaged input, as sign-off faults
+     - every check fails on its fault; 8 base entries in 469 s, 6 ECO entries in 199 s
