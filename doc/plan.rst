@@ -1189,7 +1189,7 @@ What exists
 ^^^^^^^^^^^
 
 * the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03), and the hold repair of release 1.1 with 1,046 hold cells against r03's 3,641 (r04),
-* whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), and on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12),
+* whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12), and on both revisions of release 1.2, the same layouts with the new bench, from ``make signoff`` in a clean clone (s13) and with the release bars (s14),
 * the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved (e02), and on the r04 base, 82 cells added and none moved (e03), with its own checks and views,
 * the bench's eleven runs, whose cycle model applies the issue slot rule in every run (v02), with directed cases for design review E3 and E4, a count of every meeting that the interface resolves (v01) and the SRAM model's write-back check, coverage of 100% of lines and branches, and 30 of 30 and 18 of 20 mutants caught in the default draw, with the survivors of three draws answered (m01),
 * both protocol models, with the results under Model findings,

@@ -333,6 +333,30 @@ Cells are placed standard cells without taps and end caps.
      - 51,549 and 51,631
      - 7,876 and 7,885
      - 54.36% and 54.39%
+   * - :doc:`s13_release_1_2`
+     - r04 and e03 rebuilt in a clean clone, ``97d52d2``
+     - 320
+     - ``make signoff``: both layouts rebuilt byte for byte, SIGNOFF PASS on both configurations with the faults, every own check on both layouts
+     - +56.8 base, +49.5 ECO at SS (sign-off)
+     - 0
+     - +8.1 base, +7.5 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,549 and 51,631
+     - 7,876 and 7,885
+     - 54.36% and 54.39%
+   * - s14 (in :doc:`s13_release_1_2`)
+     - r04 and e03, ``97d52d2``
+     - 320
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS
+     - +56.8 base, +49.5 ECO at SS (sign-off)
+     - 0
+     - +8.1 base, +7.5 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,549 and 51,631
+     - 7,876 and 7,885
+     - 54.36% and 54.39%
 
 Verification runs
 -----------------
