@@ -22,6 +22,7 @@ Every run counts the meetings that the interface resolves, and each is reached a
 Every survivor of the mutant draws of release 1.1 is caught, two more draws ran on both revisions, and each of their survivors is caught or shown by simulation to change no port (m01).
 Every own check was seen to fail on a damaged input, and 14 of these faults run in every whole sign-off run (f01).
 `make signoff` in a clean clone gave SIGNOFF PASS on both configurations with every own check passing (s13), and `signoff run --release` gave SIGNOFF PASS on both (s14).
+Later commits change documents only.
 
 | figure | release 1.1 | release 1.2 | run |
 |---|---|---|---|
