@@ -9,9 +9,11 @@ SYNTH_VT ?= LVT
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
              $(LIB_DIR)/fakeram_256x128.lib
 
-# The RVT buffer library, whose hold cells the layout's hold repair uses. Checks of a laid-out
-# netlist read it beside the synthesis libraries.
-HOLD_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# Libraries that the layout brings in beside the synthesis ones: the RVT buffer library, whose
+# hold cells the layout's hold repair uses, and SLVT, to which setup repair swaps combinational
+# cells of late paths. Checks of a laid-out netlist read them beside the synthesis libraries.
+SLVT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))
+LAYOUT_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(filter-out $(SYNTH_LIBS),$(SLVT_LIBS))
 
 # SYNTHESIS
 SYNTH_SDC ?= constraints/func.sdc
@@ -27,5 +29,5 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM_RUN = poppy sim
 
 # EQUIVALENCE
-EQUIV_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(HOLD_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS) \
+EQUIV_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS) $(LAYOUT_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS) \
             STAGES=$(BUILD_DIR)/synth_stages bash tools/equiv.sh
