@@ -33,7 +33,7 @@ eco_stamps = $(patsubst %,$(ECO_HASH)/%.sha,$(1))
 # Functional mode holds scan_en at 0, and the scan outputs are wired to the chains in the base
 # alone, so they are not compared. The patch moves the base's commit masks to the new flops
 # (scripts/eco_rewire.py), and is proved against the synthesized netlist before it is written.
-ECO_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS) $(HOLD_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
+ECO_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS) $(LAYOUT_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
 
 $(ECO_DIR)/patch.txt: $(call eco_stamps,base_netlist netlist eco_patch.py eco_rewire.py)
 	@echo "eco: patch"

@@ -95,7 +95,8 @@ foreach quarter $quarters {
 detailed_placement
 
 # TREE
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -max_slew $cts_leaf_slew
 
 # ROOT DELAY
 # The cluster L2 on the same tap has 350 ps of insertion, and the tree alone reaches the sinks

@@ -7,8 +7,12 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform_dir $flow_home/platforms/asap7
 
 # LIBRARIES
-# Slow corner only: SS, 0.63 V, 100 C. LVT is the base flavour, and SLVT is read only
-# where the netlist already holds SLVT cells, so that repair does not bring it in.
+# Slow corner only: SS, 0.63 V, 100 C. LVT is the base flavour. With slvt_repair set, SLVT is
+# read in every stage, so that setup repair may swap combinational cells of late paths to it;
+# flops, clock gates and latches stay LVT (slvt_dont_use). Without it, SLVT is read only where
+# the netlist already holds SLVT cells.
+set slvt_repair 1
+set slvt_dont_use {*DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -35,6 +39,7 @@ set hold_libs [list $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
 
 # Repair keeps to the cells that synthesis may use, but may resize scan flops and clock gates.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
+if {$slvt_repair} { lappend dont_use_cells {*}$slvt_dont_use }
 
 # ROUTING LAYERS
 # M1 holds the cell pins and rails, so signals start on M2. M8 and M9 carry supply only.
@@ -99,6 +104,7 @@ proc read_libraries {netlist_file} {
 }
 
 proc netlist_uses_slvt {netlist_file} {
+    if {$::slvt_repair} { return 1 }
     set channel [open $netlist_file]
     set text [read $channel]
     close $channel
@@ -301,6 +307,10 @@ proc report_corner_slack {} {
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 60                 ;# ps
+# The leaves' slew aim, which the tree builder takes from the LVT libraries when they are
+# read alone; with SLVT read too it aimed at SLVT's pace (430 in place of 560 leaves, 39 ps of
+# slew at the registers and 35 ps more insertion), so the LVT value is given.
+set cts_leaf_slew 32.6              ;# ps
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set spine_buffer BUFx12_ASAP7_75t_L
 set trunk_inset 1.0                 ;# um, spine buffers below the core's top edge
@@ -381,5 +391,6 @@ set route_time_limit 2700           ;# s; a route still open by then stops with 
 
 # FINAL
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-# The gaps beside the RVT taps take RVT fillers alone (DPL-0050 without them).
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The gaps beside the RVT taps take RVT fillers alone, and those beside SLVT cells SLVT
+# fillers (DPL-0050 without them).
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
