@@ -190,35 +190,50 @@ module sf_frontend
     end
   end
 
-  // Survivors move to the front, then this cycle's handshakes follow in port order.
+  // Survivors move to the front, then this cycle's handshakes follow in port order. The snoop
+  // handshake comes late in the cycle from the mesh stop, so the FIFO is worked out for both of
+  // its values and the handshake picks one at the end.
   logic [3:0] order_left;
+  logic [PORTS-1:0] pushed;
   logic [PORTS-1:0][3:0] push_slot;
-  logic [ORDER_DEPTH-1:0][2:0] order_next;
   logic [3:0] slot;
+  logic [1:0][ORDER_DEPTH-1:0][2:0] order_by_snoop;
+  logic [1:0][3:0] count_by_snoop;
+  logic [ORDER_DEPTH-1:0][2:0] order_next;
   logic [3:0] order_count_next;
 
   always_comb begin
     order_left = order_count - 4'(taken_count);
-    slot = order_left;
-    for (int q = 0; q < PORTS; q++) begin
-      push_slot[q] = slot;
-      slot = slot + 4'(push[q]);
-    end
-    order_count_next = slot;
-    for (int j = 0; j < ORDER_DEPTH; j++) begin
-      order_next[j] = '0;
-      for (int n = 0; n <= WALK; n++) begin
-        if ((j + n < ORDER_DEPTH) && (taken_count == 3'(n)) && (4'(j) < order_left)) begin
-          order_next[j] = order[j+n];
-        end
-      end
+    pushed = push;
+    push_slot = '0;
+    slot = '0;
+    order_by_snoop = '0;
+    count_by_snoop = '0;
+    for (int s = 0; s < 2; s++) begin
+      pushed[0] = 1'(s);
+      slot = order_left;
       for (int q = 0; q < PORTS; q++) begin
-        if (push[q] && (push_slot[q] == 4'(j))) begin
-          order_next[j] = 3'(q);
+        push_slot[q] = slot;
+        slot = slot + 4'(pushed[q]);
+      end
+      count_by_snoop[s] = slot;
+      for (int j = 0; j < ORDER_DEPTH; j++) begin
+        for (int n = 0; n <= WALK; n++) begin
+          if ((j + n < ORDER_DEPTH) && (taken_count == 3'(n)) && (4'(j) < order_left)) begin
+            order_by_snoop[s][j] = order[j+n];
+          end
+        end
+        for (int q = 0; q < PORTS; q++) begin
+          if (pushed[q] && (push_slot[q] == 4'(j))) begin
+            order_by_snoop[s][j] = 3'(q);
+          end
         end
       end
     end
   end
+
+  assign order_next = order_by_snoop[push[0]];
+  assign order_count_next = count_by_snoop[push[0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
