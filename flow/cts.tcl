@@ -96,27 +96,74 @@ detailed_placement
 
 # TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-    -max_slew $cts_leaf_slew
+    -sink_clustering_size $cts_cluster_size
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
 
 # ROOT DELAY
 # The cluster L2 on the same tap has 350 ps of insertion, and the tree alone reaches the sinks
-# 60 to 120 ps ahead of it. A kept chain of buffers beside the clock pin, ahead of the trunk,
-# delays every sink alike and leaves the spread and the trunk as they are.
+# 40 to 120 ps ahead of it. A kept chain of buffers beside the clock pin, ahead of the trunk,
+# delays every sink alike and leaves the spread and the trunk as they are. Its length and sizes
+# are picked so that the register clock pins' window at SS sits mid-way in the cluster's window,
+# since trees of the same netlist came out up to 35 ps apart in insertion from run to run.
+proc clock_window_centre {} {
+    global block macro_master
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { set pin_name CLK } elseif {$master eq $macro_master} { set pin_name clk } else continue
+        set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+        if {$pin eq ""} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_property $clocks name] ne "clk"} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set tree_centre [clock_window_centre]
+set stages [expr {$root_delay_centre - $tree_centre < $root_delay_two_stages ? 1 : 2}]
+
 set clock_pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {double([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2 / $dbu}]
 set root_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $dbu - $root_delay_inset}]
 set root_x [expr {min($root_x, $core_urx - $root_delay_inset)}]
 set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 set delay_buffers {}
-for {set stage [expr {$root_delay_count - 1}]} {$stage >= 0} {incr stage -1} {
+for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
     set delay_buffer [insert_buffer -buffer_cell $root_delay_cell -load_pins $loads \
         -location [list $root_x $root_y] -buffer_name clock_root_delay -net_name clock_root_delay]
     lappend delay_buffers [$delay_buffer getName]
     set loads [get_pins [$delay_buffer getName]/A]
 }
+detailed_placement
+
+set choices [lrepeat [llength $delay_buffers] $root_delay_sizes]
+set combinations {{}}
+foreach sizes $choices {
+    set longer {}
+    foreach combination $combinations { foreach size $sizes { lappend longer [concat $combination $size] } }
+    set combinations $longer
+}
+set best ""
+foreach combination $combinations {
+    foreach name $delay_buffers size $combination { replace_cell [get_cells $name] [get_lib_cells */$size] }
+    estimate_parasitics -placement
+    set centre [clock_window_centre]
+    set miss [expr {abs($centre - $root_delay_centre)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $combination $centre] }
+}
+lassign $best miss combination centre
+foreach name $delay_buffers size $combination { replace_cell [get_cells $name] [get_lib_cells */$size] }
 set_dont_touch [get_cells $delay_buffers]
 detailed_placement
-puts "Root delay: $root_delay_count x $root_delay_cell at ([format %.1f $root_x], [format %.1f $root_y]) um"
+puts [format "Root delay: %s (from the tree) at (%.1f, %.1f) um, window centre at SS %.1f ps estimated\
+ without it, %.1f ps with it (aim %.1f)" [join $combination ", "] $root_x $root_y $tree_centre $centre $root_delay_centre]
 
 foreach sram $srams {
     set net [[$sram findITerm clk] getNet]
@@ -287,7 +334,7 @@ unset_dont_touch $held
 repair_hold "tree stage"
 
 set before [hold_cell_count]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 report_hold_cells "tree stage, setup repair" $before
 repair_hold "tree stage, after setup repair"
 detailed_placement

@@ -14,7 +14,7 @@ detailed_placement
 # Setup repair repairs hold against the ideal clocks first, and its hold cells are counted.
 estimate_parasitics -placement
 set before [hold_cell_count]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 report_hold_cells "placement, setup repair" $before
 detailed_placement
 improve_placement

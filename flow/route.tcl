@@ -27,12 +27,12 @@ report_corner_slack
 
 # REPAIR ON GLOBAL ROUTES
 # Hold is left to the round on extracted wires, whose figures are the final ones. Setup
-# repair runs only where setup misses, because setup repair also repairs hold first.
+# repair runs only where setup is under its margin, because setup repair also repairs hold first.
 global_route -start_incremental
 repair_design
-if {[worst_slack -max] < 0} {
+if {[worst_slack -max] < $setup_margin} {
     set before [hold_cell_count]
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     report_hold_cells "global routes, setup repair" $before
 }
 detailed_placement

@@ -90,6 +90,8 @@ set place_density 0.60
 set report_path_count 5
 
 # SHARED STEPS
+set setup_margin 25                 ;# ps of setup slack that repair aims to keep, in every stage
+
 proc read_libraries {netlist_file} {
     global tech_lef cell_lefs slvt_lef macro_lefs lvt_libs slvt_libs macro_libs
     set uses_slvt [netlist_uses_slvt $netlist_file]
@@ -307,10 +309,9 @@ proc report_corner_slack {} {
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 60                 ;# ps
-# The leaves' slew aim, which the tree builder takes from the LVT libraries when they are
-# read alone; with SLVT read too it aimed at SLVT's pace (430 in place of 560 leaves, 39 ps of
-# slew at the registers and 35 ps more insertion), so the LVT value is given.
-set cts_leaf_slew 32.6              ;# ps
+# With SLVT read, the tree builder filled its leaves up to 52 sinks (430 leaves in place of 560,
+# and 35 ps more insertion), so the leaves' fanout is bounded as it was with LVT alone.
+set cts_cluster_size 20
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set spine_buffer BUFx12_ASAP7_75t_L
 set trunk_inset 1.0                 ;# um, spine buffers below the core's top edge
@@ -318,7 +319,12 @@ set trunk_inset 1.0                 ;# um, spine buffers below the core's top ed
 # whose resistance is about 60% of M5's.
 set clock_layers M6-M7
 set root_delay_cell BUFx4_ASAP7_75t_L
-set root_delay_count 2
+set root_delay_two_stages 45        ;# ps of delay wanted from which the chain has two stages
+set root_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The tree stage's estimate of the window's centre that the chain aims at: the middle of the
+# 270 to 350 ps window plus the 17 to 26 ps that the routed, extracted tree came out earlier than
+# this estimate in six layouts.
+set root_delay_centre 331           ;# ps
 set root_delay_inset 3.0            ;# um, from the clock pin into the core
 set skew_target 80                  ;# ps, at SS
 set insertion_target 350            ;# ps, at SS, the L2's insertion on the same tap
@@ -394,3 +400,8 @@ set route_time_limit 2700           ;# s; a route still open by then stops with 
 # The gaps beside the RVT taps take RVT fillers alone, and those beside SLVT cells SLVT
 # fillers (DPL-0050 without them).
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_far_load 35                 ;# um, from a base driver to the patch loads it gets a buffer for
+set eco_far_buffer BUFx4_ASAP7_75t_L
+set eco_fill_reach 1.5              ;# um around such a driver that fill gives way

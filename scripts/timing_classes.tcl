@@ -6,7 +6,7 @@
 #   TIMING_CLASSES_WIRES  placement (estimated from placement, clocks ideal, the default),
 #                         global_route (estimated from the route guides, clocks propagated) or a
 #                         SPEF file (clocks propagated)
-#   TIMING_CLASSES_OUT    optional: a TSV of every endpoint with slack under 50 ps
+#   TIMING_CLASSES_OUT    optional: a TSV of every endpoint with its worst slack
 #
 # A class is decided by the worst path's start and end, in the order below; the first match wins.
 source flow/settings.tcl
@@ -56,7 +56,7 @@ set classes {
     other            {*}                         {*}
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 50]
+set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 1e6]
 set stats {}
 set rows {}
 foreach end $ends {
@@ -81,12 +81,12 @@ foreach name $order {
     foreach row $rows {
         lassign $row class slack
         if {$class ne $name} continue
-        incr near
+        if {$slack < 50} { incr near }
         if {$worst eq "" || $slack < $worst} { set worst $slack }
         if {$slack < 0} { set tns [expr {$tns + $slack}]; incr failing }
     }
     if {$worst eq ""} {
-        puts [format "%-16s %10s %12s %8d %8d" $name ">= 50" 0.0 0 0]
+        puts [format "%-16s %10s %12s %8d %8d" $name "-" 0.0 0 0]
     } else {
         puts [format "%-16s %10.1f %12.1f %8d %8d" $name $worst $tns $failing $near]
     }
