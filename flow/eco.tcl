@@ -82,6 +82,7 @@ set new_cells {}
 set patch_nets {}
 set flops {}
 set touched {}
+set connected_nets {}
 foreach record $records {
     switch [lindex $record 0] {
         net {
@@ -109,6 +110,7 @@ foreach record $records {
             set net [find_net $net_name]
             [[find_inst $name] findITerm $pin] connect $net
             lappend touched $net_name
+            lappend connected_nets $net_name
         }
         rewire {
             lassign $record - name pin net_name
@@ -330,6 +332,97 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
+
+# FAR LOADS
+# A base net that the patch loads from afar gets a buffer beside its driver for the new loads,
+# so that the base's driver, often a small repair inverter, keeps its own short wire. Fillers
+# around the driver give way for it, and fill closes the rest at the end.
+proc lift_fill_near {x y reach} {
+    global block
+    set lifted 0
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} continue
+        set box [$inst getBBox]
+        if {abs([$box xMin] - $x) > $reach || abs([$box yMin] - $y) > $reach} continue
+        odb::dbInst_destroy $inst
+        incr lifted
+    }
+    return $lifted
+}
+
+set far_buffers {}
+set new_names [lmap inst $new_cells {$inst getName}]
+foreach net_name [lsort -unique $connected_nets] {
+    set net [find_net $net_name]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set far_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[[$iterm getInst] getName] ni $new_names} continue
+        lappend far_loads $iterm
+    }
+    if {$driver eq "" || $driver in $new_cells || ![llength $far_loads]} continue
+    lassign [centre $driver] driver_x driver_y
+    set distance 0
+    foreach iterm $far_loads {
+        lassign [centre [$iterm getInst]] x y
+        set distance [expr {max($distance, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$distance < $eco_far_load * $dbu} continue
+    lift_fill_near $driver_x $driver_y [expr {int($eco_fill_reach * $dbu)}]
+    set index [llength $far_buffers]
+    set pins [lmap iterm $far_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set buffer [insert_buffer -buffer_cell $eco_far_buffer -load_pins $pins \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name eco_far_buffer_$index -net_name eco_far_net_$index]
+    lappend far_buffers $buffer
+    lappend new_cells $buffer
+    lappend touched $net [[$buffer findITerm Y] getNet]
+    puts [format "Far loads: %s, %d new loads up to %.1f um from %s, buffered by %s" $net_name \
+        [llength $far_loads] [expr {double($distance) / $dbu}] [$driver getName] [$buffer getName]]
+}
+if {[llength $far_buffers]} {
+    set statuses [lock_base]
+    detailed_placement
+    unlock_base $statuses
+    global_connect
+    check_placement -verbose
+}
+
+# SETUP ON THE PATCH
+# Only the patch's own cells may be sized or swapped to SLVT, and only its own nets buffered.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+puts "Placed patch, estimated wires:"
+conflict_timing placed $changed_ends
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets -quiet [concat eco_net_* eco_far_net_*]]
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+set statuses [lock_base]
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} { lappend new_cells $inst }
+}
+detailed_placement
+unlock_base $statuses
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+unset_case_analysis [get_ports scan_en]
+global_connect
+check_placement -verbose
+puts "Repaired patch, estimated wires:"
+conflict_timing repaired $changed_ends
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+    }
+}
+set touched [lsort -unique $touched]
 
 # ROUTE
 # Nets whose pins changed lose their wires and are routed again.

@@ -229,10 +229,15 @@ def main():
 
     taken_snoop = port("snp_req_valid") & port("snp_req_ready")
     pos, neg = find(taken_snoop)
-    if not neg:
-        raise ValueError("no net carries the snoop taken's complement")
-    not_snoop_taken = neg[0]
-    report.append(f"snoop taken: complement on {not_snoop_taken}")
+    if neg:
+        not_snoop_taken = neg[0]
+        report.append(f"snoop taken: complement on {not_snoop_taken}")
+    elif pos:
+        # A base that holds the handshake in true polarity alone gets one inverter for the patch.
+        not_snoop_taken = patch.gate("INVx1", {"A": pos[0]}, "snoop taken, inverted")
+        report.append(f"snoop taken: inverted from {pos[0]}")
+    else:
+        raise ValueError("no net carries the snoop taken or its complement")
 
     def nearest(nets, site):
         """Of equal nets, the one whose driver is in the same unit as the site, else the first."""
