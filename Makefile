@@ -7,6 +7,19 @@ RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv
 # Overrides the top's SIG_BITS for a trial synthesis; empty keeps the RTL's value.
 SIG_BITS ?=
 
+# SPEED GRADES
+# One layout for each revision, built to the 900 MHz constraints, serves both grades. GRADE picks
+# the grade whose constraints and design file a check reads.
+GRADES = 900 800
+GRADE ?= 900
+ifneq ($(words $(GRADE)) $(filter $(GRADES),$(GRADE)),1 $(GRADE))
+$(error GRADE=$(GRADE), expected one of $(GRADES))
+endif
+
+# CONSTRAINTS
+# Every mode's SDC of every grade is written from constraints/grades.toml.
+SDC_FILES = $(foreach grade,$(GRADES),constraints/func_$(grade).sdc constraints/shift_$(grade).sdc)
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
@@ -14,10 +27,21 @@ include tools/tools.mk
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-units equiv early bench ci model signoff feed-points
+.PHONY: sdc sdc-check synth synth-units equiv early bench ci model signoff feed-points
 
 $(BUILD_DIR) $(BUILD_DIR)/units:
 	mkdir -p $@
+
+# CONSTRAINTS
+# The generator rewrites only the files whose text changes, so the synthesis and layout that
+# read them rerun only for a real change.
+$(SDC_FILES) &: constraints/grades.toml scripts/make_sdc.py
+	@python3 scripts/make_sdc.py
+
+sdc: $(SDC_FILES)
+
+sdc-check:
+	python3 scripts/make_sdc.py --check
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
