@@ -16,7 +16,7 @@ SLVT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7s
 LAYOUT_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(filter-out $(SYNTH_LIBS),$(SLVT_LIBS))
 
 # SYNTHESIS
-SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC ?= constraints/func_900.sdc
 SYNTH_ENV = SYNTH_OUT=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) \
             SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS)
 SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
