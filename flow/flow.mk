@@ -1,7 +1,7 @@
 # LAYOUT FILES
 LAYOUT_DIR ?= build/frome_sf
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/func_900.sdc
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/frome_sf.png
 LAYOUT_HASH = $(LAYOUT_DIR)/hash
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC

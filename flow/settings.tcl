@@ -2,7 +2,7 @@
 set design frome_sf
 set build_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/frome_sf"}]
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/synth.v"}]
-set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func_900.sdc"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
 
@@ -230,7 +230,7 @@ set scan_ring_chain 7
 set scan_curve_order 9              ;# Hilbert grid of 2^9 steps over the die, about 0.46 um
 set scan_sync_first {_sync\.stage\\?\[0\\?\]}
 
-# Scan stages load func.sdc and then free scan_en, so that the shift paths between flops
+# Scan stages load the functional SDC and then free scan_en, so that the shift paths between flops
 # are timed and get hold repair like any other path.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
