@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_800.sdc"
     ]
   },
   "goal": {

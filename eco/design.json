@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_800.sdc"
     ]
   },
   "goal": {

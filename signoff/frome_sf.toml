@@ -1,10 +1,6 @@
-include = ["signoff/frome_sf.limits.toml", "signoff/frome_sf.common.toml"]
+include = ["signoff/frome_sf.limits.toml", "signoff/frome_sf.common.toml", "signoff/frome_sf_800.modes.toml",
+           "signoff/frome_sf.layout.toml"]
 design = "design.json"
-
-[files]
-synth = "build/frome_sf/synth.v"
-def = "build/frome_sf/6_final.def"
-gds = "build/frome_sf/6_final.gds"
 
 # FAULTS
 # Each own check of the base, on one input of the copy that tests/faults/damage.py damages.
