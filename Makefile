@@ -1,6 +1,5 @@
 TOP = frome_sf
 BUILD_DIR = build/$(TOP)
-CONFIG = signoff/$(TOP).toml
 
 RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -15,6 +14,12 @@ GRADE ?= 900
 ifneq ($(words $(GRADE)) $(filter $(GRADES),$(GRADE)),1 $(GRADE))
 $(error GRADE=$(GRADE), expected one of $(GRADES))
 endif
+DESIGN_900 = design_900.json
+DESIGN_800 = design.json
+CONFIG_900 = signoff/$(TOP)_900.toml
+CONFIG_800 = signoff/$(TOP).toml
+GRADE_DESIGN = $(DESIGN_$(GRADE))
+CONFIG = $(CONFIG_$(GRADE))
 
 # CONSTRAINTS
 # Every mode's SDC of every grade is written from constraints/grades.toml.
@@ -73,7 +78,8 @@ equiv: $(BUILD_DIR)/synth.v
 
 # SIGN-OFF
 early:
-	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.def --out build/signoff/$(TOP).early
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.def \
+		--out build/signoff/$(basename $(notdir $(CONFIG))).early
 
 # The [power] block of the configuration, from the final layout's M9 supply pins.
 feed-points: $(FINAL_DEF)
@@ -111,16 +117,16 @@ endef
 
 .PHONY: signoff-base signoff-eco checks-base checks-eco
 signoff-base:
-	$(call signoff_level,$(CONFIG),$(TOP))
+	$(call signoff_level,$(CONFIG_800),$(TOP))
 
 signoff-eco: eco-sources
 	$(call signoff_level,$(ECO_CONFIG),$(TOP)_eco)
 
 checks-base:
-	$(MAKE) -k checks scan-shift
+	$(MAKE) -k checks scan-shift GRADE=800
 
 checks-eco:
-	$(MAKE) -k eco-checks
+	$(MAKE) -k eco-checks GRADE=800
 
 ci:
 	$(MAKE) bench
@@ -140,6 +146,7 @@ ci:
 	$(MAKE) eco-floorplan
 	$(MAKE) eco-equiv-final
 	$(MAKE) eco-layout-checks
+	$(MAKE) eco-clock-check
 	$(MAKE) views-eco
 
 model:

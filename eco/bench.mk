@@ -1,12 +1,14 @@
 # ECO BENCH
-# The patched bench runs on the base RTL with +revision=base and on the ECO RTL with +revision=eco.
+# The patched bench runs on the base RTL with +revision=base and on the ECO RTL with +revision=eco,
+# at the clock period of the grade's design file. Each grade builds in a folder of its own, so that
+# both grades can run at once.
 ECO_DIR ?= build/eco
-ECO_BENCH_BUILD ?= $(ECO_DIR)/bench
+ECO_BENCH_BUILD ?= $(ECO_DIR)/bench_$(GRADE)
 PYTHON ?= python3
 VERILATOR ?= verilator
 THREADS ?= 4
 
-ECO_BENCH_RUN = $(PYTHON) scripts/eco_trace_compare.py --bench $(ECO_DIR)/tb --eco-rtl $(ECO_DIR)/rtl \
+ECO_BENCH_RUN = $(PYTHON) scripts/eco_trace_compare.py --design $(GRADE_DESIGN) --bench $(ECO_DIR)/tb --eco-rtl $(ECO_DIR)/rtl \
                 --build $(ECO_BENCH_BUILD) --verilator $(VERILATOR) --threads $(THREADS)
 
 .PHONY: eco-bench eco-trace-compare

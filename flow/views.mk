@@ -3,14 +3,19 @@ LAYOUT_DIR ?= build/frome_sf
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_WORK = $(LAYOUT_DIR)/views_work
 VIEW_CORNERS ?= ss tt ff
-VIEW_MODES = func shift
+VIEW_GRADES ?= 900 800
+# The SDC views are written for every mode of every grade. The timing models are one set, from
+# the 900 MHz functional SDC that the layout is built to, because their arcs do not depend on
+# the clock period.
+VIEW_SDCS = $(foreach grade,$(VIEW_GRADES),func_$(grade) shift_$(grade))
+MODEL_SDC = constraints/func_900.sdc
 
 view_lef = $(VIEWS_DIR)/$(TOP).lef
 view_liberty = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-view_sdc = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+view_sdc = $(foreach sdc,$(VIEW_SDCS),$(VIEWS_DIR)/$(TOP)_$(sdc).sdc)
 view_copies = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds
 view_files = $(view_lef) $(view_liberty) $(view_sdc) $(view_copies)
-view_checks = $(VIEWS_WORK)/models_check.txt $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_$(mode)_check.txt)
+view_checks = $(VIEWS_WORK)/models_check.txt $(foreach sdc,$(VIEW_SDCS),$(VIEWS_WORK)/sdc_$(sdc)_check.txt)
 
 # CONTENT STAMPS
 # The views follow the content of the final layout, and never start the layout stages:
@@ -24,7 +29,7 @@ $(VIEWS_WORK)/hash/$(notdir $(1)).sha: FORCE_VIEWS
 endef
 
 view_inputs = $(addprefix $(LAYOUT_DIR)/6_final.,odb spef v gds) flow/views.tcl flow/views_check.tcl \
-	flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	flow/settings.tcl $(sort $(MODEL_SDC) $(foreach sdc,$(VIEW_SDCS),constraints/$(sdc).sdc))
 $(foreach file,$(view_inputs),$(eval $(call view_stamp_rule,$(file))))
 
 view_stamp = $(patsubst %,$(VIEWS_WORK)/hash/%.sha,$(1))
@@ -49,10 +54,10 @@ $(view_lef): $(view_layout) $(call view_stamp,views.tcl)
 	$(call view_session,VIEW=lef VIEW_OUTPUT=$@,lef,flow/views.tcl)
 
 # TIMING MODELS
-$(VIEWS_WORK)/func_model.sdc: $(call view_stamp,func.sdc)
+$(VIEWS_WORK)/func_model.sdc: $(call view_stamp,$(notdir $(MODEL_SDC)))
 	@mkdir -p $(@D)
-	{ echo "# constraints/func.sdc less set_driving_cell, written by flow/views.mk for the timing models"; \
-		sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc; } > $@
+	{ echo "# $(MODEL_SDC) less set_driving_cell, written by flow/views.mk for the timing models"; \
+		sed '/^[[:space:]]*set_driving_cell/d' $(MODEL_SDC); } > $@
 
 $(view_liberty): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/func_model.sdc $(view_layout) $(call view_stamp,views.tcl)
 	$(call view_session,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$< VIEW_OUTPUT=$@,liberty_$*,flow/views.tcl)

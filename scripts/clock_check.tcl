@@ -4,7 +4,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CLOCK_CHECK_DB)] ? $::env(CLOCK_CHECK_DB) : "$build_dir/6_final.odb"}]
 set spef [file rootname $database].spef
 set netlist_file [file rootname $database].v
-set sdc [expr {[info exists ::env(CLOCK_CHECK_SDC)] ? $::env(CLOCK_CHECK_SDC) : "constraints/func.sdc"}]
+set sdc [expr {[info exists ::env(CLOCK_CHECK_SDC)] ? $::env(CLOCK_CHECK_SDC) : "constraints/func_900.sdc"}]
 set mode [file rootname [file tail $sdc]]
 
 proc finish {faults} {
@@ -147,7 +147,7 @@ try {
         }
         if {$clock ne "clk" && $sram_pins} { lappend faults "$sram_pins SRAM clk pins on $clock" }
         if {![llength $entries]} {
-            lappend table [format "%-6s %-9s %9d %5d %6d %9s %9s %7s %9s %11s   FAIL" \
+            lappend table [format "%-9s %-9s %9d %5d %6d %9s %9s %7s %9s %11s   FAIL" \
                 $mode $clock 0 0 0 - - - - "$skew_target/$insertion_target"]
             continue
         }
@@ -171,7 +171,7 @@ try {
             lappend faults [format "%s earliest sink %.1f ps under %d" $clock $earliest $floor]
             set result FAIL
         }
-        lappend table [format "%-6s %-9s %9d %5d %6d %9.1f %9.1f %7.1f %9.1f %11s   %s" $mode $clock \
+        lappend table [format "%-9s %-9s %9d %5d %6d %9.1f %9.1f %7.1f %9.1f %11s   %s" $mode $clock \
             $registers $sram_pins [llength $entries] $earliest $latest $skew $latest \
             "$skew_target/$floor-$insertion_target" $result]
         dict set extremes $clock latest [lreverse [lrange $sorted end-4 end]]
@@ -188,7 +188,7 @@ try {
             }
         }
     }
-    puts [format "%-6s %-9s %9s %5s %6s %9s %9s %7s %9s %11s   %s" mode clock registers srams pins \
+    puts [format "%-9s %-9s %9s %5s %6s %9s %9s %7s %9s %11s   %s" mode clock registers srams pins \
         earliest latest skew insertion target result]
     foreach line $table { puts $line }
     finish $faults

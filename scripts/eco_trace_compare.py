@@ -12,7 +12,9 @@ from pathlib import Path
 parser = argparse.ArgumentParser(
     description="Run the patched bench on the base RTL (+revision=base) and on the ECO RTL (+revision=eco), "
                 "and compare the port traces of the two runs cycle by cycle.")
-parser.add_argument("--root", default=".", help="project root that holds design.json")
+parser.add_argument("--root", default=".", help="project root")
+parser.add_argument("--design", default="design.json",
+                    help="design file under the root that gives the bench and the clock period of the grade")
 parser.add_argument("--bench", default="build/eco/tb", help="the patched bench folder")
 parser.add_argument("--eco-rtl", default="build/eco/rtl", help="the patched RTL folder")
 parser.add_argument("--build", default="build/eco_bench_work/make")
@@ -121,12 +123,12 @@ eco_rtl = (root / args.eco_rtl).resolve()
 if shutil.which(args.verilator) is None:
     fail(f"{args.verilator} not found")
 try:
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((root / args.design).read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     runs = args.run or bench["plusargs"]
 except (OSError, ValueError, KeyError, IndexError) as error:
-    fail(f"cannot read the bench from {root / 'design.json'}: {error}")
+    fail(f"cannot read the bench from {root / args.design}: {error}")
 
 
 def macro_models(config):

@@ -72,7 +72,7 @@ try {
         estimate_parasitics -placement
         set wires "estimated from placement"
     }
-    puts "hold-classes: $database, wires $wires, func.sdc with scan_en free"
+    puts "hold-classes: $database, wires $wires, $sdc_file with scan_en free"
 
     set block [ord::get_db_block]
     set holds {}

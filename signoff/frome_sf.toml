@@ -36,7 +36,7 @@ needs = ["build/frome_sf/6_final.def"]
 [[fault]]
 name = "skewed_clock_leaf"
 build = "python3 tests/faults/damage.py clock-skew"
-command = "make clock-check THREADS=3"
+command = "make clock-check GRADE=800 THREADS=3"
 says = "clock-check: FAIL in mode func shift"
 needs = ["build/frome_sf/6_final.odb", "build/frome_sf/6_final.spef", "build/frome_sf/6_final.v"]
 
