@@ -88,14 +88,18 @@ feed-points: $(FINAL_DEF)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
-# Every level is rebuilt to GDS, then each level's configuration and all of our own checks run
-# on its layout. Every step runs even when one before it fails, and only SIGNOFF PASS passes.
+# Both revisions are rebuilt to GDS. Then each revision is signed off under both grades, with the
+# two runs side by side, and our own checks run on its layout: those that read only the layout
+# once, and those that read a grade's constraints or design file once for each grade. Every step
+# runs even when one before it fails, and only SIGNOFF PASS on all four configurations passes.
 SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
-ECO_CONFIG = signoff/$(TOP)_eco.toml
+SIGNOFF_BASE = $(TOP)_900 $(TOP)
+SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
 SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
-# Sign-off's own parallel jobs; the layout keeps THREADS, at which it repeats exactly.
-SIGNOFF_JOBS ?= $(THREADS)
+# A whole run takes up to 20 GB, so two fit in memory at once, each with half of the cores.
+# The layout keeps THREADS, at which it repeats exactly.
+SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
 
 signoff:
 	$(MAKE) final
@@ -107,28 +111,37 @@ signoff:
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, base and ECO revisions"
+	echo "signoff: PASS, base and ECO revisions at 900 and 800 MHz"
 
-define signoff_level
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log
-	@tail -1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PASS' || { echo "signoff: $(2) is not SIGNOFF PASS"; exit 1; }
-endef
+.PHONY: signoff-base signoff-eco checks-base checks-eco $(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO))
 
-.PHONY: signoff-base signoff-eco checks-base checks-eco
+# The console shows each run's output when it ends; its log grows as it runs.
 signoff-base:
-	$(call signoff_level,$(CONFIG_800),$(TOP))
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
 signoff-eco: eco-sources
-	$(call signoff_level,$(ECO_CONFIG),$(TOP)_eco)
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO))
 
+$(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* 2>&1 | tee $(SIGNOFF_OUT)/$*.log
+	@tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* is not SIGNOFF PASS"; exit 1; }
+
+# Every own check at 900 MHz, then those that read the 800 MHz grade's files.
 checks-base:
-	$(MAKE) -k checks scan-shift GRADE=800
+	@failed=; \
+	$(MAKE) -k checks scan-shift GRADE=900 || failed="$$failed 900"; \
+	$(MAKE) -k grade-checks GRADE=800 || failed="$$failed 800"; \
+	if [ -n "$$failed" ]; then echo "checks-base: FAIL at$$failed MHz"; exit 1; fi
 
 checks-eco:
-	$(MAKE) -k eco-checks GRADE=800
+	@failed=; \
+	$(MAKE) -k eco-checks GRADE=900 || failed="$$failed 900"; \
+	$(MAKE) -k eco-grade-checks GRADE=800 || failed="$$failed 800"; \
+	if [ -n "$$failed" ]; then echo "checks-eco: FAIL at$$failed MHz"; exit 1; fi
 
 ci:
+	$(MAKE) sdc-check
 	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) equiv
