@@ -5,9 +5,10 @@ import re
 import shutil
 import subprocess
 import sys
-import tomllib
 from itertools import zip_longest
 from pathlib import Path
+
+import testbench
 
 parser = argparse.ArgumentParser(
     description="Run the patched bench on the base RTL (+revision=base) and on the ECO RTL (+revision=eco), "
@@ -35,23 +36,6 @@ def fail(message):
 
 
 # TRACES
-# A T line holds the ports of one clk edge, and an M line a snoop that met its thread's commit in
-# one conflict cycle, as the reference model saw it.
-def records(path, names, meetings):
-    with open(path) as trace:
-        for line in trace:
-            fields = line.split()
-            if not fields:
-                continue
-            if fields[:2] == ["#", "T"]:
-                names[:] = fields[3:]
-            elif fields[0] == "M":
-                conflict, thread, first, accepted, sampled = map(int, fields[1:6])
-                meetings.setdefault(conflict, {})[thread] = (first, accepted, sampled)
-            elif fields[0] == "T":
-                yield int(fields[1]), fields[2:]
-
-
 def threads_of(names, base, eco):
     """Threads whose end pulse ports differ, or None when another port differs."""
     threads = set()
@@ -70,8 +54,8 @@ def compare(base_path, eco_path):
     """Returns (passed, verdict)."""
     names = []
     meetings = {}
-    base = records(base_path, names, meetings)
-    eco = records(eco_path, [], meetings)
+    base = testbench.records(base_path, names, meetings)
+    eco = testbench.records(eco_path, [], meetings)
     cycles = 0
     for one, two in zip_longest(base, eco):
         if one is None or two is None:
@@ -83,8 +67,7 @@ def compare(base_path, eco_path):
         if one[1] == two[1]:
             continue
         cycle = one[0]
-        differing = [names[index] if index < len(names) else f"field{index}"
-                     for index, (a, b) in enumerate(zip(one[1], two[1])) if a != b]
+        differing = testbench.differing_ports(names, one[1], two[1])
         where = f"first differs in cycle {cycle} ({' '.join(differing)})"
         met = meetings.get(cycle - 1, {})
         threads = threads_of(names, one[1], two[1])
@@ -129,22 +112,11 @@ except (OSError, ValueError, KeyError, IndexError) as error:
     fail(f"cannot read the bench from {root / 'design.json'}: {error}")
 
 
-def macro_models(config):
-    """SRAM models of the sign-off configuration and of the files it includes."""
-    if not config.is_file():
-        return []
-    text = tomllib.loads(config.read_text())
-    models = [name for macro in text.get("macro", []) for name in macro.get("model", [])]
-    for name in text.get("include", []):
-        models += macro_models(root / name)
-    return models
-
-
 def patched(name, folder, patched_folder):
     return patched_folder / name[len(folder) + 1:] if name.startswith(folder + "/") else root / name
 
 
-models = macro_models(root / "signoff" / f"{design['top']}.toml")
+models = testbench.macro_models(root, root / "signoff" / f"{design['top']}.toml")
 bench_files = [patched(name, "tb", bench_dir) for name in bench["files"] + models]
 sources = {
     "base": [root / name for name in design["files"]] + bench_files,
@@ -156,35 +128,16 @@ missing = sorted({str(path) for files in sources.values() for path in files if n
 if missing:
     fail(f"missing sources: {' '.join(missing)}")
 
-# CLOCK GATE STAND-IN
-# Verilator cannot run the kit's latch primitive, so every clock gate cell that the RTL
-# names gets a behavioural model here, outside the repository.
-build.mkdir(parents=True, exist_ok=True)
-rtl_text = "".join(path.read_text() for revision in sources for path in sources[revision][:len(design["files"])])
-gates = sorted(set(re.findall(r"\b(ICG\w*_ASAP7_75t_\w+)\s", rtl_text)))
-gate_models = build / "clock_gates.v"
-gate_models.write_text("".join(
-    f"module {name} (output GCLK, input ENA, input SE, input CLK);\n"
-    "  reg enabled;\n"
-    "  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;\n"
-    "  assign GCLK = CLK & enabled;\n"
-    "endmodule\n" for name in gates))
-
 # BUILD
 # Both revisions build side by side, each with half of the threads.
+build.mkdir(parents=True, exist_ok=True)
+gate_models = build / "clock_gates.v"
+testbench.write_clock_gates([path for revision in sources for path in sources[revision][:len(design["files"])]],
+                            gate_models)
 jobs = {}
 for revision, files in sources.items():
-    # The bench's test thread compiles to one C++ file of about 17 MB, which took over twenty
-    # minutes at -O1 and takes about a minute at -O0, so that optimization stays off.
-    command = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--output-split-cfuncs", "1000", "--output-groups", "4", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O1",
-               "--top-module", bench["top"], "-Mdir", str(build / revision), "-j", str(max(1, args.threads // 2)),
-               f"-I{bench_dir}"]
-    command += [f"-I{root / folder}" for folder in design.get("inc", [])]
-    for name, value in {**design.get("defines", {}), **bench.get("defines", {})}.items():
-        command.append(f"+define+{name}={value}")
-    if bench.get("timescale"):
-        command += ["--timescale", bench["timescale"]]
+    command = testbench.verilator_command(args.verilator, design, bench, build / revision, max(1, args.threads // 2),
+                                          [bench_dir] + [root / folder for folder in design.get("inc", [])])
     log = open(build / f"build_{revision}.log", "w")
     jobs[revision] = (subprocess.Popen(command + [str(path) for path in files] + [str(gate_models)],
                                        stdout=log, stderr=subprocess.STDOUT), log)
@@ -204,9 +157,7 @@ failed = []
 identical = 0
 meeting_first = 0
 for entry in runs:
-    words = [word for word in entry.split() if not word.startswith("+revision=")]
-    name = ",".join(word.lstrip("+") for word in words)
-    stem = re.sub(r"[^\w=,.-]", "_", name)
+    words, name, stem = testbench.run_name(entry)
     outputs = {}
     processes = {}
     for revision in sources:
@@ -218,19 +169,11 @@ for entry in runs:
             cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     problems = []
     for revision, process in processes.items():
-        try:
-            text = process.communicate(timeout=args.timeout)[0]
-        except subprocess.TimeoutExpired:
-            process.kill()
-            text = process.communicate()[0] + f"timed out after {args.timeout} s\n"
-        # The bench writes no file: its trace lines come on standard output, marked @trace.
-        lines = text.splitlines(keepends=True)
-        traced = [line[len("@trace "):] for line in lines if line.startswith("@trace ")]
-        text = "".join(line for line in lines if not line.startswith("@trace "))
+        traced, text = testbench.finish_traced(process, args.timeout)
         if traced:
-            outputs[revision][0].write_text("".join(traced))
+            outputs[revision][0].write_text(traced)
         outputs[revision][1].write_text(text)
-        if "BENCH PASS" not in text or "BENCH FAIL" in text:
+        if not testbench.bench_passed(text):
             problems.append(f"the {revision} run failed its own checks, see {outputs[revision][1]}")
         for line in text.splitlines():
             if shown.match(line):

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import re
 import shutil
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
+
+import testbench
 
 parser = argparse.ArgumentParser(description="Compare the bench's TRACE digests with the recorded ones.")
 parser.add_argument("--root", default=".", help="project root that holds design.json")
@@ -28,7 +28,7 @@ def fail(message):
 
 
 def digest_of(names, folder=None):
-    return hashlib.sha256(b"".join(((folder or root) / name).read_bytes() for name in names)).hexdigest()[:16]
+    return testbench.digest_of((folder or root) / name for name in names)
 
 
 root = Path(args.root).resolve()
@@ -46,21 +46,10 @@ try:
 except (OSError, ValueError, KeyError, IndexError) as error:
     fail(f"cannot read the bench from {root / 'design.json'}: {error}")
 
-# MACRO MODELS
-# The configuration and the files that it includes, since the macros stand in a common file.
-def macro_models(config):
-    text = tomllib.loads(config.read_text())
-    found = [name for macro in text.get("macro", []) for name in macro.get("model", [])]
-    included = text.get("include", [])
-    for name in [included] if isinstance(included, str) else included:
-        found += macro_models(root / name)
-    return found
-
-
 config = root / "signoff" / f"{design['top']}.toml"
 if not config.is_file():
     fail(f"no sign-off configuration {config}")
-models = macro_models(config)
+models = testbench.macro_models(root, config)
 if not models:
     fail(f"no macro model in {config} or the files that it includes")
 # RTL OF A REVISION
@@ -69,51 +58,28 @@ build.mkdir(parents=True, exist_ok=True)
 rtl_root = root
 revision_name = None
 if args.rtl_revision:
-    found = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "--verify", f"{args.rtl_revision}^{{commit}}"],
-                           capture_output=True, text=True)
-    if found.returncode:
+    revision_name = testbench.short_revision(root, args.rtl_revision)
+    if revision_name is None:
         fail(f"no revision {args.rtl_revision} in {root}")
-    revision_name = found.stdout.strip()
+    files, lacking = testbench.revision_files(root, revision_name, design["files"])
+    if lacking:
+        fail(f"revision {revision_name} has no {lacking}")
     rtl_root = build / f"rtl_{revision_name}"
     shutil.rmtree(rtl_root, ignore_errors=True)
-    for name in design["files"]:
-        shown = subprocess.run(["git", "-C", str(root), "show", f"{revision_name}:{name}"], capture_output=True)
-        if shown.returncode:
-            fail(f"revision {revision_name} has no {name}")
-        (rtl_root / name).parent.mkdir(parents=True, exist_ok=True)
-        (rtl_root / name).write_bytes(shown.stdout)
+    testbench.write_files(rtl_root, files)
 
 missing = [name for name in bench["files"] + models if not (root / name).exists()]
 missing += [name for name in design["files"] if not (rtl_root / name).exists()]
 if missing:
     fail(f"missing sources: {' '.join(missing)}")
 
-# CLOCK GATE STAND-IN
-# Verilator cannot run the kit's latch primitive, so every clock gate cell that the RTL
-# names gets a behavioural model here, outside the repository.
-rtl_text = "".join((rtl_root / name).read_text() for name in design["files"])
-gates = sorted(set(re.findall(r"\b(ICG\w*_ASAP7_75t_\w+)\s", rtl_text)))
-gate_models = build / "clock_gates.v"
-gate_models.write_text("".join(
-    f"module {name} (output GCLK, input ENA, input SE, input CLK);\n"
-    "  reg enabled;\n"
-    "  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE;\n"
-    "  assign GCLK = CLK & enabled;\n"
-    "endmodule\n" for name in gates))
-
 # BUILD
+gate_models = build / "clock_gates.v"
+testbench.write_clock_gates([rtl_root / name for name in design["files"]], gate_models)
 sources = [str(rtl_root / name) for name in design["files"]]
 sources += [str(root / name) for name in models + bench["files"]] + [str(gate_models)]
-# The bench's test thread compiles to one C++ file of about 17 MB, which took over twenty
-# minutes at -O1 and takes about a minute at -O0, so that optimization stays off.
-command = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--output-split-cfuncs", "1000", "--output-groups", "4", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O1",
-           "--top-module", bench["top"], "-Mdir", str(build / "obj"), "-j", str(args.threads)]
-command += [f"-I{root / folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
-for name, value in {**design.get("defines", {}), **bench.get("defines", {})}.items():
-    command.append(f"+define+{name}={value}")
-if bench.get("timescale"):
-    command += ["--timescale", bench["timescale"]]
+command = testbench.verilator_command(args.verilator, design, bench, build / "obj", args.threads,
+                                      [root / folder for folder in design.get("inc", []) + bench.get("inc", [])])
 log = build / "build.log"
 with open(log, "w") as output:
     if subprocess.run(command + sources, stdout=output, stderr=subprocess.STDOUT).returncode:
@@ -130,8 +96,8 @@ sources_now = {"rtl": digest_of(design["files"], rtl_root), "bench": digest_of(b
 digests = {}
 passed = {}
 for entry in plusargs:
-    name = ",".join(word.lstrip("+") for word in entry.split())
-    run_log = build / (re.sub(r"[^\w=,.-]", "_", name) + ".log")
+    _, name, stem = testbench.run_name(entry)
+    run_log = build / f"{stem}.log"
     try:
         result = subprocess.run([str(binary), *entry.split(), f"+period_ns={period}"], cwd=root,
                                 capture_output=True, text=True, timeout=args.timeout)
@@ -141,7 +107,7 @@ for entry in plusargs:
     run_log.write_text(text)
     traces = re.findall(r"^TRACE ([0-9a-fA-F]+)\s*$", text, re.MULTILINE)
     digests[name] = traces[-1].lower() if traces else None
-    passed[name] = "BENCH PASS" in text and "BENCH FAIL" not in text
+    passed[name] = testbench.bench_passed(text)
 
 # RECORD
 if args.record:
