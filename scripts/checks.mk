@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 -include tools/checks.mk
 include scripts/scan_shift.mk
+include scripts/release_checks.mk
 
 PYTHON ?= python3
 VERILATOR ?= verilator
@@ -12,7 +13,7 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFOR
 
 .PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes
 
-checks: trace-match four-state slvt-share utilization clock-check hold-count
+checks: trace-match freeze-compare four-state slvt-share utilization clock-check hold-count
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 
 # TRACE MATCH
