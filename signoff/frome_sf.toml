@@ -59,6 +59,12 @@ says = "FAIL pin_sides"
 needs = ["build/frome_sf/6_final.def"]
 
 [[fault]]
+name = "rtl_off_the_freeze"
+build = "python3 tests/faults/damage.py idle-recall-address"
+command = "make freeze-compare THREADS=3"
+says = "runs differ from the RTL of fd587a4"
+
+[[fault]]
 name = "cut_scan_chain"
 build = "python3 tests/faults/damage.py scan-chain"
 command = "make scan-shift THREADS=3"

@@ -262,7 +262,7 @@ def eco_output(arguments):
     print(f"damage: {found.group(1)} {found.group(3)} on tx_committed[0] swapped for an inverter")
 
 
-def eco_rtl(arguments, file, line, replacement):
+def replace_line(arguments, file, line, replacement):
     path = Path(arguments.rtl) / file
     text = read(path)
     if text.count(line) != 1:
@@ -272,13 +272,19 @@ def eco_rtl(arguments, file, line, replacement):
 
 
 def eco_commit_order(arguments):
-    eco_rtl(arguments, "sf_conflict.sv", "  assign commit_first = commit_now & ~snoop_first;\n",
-            "  assign commit_first = commit_now;\n")
+    replace_line(arguments, "sf_conflict.sv", "  assign commit_first = commit_now & ~snoop_first;\n",
+                 "  assign commit_first = commit_now;\n")
 
 
 def eco_recall_address(arguments):
-    eco_rtl(arguments, "sf_response.sv", "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]};\n",
-            "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]} ^ {84{~snp_rsp_valid}};\n")
+    replace_line(arguments, "sf_response.sv", "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]};\n",
+                 "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]} ^ {84{~snp_rsp_valid}};\n")
+
+
+# RTL FREEZE
+def idle_recall_address(arguments):
+    replace_line(arguments, "sf_response.sv", "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]};\n",
+                 "  assign snp_rsp_recall_addr = {payload[1][45:4], payload[0][45:4]} ^ {84{~|snp_rsp_recall_valid}};\n")
 
 
 # FAULTS
@@ -347,6 +353,11 @@ entry.set_defaults(run=eco_commit_order)
 entry = faults.add_parser("eco-recall-address", help="the recall address inverted while no response is valid")
 entry.add_argument("--rtl", default=ECO / "rtl")
 entry.set_defaults(run=eco_recall_address)
+
+entry = faults.add_parser("idle-recall-address",
+                          help="the recall address inverted while no recall lane is valid, which the bench does not check")
+entry.add_argument("--rtl", default="rtl")
+entry.set_defaults(run=idle_recall_address)
 
 arguments = parser.parse_args()
 arguments.run(arguments)
