@@ -13,7 +13,7 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFOR
 
 .PHONY: checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes
 
-checks: trace-match freeze-compare four-state slvt-share utilization clock-check hold-count
+checks: trace-match freeze-compare four-state slvt-share utilization clock-check hold-count floorplan-reference
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 
 # TRACE MATCH
@@ -75,7 +75,7 @@ hold-classes:
 # The same checks on the ECO layout, with the port-trace comparison against the base in place
 # of the recorded digests, the proof against the patched RTL and the instance count.
 ECO_DIR ?= build/eco
-ECO_CHECK_STEPS = eco-layout-checks eco-floorplan eco-equiv-final eco-bench eco-trace-compare eco-count
+ECO_CHECK_STEPS = eco-layout-checks eco-floorplan eco-floorplan-reference eco-equiv-final eco-bench eco-trace-compare eco-count
 
 .PHONY: eco-checks eco-layout-checks eco-floorplan eco-equiv-final eco-count
 eco-checks:

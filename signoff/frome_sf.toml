@@ -59,6 +59,13 @@ says = "FAIL pin_sides"
 needs = ["build/frome_sf/6_final.def"]
 
 [[fault]]
+name = "pin_off_the_reference"
+build = "python3 tests/faults/damage.py floorplan-pin"
+command = "make floorplan-reference THREADS=3"
+says = "floorplan-reference: FAIL pin snp_req_valid port 0 moved"
+needs = ["build/frome_sf/6_final.def"]
+
+[[fault]]
 name = "rtl_off_the_freeze"
 build = "python3 tests/faults/damage.py idle-recall-address"
 command = "make freeze-compare THREADS=3"
