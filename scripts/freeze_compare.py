@@ -61,7 +61,13 @@ if missing:
 revision = testbench.short_revision(root, args.revision)
 if revision is None:
     fail(f"no revision {args.revision} in {root}")
-freeze_files, lacking = testbench.revision_files(root, revision, design["files"])
+# The freeze's own file list is taken, so that a later revision may split or add RTL files.
+try:
+    listed, _ = testbench.revision_files(root, revision, ["design.json"])
+    freeze_names = json.loads(listed["design.json"])["files"]
+except (TypeError, ValueError, KeyError):
+    fail(f"no file list in design.json of revision {revision}")
+freeze_files, lacking = testbench.revision_files(root, revision, freeze_names)
 if lacking:
     fail(f"revision {revision} has no {lacking}")
 
@@ -88,7 +94,7 @@ if not cached:
         shutil.rmtree(stale)
     testbench.write_files(freeze_dir / "rtl", freeze_files)
 work_dir.mkdir(exist_ok=True)
-rtl = {"freeze": [freeze_dir / "rtl" / name for name in design["files"]],
+rtl = {"freeze": [freeze_dir / "rtl" / name for name in freeze_names],
        "work": [root / name for name in design["files"]]}
 
 # BUILD
