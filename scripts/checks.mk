@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 -include tools/checks.mk
 include scripts/scan_shift.mk
+include scripts/release_checks.mk
 
 PYTHON ?= python3
 VERILATOR ?= verilator
@@ -12,7 +13,7 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFOR
 
 .PHONY: checks grade-checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes
 
-checks: trace-match four-state slvt-share utilization clock-check hold-count
+checks: trace-match freeze-compare four-state slvt-share utilization clock-check hold-count floorplan-reference
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 
 # Those of the checks above that read the grade's constraints or design file
@@ -81,7 +82,8 @@ hold-classes: constraints/func_$(GRADE).sdc
 # The same checks on the ECO layout, with the port-trace comparison against the base in place
 # of the recorded digests, the proof against the patched RTL and the instance count.
 ECO_DIR ?= build/eco
-ECO_CHECK_STEPS = eco-layout-checks eco-clock-check eco-floorplan eco-equiv-final eco-bench eco-trace-compare eco-count
+ECO_CHECK_STEPS = eco-layout-checks eco-clock-check eco-floorplan eco-floorplan-reference eco-equiv-final eco-bench \
+	eco-trace-compare eco-count
 ECO_GRADE_CHECK_STEPS = eco-clock-check eco-bench eco-trace-compare
 
 .PHONY: eco-checks eco-grade-checks eco-layout-checks eco-clock-check eco-floorplan eco-equiv-final eco-count
