@@ -96,7 +96,10 @@ SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 SIGNOFF_BASE = $(TOP)_900 $(TOP)
 SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
-SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
+# The base's own checks run beside the ECO's sign-off runs, which leave room for them.
+SIGNOFF_STEPS = signoff-base eco-runs-and-base-checks checks-eco
+# Flags for every sign-off run, such as --release for the release bars.
+SIGNOFF_FLAGS ?=
 # A whole run takes up to 20 GB, so two fit in memory at once, each with half of the cores.
 # The layout keeps THREADS, at which it repeats exactly.
 SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
@@ -119,12 +122,16 @@ signoff:
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
+.PHONY: eco-runs-and-base-checks
+eco-runs-and-base-checks: eco-sources
+	$(MAKE) --no-print-directory -j3 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO)) checks-base
+
 signoff-eco: eco-sources
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO))
 
 $(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* 2>&1 | tee $(SIGNOFF_OUT)/$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* 2>&1 | tee $(SIGNOFF_OUT)/$*.log
 	@tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* is not SIGNOFF PASS"; exit 1; }
 
 # Every own check at 900 MHz, then those that read the 800 MHz grade's files.

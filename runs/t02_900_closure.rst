@@ -1,0 +1,211 @@
+Closing the base and the ECO at 900 MHz
+=======================================
+
+Starting from :doc:`t01_900_placement`, each run put in the fixes that the last one's worst paths asked for, cheapest first.
+All layouts ran at 8 threads with the 900 MHz functional SDC.
+Routed slack is the flow's own at SS on extracted wires, with ``scan_en`` free, and the window is the late ``clk`` arrival at SS over every register and SRAM clock pin, which must lie in 270 to 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - change
+     - placed WNS (ps)
+     - routed WNS (ps)
+     - ``clk`` window (ps)
+     - SLVT
+     - ECO on it
+   * - p00
+     - release 1.2
+     - none (:doc:`t01_900_placement`)
+     - -52.0
+     - not run
+     - not run
+     - 0
+     - not run
+   * - p01
+     - release 1.2
+     - SLVT swap in setup repair, LVT slew aim for the tree
+     - +25.2
+     - +4.2
+     - 282.2 to 335.6
+     - 8.0%
+     - -25.7 (e01); +4.4 with far loads buffered and the patch repaired (e02)
+   * - p02
+     - synthesized at 1.111 ns
+     - as p01
+     - +25.1
+     - +16.6
+     - 291.9 to 347.5
+     - 2.9%
+     - patch not found (e03)
+   * - p03
+     - release 1.2
+     - 25 ps setup margin in every repair
+     - +23.4
+     - +3.9
+     - 291.8 to 348.2
+     - 8.9%
+     - not run
+   * - p03c
+     - release 1.2
+     - root delay sized to the window; useful skew on the order FIFO
+     - +23.4
+     - -14.2 without skew, +22.1 and +12.2 with it
+     - 272.7 to 365.6 and 272.7 to 350.9 with skew
+     - 8.9%
+     - not run
+   * - p05
+     - RTL change, synthesized at 1.25 ns
+     - as p03c
+     - +56.9
+     - +2.8
+     - 269.3 to 341.3
+     - not counted
+     - patch proof failed at 2 ends
+   * - p06
+     - RTL change, synthesized at 1.111 ns
+     - as p03c
+     - +50.4
+     - +23.8
+     - 264.3 to 344.2
+     - not counted
+     - +23.6
+   * - p07 (r05)
+     - RTL change, synthesized at 1.111 ns
+     - no useful skew, window aim 331 ps
+     - +50.4
+     - +20.2
+     - 278.3 to 337.5
+     - 8.2%
+     - +20.1 (e07, 143 cells); +19.9 (e08 = e04, 107 cells)
+
+SLVT
+----
+
+Setup repair now reads SLVT in every stage and may swap combinational cells to it, and flops, clock gates and latches stay LVT.
+On release 1.2's netlist that alone took placement from -52.0 to +25.2 ps with 8.1% of the cells in SLVT.
+With SLVT read, the tree builder filled its leaves up to 52 sinks (430 leaves in place of 560) and the insertion grew by 35 ps, out of the window, so the leaves are now held to 20 sinks each.
+
+The base's worst routed paths stayed on the mesh stop inputs (``snp_req_valid`` into ``u_frontend.order``), at +3.9 to +4.2 ps, whatever the margin that repair aimed at (p03).
+The placement-to-route loss on them was about 20 ps, inside the 10 to 39 ps that release 1.2 showed.
+
+Synthesis at 1.111 ns
+---------------------
+
+Synthesized to the 900 MHz SDC, the netlist placed no better but routed 12 ps better (p02), with a third of the SLVT.
+Its conflict logic was factored otherwise, and the ECO's patch script found no net with the snoop handshake's complement, then no gate that reads ``active & ~commit_now`` on the way to ``queue_snoop_aborted``.
+The script now adds an inverter where the base holds the handshake in true polarity alone.
+With the RTL change below the 1.111 ns netlist took the patch, and the 1.25 ns one did not (its proof failed at two ends of thread 5), so synthesis reads the 900 MHz SDC.
+
+Useful skew
+-----------
+
+A delay buffer on each clock leaf of the order FIFO made it capture later than the mean arrival that the port budget counts from.
+It gave the mesh stop paths 26 to 36 ps (p03c), but the FIFO sits near the mean already, so its registers became the latest sinks: the window spread to 78 and 93 ps and passed 350 ps.
+We took it out again.
+
+RTL
+---
+
+The order FIFO's next state and count are now worked out for both values of the snoop handshake, which selects between them at the end (``rtl/sf_frontend.sv``).
+The handshake meets one mux level in place of 13 gates.
+Placed slack rose to +50.4 ps, and the mesh stop inputs' worst routed end to +17.0 ps, now on other ends of the class.
+The change is the same function in every cycle: the trace match on the locked digests at 1.25 ns passed on all 11 runs.
+
+Clock window
+------------
+
+The tree's insertion moved by up to 35 ps from one placement to the next.
+The root delay chain beside the pin now has one or two stages, sized from BUFx2 to BUFx8, picked so that the estimated window centre lands at 331 ps.
+The routed tree came out 17 to 26 ps earlier than that estimate in six layouts, so the aim of 327 ps (p07, first try) left the early end at 266.6 ps, and 331 ps put the window at 278.3 to 337.5 ps.
+
+ECO
+---
+
+On the first 900 MHz base the patch hung eight gates on a repair inverter 71 um away (-19.5 ps on a snoop queue clock gate's enable) and left ``thread_epoch`` at -2.9 ps behind an xp5 gate.
+The ECO stage now buffers a base net beside its driver when the patch loads it from more than 35 um away, and runs setup repair on the patch's own cells and nets with every base cell and net held.
+At a 20 um threshold it added 143 cells (e07), and at 35 um 107 (e08), with the same slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - conflict loop end, setup at SS
+     - base r05
+     - ECO placed
+     - ECO repaired
+     - ECO routed (e04)
+   * - ``thread_epoch``
+     - +170.0
+     - -37.5
+     - +29.2
+     - +47.2
+   * - ``tx_committed``
+     - +415.0
+     - +20.8
+     - +51.7
+     - +74.7
+   * - ``snoop_first``
+     - (new)
+     - not timed
+     - not timed
+     - +21.5
+
+Final classes
+-------------
+
+Setup at SS on the routed and extracted layouts, functional mode, by the flow's timer (``scripts/timing_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r05 placed
+     - r05 routed
+     - e04 routed
+   * - SRAM read through the partition hash
+     - +75.9
+     - +66.3
+     - +66.3
+   * - mesh stop inputs
+     - +50.4
+     - +17.0
+     - +17.9
+   * - core inputs
+     - +239.9
+     - +78.3
+     - +50.8
+   * - abort and commit outputs
+     - +332.4
+     - +264.4
+     - +245.9
+   * - mesh stop and update-ready outputs
+     - +128.2
+     - +77.4
+     - +74.4
+   * - conflict stage
+     - +204.4
+     - +167.3
+     - +138.8
+   * - conflict loop
+     - +218.0
+     - +170.0
+     - +47.2
+   * - ring crossings
+     - +577.4
+     - +566.3
+     - +566.3
+   * - tag banks
+     - +69.9
+     - +98.2
+     - +98.2
+
+Placement
+---------
+
+We placed no region or fence.
+A density map of r05 by 25 um tile (``scripts/density_map.py``) shows the logic band at 31 to 64% from x = 25 to 175 um and the southeast below SRAMs 6 and 7 (x over 175 um, y under 50 um) at 0 to 31%.
+Each bank's logic sits in its SRAM's channel (bank centres at x = 36.6, 50.9, 86.1, 99.9, 141.1, 150.4, 191.5 and 203.0 um), and the order FIFO at (130.4, 17.5) um, beside the frontend's centre rather than near the west pins.
+The southeast holds no pins and none of the frontend, conflict or signature logic, which the placer packs around the centre.
+Once the RTL change took the mesh stop paths off the limit, no class was bound by wire, so we left the southeast empty rather than pull logic there.
