@@ -147,36 +147,33 @@ puts [format "ECO region: %.3f x %.3f um at %.3f %.3f, %.0f um2 free at %d%% fil
     $eco_max_density $mean_cell]
 
 # PINS
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-    return $names
+# Every signal pin keeps the name, layer, shape and position that release 1.2 gave it, as
+# drawn from that release's final DEF, so that the cluster's top takes either speed grade.
+# Clock and resets stand in the die margin east of SRAM 7, the mesh stop's pins on the west edge
+# below SRAM 0, the cores' on the south edge, the ring's on the north edge over channel 1 and the
+# scan ports on the east edge below SRAM 7.
+set channel [open $pin_reference]
+set placed 0
+while {[gets $channel line] >= 0} {
+    if {![regexp {^pin (\S+) \S+ port 0 at (-?\d+) (-?\d+) N layer (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} \
+            $line -> name x y layer x0 y0 x1 y1]} continue
+    if {$name in {VDD VSS}} continue
+    # The shapes go in as drawn, since some are an odd number of database units wide.
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: no port $name for $pin_reference" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+        [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr placed
 }
-
-# Clock and resets stand in the die margin east of SRAM 7, so they reach the band without
-# crossing the SRAM.
-set corner_x [expr {($core_urx + $die_urx) / 2.0}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $corner_x $die_ury] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $clock_pin_layer -location [list [expr {$corner_x - 0.384}] $die_ury] \
-    -force_to_die_boundary
-place_pin -pin_name ring_rst_n -layer $clock_pin_layer -location [list [expr {$corner_x + 0.384}] $die_ury] \
-    -force_to_die_boundary
-
-set mesh_ports [port_names snp_*]
-set core_ports [concat [port_names upd*] [port_names tx_*]]
-set ring_ports [lsearch -all -inline -not -exact [port_names ring_*] ring_rst_n]
-set scan_ports [port_names scan_*]
-set channel1_west [expr {$core_llx + $pair_pitch + $sram_width + $macro_halo}]
-set channel1_east [expr {$core_llx + $pair_pitch + $east_offset - $macro_halo}]
-set_io_pin_constraint -pin_names $mesh_ports -region [format "left:%.3f-%.3f" $core_lly $band_top]
-set_io_pin_constraint -pin_names $core_ports -region [format "bottom:%.3f-%.3f" $core_llx $core_urx]
-set_io_pin_constraint -pin_names $ring_ports -region [format "top:%.3f-%.3f" $channel1_west $channel1_east]
-set_io_pin_constraint -pin_names $scan_ports -region [format "right:%.3f-%.3f" $core_lly $band_top]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.16
-puts [format "Pins: %d mesh west, %d core south, %d ring north over channel 1, %d scan east" \
-    [llength $mesh_ports] [llength $core_ports] [llength $ring_ports] [llength $scan_ports]]
+close $channel
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^VDD$|^VSS$}]]
+if {$placed != $signal_ports} {
+    error "pins: $placed placed from $pin_reference, against $signal_ports signal ports"
+}
+puts "Pins: $placed placed as in $pin_reference"
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

@@ -19,7 +19,7 @@ $(LAYOUT_HASH)/$(1).sha: $(2) FORCE_LAYOUT
 endef
 
 layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) \
-	floorplan.tcl:flow/floorplan.tcl scan_swap.tcl:flow/scan_swap.tcl taps.tcl:flow/taps.tcl \
+	floorplan.tcl:flow/floorplan.tcl pin_reference:tests/floorplan/release_1_2.txt scan_swap.tcl:flow/scan_swap.tcl taps.tcl:flow/taps.tcl \
 	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl detail_place.tcl:flow/detail_place.tcl
 $(foreach entry,$(layout_files),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
@@ -62,7 +62,7 @@ endef
 
 # STAGES
 $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(layout_common) \
-		$(call stamp,settings_floorplan floorplan.tcl scan_swap.tcl)
+		$(call stamp,settings_floorplan floorplan.tcl pin_reference scan_swap.tcl)
 	$(call run_stage,floorplan,2_floorplan)
 
 $(LAYOUT_DIR)/3_taps.odb: $(LAYOUT_DIR)/2_floorplan.odb $(layout_common) $(call stamp,settings_taps taps.tcl)

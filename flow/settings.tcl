@@ -63,7 +63,7 @@ set macro_grid 2.16                 ;# SRAM y step that keeps rows and M4 pins o
 set sram_spacing 0.072              ;# wide-metal M4 spacing, kept between back-to-back SRAMs
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
-set clock_pin_layer M5
+set pin_reference tests/floorplan/release_1_2.txt
 set eco_instances 200
 set eco_max_density 20              ;# percent of the ECO region that placement may fill
 
@@ -308,7 +308,7 @@ proc report_corner_slack {} {
 # on timing unless bounded, and the bound sits below the 80 ps target to leave room for routing.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_max_skew 60                 ;# ps
+set cts_max_skew 52                 ;# ps
 # With SLVT read, the tree builder filled its leaves up to 52 sinks (430 leaves in place of 560,
 # and 35 ps more insertion), so the leaves' fanout is bounded as it was with LVT alone.
 set cts_cluster_size 20

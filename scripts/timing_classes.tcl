@@ -3,9 +3,9 @@
 #
 #   TIMING_CLASSES_DB     the database (a placement, clock tree or routed stage)
 #   TIMING_CLASSES_SDC    the constraints (the grade's functional SDC)
-#   TIMING_CLASSES_WIRES  placement (estimated from placement, clocks ideal, the default),
-#                         global_route (estimated from the route guides, clocks propagated) or a
-#                         SPEF file (clocks propagated)
+#   TIMING_CLASSES_WIRES  placement (estimated from placement, clocks ideal, the default), tree
+#                         (estimated from placement, clocks propagated), global_route (estimated
+#                         from the route guides, clocks propagated) or a SPEF file (clocks propagated)
 #   TIMING_CLASSES_OUT    optional: a TSV of every endpoint with its worst slack
 #
 # A class is decided by the worst path's start and end, in the order below; the first match wins.
@@ -25,7 +25,9 @@ if {$wires eq "placement"} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set_layer_parasitics
-    if {$wires eq "global_route"} {
+    if {$wires eq "tree"} {
+        estimate_parasitics -placement
+    } elseif {$wires eq "global_route"} {
         estimate_parasitics -global_routing
     } else {
         read_spef $wires
