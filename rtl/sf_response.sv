@@ -183,7 +183,6 @@ module sf_response (
       count_next = option_count[TAKE];
       kind_next = option_kind[TAKE];
       payload_next = option_payload[TAKE];
-      load = option_load[TAKE];
       lane0_next = option_lane0[TAKE];
       lane1_next = option_lane1[TAKE];
       snoop_next = option_snoop[TAKE];
@@ -193,7 +192,6 @@ module sf_response (
       count_next = option_count[HOLD];
       kind_next = option_kind[HOLD];
       payload_next = option_payload[HOLD];
-      load = option_load[HOLD];
       lane0_next = option_lane0[HOLD];
       lane1_next = option_lane1[HOLD];
       snoop_next = option_snoop[HOLD];
@@ -201,6 +199,12 @@ module sf_response (
       free_next = option_free[HOLD];
     end
   end
+
+  // An entry's clock runs when either option loads it, so that its gate does not wait for
+  // snp_rsp_ready. An entry that the chosen option does not load then lies past the new count,
+  // where nothing reads it, except entries 0 and 1, which drive the recall lanes in every cycle
+  // and so keep their value.
+  assign load = option_load[TAKE] | option_load[HOLD];
 
   // REGISTERS
   logic [DEPTH-1:0] entry_gclk;
@@ -216,10 +220,13 @@ module sf_response (
 
     logic snoop;
     logic [PAYLOAD_W-1:0] bits;
+    logic keep;
+
+    assign keep = (j < 2) && !(snp_rsp_ready ? option_load[TAKE][j] : option_load[HOLD][j]);
 
     always_ff @(posedge entry_gclk[j]) begin
-      snoop <= kind_next[j];
-      bits <= payload_next[j];
+      snoop <= keep ? snoop : kind_next[j];
+      bits <= keep ? bits : payload_next[j];
     end
 
     assign kind[j] = snoop;

@@ -72,14 +72,38 @@ Routed slack is the flow's own at SS on extracted wires, with ``scan_en`` free, 
      - 264.3 to 344.2
      - not counted
      - +23.6
-   * - p07 (r05)
+   * - p07
      - RTL change, synthesized at 1.111 ns
      - no useful skew, window aim 331 ps
      - +50.4
      - +20.2
      - 278.3 to 337.5
      - 8.2%
-     - +20.1 (e07, 143 cells); +19.9 (e08 = e04, 107 cells)
+     - +20.1 (e07, 143 cells); +19.9 (e08, 107 cells)
+   * - p08
+     - as p07
+     - every signal pin where release 1.2 has it
+     - +42.0
+     - -15.7
+     - 272.1 to 336.4
+     - not counted
+     - not run
+   * - p09
+     - second RTL change (response queue), synthesized at 1.111 ns
+     - tree skew bound 60 ps, then 45 ps
+     - +83.4
+     - +15.9, then +46.9
+     - 281.1 to 351.5, then 291.3 to 337.2
+     - 3.1%
+     - +26.3 (e09), but 1,444 hold cells at 45 ps
+   * - p09s52 (r05)
+     - as p09
+     - tree skew bound 52 ps
+     - +83.4
+     - +43.4
+     - 285.2 to 344.8
+     - see s15
+     - +32.0 (e10 = e04, 92 cells)
 
 SLVT
 ----
@@ -113,6 +137,20 @@ The order FIFO's next state and count are now worked out for both values of the 
 The handshake meets one mux level in place of 13 gates.
 Placed slack rose to +50.4 ps, and the mesh stop inputs' worst routed end to +17.0 ps, now on other ends of the class.
 The change is the same function in every cycle: the trace match on the locked digests at 1.25 ns passed on all 11 runs.
+
+Pins and the response queue
+---------------------------
+
+The floorplan let the pin placer choose each pin's position within its edge's span, and it chose new ones for the new netlist, which the floorplan reference check failed.
+With every signal pin put back where release 1.2 has it (p08), the base lost 36 ps, all of it on ``snp_rsp_ready`` into the response queue's entry clock gates and ``free_places``.
+The response queue sits at x = 157 um, about 150 um from its pins on the west edge, and its entry clock gates are clocked about 100 ps ahead of the mean arrival that the port budget counts from.
+Each entry's clock gate enable now takes the OR of the two next states' loads (a beat leaving or not), and ``snp_rsp_ready`` only selects the data (``rtl/sf_response.sv``).
+An entry that the chosen state does not load then lies past the new count, where nothing reads it, except entries 0 and 1, which drive the recall lanes in every cycle and so keep their value.
+Placed slack rose to +83.4 ps.
+
+The tree builder then used its whole skew bound of 60 ps (70 ps routed) and the window ended at 351.5 ps.
+At 45 ps the window was 291.3 to 337.2 ps, but the SRAM write-data pins took a hold cell each (943 of them, 1,444 in all, against the goal of 1,200).
+At 52 ps the window is 285.2 to 344.8 ps with 855 hold cells.
 
 Clock window
 ------------
