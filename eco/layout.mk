@@ -24,7 +24,7 @@ eco_files = base_odb:$(ECO_BASE_DIR)/6_final.odb base_netlist:$(ECO_BASE_DIR)/6_
 	base_spef:$(ECO_BASE_DIR)/6_final.spef base_chains:$(ECO_BASE_DIR)/5_2_scan_chains.txt \
 	netlist:$(ECO_NETLIST) patch:$(ECO_DIR)/patch.txt eco_patch.py:scripts/eco_patch.py \
 	eco_rewire.py:scripts/eco_rewire.py \
-	eco.tcl:flow/eco.tcl settings.tcl:flow/settings.tcl merge_gds.py:scripts/merge_gds.py
+	eco.tcl:flow/eco.tcl settings.tcl:flow/settings.tcl layout_options:tools/layout_options.tcl merge_gds.py:scripts/merge_gds.py
 $(foreach entry,$(eco_files),$(eval $(call eco_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
 eco_stamps = $(patsubst %,$(ECO_HASH)/%.sha,$(1))
@@ -56,7 +56,7 @@ eco-patch-check:
 
 # LAYOUT
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: \
-		$(call eco_stamps,patch base_odb base_spef base_chains eco.tcl settings.tcl)
+		$(call eco_stamps,patch base_odb base_spef base_chains eco.tcl settings.tcl layout_options)
 	@echo "eco: layout"
 	@start=$$(date +%s); \
 	if ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch.txt \

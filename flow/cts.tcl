@@ -95,7 +95,7 @@ foreach quarter $quarters {
 detailed_placement
 
 # TREE
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tree_skew_options $cts_max_skew] \
     -sink_clustering_size $cts_cluster_size
 
 proc centre {inst} {

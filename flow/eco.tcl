@@ -441,7 +441,7 @@ proc count_markers {report} {
 }
 set drc_report $eco_dir/6_final_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $drc_report {*}[route_time_options $route_time_limit] -verbose 1
 puts "Router violations: [count_markers $drc_report]"
 
 # HOLD ON EXTRACTED WIRES
@@ -486,7 +486,7 @@ if {[worst_slack -min] < $hold_margin} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
+    detailed_route -output_drc $drc_report {*}[route_time_options $route_time_limit] -verbose 1
     puts "Hold buffers: [llength $hold_buffers], router violations: [count_markers $drc_report]"
 
     extract_wires $eco_dir/6_final.spef

@@ -45,7 +45,7 @@ report_clock_spread
 report_corner_slack
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/5_3_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $build_dir/5_3_route_drc.rpt {*}[route_time_options $route_time_limit] -verbose 1
 puts "Router violations: [count_markers $build_dir/5_3_route_drc.rpt]"
 
 # HOLD ON EXTRACTED WIRES
@@ -62,7 +62,7 @@ if {[worst_slack -min] < $hold_margin} {
     detailed_placement
     global_route -end_incremental
     check_placement -verbose
-    detailed_route -output_drc $build_dir/5_3_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    detailed_route -output_drc $build_dir/5_3_route_drc.rpt {*}[route_time_options $route_time_limit] -verbose 1
 
     extract_wires $build_dir/5_3_route.spef
     puts "After the hold round, extracted:"

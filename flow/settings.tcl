@@ -90,6 +90,9 @@ set place_density 0.60
 set report_path_count 5
 
 # SHARED STEPS
+# Options of the place-and-route tool beyond OpenROAD's own commands
+source tools/layout_options.tcl
+
 set setup_margin 25                 ;# ps of setup slack that repair aims to keep, in every stage
 
 proc read_libraries {netlist_file} {
@@ -343,7 +346,7 @@ proc repair_hold {step} {
     global hold_cells hold_margin
     set before [hold_cell_count]
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
     set_dont_use $hold_cells
     report_hold_cells "$step, hold repair" $before
 }
