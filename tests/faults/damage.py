@@ -325,7 +325,7 @@ entry = faults.add_parser("clock-skew", help="the wire resistance of one clock l
 entry.add_argument("--spef", default=BASE / "6_final.spef")
 entry.add_argument("--netlist", default=BASE / "6_final.v")
 entry.add_argument("--register", default="g_bank[0].u_bank.slot_tag[20]$_DFF_P_", help="a latest sink of clk")
-entry.add_argument("--factor", type=float, default=20.0)
+entry.add_argument("--factor", type=float, default=200.0)
 entry.set_defaults(run=clock_skew)
 
 entry = faults.add_parser("scan-chain", help="chain 0 cut at its middle flop")
