@@ -2,7 +2,7 @@ Frome-SF design review
 ======================
 
 Each row is a fault that a review of the plan showed with a concrete case, with its fix and the run that covers it.
-Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, rows M from counterexamples and failing checks of the protocol models, and rows E from the review of the ECO revision by a reader who had no part in it.
+Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, rows M from counterexamples and failing checks of the protocol models, rows E from the review of the ECO revision by a reader who had no part in it, and rows G from the review of the 900 MHz speed grade.
 Bench runs are named by their plusargs, and "planned" marks a test or check that is not written yet.
 
 .. list-table::
@@ -187,5 +187,33 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - None in the RTL, since nothing is processed between the EVICT and the commit, so no conflict is missed.
        The interface now says that a commit waits only for updates with its own thread's number, so the L1 sends such an EVICT as an update of that thread.
      - ``+test=race``: EVICT L at ``s - 3`` with the thread's own number (abort in ``s + 2``) and with the other thread's (commit in ``s + 2``), on all eight threads
+   * - G1
+     - A 900 MHz grade whose port budgets scale with the period (the mesh stop's 680 ps of 1,250 becoming 604 ps) hands the cluster's top new budgets for unchanged wires and neighbours, and the top has to be timed again.
+     - high
+     - Every port budget stays in ps at both grades, and only the core period and the crossing bounds follow the grade.
+       The four SDCs are written from one description of clocks and budgets (``constraints/grades.toml``), not copied by hand.
+     - sign-off's ``sdc`` check of ``frome_sf_900`` against the 900 MHz limits (s15); ``make sdc-check``
+   * - G2
+     - A base frozen with release 1.2's conflict loop passes at 900 MHz, and the ECO patched onto it then misses: ``thread_epoch`` at -2.9 ps and a snoop queue clock gate at -19.5 ps (e01, :doc:`../runs/t02_900_closure`).
+     - high
+     - The ECO is built and timed on every candidate base before the base is frozen.
+       The ECO stage buffers a base net beside its driver where the patch loads it from afar, and repairs setup on the patch's own cells and nets alone.
+     - e04 (``thread_epoch`` +32.0 ps, 92 cells of 200); sign-off of ``frome_sf_900_eco`` (s15)
+   * - G3
+     - At 1.111 ns the bench folds the ring clock's edges in another order, so the locked trace digests differ there even for the frozen RTL, and an RTL change for speed cannot be judged against them at the new period.
+     - medium
+     - The trace match runs at 1.25 ns against the locked digests, and at 1.111 ns the work tree's RTL and that of ``fd587a4`` run in the same bench with their port traces compared in every run.
+       Each comparison has a sign-off fault.
+     - ``make trace-match``, ``make freeze-compare``; faults ``trace_digest`` and ``rtl_off_the_freeze``
+   * - G4
+     - A layout built and repaired to the 900 MHz constraints is not signed off at 800 MHz by that alone: the 800 MHz configuration runs its bench at 1.25 ns, bounds the crossings to 1.25 ns and holds the same hold limits on the same tree.
+     - medium
+     - Each revision's one layout is signed off under both configurations, and the own checks that read a grade's files run at each grade.
+     - sign-off of ``frome_sf`` and ``frome_sf_eco`` on the 900 MHz layouts (s15); ``make signoff``
+   * - G5
+     - SLVT on a scan flop launches about 3.4 ps earlier at FF, and the worst hold slack at sign-off was +8.1 ps on a signature shift step, so an SLVT round could break hold where setup repair touches flops.
+     - medium
+     - Setup repair may swap only combinational cells to SLVT; flops, clock gates and latches stay LVT, and the hold-cell count is checked after the layout.
+     - ``make slvt-share`` (3.8%), ``make hold-count`` (855 of 1,200); sign-off hold at FF (s15)
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

@@ -465,6 +465,17 @@ The paths of the ring crossing, bounded to 1,250 ps, have +704 ps or more in p03
 The conflict stage remains the main risk after the clock tree, because it cannot be pipelined, its inputs come from every bank and all 2,560 signature flops, and its clock comes from the far corner.
 Skew, hold and routed parasitics are not in these figures.
 
+900 MHz grade
+^^^^^^^^^^^^^
+
+The 900 MHz grade runs the same block at 1.111 ns, with the port budgets of the 800 MHz part in ps and every crossing bound at one core period.
+One layout of each revision, built to the 900 MHz SDC, is signed off under both grades.
+Release 1.2's netlist placed at 1.111 ns missed by 52.0 ps, and only on the mesh stop inputs, whose 680 ps budget leaves 391 ps inside the block (t01).
+The snoop handshake ran through the order FIFO's slot prefix sum and every entry's slot compare, 13 gates, so the FIFO's next state and count are now worked out for both values of the handshake and selected by it at the end.
+With release 1.2's pin positions, ``snp_rsp_ready`` then missed on the response queue's entry clock gates, which are clocked about 100 ps ahead of the mean arrival, so each entry's gate now opens on either next state's load and the handshake selects only the data.
+Setup repair may swap combinational cells of late paths to SLVT, and the ECO stage buffers the patch's far loads and repairs the patch's own cells (t02).
+On the routed base of r05 every class keeps at least 61 ps at SS by the flow's timer, the SRAM read through the partition hash 91.3 ps and the conflict loop 175.0 ps, which the ECO takes to 32.0 ps (e04).
+
 Transactions, epochs and scrubbing
 ----------------------------------
 
@@ -539,7 +550,7 @@ Clocks, resets and modes
      - period in shift
      - domain
    * - ``clk``
-     - 1.25 ns
+     - 1.111 ns (900 MHz grade) or 1.25 ns (800 MHz grade)
      - 10 ns
      - everything except the ring station
    * - ``ring_clk``
@@ -717,6 +728,7 @@ The ECO region sits at the middle of the band.
 It holds twice the area of the ECO's 200 instances at the netlist's mean cell size (about 64 um2 at 0.16 um2 a cell), and placement may fill a fifth of it, which makes it about 9 um by 9 um.
 The ECO adds one flop per thread (``snoop_first``) and about 30 gates inside the loop, and its new flops join existing chains and clock leaves.
 On the r04 base of release 1.1 the ECO stage added 82 cells there, 8 flops, 73 gates and one hold cell, and moved none (e03); on r03 it added 93 (e02).
+On the r05 base of release 2.0 it added 92, 84 of them in the region and 8 buffers beside the base drivers of nets that the patch loads from more than 35 um away, and moved none (e04).
 
 Pins
 ^^^^
@@ -759,7 +771,7 @@ Pins
 The counts come from the port widths and add to the 473 ports of the top.
 The south count is that of the 3-bit update op, and p03 placed the 2-bit op with 244.
 The SRAMs block M1 to M4, so north pins can only sit above a channel or beside the row.
-The floorplan fixes the edge and the span of each group, and the pin placer chooses the positions within it.
+Release 1.0 fixed the edge and the span of each group and let the pin placer choose the positions within it; from release 2.0 the floorplan puts every signal pin where release 1.2's final DEF has it.
 
 Signals route on M2 to M7, and only M5 to M7 over the SRAMs.
 M1 holds the cell pins and rails, and M8 and M9 carry supply only.
@@ -789,6 +801,11 @@ At the root the delay is common to every sink, so it changes neither the spread 
 The first takes 28 ps at SS and the second, which drives the root buffer's large input, 38 ps, and together they move every sink by 52 ps against the tree without them.
 The routed tree then reaches its sinks at SS between 282.3 and 340.3 ps (r03), 12 ps inside the floor and 10 ps inside the ceiling.
 
+The tree's own insertion moved by up to 35 ps between placements at 900 MHz, which a fixed chain passes on to the ends of the window.
+The chain now has one or two stages, sized from BUFx2 to BUFx8, picked after the tree is built so that the estimated centre of the window lands at 331 ps, since the routed tree comes out 17 to 26 ps earlier than that estimate.
+In r05 it is one BUFx3, and the routed tree reaches its sinks at SS between 285.2 and 344.8 ps.
+With SLVT read, the tree builder filled its leaves with up to 52 sinks, so each leaf now drives at most 20, and its skew bound is 52 ps: at 60 ps it used the whole bound and passed 350 ps, and at 45 ps the SRAM write-data pins each took a hold cell.
+
 We tried buffering the trunk and spines ourselves and naming only the nets below them to the tree builder.
 Its sinks spread over 284.7 ps with 540.4 ps of insertion before repair, because the builder does not balance the nets behind clock gates once nets are named, and a 173 um trunk of minimum width gave the far spine a 243 ps slew (r02).
 
@@ -811,7 +828,7 @@ Fed only at the ends of its M9 straps, the block drops 4.4% on VDD, and with one
 
 LVT is the base flavour, for the flops and the clock tree too.
 SLVT is kept to at most 25% of cells, counted by our own check.
-Synthesis and repair used LVT only in p03.
+Synthesis uses LVT only, and setup repair may swap combinational cells to SLVT, never flops, clock gates or latches: 3.8% of the cells in r05.
 Hold cells are RVT, as below.
 
 Hold repair
@@ -834,6 +851,7 @@ Release 1.0 held 3,641, and their classes set the rules below (h01).
   The round on extracted wires after the detailed route pads every end still under the margin.
 
 The release 1.1 base holds 1,046 hold cells: 600 on SRAM pins, 340 on input ports, 52 on shift paths and 54 between gated registers (r04).
+The r05 base of release 2.0 holds 855.
 
 Verification
 ------------
@@ -1000,7 +1018,13 @@ Our own checks are make targets, and each fails when it cannot run.
      - outline and aspect, SRAM row, pairs, orientation and pin edges, halos and the ECO region, pin sides and layers, scan flops and clock gates on ``scan_en``, routing and supply layers
      - 31 passed in p03
    * - ``make trace-match``
-     - port traces of a restructured revision against the recorded digests
+     - port traces of a restructured revision against the recorded digests, at 1.25 ns where they were recorded
+     - in place
+   * - ``make freeze-compare``
+     - port traces of the work tree's RTL against those of the frozen RTL of ``fd587a4``, cycle by cycle in the same bench at 1.111 ns
+     - in place
+   * - ``make floorplan-reference``
+     - outline, SRAM placements and every pin's name, layer, shape and position of a final DEF against release 1.2's (``tests/floorplan/release_1_2.txt``), on both revisions
      - in place
    * - ``make four-state``
      - no control output unknown after reset in a short four-state simulation of the netlist
@@ -1177,9 +1201,10 @@ Status
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen at commit ``fd587a4`` (the ACK update), the last commit that changes ``rtl/``.
-The port-trace digests of that revision for every bench run are in ``tests/cases/trace_digests.txt`` (``make trace-record``), and ``make trace-match`` holds later revisions to them.
-From here an RTL change needs a reason from a report, a review or a failing test, and a restructuring must keep every digest.
+The RTL was frozen at commit ``fd587a4`` (the ACK update).
+The port-trace digests of that revision for every bench run are in ``tests/cases/trace_digests.txt`` (``make trace-record``), and ``make trace-match`` holds later revisions to them at 1.25 ns, and ``make freeze-compare`` to that revision's traces at 1.111 ns.
+From there an RTL change needs a reason from a report, a review or a failing test, and a restructuring must keep every digest.
+Release 2.0 changes ``rtl/`` twice for the 900 MHz grade, each cycle-exact and named by the report path that asked for it: the order FIFO's snoop handshake (``snp_req_valid`` to ``u_frontend.order[11]``, t01) and the response queue's entry clock gates (``snp_rsp_ready`` to ``u_response.g_entry[12].u_gate_entry.u_icg/ENA``, t02).
 
 At freeze the netlist has 46,171 cells, 7,313 um2 with its 8,892 flops as scan twins.
 With the SRAMs that needs 35,672 um2 for 52%, or 231.3 x 154.2 um at 1.5:1.
@@ -1189,11 +1214,11 @@ What exists
 ^^^^^^^^^^^
 
 * the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03), and the hold repair of release 1.1 with 1,046 hold cells against r03's 3,641 (r04),
-* whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12), and on both revisions of release 1.2, the same layouts with the new bench, from ``make signoff`` in a clean clone (s13) and with the release bars (s14),
+* whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12), and on both revisions of release 1.2, the same layouts with the new bench, from ``make signoff`` in a clean clone (s13) and with the release bars (s14) and on both revisions of release 2.0 (r05 and e04) at both speed grades in whole runs (s15) and from ``make signoff`` with the release bars in a clean clone (s16),
 * the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved (e02), and on the r04 base, 82 cells added and none moved (e03), with its own checks and views,
 * the bench's eleven runs, whose cycle model applies the issue slot rule in every run (v02), with directed cases for design review E3 and E4, a count of every meeting that the interface resolves (v01) and the SRAM model's write-back check, coverage of 100% of lines and branches, and 30 of 30 and 18 of 20 mutants caught in the default draw, with the survivors of three draws answered (m01),
 * both protocol models, with the results under Model findings,
-* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, four-state reset, SLVT share, utilization, hold-cell count), each seen to fail on a damaged input, and repeated that way by every whole sign-off run (f01).
+* our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, freeze comparison, floorplan reference, four-state reset, SLVT share, utilization, hold-cell count), each seen to fail on a damaged input, and repeated that way by every whole sign-off run of the 800 MHz configurations (f01, s15).
 
 The mutants that survive change nothing at the ports or at the SRAM model's pins (m01).
 The ECO patch moves the base's commit masks to the new flops instead of copying the patched synthesis's cones, which took at least 252 cells (e01); it has 80 cells on r03 (e02) and 81 on r04, where it adds one inverter for a handshake that the base holds in one polarity only (e03), and is proved equal to the patched synthesis.

@@ -357,6 +357,54 @@ Cells are placed standard cells without taps and end caps.
      - 51,549 and 51,631
      - 7,876 and 7,885
      - 54.36% and 54.39%
+   * - :doc:`t01_900_placement`
+     - release 1.2's netlists under the 900 MHz SDC, flow of ``e39fb4c``
+     - 320
+     - placement and repair, base and ECO netlists
+     - -52.0 base, -22.9 ECO netlist
+     - -749.6 and -149.7
+     - not run
+     - not run
+     - not run
+     - 49,327 and 48,225
+     - 7,577 and 7,483
+     - 53.5% and 53.3%
+   * - :doc:`t02_900_closure` (p01 to p09s52)
+     - ``daa01e0`` to ``162be6a``
+     - 320
+     - routed base layouts and ECO stages at 900 MHz: SLVT, synthesis at 1.111 ns, setup margin, root delay, useful skew (dropped), the order FIFO and response queue changes, release 1.2's pins, tree skew bound
+     - +4.2 (p01) to +46.9 (p09) at SS (flow)
+     - 0 in the routed runs but p03c and p08
+     - +9.6 to +10.2 at FF (flow)
+     - 0
+     - 0 router violations
+     - 50,726 to 52,010
+     - not compared
+     - 54.48% to 54.53% (p07, p09 and their ECOs)
+   * - r05 and e04 (in :doc:`t02_900_closure`)
+     - ``1734113``
+     - 320
+     - base and ECO layouts of release 2.0, built to the 900 MHz SDC
+     - +43.4 base, +32.0 ECO at SS (flow)
+     - 0
+     - +10.0 at FF (flow)
+     - 0
+     - 0 router violations
+     - 51,719 and 51,811
+     - 7,907 and 7,919
+     - 54.45% and 54.49%
+   * - :doc:`s15_release_2_0`
+     - r05 and e04, ``1734113``
+     - 320
+     - whole sign-off runs with ``--record`` of all four configurations, SIGNOFF PASS; every own check on both layouts at both grades
+     - +41.0 and +180.0 base, +38.7 and +177.7 ECO at SS, at 900 and 800 MHz (sign-off)
+     - 0
+     - +5.8 base, +5.7 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,719 and 51,811
+     - 7,907 and 7,919
+     - 54.45% and 54.49%
 
 Verification runs
 -----------------

@@ -102,7 +102,7 @@ Routed slack is the flow's own at SS on extracted wires, with ``scan_en`` free, 
      - +83.4
      - +43.4
      - 285.2 to 344.8
-     - see s15
+     - 3.8%
      - +32.0 (e10 = e04, 92 cells)
 
 SLVT
@@ -135,7 +135,7 @@ RTL
 
 The order FIFO's next state and count are now worked out for both values of the snoop handshake, which selects between them at the end (``rtl/sf_frontend.sv``).
 The handshake meets one mux level in place of 13 gates.
-Placed slack rose to +50.4 ps, and the mesh stop inputs' worst routed end to +17.0 ps, now on other ends of the class.
+Placed slack rose to +50.4 ps, and the mesh stop inputs' worst routed end to +17.0 ps in p07, now on other ends of the class.
 The change is the same function in every cycle: the trace match on the locked digests at 1.25 ns passed on all 11 runs.
 
 Pins and the response queue
@@ -175,25 +175,27 @@ At a 20 um threshold it added 143 cells (e07), and at 35 um 107 (e08), with the 
      - ECO repaired
      - ECO routed (e04)
    * - ``thread_epoch``
-     - +170.0
-     - -37.5
-     - +29.2
-     - +47.2
+     - +175.0
+     - -109.1
+     - +11.4
+     - +32.0
    * - ``tx_committed``
-     - +415.0
-     - +20.8
-     - +51.7
-     - +74.7
+     - +437.5
+     - -5.5
+     - +27.6
+     - +49.5
    * - ``snoop_first``
      - (new)
      - not timed
      - not timed
-     - +21.5
+     - +43.8
+
+On r05 the ECO added 92 cells (8 flops, 2 hold cells, 8 far-load buffers beside their drivers), against the budget of 200, and moved none.
 
 Final classes
 -------------
 
-Setup at SS on the routed and extracted layouts, functional mode, by the flow's timer (``scripts/timing_classes.tcl``):
+Setup at SS in functional mode by the flow's timer (``scripts/timing_classes.tcl``), on r05 placed (ideal clocks) and routed and on e04 routed, both extracted:
 
 .. list-table::
    :header-rows: 1
@@ -203,47 +205,55 @@ Setup at SS on the routed and extracted layouts, functional mode, by the flow's 
      - r05 routed
      - e04 routed
    * - SRAM read through the partition hash
-     - +75.9
-     - +66.3
-     - +66.3
+     - +87.2
+     - +91.3
+     - +91.3
+   * - other SRAM read paths
+     - +171.5
+     - +221.6
+     - +221.6
    * - mesh stop inputs
-     - +50.4
-     - +17.0
-     - +17.9
+     - +83.3
+     - +61.2
+     - +61.2
    * - core inputs
-     - +239.9
-     - +78.3
-     - +50.8
+     - +204.1
+     - +81.3
+     - +65.7
    * - abort and commit outputs
-     - +332.4
-     - +264.4
-     - +245.9
+     - +362.9
+     - +257.2
+     - +228.9
    * - mesh stop and update-ready outputs
-     - +128.2
-     - +77.4
-     - +74.4
+     - +202.8
+     - +140.3
+     - +140.3
    * - conflict stage
-     - +204.4
-     - +167.3
-     - +138.8
+     - +209.6
+     - +165.2
+     - +92.9
    * - conflict loop
-     - +218.0
-     - +170.0
-     - +47.2
+     - +178.7
+     - +175.0
+     - +32.0
    * - ring crossings
-     - +577.4
-     - +566.3
-     - +566.3
+     - +568.2
+     - +555.1
+     - +555.1
    * - tag banks
-     - +69.9
-     - +98.2
-     - +98.2
+     - +186.1
+     - +69.1
+     - +69.1
+   * - other
+     - +109.5
+     - +80.7
+     - +76.6
 
 Placement
 ---------
 
 We placed no region or fence.
-A density map of r05 by 25 um tile (``scripts/density_map.py``) shows the logic band at 31 to 64% from x = 25 to 175 um and the southeast below SRAMs 6 and 7 (x over 175 um, y under 50 um) at 0 to 31%.
-Each bank's logic sits in its SRAM's channel (bank centres at x = 36.6, 50.9, 86.1, 99.9, 141.1, 150.4, 191.5 and 203.0 um), and the order FIFO at (130.4, 17.5) um, beside the frontend's centre rather than near the west pins.
-The southeast holds no pins and none of the frontend, conflict or signature logic, which the placer packs around the centre.
-Once the RTL change took the mesh stop paths off the limit, no class was bound by wire, so we left the southeast empty rather than pull logic there.
+A density map of r05 by 25 um tile (``scripts/density_map.py``) shows the logic band at 39 to 64% from x = 25 to 200 um and the southeast below SRAM 7 (x over 200 um, y under 50 um) at 0 to 5%.
+Each bank's logic sits in its SRAM's channel (bank centres at x = 33.9, 47.4, 84.9, 96.5, 138.2, 149.3, 186.0 and 198.3 um), the response queue at (50.6, 35.9) um beside its pins on the west edge, and the order FIFO at (103.1, 39.8) um beside the frontend's other logic.
+The southeast corner holds no pins and is the farthest point from the conflict and signature logic, which the placer packs around the middle.
+Once the two RTL changes took the mesh stop paths off the limit, no class was bound by wire, so we left that corner empty rather than pull logic there.

@@ -2,18 +2,57 @@
 
 Frome-SF is the snoop filter slice of one server core cluster of four cores with two threads each.
 It records which L1 data caches hold each line and which lines are in each thread's transactional read and write sets, answers the mesh stop's snoops with the holders and the transactions that the snoop aborts, and recalls lines when a fill takes a valid victim.
-It is built flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells.
+It is built flat in ASAP7 with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells, in two speed grades, 900 MHz and 800 MHz (SS, 0.63 V, 100 C), which share one layout of each revision.
 
-![Routed layout of run r04, clock wires only: the trunk along the north edge and a spine in each pair channel](doc/img/frome_sf_routed.png)
+![Routed layout of run r05, clock wires only: the trunk along the north edge and a spine in each pair channel](doc/img/frome_sf_routed.png)
 
-The picture is the routed layout of run r04 with only its clock wires drawn (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band.
+The picture is the routed layout of run r05 with only its clock wires drawn (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band.
 
 ## Status
 
 Frome-SF has two revisions with the same ports, pins and outline, which differ only in how a commit meets a snoop that aborts its thread in the same conflict cycle (*Frome-SF interface*, section Commit against a snoop).
 In the base revision the commit wins; in the ECO revision the snoop wins when it was accepted in the commit's sampling cycle or earlier.
 
-**Release 1.2 is the current release, signed off on both revisions at commit `97d52d2`.**
+**Release 2.0 is the current release, signed off on both revisions at both speed grades.**
+It adds a 900 MHz speed grade (1.111 ns at SS) in release 1.2's outline, SRAM placement, pins and ports, with the port budgets of the 800 MHz part in picoseconds, so that the cluster's top takes either grade without change.
+One layout of each revision, built to the 900 MHz constraints, is signed off under the 900 MHz limits and, unchanged, under the 800 MHz limits (`signoff/frome_sf_900.toml`, `signoff/frome_sf.toml` and their ECO twins).
+Release 1.2's netlist placed at 1.111 ns missed by 52.0 ps on the mesh stop inputs alone (t01).
+Two cycle-exact RTL changes take the late snoop handshakes off their long paths: the order FIFO is worked out for both values of the snoop request's handshake, and the response queue's entry clocks open on either next state's load, so that `snp_rsp_ready` selects data only (t02).
+Setup repair may swap combinational cells to SLVT, the root delay chain is sized to centre the clock window, every signal pin is placed where release 1.2 has it, and the ECO stage buffers the patch's far loads and repairs the patch's own cells.
+The trace match on the locked digests holds at 1.25 ns, and at 1.111 ns the work tree's RTL gives the same port traces as the frozen RTL of `fd587a4` in all eleven runs (`make freeze-compare`).
+Whole runs of all four configurations gave SIGNOFF PASS, with every own check passing on both layouts at both grades (s15).
+
+| target | specification | base, 900 MHz | base, 800 MHz | run |
+|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns) or 800 MHz (1.25 ns) at SS, port budgets in ps | setup +41.0 ps, hold +5.8 ps over all modes and corners (worst path allows 1.070 ns, about 935 MHz) | setup +180.0 ps, hold +5.8 ps | s15 |
+| ring clock, crossings | 200 MHz, crossings bounded to one core period | met (bound 1.111 ns) | met (bound 1.25 ns) | s15 |
+| scan shift | 100 MHz | met in mode `shift`; all eight chains shift (`make scan-shift`) | met in mode `shift` | s15 |
+| clock skew and insertion | 80 ps, 350 ps at SS, matched to the L2's 350 ps | every `clk` sink at SS between 285.2 and 344.8 ps in both modes (`make clock-check`, window 270 to 350 ps); sign-off's skew 24.8 ps, mean arrival 307.3 ps | the same layout and window | r05, s15 |
+| outline and pins | release 1.2's outline, SRAM placement and pins | 235.008 x 157.680 um (37,056 um2), 8 SRAMs and 475 pins as in release 1.2 (`make floorplan-reference`) | the same layout | s15 |
+| size | about 48,000 cells | 46,449 synthesized cells; 51,719 routed, 855 of them hold cells (goal at most 1,200) | the same layout | s15 |
+| utilization, SLVT share | 52% +/- 3, at most 25% SLVT | 52.5% at the floorplan, 54.45% routed; 1,986 SLVT cells, 3.8% | the same layout | r05, s15 |
+| static IR drop, power | 3% per rail, 6.75 mW per SRAM at 900 MHz, 6 mW at 800 MHz | 2.38% (16.6 mV), 81.25 mW (estimate: typical SRAM view) | 2.12% (14.8 mV), 72.53 mW | s15 |
+| throughput, snoop latency | a round of 2 cycles, at most 7 cycles | `round_cycles` 2.000, `snoop_latency` 7, bench at 1.111 ns | the same, bench at 1.25 ns | s15 |
+| function | cycle-exact RTL changes | trace match on the locked digests at 1.25 ns and freeze comparison at 1.111 ns, 11 of 11 runs each; equivalence of the final netlist | equivalence of the final netlist | s15 |
+| coverage, mutants | 90% of lines and branches | 100% and 100%; mutants 30 of 30 and 19 of 20 | the same | s15 |
+| sign-off | SIGNOFF PASS | whole run with `--record` | the same | s15 |
+
+| target | ECO, 900 MHz | ECO, 800 MHz | run |
+|---|---|---|---|
+| core clock | setup +38.7 ps, hold +5.7 ps over all modes and corners (worst path allows 1.072 ns) | setup +177.7 ps, hold +5.7 ps | s15 |
+| ECO on the routed base | 92 cells added (8 flops, 74 gates, 2 hold cells, 8 buffers beside base drivers of far patch loads), none moved, resized or removed (`make eco-count`: 92 of 200); frozen ports, pins, outline, placement and clock tree | the same layout | e04, s15 |
+| conflict loop | `thread_epoch` +32.0 ps, `tx_committed` +49.5 ps, `snoop_first` +43.8 ps at SS by the flow's timer (the base leaves +175.0 and +437.5 ps) | the same paths with 139 ps more | e04 |
+| function | the routed netlist proved equal to the patched RTL; 109 of 109 commit-order cases, 27 decided by the revision (`make eco-bench`); ten base runs identical on both revisions and the race run first differs at a snoop meeting its commit (`make eco-trace-compare`), at either grade's period | the same | s15 |
+| clock skew and insertion | every `clk` sink at SS between 285.2 and 344.9 ps in both modes; sign-off's skew 24.9 ps, mean arrival 307.5 ps | the same layout | e04, s15 |
+| utilization, IR drop, power | 54.49% routed, 3.9% SLVT; 2.38%, 81.28 mW | 2.12%, 72.56 mW | s15 |
+| coverage, mutants | 100% of lines and branches; mutants 30 of 30 and 18 of 20 | the same | s15 |
+| sign-off | whole run with `--record` | the same | s15 |
+
+The sign-off figures at every corner and mode, and the own checks' results, are in s15.
+
+### Release 1.2
+
+Release 1.2 stays buildable from its commit, `97d52d2`.
 It keeps the RTL (frozen at `fd587a4`), constraints, flow and ECO patch of release 1.1, and `make signoff` rebuilt both layouts byte for byte those of r04 and e03 (s13).
 It closes the bench's open verification items.
 The bench's cycle model applies the issue slot rule of *Frome-SF interface* (section Timing of the wires) in every run, with the response queue's room and each bank's walker, and checks every end pulse and snoop response at its cycle (design review E1, v02).
@@ -22,7 +61,6 @@ Every run counts the meetings that the interface resolves, and each is reached a
 Every survivor of the mutant draws of release 1.1 is caught, two more draws ran on both revisions, and each of their survivors is caught or shown by simulation to change no port (m01).
 Every own check was seen to fail on a damaged input, and 14 of these faults run in every whole sign-off run (f01).
 `make signoff` in a clean clone gave SIGNOFF PASS on both configurations with every own check passing (s13), and `signoff run --release` gave SIGNOFF PASS on both (s14).
-Later commits change documents only.
 
 | figure | release 1.1 | release 1.2 | run |
 |---|---|---|---|
@@ -98,30 +136,35 @@ Its base had setup +56.9 ps at SS and hold +10.0 ps at FF, 54,022 routed cells w
 
 Each with its cause:
 
-* The base's hold slack at FF is +8.1 ps at sign-off (ECO +7.5 ps), 2 ps under the 10 ps repair margin that the flow's own timing reaches; the target (hold met with 8 ps of uncertainty) is met, and release 1.0 read +10.0 ps.
-* About 600 hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks no further room ahead of the write-data registers (h03).
-* The scan chains' new order lengthens the wiring by 15.6 mm (3.3%).
-* The documents leave two cycles of a scrub pass open (the first slot that a new pass's walker can take from a bank held for 16 slots, and the start of a pass that waits for the running one), so the bench keeps one reading of the slot timing for each outcome. In `+test=signature` 320 requests stay undetermined, because each is an EVICT in the open slot and shows nothing at the ports (v02).
-* Two mutants in each draw survive, and each changes no port and no SRAM pin: a lost reset of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, and the snoop queue's head loaded while empty (m01). The ECO's new commit-order cases put a thread on every number but 4, so a `snoop_first` mutant of thread 4 alone would survive them.
-* `make trace-match` runs the bench on the work tree's RTL against the digests recorded from `fd587a4`; the final netlists run the same bench in sign-off's gate-level simulation, which judges pass and fail, not digests. The own checks build the bench without C++ optimization, since its test thread is one C++ file of about 17 MB (v02).
+* The base's hold slack at FF is +5.8 ps at sign-off (ECO +5.7 ps), under the 10 ps repair margin that the flow's own timing reaches; the target (hold met with 8 ps of uncertainty) is met.
+* Most hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks little room ahead of the write-data registers (h03). The tree's skew bound trades them against the window: at 45 ps the base took 1,444 hold cells, at 52 ps 855 (t02).
+* The root delay chain aims the window's centre by an estimate at the tree stage, which the routed tree came out 17 to 26 ps below in six layouts (t02); r05 keeps 15.2 ps above the floor and 5.2 ps under the ceiling.
+* The ECO stage buffers far loads of the patch beside their base drivers, outside the ECO region (8 of the 92 cells in e04), and the patch script is tied to the structure of the netlist it patches: on a netlist synthesized at 1.25 ns its proof failed at two ends (t02).
+* The documents leave two cycles of a scrub pass open, so the bench keeps one reading of the slot timing for each outcome. In `+test=signature` 320 requests stay undetermined, because each is an EVICT in the open slot and shows nothing at the ports (v02).
+* Surviving mutants that change no port and no SRAM pin (lost resets of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, the snoop queue's head loaded while empty) were answered by simulation on release 1.2's RTL (m01); the default draws on release 2.0's RTL left two of these (a bank's `update_valid` and `busy_count`, s15). A `snoop_first` mutant of thread 4 alone would survive the ECO's commit-order cases.
+* `make trace-match` runs the work tree's RTL against the digests recorded from `fd587a4` at 1.25 ns, and `make freeze-compare` runs it beside that RTL at 1.111 ns; neither runs the final netlists, which run the bench in sign-off's gate-level simulation (pass and fail, not traces). The freeze comparison runs the ECO's patched bench as the base revision, because only that bench writes port traces.
 * The meeting counters do not count a wire in the first two cycles of `rst_n` low, nor a snoop held past a commit, on their own; the E3 cases and the ECO's commit-order cases set those up (v01).
-* The two ECO bench faults take about thirteen minutes each and are run by hand, not in every sign-off run; the ECO layout checks' four-state, clock and scan steps are faulted only through the base's entries (f01).
-* The static drop rests on an assumed bump map, SRAM timing and power on its typical-only view, and one SPEF serves every corner. Sign-off's DRC runs its deck on 77 of the die's 384 windows, which it draws; whether a window covered the ECO region or every kind of hold cell was not checked, and the router reported no violation anywhere.
+* The two ECO bench faults take about thirteen minutes each and are run by hand, not in every sign-off run (f01). The 900 MHz configurations carry no faults of their own, since every own check has its fault in the 800 MHz configurations.
+* The static drop rests on an assumed bump map, SRAM timing and power on its typical-only view, and one SPEF serves every corner. Sign-off's DRC runs its deck on 77 of the die's 384 windows, which it draws.
 * The partition hashes are linear, so each line shares all four signature indexes with 31 other tags of its set.
 
 ## Using it
 
-    make ci          # the CI run: bench, synthesis, placement, equivalence, early sign-off, floorplan check,
+    make ci          # the CI run: SDC check, bench, synthesis, placement, equivalence, early sign-off, floorplan check,
                      # the routed layout, the own checks, the scan shift, the base's views, and the ECO's
                      # synthesis, proof, commit-order cases, layout, instance count, own checks and views
+    make sdc         # the SDCs of both grades and modes, from constraints/grades.toml
     make place       # synthesis and the layout flow through placement and repair
     make final       # on through scan, clock tree, routing, the final database and GDS
-    make views       # the hand-off views of both revisions: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF, GDS
-    make checks      # the project's own checks on the final layout, the hold-cell count among them
+    make views       # the hand-off views of both revisions: LEF, Liberty at SS, TT and FF, SDC per grade, netlist, SPEF, GDS
+    make checks      # the project's own checks on the final layout at 900 MHz (GRADE=800 for the other grade's)
     make trace-record  # the bench's trace digests, from the frozen RTL of fd587a4 read from git
+    make freeze-compare  # the work tree's RTL beside that of fd587a4 at 1.111 ns, port traces compared
+    make floorplan-reference  # a final DEF's outline, SRAMs and pins against release 1.2's
     make hold-classes  # each hold cell by the class of its worst hold path (HOLD_CLASSES_DB, any stage)
     make scan-shift  # a pattern through every scan chain of the final netlist
-    make signoff     # both revisions to GDS, sign-off of each and every own check on each layout
+    make signoff     # both revisions to GDS, sign-off of each under both grades, and every own check
+                     # (SIGNOFF_FLAGS=--release for the release bars)
     make eco-final   # the ECO patch of the base's routed database, its layout, GDS and proof
     make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
@@ -136,12 +179,12 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 |---|---|
 | `rtl/` | the RTL, one module per file, top `frome_sf` |
 | `tb/` | the testbench, its reference model, its directed cases and meeting counters, and the project's overwriting SRAM model, which checks its write-backs |
-| `tests/` | the four-state and scan-shift testbenches, the trace reference, and the script that damages one input of each own check for the sign-off faults |
+| `tests/` | the four-state and scan-shift testbenches, the trace reference, release 1.2's floorplan reference, and the script that damages one input of each own check for the sign-off faults |
 | `model/` | Murphi models of the message protocol and of the pipeline |
-| `constraints/` | SDC for the functional and shift modes |
+| `constraints/` | the clocks and budgets of both speed grades, and the SDCs written from them for each grade and mode |
 | `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
 | `tools/` | tool-specific scripts and make include |
-| `signoff/` | sign-off configurations of both revisions, their common part and the locked limits |
+| `signoff/` | sign-off configurations of both revisions at both grades, their shared parts and the locked limits |
 | `eco/` | the ECO revision: RTL and bench patches, its design description, and its make includes |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
