@@ -42,7 +42,7 @@ Whole runs of all four configurations gave SIGNOFF PASS, with every own check pa
 | core clock | setup +38.7 ps, hold +5.7 ps over all modes and corners (worst path allows 1.072 ns) | setup +177.7 ps, hold +5.7 ps | s15 |
 | ECO on the routed base | 92 cells added (8 flops, 74 gates, 2 hold cells, 8 buffers beside base drivers of far patch loads), none moved, resized or removed (`make eco-count`: 92 of 200); frozen ports, pins, outline, placement and clock tree | the same layout | e04, s15 |
 | conflict loop | `thread_epoch` +32.0 ps, `tx_committed` +49.5 ps, `snoop_first` +43.8 ps at SS by the flow's timer (the base leaves +175.0 and +437.5 ps) | the same paths with 139 ps more | e04 |
-| function | the routed netlist proved equal to the patched RTL; 109 of 109 commit-order cases, 27 decided by the revision (`make eco-bench`); ten base runs identical on both revisions and the race run first differs at a snoop meeting its commit (`make eco-trace-compare`), at either grade's period | the same | s15 |
+| function | the routed netlist proved equal to the patched RTL; 109 of 109 commit-order cases (`make eco-bench`); ten base runs identical on both revisions and the race run first differs at a snoop meeting its commit (`make eco-trace-compare`), at either grade's period | the same | s15 |
 | clock skew and insertion | every `clk` sink at SS between 285.2 and 344.9 ps in both modes; sign-off's skew 24.9 ps, mean arrival 307.5 ps | the same layout | e04, s15 |
 | utilization, IR drop, power | 54.49% routed, 3.9% SLVT; 2.38%, 81.28 mW | 2.12%, 72.56 mW | s15 |
 | coverage, mutants | 100% of lines and branches; mutants 30 of 30 and 18 of 20 | the same | s15 |
