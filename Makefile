@@ -96,8 +96,9 @@ SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 SIGNOFF_BASE = $(TOP)_900 $(TOP)
 SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
-# The base's own checks run beside the ECO's sign-off runs, which leave room for them.
-SIGNOFF_STEPS = signoff-base eco-runs-and-base-checks checks-eco
+# The own checks run between the pairs of sign-off runs: beside two runs, their simulator builds
+# ran the machine out of memory, which killed one of the runs.
+SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
 # Flags for every sign-off run, such as --release for the release bars.
 SIGNOFF_FLAGS ?=
 # A whole run takes up to 20 GB, so two fit in memory at once, each with half of the cores.
@@ -121,10 +122,6 @@ signoff:
 # The console shows each run's output when it ends; its log grows as it runs.
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
-
-.PHONY: eco-runs-and-base-checks
-eco-runs-and-base-checks: eco-sources
-	$(MAKE) --no-print-directory -j3 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO)) checks-base
 
 signoff-eco: eco-sources
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO))
