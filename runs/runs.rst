@@ -405,6 +405,18 @@ Cells are placed standard cells without taps and end caps.
      - 51,719 and 51,811
      - 7,907 and 7,919
      - 54.45% and 54.49%
+   * - s16 (in :doc:`s15_release_2_0`)
+     - r05 and e04 rebuilt in a clean clone, ``fe169c8``
+     - 320
+     - ``make signoff SIGNOFF_FLAGS=--release``: both layouts byte for byte, three configurations SIGNOFF PASS and every own check; ``frome_sf_900_eco`` killed for memory, then SIGNOFF PASS at ``--release`` by hand in the same clone
+     - +41.0 and +180.0 base, +38.7 and +177.7 ECO at SS (sign-off)
+     - 0
+     - +5.8 base, +5.7 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,719 and 51,811
+     - 7,907 and 7,919
+     - 54.45% and 54.49%
 
 Verification runs
 -----------------

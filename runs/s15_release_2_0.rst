@@ -185,3 +185,50 @@ Own checks on r05 and e04 (``make checks-base`` and ``make checks-eco``, both gr
 
 The mutant draws on release 2.0's RTL caught 30 of 30 and 19 of 20 control mutants on the base at both grades, and 30 of 30 and 18 of 20 on the ECO at both grades; the survivors are a bank's ``update_valid`` and ``busy_count`` losing their reset, which :doc:`m01_mutants` showed by simulation to change no port.
 The RTL changes of release 2.0 were not drawn in a run of their own beyond these defaults.
+
+s16: make signoff with the release bars in a clean clone
+--------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of ``fe169c8`` with an empty home folder, beside the locked copy, so the lock check ran.
+It rebuilt both layouts byte for byte those of s15:
+
+.. code-block:: text
+
+   e816078bad7f48ba5e33710fdb9cb25491a48d2d6b6acc76e8eb30f8639e2f35  frome_sf/6_final.def
+   f5a0a9915f85d3c48652583580d7abfafa1232948bff8aaa990d35de1784518e  frome_sf/6_final.gds
+   484aa13e544adc3f26af0dd6770ea79e7290085030650cadc9a0526cb2fb53f7  eco/6_final.def
+   21d82351c00574ba1d17e1266e4f11f5993b6ecad185cebef11164d899a0f4d7  eco/6_final.gds
+
+Three of the four runs passed under the release bars in that run, and every own check passed on both layouts at both grades:
+
+.. code-block:: text
+
+   SIGNOFF PASS frome_sf_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS frome_sf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       10 of 10 items passed, 597 s
+   SIGNOFF PASS frome_sf_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  faults       6 of 6 items passed, 138 s
+   trace-match: PASS 11 runs match tests/cases/trace_digests.txt
+   freeze-compare: PASS 11 runs at 1.111 ns, every port identical in every cycle on the work tree's RTL and the RTL of fd587a4
+   hold-count: PASS 855 of 1200
+   clock-check: PASS, 900 MHz grade
+   clock-check: PASS, 800 MHz grade
+   floorplan: 31 passed, 0 failed
+   eco-count: PASS 92 of 200
+   eco-checks: PASS, 900 MHz grade
+   eco-grade-checks: PASS, 800 MHz grade
+   signoff: FAIL in eco-runs-and-base-checks
+
+``frome_sf_900_eco`` did not finish in that run.
+``make signoff`` of ``fe169c8`` ran the base's own checks beside the ECO's two sign-off runs, their simulator builds ran the machine out of memory, and the kernel killed that run's main process after its ``equiv`` check (``Out of memory: Killed process ... anon-rss:7241908kB``).
+We ran it again by hand in the same clone with the same command, alone beside the end of ``frome_sf_eco`` and the ECO's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS frome_sf_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 27.5 minutes, and its figures lie within the record of s15.
+
+``make signoff`` now runs the own checks between the pairs of runs again (``8664541``), as release 1.2 did; that order was not run again as a whole.
+The whole ``make signoff`` took 86 minutes with the killed run.
+CI (``.ci/run`` in another fresh clone, under ``nice`` beside the first pair of runs) passed in 40.2 minutes.

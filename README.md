@@ -13,7 +13,7 @@ The picture is the routed layout of run r05 with only its clock wires drawn (`ma
 Frome-SF has two revisions with the same ports, pins and outline, which differ only in how a commit meets a snoop that aborts its thread in the same conflict cycle (*Frome-SF interface*, section Commit against a snoop).
 In the base revision the commit wins; in the ECO revision the snoop wins when it was accepted in the commit's sampling cycle or earlier.
 
-**Release 2.0 is the current release, signed off on both revisions at both speed grades.**
+**Release 2.0 is the current release, signed off on both revisions at both speed grades at commit `fe169c8`.**
 It adds a 900 MHz speed grade (1.111 ns at SS) in release 1.2's outline, SRAM placement, pins and ports, with the port budgets of the 800 MHz part in picoseconds, so that the cluster's top takes either grade without change.
 One layout of each revision, built to the 900 MHz constraints, is signed off under the 900 MHz limits and, unchanged, under the 800 MHz limits (`signoff/frome_sf_900.toml`, `signoff/frome_sf.toml` and their ECO twins).
 Release 1.2's netlist placed at 1.111 ns missed by 52.0 ps on the mesh stop inputs alone (t01).
@@ -21,6 +21,9 @@ Two cycle-exact RTL changes take the late snoop handshakes off their long paths:
 Setup repair may swap combinational cells to SLVT, the root delay chain is sized to centre the clock window, every signal pin is placed where release 1.2 has it, and the ECO stage buffers the patch's far loads and repairs the patch's own cells.
 The trace match on the locked digests holds at 1.25 ns, and at 1.111 ns the work tree's RTL gives the same port traces as the frozen RTL of `fd587a4` in all eleven runs (`make freeze-compare`).
 Whole runs of all four configurations gave SIGNOFF PASS, with every own check passing on both layouts at both grades (s15).
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of `fe169c8` rebuilt both layouts byte for byte and passed three of the four configurations under the release bars with every own check; the fourth, `frome_sf_900_eco`, was killed when the machine ran out of memory with the base's own checks beside it, and passed under the release bars when run again by hand in the same clone (s16).
+Later commits run those checks between the pairs of sign-off runs again and change documents only.
+CI passed in 40.2 minutes.
 
 | target | specification | base, 900 MHz | base, 800 MHz | run |
 |---|---|---|---|---|
@@ -35,7 +38,7 @@ Whole runs of all four configurations gave SIGNOFF PASS, with every own check pa
 | throughput, snoop latency | a round of 2 cycles, at most 7 cycles | `round_cycles` 2.000, `snoop_latency` 7, bench at 1.111 ns | the same, bench at 1.25 ns | s15 |
 | function | cycle-exact RTL changes | trace match on the locked digests at 1.25 ns and freeze comparison at 1.111 ns, 11 of 11 runs each; equivalence of the final netlist | equivalence of the final netlist | s15 |
 | coverage, mutants | 90% of lines and branches | 100% and 100%; mutants 30 of 30 and 19 of 20 | the same | s15 |
-| sign-off | SIGNOFF PASS | whole run with `--record` | the same | s15 |
+| sign-off | SIGNOFF PASS | whole run with `--record`, and `--release` in a clean clone | the same | s15, s16 |
 
 | target | ECO, 900 MHz | ECO, 800 MHz | run |
 |---|---|---|---|
@@ -46,7 +49,7 @@ Whole runs of all four configurations gave SIGNOFF PASS, with every own check pa
 | clock skew and insertion | every `clk` sink at SS between 285.2 and 344.9 ps in both modes; sign-off's skew 24.9 ps, mean arrival 307.5 ps | the same layout | e04, s15 |
 | utilization, IR drop, power | 54.49% routed, 3.9% SLVT; 2.38%, 81.28 mW | 2.12%, 72.56 mW | s15 |
 | coverage, mutants | 100% of lines and branches; mutants 30 of 30 and 18 of 20 | the same | s15 |
-| sign-off | whole run with `--record` | the same | s15 |
+| sign-off | whole run with `--record`, and `--release` in a clean clone (the 900 MHz run repeated by hand after the machine ran out of memory) | whole run with `--record`, and `--release` in a clean clone | s15, s16 |
 
 The sign-off figures at every corner and mode, and the own checks' results, are in s15.
 
@@ -136,6 +139,7 @@ Its base had setup +56.9 ps at SS and hold +10.0 ps at FF, 54,022 routed cells w
 
 Each with its cause:
 
+* `make signoff` in a clean clone of `fe169c8` lost one sign-off run to the machine's memory, with the own checks beside two runs; the order was put back, and that order was not run again as a whole (s16).
 * The base's hold slack at FF is +5.8 ps at sign-off (ECO +5.7 ps), under the 10 ps repair margin that the flow's own timing reaches; the target (hold met with 8 ps of uncertainty) is met.
 * Most hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks little room ahead of the write-data registers (h03). The tree's skew bound trades them against the window: at 45 ps the base took 1,444 hold cells, at 52 ps 855 (t02).
 * The root delay chain aims the window's centre by an estimate at the tree stage, which the routed tree came out 17 to 26 ps below in six layouts (t02); r05 keeps 15.2 ps above the floor and 5.2 ps under the ceiling.
