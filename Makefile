@@ -96,8 +96,9 @@ SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 SIGNOFF_BASE = $(TOP)_900 $(TOP)
 SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
-# The own checks run between the pairs of sign-off runs: beside two runs, their simulator builds
-# ran the machine out of memory, which killed one of the runs.
+# At most two sign-off runs go side by side, one of each grade, since the 800 MHz runs build the
+# simulator for their fault checks. Layouts are built and own checks run only while no sign-off
+# run is active: beside two runs, the checks' simulator builds ran the machine out of memory.
 SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
 # Flags for every sign-off run, such as --release for the release bars.
 SIGNOFF_FLAGS ?=
@@ -105,15 +106,21 @@ SIGNOFF_FLAGS ?=
 # The layout keeps THREADS, at which it repeats exactly.
 SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
 
+# Every step's peak memory, and the machine's, go to build/signoff/memory.tsv.
+MEMORY_TABLE = $(SIGNOFF_OUT)/memory.tsv
+MEASURE = python3 scripts/peak_memory.py --out $(MEMORY_TABLE) --label
+
 signoff:
-	$(MAKE) final
-	$(MAKE) eco-synth
-	$(MAKE) eco-final
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(MEMORY_TABLE)
+	$(MEASURE) layout-base -- $(MAKE) final
+	$(MEASURE) layout-eco -- sh -c '$(MAKE) eco-synth && $(MAKE) eco-final'
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		$(MEASURE) $$step -- $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	column -t $(MEMORY_TABLE); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, base and ECO revisions at 900 and 800 MHz"
 
@@ -128,20 +135,21 @@ signoff-eco: eco-sources
 
 $(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* 2>&1 | tee $(SIGNOFF_OUT)/$*.log
+	$(MEASURE) $* -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* 2>&1 \
+		| tee $(SIGNOFF_OUT)/$*.log
 	@tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* is not SIGNOFF PASS"; exit 1; }
 
 # Every own check at 900 MHz, then those that read the 800 MHz grade's files.
 checks-base:
 	@failed=; \
-	$(MAKE) -k checks scan-shift GRADE=900 || failed="$$failed 900"; \
-	$(MAKE) -k grade-checks GRADE=800 || failed="$$failed 800"; \
+	$(MEASURE) checks-base-900 -- $(MAKE) -k checks scan-shift GRADE=900 || failed="$$failed 900"; \
+	$(MEASURE) checks-base-800 -- $(MAKE) -k grade-checks GRADE=800 || failed="$$failed 800"; \
 	if [ -n "$$failed" ]; then echo "checks-base: FAIL at$$failed MHz"; exit 1; fi
 
 checks-eco:
 	@failed=; \
-	$(MAKE) -k eco-checks GRADE=900 || failed="$$failed 900"; \
-	$(MAKE) -k eco-grade-checks GRADE=800 || failed="$$failed 800"; \
+	$(MEASURE) checks-eco-900 -- $(MAKE) -k eco-checks GRADE=900 || failed="$$failed 900"; \
+	$(MEASURE) checks-eco-800 -- $(MAKE) -k eco-grade-checks GRADE=800 || failed="$$failed 800"; \
 	if [ -n "$$failed" ]; then echo "checks-eco: FAIL at$$failed MHz"; exit 1; fi
 
 ci:
