@@ -544,11 +544,11 @@ All registers are 16 bits in the ``clk`` domain and reset with ``rst_n``.
    * - 0x00
      - ID
      - read
-     - 0x5F01
+     - 0x5F01 in the base and ECO revisions, 0x5F02 in the metal steppings
    * - 0x01
      - CONTROL
      - read, write
-     - bit 0 count enable (reset 1); bit 1 clear counters, reads 0
+     - bit 0 count enable (reset 1); bit 1 clear counters, reads 0; bit 2 ``SIG_OFF`` in the metal steppings (reset 0), else reads 0
    * - 0x02
      - STATUS
      - read
@@ -564,3 +564,34 @@ All registers are 16 bits in the ``clk`` domain and reset with ``rst_n``.
 
 Writes to read-only or unused addresses are ignored, and reads of unused addresses give 0.
 A write of CONTROL bit 1 clears every counter in the cycle of the write, and an abort in that cycle is not counted.
+
+Signature off
+-------------
+
+The slice ships in two metal steppings beside its two revisions.
+The base metal stepping is the base revision with ``SIG_OFF``, and the ECO metal stepping is the ECO revision with it.
+With ``SIG_OFF`` at 0 a stepping behaves as its revision in every cycle, and only ID reads differently.
+
+While ``SIG_OFF`` is 1, a line of thread ``t``'s read set that leaves its core's L1 aborts ``t`` with CAPACITY in place of entering ``t``'s signature:
+
+* an EVICT that hits a way with ``R[t]`` set, for a thread ``t`` of the EVICT's core,
+* a FILL whose victim way has ``R[t]`` set, for any thread ``t``.
+
+A thread whose write set holds the line keeps its cause, WRITE_SET_EVICTED for an EVICT and CAPACITY for a victim.
+Every other effect of the request is unchanged, and the line enters no signature.
+Lines already in a signature still abort a thread on an INVAL that hits it, with INVAL_HIT_SIGNATURE.
+
+The abort takes the place of the insert in the order of processing, so the rules of Aborts and of Timing of the wires apply to it as to any abort that an update raises:
+
+* it is recorded in the request's conflict cycle and raised on ``tx_abort[t]`` in the cycle after, before any later snoop is answered,
+* a snoop or an earlier update of the same conflict cycle that aborts ``t`` gives the cause, and so does an INVAL of that cycle whose line hits ``t``'s signature,
+* in the conflict cycle in which ``t``'s commit takes effect, the commit wins and ``t`` commits, in both revisions, because the ECO revision's rule concerns snoops alone,
+* a request whose conflict cycle comes after that of ``t``'s commit finds ``t`` inactive and aborts nothing,
+* a begin takes effect on an inactive thread, which has no read set, so it meets no such abort.
+
+A write of CONTROL is done in one ``clk`` cycle ``w`` of its ring access, as for the clear of bit 1.
+A request whose conflict cycle is ``w`` or earlier sees the old value of ``SIG_OFF``, and one whose conflict cycle comes after ``w`` sees the new value.
+The ring response does not tell ``w``, so a request whose conflict cycle falls within the access can see either value.
+
+``rst_n`` clears ``SIG_OFF`` to 0, and a write during the reset or the initialization walk gets an error response and is not done.
+``ring_rst_n`` alone leaves it unchanged.
