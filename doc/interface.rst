@@ -593,5 +593,5 @@ A write of CONTROL is done in one ``clk`` cycle ``w`` of its ring access, as for
 A request whose conflict cycle is ``w`` or earlier sees the old value of ``SIG_OFF``, and one whose conflict cycle comes after ``w`` sees the new value.
 The ring response does not tell ``w``, so a request whose conflict cycle falls within the access can see either value.
 
-``rst_n`` clears ``SIG_OFF`` to 0, and a write during the reset or the initialization walk gets an error response and is not done.
+``rst_n`` clears ``SIG_OFF`` to 0, and a write during the reset or the initialization walk gets an error response, as every access then does.
 ``ring_rst_n`` alone leaves it unchanged.
