@@ -192,3 +192,6 @@ views-eco:
 -include eco/eco.mk
 -include eco/bench.mk
 -include eco/layout.mk
+-include metal/sources.mk
+-include metal/bench.mk
+-include metal/layout.mk
