@@ -14,6 +14,12 @@ foreach library $libraries {
 # DFFHQN family that the scan swap expects. Falling-edge, set-reset flops and latches are barred too.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# A metal-only change is built from the spare cells alone, so every other cell is barred.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+    set_dont_use [get_lib_cells *]
+    unset_dont_use $::env(SYNTH_CELLS)
+}
+
 # DESIGN
 set parameters {}
 if {[info exists ::env(SIG_BITS)] && $::env(SIG_BITS) ne ""} {
