@@ -540,6 +540,7 @@ class Patch:
         self.rewires = {}
         self.gates = {}
         self.two_input = {}
+        self.prefix = "eco"
         self.tainted = set()
         self.used = set()
         self.classes = defaultdict(list)
@@ -564,12 +565,12 @@ class Patch:
             depth += 1
 
     def new_net(self):
-        name = f"eco_net_{len(self.nets)}"
+        name = f"{self.prefix}_net_{len(self.nets)}"
         self.nets.append(name)
         return name
 
     def new_instance(self, master):
-        name = f"eco_cell_{len(self.instances)}"
+        name = f"{self.prefix}_cell_{len(self.instances)}"
         self.instances.append((name, master))
         return name
 
@@ -1330,6 +1331,8 @@ def main():
     parser.add_argument("--counterexamples", type=int, default=8, help="counterexamples taken from one proof")
     parser.add_argument("--expect-same", action="store_true",
                         help="fail unless the two netlists have the same registers and functions")
+    parser.add_argument("--cells", nargs="+", help="the only cells that the patch may use, such as a layout's spares")
+    parser.add_argument("--prefix", default="eco", help="start of the names of new cells and nets")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -1463,6 +1466,7 @@ def derive(context, args, extra):
 
     # PATCH
     patch = Patch(base, patched, base_signatures, patched_signatures, cells, args.inverter, args.min_activity)
+    patch.prefix = args.prefix
     for name in new_flops:
         patch.new_flops[name] = {"QN": patch.new_net()}
     flop_masters = {name: patched_netlist.instances[name][0] for name in new_flops}
@@ -1560,7 +1564,11 @@ def derive(context, args, extra):
         divisors.add(net, full(patched_run, net), patched_support[net], source=net)
     print(f"Divisors: {len(divisors.nets)} functions of {len(base_record)} base nets and {len(new_flops)} flops; "
           f"search on {len(columns)} of {len(differ)} words, {len(changing)} of which hold a change")
-    for master, *_rest in COMPLEX_GATES["cells"].values():
+    library = COMPLEX_GATES
+    if args.cells:
+        library = {"inner": COMPLEX_GATES["inner"],
+                   "cells": {shape: entry for shape, entry in COMPLEX_GATES["cells"].items() if entry[0] in args.cells}}
+    for master, *_rest in library["cells"].values():
         if master not in cells:
             raise ValueError(f"no Liberty cell {master}")
     synthesizer = Synthesizer(patch, divisors, args.depth, args.breadth, masters)
@@ -1627,7 +1635,7 @@ def derive(context, args, extra):
 
     # CELLS
     before = patch.cell_count()
-    merged = patch.merge_gates(COMPLEX_GATES)
+    merged = patch.merge_gates(library)
     print(f"Gates folded into complex cells: {merged}, {before} cells down to {patch.cell_count()}")
 
     # CHECK
@@ -1649,6 +1657,11 @@ def write_patch(args, patch, flop_records):
     masters_count = defaultdict(int)
     for _name, master in patch.instances:
         masters_count[master] += 1
+    if args.cells:
+        outside = sorted({master for _name, master in patch.instances if master not in args.cells} |
+                         {master for _name, master, _reference in flop_records if master not in args.cells})
+        if outside:
+            raise ValueError(f"the patch needs cells outside the allowed ones: {', '.join(outside)}")
     print(f"Patch: {patch.cell_count()} cells ({len(patch.instances)} gates, of which {len(patch.inverted)} "
           f"inverters, and {len(flop_records)} flops), {len(patch.nets)} nets, {len(patch.rewires)} pins rewired")
     print("Gates by cell: " + ", ".join(f"{master} {count}" for master, count in sorted(masters_count.items())))
