@@ -1,0 +1,429 @@
+source flow/settings.tcl
+set base_dir [expr {[info exists ::env(METAL_BASE_DIR)] ? $::env(METAL_BASE_DIR) : "build/frome_sf"}]
+set metal_dir [expr {[info exists ::env(METAL_DIR)] ? $::env(METAL_DIR) : "build/metal"}]
+set patch_file [expr {[info exists ::env(METAL_PATCH)] ? $::env(METAL_PATCH) : "$metal_dir/patch.txt"}]
+set netlist $base_dir/6_final.v
+
+load_clocked_stage $base_dir/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BASE LAYERS
+# Every instance of the start with its cell, place and orientation, for the check at the end.
+set base_cells {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "patch: no net $name" }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "patch: no instance $name" }
+    return $inst
+}
+
+# PATCH
+set records {}
+set channel [open $patch_file]
+while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string match #* $line]} continue
+    lappend records $line
+}
+close $channel
+
+set patch_nets {}
+set new_cells {}
+set new_flops {}
+set connections {}
+set rewires {}
+foreach record $records {
+    switch [lindex $record 0] {
+        net { lappend patch_nets [lindex $record 1] }
+        flop {
+            lassign $record - name master reference
+            if {![regexp {^DFFHQNx(\d)_ASAP7_75t_L$} $master -> drive]} {
+                error "patch: flop $name is a $master, which has no spare twin"
+            }
+            dict set new_flops $name SDFHx${drive}_ASAP7_75t_L
+        }
+        cell {
+            lassign $record - name master
+            dict set new_cells $name $master
+        }
+        connect { lappend connections [lrange $record 1 3] }
+        rewire { lappend rewires [lrange $record 1 3] }
+        default { error "patch: cannot read '$record'" }
+    }
+}
+puts "Patch: [dict size $new_cells] gates, [dict size $new_flops] flops, [llength $patch_nets] nets,\
+ [llength $rewires] rewired pins, from $patch_file"
+
+# SPARES
+# A spare is free while its inputs hang on a tie cell's net and its outputs are open. A spare
+# flop's output already feeds its scan chain, so only its data input tells.
+proc tie_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc is_flop {master} { return [string match SDFH* $master] }
+
+# A flop's clock is followed back through buffers and inverters; a clock gate or another port
+# on the way disqualifies it.
+proc free_running_clock {inst} {
+    global metal_clock
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $metal_clock}]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} { return 0 }
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return 0
+}
+
+set spares {}
+set spare_flops_gated 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {![is_flop $master] && [$iterm getNet] ne "NULL"} { set free 0 }
+        } elseif {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+            if {![tie_net [$iterm getNet]]} { set free 0 }
+        }
+    }
+    if {!$free} continue
+    if {[is_flop $master] && ![free_running_clock $inst]} {
+        incr spare_flops_gated
+        continue
+    }
+    dict lappend spares $master $inst
+}
+set spare_count 0
+dict for {master insts} $spares {
+    puts [format "Free spares: %-26s %4d" $master [llength $insts]]
+    incr spare_count [llength $insts]
+}
+puts "Free spares: $spare_count, and $spare_flops_gated spare flops off the free-running $metal_clock"
+
+# WANTED PLACES
+# Each new cell wants the middle of the pins that it meets, base pins where they stand and new
+# cells where they are wanted or already mapped. Scan and clock pins of a spare flop do not pull.
+set pins_of {}
+foreach entry $connections {
+    lassign $entry name pin net_name
+    dict lappend pins_of $net_name [list $name $pin]
+}
+foreach entry $rewires {
+    lassign $entry name pin net_name
+    dict lappend pins_of $net_name [list $name $pin]
+}
+
+set new_names [concat [dict keys $new_cells] [dict keys $new_flops]]
+set patch_net_names {}
+foreach name $patch_nets { dict set patch_net_names $name 1 }
+
+proc neighbours {name} {
+    global connections pins_of patch_net_names block
+    set points {}
+    foreach entry $connections {
+        lassign $entry cell pin net_name
+        if {$cell ne $name} continue
+        foreach other [dict get $pins_of $net_name] {
+            if {[lindex $other 0] ne $name} { lappend points [list cell [lindex $other 0]] }
+        }
+        if {![dict exists $patch_net_names $net_name]} {
+            foreach iterm [[find_net $net_name] getITerms] {
+                if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+                lappend points [list inst [$iterm getInst]]
+            }
+        }
+    }
+    return $points
+}
+
+set neighbour_lists {}
+foreach name $new_names { dict set neighbour_lists $name [neighbours $name] }
+
+set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set spots {}
+foreach name $new_names { dict set spots $name $middle }
+set mapped {}
+
+proc update_spots {} {
+    global new_names neighbour_lists spots mapped
+    foreach name $new_names {
+        if {[dict exists $mapped $name]} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach point [dict get $neighbour_lists $name] {
+            lassign $point kind what
+            if {$kind eq "inst"} {
+                lassign [centre $what] x y
+            } elseif {[dict exists $mapped $what]} {
+                lassign [centre [dict get $mapped $what]] x y
+            } else {
+                lassign [dict get $spots $what] x y
+            }
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count} { dict set spots $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+}
+
+# MAPPING
+# Cells and free spares of one type are paired nearest first. The wanted places are worked out
+# again after each pass, from the spares taken so far.
+proc master_of {name} {
+    global new_cells new_flops
+    if {[dict exists $new_cells $name]} { return [dict get $new_cells $name] }
+    return [dict get $new_flops $name]
+}
+
+for {set round 0} {$round < 6} {incr round} { update_spots }
+set taken {}
+set unmapped $new_names
+while {[llength $unmapped]} {
+    set pairs {}
+    foreach name $unmapped {
+        set master [master_of $name]
+        if {![dict exists $spares $master]} { error "no free spare $master for $name" }
+        lassign [dict get $spots $name] x y
+        foreach inst [dict get $spares $master] {
+            if {[dict exists $taken [$inst getName]]} continue
+            lassign [centre $inst] spare_x spare_y
+            lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $name $inst]
+        }
+    }
+    if {![llength $pairs]} { error "too few free spares for [join $unmapped {, }]" }
+    # A pass maps a quarter of what is left, so that the rest follow the places of those taken.
+    set quota [expr {max(1, [llength $unmapped] / 4)}]
+    set done 0
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance name inst
+        if {[dict exists $mapped $name] || [dict exists $taken [$inst getName]]} continue
+        dict set mapped $name $inst
+        dict set taken [$inst getName] $name
+        if {[incr done] >= $quota} break
+    }
+    set unmapped [lmap name $unmapped { if {[dict exists $mapped $name]} continue; set name }]
+    for {set round 0} {$round < 3} {incr round} { update_spots }
+}
+
+# CONNECTIONS
+# Nets are kept by name here, since a patch net on a flop's output is merged away below.
+global_route -start_incremental
+set touched {}
+foreach name $patch_nets {
+    if {[$block findNet $name] ne "NULL"} { error "patch: net $name exists in the base" }
+    odb::dbNet_create $block $name
+}
+
+# A mapped flop keeps its scan output net, and the patch's loads of its output join that net.
+set merged_nets {}
+foreach entry $connections {
+    lassign $entry name pin net_name
+    set inst [dict get $mapped $name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "patch: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {[dict exists $new_flops $name] && $pin eq "QN"} {
+        dict set merged_nets $net_name [$old getName]
+        lappend touched [$old getName]
+        continue
+    }
+    if {$old ne "NULL"} {
+        if {[$iterm isOutputSignal] || ![tie_net $old]} { error "spare pin [$inst getName]/$pin is on [$old getName]" }
+        $iterm disconnect
+        lappend touched [$old getName]
+    }
+    $iterm connect [find_net $net_name]
+    lappend touched $net_name
+}
+foreach entry $rewires {
+    lassign $entry name pin net_name
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [find_net $net_name]
+    lappend touched [$old getName] $net_name
+}
+dict for {net_name target} $merged_nets {
+    set net [find_net $net_name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect [find_net $target]
+    }
+    odb::dbNet_destroy $net
+}
+set touched [lsort -unique [lmap name $touched {
+    if {[dict exists $merged_nets $name]} { dict get $merged_nets $name } else { set name }
+}]]
+
+# SPARES USED
+# Distance from each spare to the middle of the pins it now meets.
+set spare_distance {}
+dict for {name inst} $mapped {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst || [[$other getMTerm] getName] in {SI SE CLK}} continue
+            lassign [centre [$other getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    lassign [centre $inst] x y
+    set distance [expr {$count ? (abs($x - $sum_x / $count) + abs($y - $sum_y / $count)) / double($dbu) : 0.0}]
+    dict set spare_distance $name $distance
+    puts [format "Spare used: %-40s %-24s %-36s %6.1f um" $name [master_of $name] [$inst getName] $distance]
+}
+set used_by_type {}
+dict for {name distance} $spare_distance {
+    dict lappend used_by_type [master_of $name] $distance
+}
+dict for {master distances} $used_by_type {
+    puts [format "Spares used by type: %-26s %3d, farthest %5.1f um, mean %5.1f um" $master [llength $distances] \
+        [tcl::mathfunc::max {*}$distances] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
+}
+
+# TIMING OF THE CHANGE
+# Worst slack of each register group that the new cells reach, with scan_en held as sign-off's
+# functional mode holds it.
+set watched {u_conflict.thread_epoch u_conflict.tx_committed u_conflict.snoop_first u_conflict.tx_abort u_conflict.tx_abort_cause}
+proc change_timing {label} {
+    global mapped watched
+    set_case_analysis 0 [get_ports scan_en]
+    set outputs {}
+    dict for {name inst} $mapped {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] }
+        }
+    }
+    foreach {corner delay} {ss max ff min} {
+        set worst {}
+        foreach path [find_timing_paths -through $outputs -path_delay $delay -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            regsub {\[\d+\].*|/[A-Z]+$} [get_full_name [get_property $path endpoint]] {} group
+            if {![dict exists $worst $group] || $slack < [dict get $worst $group]} { dict set worst $group $slack }
+        }
+        foreach register $watched {
+            set pins [get_pins -quiet "${register}\\\[*/D"]
+            if {![llength $pins]} continue
+            set path [find_timing_paths -to $pins -path_delay $delay -corner $corner]
+            if {[llength $path]} { dict set worst "$register (all paths)" [get_property [lindex $path 0] slack] }
+        }
+        dict for {group slack} $worst {
+            puts [format "Change %s, %s at %s: %-44s %7.1f ps" $label [expr {$delay eq "max" ? "setup" : "hold"}] \
+                [string toupper $corner] $group $slack]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+}
+
+# ROUTE
+# Every net whose pins changed loses its wires and is routed again. Nothing is placed, so fill
+# and every cell stay where they are.
+foreach name $touched {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "Nets rerouted: [llength $touched]"
+
+proc count_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set drc_report $metal_dir/6_final_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report {*}[route_time_options $route_time_limit] -verbose 1
+set violations [count_markers $drc_report]
+puts "Router violations: $violations"
+
+# BASE LAYERS
+# No instance may be added, removed, moved, turned or given another cell.
+set changed {}
+set seen {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $base_cells $name]} { lappend changed "added $name"; continue }
+    lassign [dict get $base_cells $name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} { lappend changed "moved $name" }
+    if {[[$inst getMaster] getName] ne $master} { lappend changed "resized $name" }
+}
+dict for {name entry} $base_cells {
+    if {![dict exists $seen $name]} { lappend changed "removed $name" }
+}
+puts "Base layers: [llength $changed] instances changed"
+foreach line [lrange $changed 0 19] { puts "  $line" }
+if {[llength $changed]} { error "the metal stage changed [llength $changed] instances" }
+if {$violations} { error "$violations router violations, see $drc_report" }
+
+# OUTPUTS
+write_db $metal_dir/6_final.odb
+write_def $metal_dir/6_final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $metal_dir/6_final.v
+file copy -force $base_dir/5_2_scan_chains.txt $metal_dir/5_2_scan_chains.txt
+
+# TIMING ON EXTRACTED WIRES
+extract_wires $metal_dir/6_final.spef
+change_timing routed
+puts "Extracted, scan_en free:"
+report_corner_slack
+set_case_analysis 0 [get_ports scan_en]
+puts "Extracted, functional mode:"
+report_corner_slack
+puts "Slew misses: [sta::max_slew_violation_count]; capacitance misses: [sta::max_capacitance_violation_count];\
+ fanout misses: [sta::max_fanout_violation_count]"
+set outputs {}
+dict for {name inst} $mapped {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] }
+    }
+}
+report_checks -path_delay max -corner ss -through $outputs -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner ff -through $outputs -format full_clock_expanded -fields {slew cap fanout}

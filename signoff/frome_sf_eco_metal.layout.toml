@@ -1,0 +1,14 @@
+# FINAL FILES
+# The patched RTL's own synthesized netlist is the reference of the routed one.
+[files]
+synth = "build/eco_metal/synth.v"
+def = "build/eco_metal/6_final.def"
+gds = "build/eco_metal/6_final.gds"
+
+# FROZEN BASE LAYERS
+# The stepping starts from the ECO revision's routed layout and changes metal and vias alone:
+# the same cells in the same places, fill included, with the same ports, pins, outline and clock
+# tree. The change's cells are spares that the base already holds.
+[frozen]
+start = "build/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
