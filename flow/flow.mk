@@ -20,7 +20,7 @@ endef
 
 layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) layout_options:tools/layout_options.tcl \
 	floorplan.tcl:flow/floorplan.tcl pin_reference:tests/floorplan/release_1_2.txt scan_swap.tcl:flow/scan_swap.tcl taps.tcl:flow/taps.tcl \
-	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl detail_place.tcl:flow/detail_place.tcl
+	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl spares.tcl:flow/spares.tcl detail_place.tcl:flow/detail_place.tcl
 $(foreach entry,$(layout_files),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
 layout_files_routed = scan_stitch.tcl:flow/scan_stitch.tcl cts.tcl:flow/cts.tcl route.tcl:flow/route.tcl \
@@ -34,6 +34,7 @@ sections_floorplan = FLOORPLAN
 sections_taps = TAPS
 sections_pdn = POWER GRID
 sections_place = PLACEMENT
+sections_spares = SPARES
 sections_scan = SCAN CHAINS
 sections_cts = SCAN CHAINS|CORNERS|CLOCK TREE
 sections_route = SCAN CHAINS|CORNERS|CLOCK TREE|ROUTE
@@ -76,8 +77,11 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(layout_common) \
 		$(call stamp,settings_place global_place.tcl)
 	$(call run_stage,global_place,4_global_place)
 
+$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_spares spares.tcl)
+	$(call run_stage,spares,4_spares)
+
 $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
-		$(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
+		$(LAYOUT_DIR)/4_spares.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
 	$(call run_stage,detail_place,4_place)
 
 $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_DIR)/5_1_scan.def $(LAYOUT_DIR)/5_1_scan.v &: \

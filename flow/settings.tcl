@@ -89,6 +89,38 @@ set via_cut_pitch {M6 M7 0.078 M8 M9 0.114}
 set place_density 0.60
 set report_path_count 5
 
+# SPARES
+# Spare groups for metal-only steppings, placed after global placement. Each region is the box
+# of its placed cells with the outer spare_trim percent cut off on every side, divided into
+# columns by rows, with a group at the middle of each part. Regions are taken in this order, and
+# a grid point within spare_spacing of an earlier region's group is dropped, so the band's own
+# grid only fills what the regions leave. A region marked band is held below the SRAM row.
+#   name     cells                                        columns rows  where
+set spare_regions {
+    threads  {u_conflict.thread_* u_conflict.tx_* u_conflict.wire_* u_conflict.queue_snoop_aborted*}  2 2  any
+    csr      {u_csr.*}                                    1 3   any
+    banks    {g_bank*.u_bank.result_*}                    8 1   band
+    conflict {u_conflict.*}                               5 3   band
+    frontend {u_frontend.*}                               3 2   band
+    band     {}                                           8 2   band
+}
+set spare_trim 5                    ;# percent
+set spare_spacing 10.0              ;# um
+set spare_reach 20.0                ;# um, kept under the ECO's far-load distance
+set spare_group_rows 3
+set spare_flavour _ASAP7_75t_L
+set spare_tie TIELOx1
+# Cells of a group, by region, with a count for each; the thread and CSR groups carry more of
+# what their changes need.
+set spare_groups {
+    default {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
+             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
+    threads {NAND2x1 2 NAND2x2 1 NOR2x1 2 NOR2x2 1 AOI21x1 2 OAI21x1 2 AOI22x1 1 OAI22x1 1
+             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
+    csr     {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
+             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 2}
+}
+
 # SHARED STEPS
 # Options of the place-and-route tool beyond OpenROAD's own commands
 source tools/layout_options.tcl
