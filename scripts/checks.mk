@@ -11,7 +11,8 @@ UTILIZATION_DEF ?= $(BUILD_DIR)/6_final.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: checks grade-checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes
+.PHONY: checks grade-checks trace-match trace-record four-state slvt-share utilization clock-check hold-count hold-classes \
+	spare-report
 
 checks: trace-match freeze-compare four-state slvt-share utilization clock-check hold-count floorplan-reference
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
@@ -41,6 +42,14 @@ slvt-share:
 
 utilization:
 	$(PYTHON) scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_LEFS)
+
+# SPARES
+# Spare groups by region, their reach and cover of the band, and the spare flops' clock leaves and
+# chains, on the final DEF by default.
+SPARE_REPORT_DEF ?= $(BUILD_DIR)/6_final.def
+
+spare-report:
+	$(PYTHON) scripts/spare_report.py $(SPARE_REPORT_DEF) $(UTILIZATION_LEFS)
 
 # CLOCK TREE
 # Each mode of the grade is timed in a session of its own, so that no constraint of one mode is
