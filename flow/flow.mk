@@ -137,11 +137,14 @@ picture: $(LAYOUT_DIR)/4_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_PICTURE) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
 
-# The committed picture for the README: the routed layout with its clock wires, scaled down to 32 colours.
+# The committed picture for the README: the routed layout with its clock wires and spare groups,
+# scaled down to 32 colours. README_PICTURE_SPARES=0 leaves the spares unmarked.
 README_PICTURE_DEF ?= $(LAYOUT_DIR)/6_final.def
 README_PICTURE ?= doc/img/frome_sf_routed.png
+README_PICTURE_SPARES ?= 1
 
 readme-picture: $(README_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(README_PICTURE_DEF) PICTURE_PNG=$(LAYOUT_DIR)/routed.png PICTURE_CLOCK_ONLY=1 \
+		PICTURE_SPARES=$(README_PICTURE_SPARES) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
 	convert $(LAYOUT_DIR)/routed.png -resize 800x -colors 32 $(README_PICTURE)

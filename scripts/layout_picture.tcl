@@ -13,5 +13,12 @@ set options {{Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}}
 if {[info exists ::env(PICTURE_CLOCK_ONLY)] && $::env(PICTURE_CLOCK_ONLY)} {
     lappend options {Nets/Signal false} {{Instances/Physical/Fill cell} false}
 }
+# SPARE GROUPS
+# Spare cells are too small to find at this scale, so they are highlighted.
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    select -type Inst -name spare_* -highlight 0
+    puts "Spare cells marked: [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_*]]"
+}
+
 save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"
