@@ -730,6 +730,63 @@ The ECO adds one flop per thread (``snoop_first``) and about 30 gates inside the
 On the r04 base of release 1.1 the ECO stage added 82 cells there, 8 flops, 73 gates and one hold cell, and moved none (e03); on r03 it added 93 (e02).
 On the r05 base of release 2.0 it added 92, 84 of them in the region and 8 buffers beside the base drivers of nets that the patch loads from more than 35 um away, and moved none (e04).
 
+Spare cells
+^^^^^^^^^^^
+
+Each revision after release 2.0 gets a metal-only stepping, so the base carries spare cells that a later change can wire up in metal and vias alone.
+The spares are placed after global placement, in groups on a grid, closer over the logic most likely to change.
+Each region is found from its placed cells, and its box (less the outer 5% of the cells on each side) carries a grid of groups.
+A grid point within 10 um of an earlier region's group is dropped, and the band's own grid fills what the regions leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - grid
+     - groups (trial)
+   * - threads
+     - ``u_conflict.thread_*``, ``tx_*``, ``wire_*``, ``queue_snoop_aborted``
+     - 2 x 2
+     - 4
+   * - csr
+     - ``u_csr.*``, in channel 1
+     - 1 x 3
+     - 3
+   * - banks
+     - ``g_bank*.u_bank.result_*``, held south of the SRAMs
+     - 8 x 1
+     - 8
+   * - conflict
+     - ``u_conflict.*``
+     - 5 x 3
+     - 13
+   * - frontend
+     - ``u_frontend.*``
+     - 3 x 2
+     - 3
+   * - band
+     - the whole band
+     - 8 x 2
+     - 10
+
+A group holds one each of NAND2, NOR2, AO22 at x1 and x2, AOI21, OAI21, AOI22, OAI22 at x1, XOR2x2, INVx1, INVx2, BUFx2, BUFx4 and one SDFHx1, all LVT, 2.11 um2 with its tie cell.
+The synthesized netlist uses INVx1, AO32x1, OA332x1, AO332x1, NOR2x1, OA211x2, AND2x2 and AO21x1 most, and release 2.0's ECO patch used AND2x2, NAND2x1, XNOR2, OR2x2, NOR2x1 and AO21x1.
+Those map onto the group's NAND, NOR, AOI and XOR gates with an inverter.
+XOR2x2 is taken in place of XOR2x1 because it is the only XOR that synthesis uses, and it is narrower.
+Thread groups carry two of each x1 NAND2, NOR2, AOI21, OAI21 and INV, and CSR groups two flops, since the next change needs 60 to 150 gates at the conflict stage and one or two flops at the CONTROL write logic, and twice each need must lie within reach.
+
+Every input of a group is on the output of the group's TIELOx1, and outputs are open.
+The gates, the tie cells and the tie nets are dont_touch, so repair neither removes nor resizes them.
+The spare flops clock from the ``clk`` port's net ahead of every clock gate, with SE on ``scan_en``, D on the tie net and SI left for the stitch, so they join the ``clk`` chains and the leaf order of the tree stage.
+They carry no dont_touch, because the tree builder refuses a dont_touch sink (ODB-0370).
+Repair left all 44 of them SDFHx1 in the first trial (x01), and their shift nets still need hold repair, so they stay free after the tree as well.
+No spares go on ``ring_clk``, because no planned change touches the ring station.
+
+Within 20 um reach (under the ECO's 35 um far-load distance) the thread registers have 275 spare gates and 17 spare flops, and the CSRs 45 gates and 6 flops.
+The 41 groups take 89.6 um2, and the farthest point of the band is 21.1 um from a group (``make spare-report``, x01).
+Spares and the hold cells of their shift paths must stay under about 150 um2, so that the ECO revision at 200 instances stays under 55% routed utilization.
+
 Pins
 ^^^^
 
