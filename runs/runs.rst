@@ -417,6 +417,18 @@ Cells are placed standard cells without taps and end caps.
      - 51,719 and 51,811
      - 7,907 and 7,919
      - 54.45% and 54.49%
+   * - :doc:`x01_spare_cells`
+     - ``7845ce9``, release 2.0's netlist
+     - 320
+     - routed base with 41 spare groups; hold-count fails at 1,373
+     - +16.8
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0 router violations
+     - 52,564
+     - 8,020
+     - 54.77%
 
 Verification runs
 -----------------
