@@ -34,6 +34,8 @@ eco_stamps = $(patsubst %,$(ECO_HASH)/%.sha,$(1))
 # alone, so they are not compared. The patch moves the base's commit masks to the new flops
 # (scripts/eco_rewire.py), and is proved against the synthesized netlist before it is written.
 ECO_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS) $(LAYOUT_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
+# The layout's unused spare cells have no twin in a synthesized netlist and are left out of a proof.
+SPARE_ARGS = --spares '$(shell awk '/^set spare_pattern / {print $$3}' flow/settings.tcl)'
 
 $(ECO_DIR)/patch.txt: $(call eco_stamps,base_netlist netlist eco_patch.py eco_rewire.py)
 	@echo "eco: patch"
@@ -50,7 +52,7 @@ eco-patch: $(ECO_DIR)/patch.txt
 eco-patch-check:
 	@mkdir -p $(ECO_DIR)
 	$(ECO_PYTHON) scripts/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --patched $(ECO_BASE_DIR)/synth.v \
-		$(ECO_PATCH_ARGS) --expect-same --prove $(ECO_DIR)/patch_check_proof --out $(ECO_DIR)/patch_check.txt \
+		$(ECO_PATCH_ARGS) $(SPARE_ARGS) --expect-same --prove $(ECO_DIR)/patch_check_proof --out $(ECO_DIR)/patch_check.txt \
 		> $(ECO_DIR)/patch_check.log 2>&1 || { tail -20 $(ECO_DIR)/patch_check.log; exit 1; }
 	@grep -E '^(Changed register inputs|Proof):' $(ECO_DIR)/patch_check.log
 
@@ -80,7 +82,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(call eco_stamps,merge_gds.py)
 # The synthesized netlist is proved against the RTL by eco-equiv.
 $(ECO_DIR)/6_final_proof.txt: $(ECO_DIR)/6_final.v $(call eco_stamps,netlist eco_patch.py)
 	@echo "eco: proof of the routed netlist"
-	@$(ECO_PYTHON) scripts/eco_patch.py --base $(ECO_DIR)/6_final.v --patched $(ECO_NETLIST) $(ECO_PATCH_ARGS) \
+	@$(ECO_PYTHON) scripts/eco_patch.py --base $(ECO_DIR)/6_final.v --patched $(ECO_NETLIST) $(ECO_PATCH_ARGS) $(SPARE_ARGS) \
 		--expect-same --prove $(ECO_DIR)/final_proof --out $@.new > $(ECO_DIR)/6_final_proof.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/6_final_proof.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@

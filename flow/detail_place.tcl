@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage $build_dir/4_spares.odb
+load_stage $build_dir/4_global_place.odb
 
 # The scan enable keeps its direct wiring here. Its buffer tree is built once the chains are
 # stitched, so repair must not build one around the placeholder SI connections.

@@ -77,15 +77,16 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(layout_common) \
 		$(call stamp,settings_place global_place.tcl)
 	$(call run_stage,global_place,4_global_place)
 
-$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_spares spares.tcl)
-	$(call run_stage,spares,4_spares)
-
 $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
-		$(LAYOUT_DIR)/4_spares.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
+		$(LAYOUT_DIR)/4_global_place.odb $(layout_common) $(call stamp,settings_place detail_place.tcl)
 	$(call run_stage,detail_place,4_place)
 
+$(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/4_spares.def &: $(LAYOUT_DIR)/4_place.odb $(layout_common) \
+		$(call stamp,settings_spares spares.tcl)
+	$(call run_stage,spares,4_spares)
+
 $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_DIR)/5_1_scan.def $(LAYOUT_DIR)/5_1_scan.v &: \
-		$(LAYOUT_DIR)/4_place.odb $(layout_common) $(call stamp,settings_scan scan_stitch.tcl)
+		$(LAYOUT_DIR)/4_spares.odb $(layout_common) $(call stamp,settings_scan scan_stitch.tcl)
 	$(call run_stage,scan_stitch,5_1_scan)
 
 $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_DIR)/5_2_cts.def &: $(LAYOUT_DIR)/5_1_scan.odb $(layout_common) \

@@ -407,7 +407,15 @@ if {$violations} { error "$violations router violations, see $drc_report" }
 write_db $metal_dir/6_final.odb
 write_def $metal_dir/6_final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $metal_dir/6_final.v
-file copy -force $base_dir/5_2_scan_chains.txt $metal_dir/5_2_scan_chains.txt
+# The chains are the start's, whose ECO layout writes them under another name.
+foreach chains [list $base_dir/scan_chains.txt $base_dir/5_2_scan_chains.txt] {
+    if {[file exists $chains]} break
+}
+file copy -force $chains $metal_dir/scan_chains.txt
+set channel [open $metal_dir/register_map.txt w]
+puts $channel "# spare flop and the register of the patched netlist that it holds"
+dict for {name master} $new_flops { puts $channel "[[dict get $mapped $name] getName] $name" }
+close $channel
 
 # TIMING ON EXTRACTED WIRES
 extract_wires $metal_dir/6_final.spef

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage $build_dir/4_place.odb
+load_stage $build_dir/4_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -107,7 +107,6 @@ set spare_regions {
 set spare_trim 5                    ;# percent
 set spare_spacing 10.0              ;# um
 set spare_reach 20.0                ;# um, kept under the ECO's far-load distance
-set spare_group_rows 3
 set spare_flavour _ASAP7_75t_L
 set spare_tie TIELOx1
 # Cells of a group, by region, with a count for each; the thread and CSR groups carry more of

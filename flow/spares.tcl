@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage $build_dir/4_global_place.odb
+load_stage $build_dir/4_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,9 +55,9 @@ proc region_box {patterns where} {
 }
 
 # ROW SPACE
-# Free intervals are kept per row, cut by every fixed instance and every placement blockage,
-# the ECO region among them. Cells from global placement do not count, since detailed placement
-# moves them off the spares.
+# Free intervals are kept per row, cut by every placed instance and every placement blockage,
+# the ECO region among them. The spares go into the gaps of the legal placement, so that no cell
+# moves for them and the clock tree and repairs that follow see the placement as it was.
 set site_width 0
 set row_pieces {}
 foreach row [$block getRows] {
@@ -77,7 +77,7 @@ proc take {x0 y0 x1 y1} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    if {[$inst getPlacementStatus] eq "UNPLACED"} continue
     set box [$inst getBBox]
     take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -134,39 +134,34 @@ proc group_cells {region} {
     return $cells
 }
 
-# The cells are dealt out over spare_group_rows rows of about equal width, the widest first,
-# and each row goes to the free sites nearest the grid point on one of the row levels nearest
-# to it.
+# Each cell, the widest first, goes to the free sites nearest the grid point on the row levels
+# within spare_spacing of it, so a group fills the gaps around its point.
 proc place_group {x y cells} {
-    global spare_group_rows row_levels row_height spare_spacing dbu
-    set rows [lrepeat $spare_group_rows {}]
-    set widths [lrepeat $spare_group_rows 0]
+    global row_levels row_height spare_spacing dbu
+    set reach [expr {$spare_spacing * $dbu}]
+    set levels {}
+    foreach level $row_levels {
+        set rise [expr {abs($level + $row_height / 2 - $y)}]
+        if {$rise <= $reach} { lappend levels [list $rise $level] }
+    }
+    set spots {}
     set sized [lmap cell $cells { list {*}$cell [[lindex $cell 1] getWidth] }]
     foreach cell [lsort -decreasing -integer -index 2 $sized] {
-        set narrowest 0
-        for {set k 1} {$k < $spare_group_rows} {incr k} {
-            if {[lindex $widths $k] < [lindex $widths $narrowest]} { set narrowest $k }
-        }
-        lset rows $narrowest [concat [lindex $rows $narrowest] [list $cell]]
-        lset widths $narrowest [expr {[lindex $widths $narrowest] + [lindex $cell 2]}]
-    }
-    set keyed [lmap level $row_levels { list [expr {abs($level + $row_height / 2 - $y)}] $level }]
-    set levels [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
-    set spots {}
-    foreach row $rows width $widths {
-        set placed 0
-        foreach level $levels {
-            if {[lsearch -exact -index 0 $spots $level] >= 0} continue
+        set width [lindex $cell 2]
+        set best ""
+        foreach entry $levels {
+            lassign $entry rise level
             set spot [free_spot $level $x $width]
             if {$spot eq ""} continue
             lassign $spot miss row_x orient
-            if {$miss > $spare_spacing * $dbu} continue
-            lappend spots [list $level $row_x $orient $row]
-            take $row_x $level [expr {$row_x + $width}] [expr {$level + $row_height}]
-            set placed 1
-            break
+            set distance [expr {$miss + $rise}]
+            if {$distance > $reach} continue
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $level $row_x $orient] }
         }
-        if {!$placed} { error "no row space for a spare group near ($x, $y)" }
+        if {$best eq ""} { error "no free sites for [lindex $cell 0] within $spare_spacing um of ($x, $y)" }
+        lassign $best - level row_x orient
+        take $row_x $level [expr {$row_x + $width}] [expr {$level + $row_height}]
+        lappend spots [list $level $row_x $orient [list [lrange $cell 0 1]]]
     }
     return $spots
 }
@@ -260,4 +255,4 @@ foreach group $groups {
     puts [format "Spare group %s %d at %.1f %.1f um" $region $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-write_stage 4_spares
+write_stage 4_spares 1

@@ -91,7 +91,7 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.def $(call metal_stamps,merge_gds
 $(METAL_DIR)/6_final_proof.txt: $(METAL_DIR)/6_final.v $(call metal_stamps,netlist eco_patch.py)
 	@echo "metal: proof of the routed netlist"
 	@$(METAL_PYTHON) scripts/eco_patch.py --base $(METAL_DIR)/6_final.v --patched $(METAL_DIR)/synth.v $(METAL_PATCH_ARGS) \
-		--expect-same --prove $(METAL_DIR)/final_proof --out $@.new > $(METAL_DIR)/6_final_proof.log 2>&1 \
+		$(SPARE_ARGS) --register-map $(METAL_DIR)/register_map.txt --expect-same --prove $(METAL_DIR)/final_proof --out $@.new > $(METAL_DIR)/6_final_proof.log 2>&1 \
 		|| { tail -20 $(METAL_DIR)/6_final_proof.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -E '^Proof:' $(METAL_DIR)/6_final_proof.log
@@ -121,7 +121,7 @@ metal-grade-checks:
 	$(call run_steps,metal-grade-checks $(METAL_DIR),$(METAL_GRADE_CHECK_STEPS))
 
 metal-layout-checks:
-	$(MAKE) -k four-state slvt-share scan-shift BUILD_DIR=$(METAL_DIR) SCAN_CHAINS=$(METAL_DIR)/5_2_scan_chains.txt
+	$(MAKE) -k four-state slvt-share scan-shift BUILD_DIR=$(METAL_DIR) SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt
 	$(PYTHON) scripts/utilization.py $(METAL_DIR)/6_final.def $(UTILIZATION_LEFS)
 	$(PYTHON) scripts/hold_count.py --netlist $(METAL_DIR)/6_final.v --goal $(HOLD_CELL_GOAL) \
 		$(addprefix --log ,$(METAL_HOLD_LOGS))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import os
@@ -1333,6 +1334,8 @@ def main():
                         help="fail unless the two netlists have the same registers and functions")
     parser.add_argument("--cells", nargs="+", help="the only cells that the patch may use, such as a layout's spares")
     parser.add_argument("--prefix", default="eco", help="start of the names of new cells and nets")
+    parser.add_argument("--spares", help="name pattern of the base layout's spare cells, whose unused ones are left out")
+    parser.add_argument("--register-map", help="lines of a spare flop and the register that it holds")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -1345,6 +1348,8 @@ def main():
 
     cells = read_liberty(args.liberty)
     base_netlist = Netlist(args.base, cells)
+    if args.spares:
+        drop_unused_spares(base_netlist, cells, args.spares, args.register_map)
     patched_netlist = Netlist(args.patched, cells)
 
     # REGISTERS BY NAME
@@ -1438,6 +1443,62 @@ def main():
     return 0
 
 
+def drop_unused_spares(netlist, cells, pattern, register_map):
+    """A layout's spare cells that no change took are left out of its netlist. A spare gate is
+    taken once one of its outputs is read, a spare flop once its data input leaves its tie cell,
+    and a taken flop goes by the name of the register that it holds."""
+    readers = defaultdict(int)
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if cells[master].directions.get(pin) == "output":
+                    drivers[net] = name
+                else:
+                    readers[net] += 1
+    for port, direction in netlist.ports.items():
+        if direction == "output":
+            readers[port] += 1
+
+    def tie(net):
+        return net in drivers and netlist.instances[drivers[net]][0].startswith("TIE")
+
+    spares = [name for name in netlist.instances if fnmatch.fnmatchcase(name, pattern)]
+    unused = set()
+    for name in spares:
+        master, pins = netlist.instances[name]
+        if master.startswith("TIE"):
+            continue
+        if cells[master].sequential:
+            if all(tie(net) for net in pins.get("D", [])):
+                unused.add(name)
+        elif not any(readers[net] for pin, nets in pins.items()
+                     if cells[master].directions.get(pin) == "output" for net in nets):
+            unused.add(name)
+    for name in unused:
+        _master, pins = netlist.instances.pop(name)
+        for pin, nets in pins.items():
+            for net in nets:
+                readers[net] -= 1
+    ties = [name for name in spares if name in netlist.instances and netlist.instances[name][0].startswith("TIE")
+            and not any(readers[net] > 0 for nets in netlist.instances[name][1].values() for net in nets)]
+    for name in ties:
+        del netlist.instances[name]
+    renamed = 0
+    if register_map:
+        with open(register_map) as handle:
+            for line in handle:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                spare, register = line.split()
+                if spare not in netlist.instances:
+                    raise ValueError(f"{register_map}: no taken spare {spare}")
+                netlist.instances[register] = netlist.instances.pop(spare)
+                renamed += 1
+    print(f"Spares: {len(spares)} cells named {pattern}, {len(unused)} unused and {len(ties)} tie cells left out, "
+          f"{renamed} flops renamed to their registers")
+
+
 def derive(context, args, extra):
     """The patch, derived on random patterns and on the counterexamples of earlier proofs."""
     (cells, constants, ignored, base_netlist, patched_netlist, base, patched, keys, names, twins, new_flops,
@@ -1466,7 +1527,7 @@ def derive(context, args, extra):
 
     # PATCH
     patch = Patch(base, patched, base_signatures, patched_signatures, cells, args.inverter, args.min_activity)
-    patch.prefix = args.prefix
+    patch.prefix = getattr(args, "prefix", "eco")
     for name in new_flops:
         patch.new_flops[name] = {"QN": patch.new_net()}
     flop_masters = {name: patched_netlist.instances[name][0] for name in new_flops}
@@ -1564,10 +1625,11 @@ def derive(context, args, extra):
         divisors.add(net, full(patched_run, net), patched_support[net], source=net)
     print(f"Divisors: {len(divisors.nets)} functions of {len(base_record)} base nets and {len(new_flops)} flops; "
           f"search on {len(columns)} of {len(differ)} words, {len(changing)} of which hold a change")
+    allowed = getattr(args, "cells", None)
     library = COMPLEX_GATES
-    if args.cells:
+    if allowed:
         library = {"inner": COMPLEX_GATES["inner"],
-                   "cells": {shape: entry for shape, entry in COMPLEX_GATES["cells"].items() if entry[0] in args.cells}}
+                   "cells": {shape: entry for shape, entry in COMPLEX_GATES["cells"].items() if entry[0] in allowed}}
     for master, *_rest in library["cells"].values():
         if master not in cells:
             raise ValueError(f"no Liberty cell {master}")
@@ -1657,9 +1719,10 @@ def write_patch(args, patch, flop_records):
     masters_count = defaultdict(int)
     for _name, master in patch.instances:
         masters_count[master] += 1
-    if args.cells:
-        outside = sorted({master for _name, master in patch.instances if master not in args.cells} |
-                         {master for _name, master, _reference in flop_records if master not in args.cells})
+    allowed = getattr(args, "cells", None)
+    if allowed:
+        outside = sorted({master for _name, master in patch.instances if master not in allowed} |
+                         {master for _name, master, _reference in flop_records if master not in allowed})
         if outside:
             raise ValueError(f"the patch needs cells outside the allowed ones: {', '.join(outside)}")
     print(f"Patch: {patch.cell_count()} cells ({len(patch.instances)} gates, of which {len(patch.inverted)} "
