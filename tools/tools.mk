@@ -22,6 +22,10 @@ SYNTH_ENV = SYNTH_OUT=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) \
 SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS=1 gatesyn tools/synth.tcl > $(BUILD_DIR)/units/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/units/synth.log; exit 1; }
 
+# A small block built from the cell types in SPARE_CELLS alone, for area. The caller sets
+# SPARE_CELLS, SPARE_OUT, SPARE_TOP, SPARE_FILES and SPARE_PARAMETERS.
+SPARE_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/spare_synth.tcl
+
 # LAYOUT
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
