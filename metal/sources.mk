@@ -1,0 +1,83 @@
+# METAL STEPPINGS
+# The base metal stepping is rtl/ with metal/rtl.patch, the ECO metal stepping rtl/ with
+# eco/rtl.patch and then metal/rtl.patch.
+METAL_DIR ?= build/metal
+ECO_METAL_DIR ?= build/eco_metal
+METAL_PATCHES = metal/rtl.patch
+ECO_METAL_PATCHES = eco/rtl.patch metal/rtl.patch
+METAL_RTL_FILES = $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(RTL_FILES))
+ECO_METAL_RTL_FILES = $(patsubst rtl/%,$(ECO_METAL_DIR)/rtl/%,$(RTL_FILES))
+METAL_NETLIST ?= $(METAL_DIR)/synth.v
+ECO_METAL_NETLIST ?= $(ECO_METAL_DIR)/synth.v
+
+.PHONY: metal-sources metal-synth metal-equiv metal-cone
+
+# Copies rtl/ into the folder $(1) with the patches $(2) applied in their order, and only when
+# the digest of rtl/ and the patches has changed, so that the copy keeps its timestamps for the
+# sub-makes.
+define metal_copy
+	sum=$$(find rtl $(2) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum); \
+	if [ -d $(1)/rtl ] && [ "$$sum" = "$$(cat $(1)/rtl.sum 2>/dev/null)" ]; then \
+		echo "$(1)/rtl is up to date"; \
+	else \
+		rm -rf $(1)/rtl $(1)/rtl.new $(1)/rtl.sum; \
+		mkdir -p $(1); \
+		cp -r rtl $(1)/rtl.new; \
+		for patch in $(2); do \
+			patch -p1 -d $(1)/rtl.new --fuzz=0 --forward --batch --no-backup-if-mismatch -r - < $$patch \
+				|| { echo "$$patch does not apply cleanly in $(1)/rtl"; rm -rf $(1)/rtl.new; exit 1; }; \
+		done; \
+		mv $(1)/rtl.new $(1)/rtl; \
+		echo "$$sum" > $(1)/rtl.sum; \
+	fi
+endef
+
+metal-sources:
+	@$(call metal_copy,$(METAL_DIR),$(METAL_PATCHES))
+	@$(call metal_copy,$(ECO_METAL_DIR),$(ECO_METAL_PATCHES))
+
+# SYNTHESIS AND EQUIVALENCE
+# The top Makefile's own rules, with the same constraints and libraries, on each patched copy.
+# Both steppings are proved even when the first fails.
+metal-synth: metal-sources
+	$(MAKE) -f Makefile synth BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) -f Makefile synth BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)"
+
+metal-equiv: metal-sources
+	@failed=; \
+	$(MAKE) -f Makefile equiv BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+		EQUIV_NETLIST=$(METAL_NETLIST) || failed="$$failed base"; \
+	$(MAKE) -f Makefile equiv BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)" \
+		EQUIV_NETLIST=$(ECO_METAL_NETLIST) || failed="$$failed ECO"; \
+	if [ -n "$$failed" ]; then echo "metal-equiv: FAIL on the$$failed metal stepping"; exit 1; fi
+
+# SPARE CELLS
+# The change's cone alone (SIG_OFF with its write and read-back, and the update-abort merge),
+# built from the spare cell types, and the base's merge built the same way beside it. One count
+# serves both steppings, since their control registers and merges are the same text, which the
+# recipe checks on the patched copies.
+SPARE_CELLS = NAND2x1 NAND2x2 NOR2x1 NOR2x2 AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 AO22x2 \
+              XOR2x1 XOR2x2 INVx1 INVx2 BUFx2 BUFx4 DFFHQNx1
+CONE_FILES = rtl/sf_pkg.sv metal/sig_off_cone.sv
+CONE_OUT = $(METAL_DIR)/cone
+MERGE_TEXT = sed -n '/update_abort_any\[t\] = 1.b0;/,/^  end$$/p'
+
+metal-cone: metal-sources
+	@cmp $(METAL_DIR)/rtl/sf_csr.sv $(ECO_METAL_DIR)/rtl/sf_csr.sv
+	@merge=$$($(MERGE_TEXT) $(METAL_DIR)/rtl/sf_conflict.sv); \
+	echo "$$merge" | grep -q sig_off || { echo "metal-cone: no SIG_OFF term in the merge"; exit 1; }; \
+	for file in $(ECO_METAL_DIR)/rtl/sf_conflict.sv metal/sig_off_cone.sv; do \
+		[ "$$merge" = "$$($(MERGE_TEXT) $$file)" ] \
+			|| { echo "metal-cone: the merge of $$file differs from the base metal stepping's"; exit 1; }; \
+	done
+	@for merge in metal base; do \
+		mkdir -p $(CONE_OUT)/$$merge; \
+		SPARE_OUT=$(CONE_OUT)/$$merge SPARE_TOP=sig_off_cone SPARE_FILES="$(CONE_FILES)" \
+		SPARE_PARAMETERS=METAL=$$([ $$merge = metal ] && echo 1 || echo 0) \
+		SPARE_CELLS="$(addsuffix _ASAP7_75t_L,$(SPARE_CELLS))" \
+		$(SPARE_RUN) > $(CONE_OUT)/$$merge/synth.log 2>&1 \
+			|| { tail -20 $(CONE_OUT)/$$merge/synth.log; exit 1; }; \
+	done
+	@python3 scripts/spare_cells.py --cells "$(SPARE_CELLS)" \
+		cone=$(CONE_OUT)/metal/synth.v "base merge"=$(CONE_OUT)/base/synth.v > $(METAL_DIR)/cone_cells.txt; \
+	status=$$?; cat $(METAL_DIR)/cone_cells.txt; exit $$status
