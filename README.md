@@ -172,6 +172,8 @@ Each with its cause:
     make eco-final   # the ECO patch of the base's routed database, its layout, GDS and proof
     make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
+    make metal-synth # both metal steppings' synthesis (metal-equiv: their proofs against their RTL)
+    make metal-cone  # the metal steppings' change built from the spare cell types alone, counted by type
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
@@ -190,5 +192,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configurations of both revisions at both grades, their shared parts and the locked limits |
 | `eco/` | the ECO revision: RTL and bench patches, its design description, and its make includes |
+| `metal/` | the metal steppings (`SIG_OFF`): the RTL patch for both revisions, its make include and the spare-cell count |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
