@@ -22,6 +22,11 @@ const
   -- update keeps the flop set, and a later snoop wins over the commit.
   FLOP_CLEARED_BY_UPDATE: true;
 
+  -- With SIG_OFF, a read-set line that leaves its L1 aborts its thread in the
+  -- request's conflict cycle. Cleared, the abort is held to the next conflict
+  -- cycle, as if it were registered on its way to the thread table.
+  SIG_OFF_IN_PLACE: true;
+
 -- TYPES
 
 type
@@ -116,6 +121,8 @@ var
   abortPulse: array [Thread] of Cause;
   committedPulse: ThreadMask;
   snoopFirst: ThreadMask;   -- the ECO flop, a snoop since the thread's last update
+  sigOff: boolean;          -- CONTROL bit 2 of the metal steppings
+  lateAbort: ThreadMask;    -- held SIG_OFF aborts, with SIG_OFF_IN_PLACE cleared
 
   -- reference in acceptance order
   refSet: array [Bank] of Set;
@@ -369,8 +376,19 @@ begin
       s.way[v].Q[c] := false;
       for u: Thread do
         if CoreOf(u) = c then
+          -- The pipeline writes the insert whatever SIG_OFF is, and the end of
+          -- the thread in the same cycle must clear it.
           if live[u] & s.way[v].R[u] then
-            sig[u][SignatureBit(request.line)] := true;
+            if pipelined | !sigOff then
+              sig[u][SignatureBit(request.line)] := true;
+            endif;
+            if sigOff & !s.way[v].W[u] then
+              if pipelined & !SIG_OFF_IN_PLACE then
+                lateAbort[u] := true;
+              else
+                Kill(u, CAPACITY, snoop, live, cause, result);
+              endif;
+            endif;
           endif;
           if live[u] & s.way[v].W[u] then
             Kill(u, WRITE_SET_EVICTED, snoop, live, cause, result);
@@ -436,7 +454,9 @@ begin
     committedPulse[t] := false;
     snoopFirst[t] := false;
     sampledAfter[t] := 0;
+    lateAbort[t] := false;
   endfor;
+  sigOff := false;
 
   -- A snoop of a line outside the model has come since the last update of
   -- thread 0. A right flop gives the same results from either value, and a
@@ -541,6 +561,38 @@ ruleset t: Thread; wire: Wire do
   end;
 endruleset;
 
+-- Only an EVICT reads SIG_OFF, in its conflict cycle. The bit is written only
+-- while an EVICT is offered or on its way there, and is cleared when none is, so
+-- that states that differ only in the bit are one. A write in any other cycle
+-- gives the same results as one in the cycle in which the next EVICT is offered.
+function IsEvict(r: Request): boolean;
+begin
+  return r.kind = UPDATE & r.op = EVICT;
+end;
+
+function EvictAhead(): boolean;
+begin
+  for c: Core do
+    if IsEvict(offerUpdate[c]) | IsEvict(inUpdate[c]) then return true; endif;
+  endfor;
+  for b: Bank do
+    if IsEvict(readStage[b]) | IsEvict(compareStage[b]) | IsEvict(conflictStage[b].request) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A CONTROL write is done between two clock edges, so the conflict cycles
+-- up to the write see the old value and those after it the new one.
+ruleset value: boolean do
+  rule "ring writes CONTROL"
+    sigOff != value & EvictAhead()
+  ==>
+  begin
+    sigOff := value;
+  end;
+endruleset;
 
 -- CLOCK
 
@@ -635,6 +687,13 @@ begin
   endfor;
   live := active;
   refLive := refActive;
+  for t: Thread do
+    if lateAbort[t] & live[t] then
+      live[t] := false;
+      cause[t] := CAPACITY;
+    endif;
+    lateAbort[t] := false;
+  endfor;
 
   for i := 0 to 1 do
     if i < n then
@@ -967,6 +1026,10 @@ begin
   if responsesQueued > 0 then
     responsesQueued := responsesQueued - 1;
     responsePlaces := responsePlaces - 1;
+  endif;
+
+  if !EvictAhead() then
+    sigOff := false;
   endif;
 
   cycle := 1 - cycle;
