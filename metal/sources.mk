@@ -10,7 +10,7 @@ ECO_METAL_RTL_FILES = $(patsubst rtl/%,$(ECO_METAL_DIR)/rtl/%,$(RTL_FILES))
 METAL_NETLIST ?= $(METAL_DIR)/synth.v
 ECO_METAL_NETLIST ?= $(ECO_METAL_DIR)/synth.v
 
-.PHONY: metal-sources metal-synth metal-equiv metal-cone
+.PHONY: metal-sources metal-synth metal-equiv metal-unit metal-cone
 
 # Copies rtl/ into the folder $(1) with the patches $(2) applied in their order, and only when
 # the digest of rtl/ and the patches has changed, so that the copy keeps its timestamps for the
@@ -50,6 +50,24 @@ metal-equiv: metal-sources
 	$(MAKE) -f Makefile equiv BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)" \
 		EQUIV_NETLIST=$(ECO_METAL_NETLIST) || failed="$$failed ECO"; \
 	if [ -n "$$failed" ]; then echo "metal-equiv: FAIL on the$$failed metal stepping"; exit 1; fi
+
+# UNIT CASES
+# Directed cases of the patched conflict unit and CSRs on each stepping, with the kit's model
+# of the clock gate.
+METAL_UNIT_FILES = sf_pkg.sv sf_sync.sv sf_clock_gate.sv sf_signature.sv sf_csr.sv sf_conflict.sv
+
+metal-unit: metal-sources
+	@if [ -z "$(SIG_OFF_SIM)" ]; then echo "metal-unit: FAIL no simulator command, tools/checks.mk is missing"; exit 1; fi
+	@failed=; \
+	for folder in $(METAL_DIR) $(ECO_METAL_DIR); do \
+		python3 scripts/cell_models.py $$folder/unit/cells.v $$folder/rtl/sf_clock_gate.sv \
+			$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v > /dev/null || exit 1; \
+		timeout 600 $(SIG_OFF_SIM) $$folder/unit/cells.v $(addprefix $$folder/rtl/,$(METAL_UNIT_FILES)) \
+			tests/sig_off_tb.sv > $$folder/unit/sim.log 2>&1; \
+		grep -E "^FAIL|SIG-OFF" $$folder/unit/sim.log | sed "s|^|$$folder: |"; \
+		grep -q "^SIG-OFF PASS" $$folder/unit/sim.log || failed="$$failed $$folder"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-unit: FAIL in$$failed"; exit 1; fi
 
 # SPARE CELLS
 # The change's cone alone (SIG_OFF with its write and read-back, and the update-abort merge),

@@ -94,6 +94,19 @@ These are not layout figures.
      - +387.0 ps
      - +366.3 ps
 
+Unit cases
+----------
+
+``make metal-unit`` runs ``tests/sig_off_tb.sv`` on the conflict unit and CSRs of each stepping, with bank results driven by hand.
+Both steppings pass every case:
+
+* reset value 0, ID 0x5F02, CONTROL read-back with bit 1 reading 0, and ``rst`` clearing the bit,
+* with the bit at 0, the insert lands and a later INVAL aborts with INVAL_HIT_SIGNATURE,
+* with the bit at 1, CAPACITY in place of the insert, and an INVAL after the thread begins again finds no signature hit,
+* WRITE_SET_EVICTED kept for a line in both sets,
+* the first source giving the cause, for upd0 against upd1 in both orders and for a snoop against upd2,
+* a commit in the conflict cycle of the insert, which commits the thread and clears the insert.
+
 Spare cells
 -----------
 
@@ -126,9 +139,11 @@ Checks seen to fail
 * A patch whose context no longer matches stops ``metal-sources`` with "does not apply cleanly".
 * A wrapper whose merge gives BUSY in place of CAPACITY stops ``metal-cone`` with "the merge ... differs".
 * A list of spare types without the cone's gates makes ``scripts/spare_cells.py`` exit 1 with "not a spare type".
+* A conflict unit whose merge ignores ``sig_off`` fails three of the unit cases.
 
 Not run
 -------
 
-* The bench on the metal steppings, and a layout or an ECO of either routed database.
+* The bench on the metal steppings, whose ID check still expects 0x5F01.
+* A layout or an ECO of either routed database.
 * The conflict loop's timing after layout.

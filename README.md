@@ -173,6 +173,7 @@ Each with its cause:
     make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
     make metal-synth # both metal steppings' synthesis (metal-equiv: their proofs against their RTL)
+    make metal-unit  # directed cases of both metal steppings' conflict unit and CSRs
     make metal-cone  # the metal steppings' change built from the spare cell types alone, counted by type
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
@@ -185,7 +186,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 |---|---|
 | `rtl/` | the RTL, one module per file, top `frome_sf` |
 | `tb/` | the testbench, its reference model, its directed cases and meeting counters, and the project's overwriting SRAM model, which checks its write-backs |
-| `tests/` | the four-state and scan-shift testbenches, the trace reference, release 1.2's floorplan reference, and the script that damages one input of each own check for the sign-off faults |
+| `tests/` | the four-state, scan-shift and metal steppings' unit testbenches, the trace reference, release 1.2's floorplan reference, and the script that damages one input of each own check for the sign-off faults |
 | `model/` | Murphi models of the message protocol and of the pipeline |
 | `constraints/` | the clocks and budgets of both speed grades, and the SDCs written from them for each grade and mode |
 | `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
