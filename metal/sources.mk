@@ -38,11 +38,11 @@ metal-sources:
 
 # SYNTHESIS AND EQUIVALENCE
 # The top Makefile's own rules, with the same constraints and libraries, on each patched copy.
-# Both steppings are proved even when the first fails.
 metal-synth: metal-sources
 	$(MAKE) -f Makefile synth BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 	$(MAKE) -f Makefile synth BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)"
 
+# Both steppings are proved even when the first fails.
 metal-equiv: metal-sources
 	@failed=; \
 	$(MAKE) -f Makefile equiv BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" \

@@ -447,6 +447,6 @@ Runs of the bench and of the own checks that changed no layout.
      - each own check on a damaged input, as sign-off faults
      - every check fails on its fault; 8 base entries in 469 s, 6 ECO entries in 199 s
    * - :doc:`ms01_sig_off_rtl`
-     - ``d3bc563``
+     - ``d3bc563`` to ``cf5f28d``
      - the metal steppings' RTL patch on both revisions: synthesis, proof, unit cases and the spare-cell cone
      - both steppings synthesize (45,873 and 46,453 cells), prove equal to their RTL and pass the unit cases; the cone is 228 spare cells with one flop
