@@ -172,6 +172,9 @@ Each with its cause:
     make eco-final   # the ECO patch of the base's routed database, its layout, GDS and proof
     make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
+    make metal-synth # both metal steppings' synthesis (metal-equiv: their proofs against their RTL)
+    make metal-unit  # directed cases of both metal steppings' conflict unit and CSRs
+    make metal-cone  # the metal steppings' change built from the spare cell types alone, counted by type
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
@@ -183,12 +186,13 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 |---|---|
 | `rtl/` | the RTL, one module per file, top `frome_sf` |
 | `tb/` | the testbench, its reference model, its directed cases and meeting counters, and the project's overwriting SRAM model, which checks its write-backs |
-| `tests/` | the four-state and scan-shift testbenches, the trace reference, release 1.2's floorplan reference, and the script that damages one input of each own check for the sign-off faults |
+| `tests/` | the four-state, scan-shift and metal steppings' unit testbenches, the trace reference, release 1.2's floorplan reference, and the script that damages one input of each own check for the sign-off faults |
 | `model/` | Murphi models of the message protocol and of the pipeline |
 | `constraints/` | the clocks and budgets of both speed grades, and the SDCs written from them for each grade and mode |
 | `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configurations of both revisions at both grades, their shared parts and the locked limits |
 | `eco/` | the ECO revision: RTL and bench patches, its design description, and its make includes |
+| `metal/` | the metal steppings (`SIG_OFF`): the RTL patch for both revisions, its make include and the spare-cell count |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
