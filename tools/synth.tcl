@@ -33,6 +33,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The nets that a metal-only change hooks onto stay whole, one file of name patterns.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    set channel [open $::env(SYNTH_KEEP_NETS)]
+    set patterns [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+    set_dont_touch [get_nets -quiet $patterns]
+}
+
 # For the count by unit only, each unit keeps its border and is built where it stands, and
 # the netlist names every cell by its path. The flat build is the one that goes to layout.
 set units 0
@@ -57,7 +65,9 @@ if {$units} {
     synthesize
 } else {
     file delete -force $out/synth_stages
-    synthesize -stages $out/synth_stages
+    set goal {}
+    if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} { set goal [list -goal $::env(SYNTH_GOAL)] }
+    synthesize -stages $out/synth_stages {*}$goal
 }
 
 # REPORTS

@@ -19,7 +19,11 @@ LAYOUT_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(filter-o
 SYNTH_SDC ?= constraints/func_900.sdc
 # SYNTH_CELLS, when set, names the only cells that synthesis may use.
 SYNTH_CELLS ?=
-SYNTH_ENV = SYNTH_OUT=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_CELLS="$(SYNTH_CELLS)" \
+# SYNTH_KEEP_NETS names a file of nets that synthesis keeps whole.
+SYNTH_KEEP_NETS ?=
+# SYNTH_GOAL, when set, is the goal of the build in place of the clock's (area for spare cones).
+SYNTH_GOAL ?=
+SYNTH_ENV = SYNTH_OUT=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_CELLS="$(SYNTH_CELLS)" SYNTH_KEEP_NETS=$(SYNTH_KEEP_NETS) SYNTH_GOAL=$(SYNTH_GOAL) \
             SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SIG_BITS=$(SIG_BITS)
 SYNTH_RUN = $(SYNTH_ENV) gatesyn tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_UNITS=1 gatesyn tools/synth.tcl > $(BUILD_DIR)/units/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/units/synth.log; exit 1; }
