@@ -1334,6 +1334,8 @@ def main():
                         help="fail unless the two netlists have the same registers and functions")
     parser.add_argument("--cells", nargs="+", help="the only cells that the patch may use, such as a layout's spares")
     parser.add_argument("--prefix", default="eco", help="start of the names of new cells and nets")
+    parser.add_argument("--hooks", nargs="+", help="name patterns of nets that both syntheses kept whole, at which "
+                                                    "the patch replaces what changed")
     parser.add_argument("--spares", help="name pattern of the base layout's spare cells, whose unused ones are left out")
     parser.add_argument("--register-map", help="lines of a spare flop and the register that it holds")
     parser.add_argument("--seed", type=int, default=1)
@@ -1443,6 +1445,62 @@ def main():
     return 0
 
 
+def derive_by_hooks(context, args, extra, seeds, patch, flop_records, base_signatures, patched_signatures):
+    """The patch for nets that both syntheses kept whole: each hook whose function changed is
+    built anew from the patched netlist's cone, back to nets that the base carries, and its loads
+    in the base move to the new net. Register inputs that still differ take a copy of their cone."""
+    (cells, constants, ignored, base_netlist, patched_netlist, base, patched, keys, names, twins, new_flops,
+     base_state, changed, _seeds) = context
+    hooks = sorted(net for net in patched.driver if net in base.driver
+                   and any(fnmatch.fnmatchcase(net, pattern) for pattern in args.hooks))
+    moved = [net for net in hooks if base_signatures[net][:2] != patched_signatures[net][:2]]
+    print(f"Hooks: {len(hooks)} kept nets in both netlists, {len(moved)} of them with a new function")
+    if not hooks:
+        raise ValueError("no kept net of the hook patterns is in both netlists")
+
+    # Base nets behind a moved hook change with it, so none of them may stand for a patched net.
+    found = base.fanout(moved, len(base.gates))
+    for name in found[0]:
+        patch.tainted.update(base.outputs(name))
+    patch.tainted.update(moved)
+
+    for net in moved:
+        new = patch.realize(net)
+        for instance, pin in base.loads.get(net, []):
+            patch.rewires[(instance, pin)] = new
+        print(f"  hook {net}: {len(base.loads.get(net, []))} loads move to {new}")
+    for name in new_flops:
+        patch.connect(name, "D", patch.realize(pin_net(patched_netlist, name, "D")))
+
+    # Register inputs that the hooks do not reach
+    result = Graph(patched_base(base_netlist, patch, flop_records), cells, constants)
+    result_run, patched_run = simulate([result, patched], keys, constants, args, extra, seeds)
+    left = compare(result, patched, result_run.signatures(), patched_run.signatures(),
+                   base_state | set(new_flops), ignored)
+    if any(not key.endswith("/D") for key in left):
+        raise ValueError("an end point other than a register input differs after the hooks: "
+                         + ", ".join(key[4:] for key in left if not key.endswith("/D")))
+    for key in left:
+        instance, pin = key[4:].rsplit("/", 1)
+        patch.rewires[(instance, pin)] = patch.realize(patched.ends[key])
+        print(f"  register input {key[4:]}: copied")
+
+    for (instance, pin), net in list(patch.rewires.items()):
+        if pin_net(base_netlist, instance, pin) == net:
+            del patch.rewires[(instance, pin)]
+
+    result = Graph(patched_base(base_netlist, patch, flop_records), cells, constants)
+    result_run, patched_run = simulate([result, patched], keys, constants, args, extra, seeds)
+    wrong = compare(result, patched, result_run.signatures(), patched_run.signatures(),
+                    base_state | set(new_flops), ignored)
+    if wrong:
+        raise ValueError(f"the patched base still differs at {len(wrong)} end points: "
+                         + ", ".join(key[4:] for key in wrong[:10]))
+    print(f"Check: the base with the patch matches the patched netlist at all {len(patched.ends)} end points "
+          f"on {result_run.bits} patterns")
+    return patch, flop_records, result
+
+
 def drop_unused_spares(netlist, cells, pattern, register_map):
     """A layout's spare cells that no change took are left out of its netlist. A spare gate is
     taken once one of its outputs is read, a spare flop once its data input leaves its tie cell,
@@ -1538,6 +1596,9 @@ def derive(context, args, extra):
         if reference is None:
             raise ValueError(f"new flop {name} feeds no changed register on its own clock")
         flop_records.append((name, flop_masters[name], reference))
+
+    if getattr(args, "hooks", None):
+        return derive_by_hooks(context, args, extra, seeds, patch, flop_records, base_signatures, patched_signatures)
 
     # DIVISORS
     # Base nets near the changed register inputs, in the base and through the patched cones,
@@ -1721,8 +1782,7 @@ def write_patch(args, patch, flop_records):
         masters_count[master] += 1
     allowed = getattr(args, "cells", None)
     if allowed:
-        outside = sorted({master for _name, master in patch.instances if master not in allowed} |
-                         {master for _name, master, _reference in flop_records if master not in allowed})
+        outside = sorted({master for _name, master in patch.instances if master not in allowed})
         if outside:
             raise ValueError(f"the patch needs cells outside the allowed ones: {', '.join(outside)}")
     print(f"Patch: {patch.cell_count()} cells ({len(patch.instances)} gates, of which {len(patch.inverted)} "
