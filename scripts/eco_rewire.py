@@ -264,9 +264,29 @@ def main():
         for _pin, net in base.inputs(driver):
             if net not in nrst_nets and same(bv(net) & ~rst, bv(committed_d)):
                 commit_now = net
-        if commit_now is None or not same(bv(committed_d), bv(commit_now) & ~rst):
+        # Where synthesis folded the reset deeper, commit_now is sought in the register's cone,
+        # in either polarity.
+        if commit_now is None:
+            for net in sorted(base.cone([committed_d], 4)):
+                if net == committed_d or net in nrst_nets or net.startswith("1'b"):
+                    continue
+                if same(bv(net) & ~rst, bv(committed_d)) and not same(bv(net), bv(committed_d)):
+                    commit_now = net
+                    break
+        if commit_now is None:
+            for net in sorted(base.cone([committed_d], 4)):
+                if net == committed_d or net in nrst_nets or net.startswith("1'b"):
+                    continue
+                if same(~bv(net) & ~rst, bv(committed_d)):
+                    commit_now = patch.gate("INVx1", {"A": net}, f"commit_now {t}, inverted")
+                    commit_value = ~bv(net)
+                    report.append(f"thread {t}: commit_now inverted from {net}")
+                    break
+        elif commit_now is not None:
+            commit_value = bv(commit_now)
+        if commit_now is None or not same(bv(committed_d), commit_value & ~rst):
             raise ValueError(f"thread {t}: tx_committed's input is not commit_now & ~rst")
-        cn = bv(commit_now)
+        cn = commit_value
         _, cn_neg = find(cn)
         not_commit_now = cn_neg[0] if cn_neg else patch.gate("INVx1", {"A": commit_now}, f"~commit_now {t}")
 
