@@ -21,6 +21,17 @@ CONFIG_800 = signoff/$(TOP).toml
 GRADE_DESIGN = $(DESIGN_$(GRADE))
 CONFIG = $(CONFIG_$(GRADE))
 
+# SPARE CELLS
+# SPARES=1 builds the base for metal-only steppings: synthesis keeps the nets that the metal
+# change hooks onto (metal/hooks.txt), and the layout gets its spare groups. The default builds
+# release 2.0's layouts.
+SPARES ?= 0
+ifeq ($(SPARES),1)
+SYNTH_KEEP_NETS = metal/hooks.txt
+endif
+LAYOUT_SPARES = $(SPARES)
+export LAYOUT_SPARES
+
 # CONSTRAINTS
 # Every mode's SDC of every grade is written from constraints/grades.toml.
 SDC_FILES = $(foreach grade,$(GRADES),constraints/func_$(grade).sdc constraints/shift_$(grade).sdc)
@@ -51,7 +62,15 @@ sdc-check:
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk | $(BUILD_DIR)
+# The options that change the netlist, rewritten only when they change.
+$(BUILD_DIR)/synth_options: FORCE_SYNTH | $(BUILD_DIR)
+	@echo "keep=$(SYNTH_KEEP_NETS) cells=$(SYNTH_CELLS) goal=$(SYNTH_GOAL)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE_SYNTH
+FORCE_SYNTH:
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_KEEP_NETS) $(BUILD_DIR)/synth_options | $(BUILD_DIR)
 	$(SYNTH_RUN)
 	tclsh tools/unit_cells.tcl $@ > $(BUILD_DIR)/synth_units.txt
 

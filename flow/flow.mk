@@ -27,6 +27,14 @@ layout_files_routed = scan_stitch.tcl:flow/scan_stitch.tcl cts.tcl:flow/cts.tcl 
 	final.tcl:flow/final.tcl merge_gds.py:scripts/merge_gds.py
 $(foreach entry,$(layout_files_routed),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
+# The spare groups are placed only with LAYOUT_SPARES=1.
+LAYOUT_SPARES ?= 0
+export LAYOUT_SPARES
+$(LAYOUT_HASH)/spares_option.sha: FORCE_LAYOUT
+	@mkdir -p $(@D)
+	@echo "$(LAYOUT_SPARES)" | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Settings are stamped by section, so a change to one stage's settings reruns that stage
 # and the ones after it.
 sections_common = DESIGN AND FILES|LIBRARIES|ROUTING LAYERS|SHARED STEPS
@@ -82,7 +90,7 @@ $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: \
 	$(call run_stage,detail_place,4_place)
 
 $(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/4_spares.def &: $(LAYOUT_DIR)/4_place.odb $(layout_common) \
-		$(call stamp,settings_spares spares.tcl)
+		$(call stamp,settings_spares spares.tcl spares_option)
 	$(call run_stage,spares,4_spares)
 
 $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_DIR)/5_1_scan.def $(LAYOUT_DIR)/5_1_scan.v &: \

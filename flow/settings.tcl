@@ -363,7 +363,9 @@ set root_delay_inset 3.0            ;# um, from the clock pin into the core
 set skew_target 80                  ;# ps, at SS
 set insertion_target 350            ;# ps, at SS, the L2's insertion on the same tap
 set insertion_floor 270             ;# ps, at SS, the L2's insertion less the skew target
-set hold_margin 10                  ;# ps, over the SDC's hold uncertainty
+# The spare base (LAYOUT_SPARES=1) repairs hold to 7 ps, since sign-off read 4.2 ps less hold
+# than this stage on release 2.0, whose 10 ps are kept for its layouts.
+set hold_margin [expr {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1" ? 7 : 10}]  ;# ps, over the SDC's hold uncertainty
 set port_hold_setup_room 150        ;# ps of setup slack for a port's shared hold delay
 
 # Hold repair may also take the library's hold buffers. In RVT they give the most delay per

@@ -4,6 +4,13 @@ load_stage $build_dir/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Without LAYOUT_SPARES=1 the placement passes on as it is.
+if {!([info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1")} {
+    puts "Spares: none, LAYOUT_SPARES is not 1"
+    write_stage 4_spares 1
+    exit 0
+}
+
 # BAND
 # The logic band runs from the core's lower edge to the SRAM row less its halo.
 set core [$block getCoreArea]

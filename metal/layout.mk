@@ -10,8 +10,10 @@ METAL_HASH = $(METAL_DIR)/hash
 METAL_PYTHON ?= OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) \
 	$(if $(LAYOUT_PYTHON),$(LAYOUT_PYTHON),python3)
 
-# The spare cells of the base layout, which alone may build a metal change.
-SPARE_CELLS = $(shell tclsh scripts/spare_cells.tcl)
+# The spare gates of the base layout's groups (flow/settings.tcl), which alone may build a
+# metal change, beside the flops, ties and SRAMs that a whole synthesis needs.
+METAL_CELLS = $(addsuffix _ASAP7_75t_L,$(filter-out SDFH%,$(sort $(shell awk '/^set spare_groups /,/^}/' flow/settings.tcl \
+	| grep -oE '[A-Z][A-Z0-9]*x[0-9]+'))))
 
 .PHONY: metal-final eco-metal-final metal-layout metal-patch metal-prove FORCE_METAL_LAYOUT
 FORCE_METAL_LAYOUT:
@@ -29,8 +31,8 @@ $(METAL_HASH)/$(1).sha: $(2) FORCE_METAL_LAYOUT
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-metal_files = base_odb:$(METAL_BASE_DIR)/6_final.odb base_netlist:$(METAL_BASE_DIR)/6_final.v \
-	base_spef:$(METAL_BASE_DIR)/6_final.spef spare_netlist:$(METAL_DIR)/spare/synth.v \
+metal_files = hooks:metal/hooks.txt base_odb:$(METAL_BASE_DIR)/6_final.odb base_netlist:$(METAL_BASE_DIR)/6_final.v \
+	base_spef:$(METAL_BASE_DIR)/6_final.spef spare_netlist:$(METAL_DIR)/spare_synth.v \
 	netlist:$(METAL_DIR)/synth.v patch:$(METAL_DIR)/patch.txt eco_patch.py:scripts/eco_patch.py \
 	metal.tcl:flow/metal.tcl settings.tcl:flow/settings.tcl layout_options:tools/layout_options.tcl \
 	merge_gds.py:scripts/merge_gds.py
@@ -39,25 +41,29 @@ $(foreach entry,$(metal_files),$(eval $(call metal_stamp,$(firstword $(subst :, 
 metal_stamps = $(patsubst %,$(METAL_HASH)/%.sha,$(1))
 
 # SPARE-CELL SYNTHESIS
-# The patched RTL built from the spare cells alone, so that the cones that the patch copies
-# hold spare cells only. The whole design is built, and the patch takes only what changed.
-METAL_RTL_FILES = $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(RTL_FILES))
+# The patched RTL built from the spare cells alone and for area, so that the cones that the patch
+# copies hold spare cells only and as few as the change needs. The whole design is built, and the
+# patch takes only what changed.
 
-$(METAL_DIR)/spare/synth.v: $(METAL_RTL_FILES) tools/synth.tcl scripts/spare_cells.tcl
+$(METAL_DIR)/spare_synth.v: $(METAL_RTL_FILES) tools/synth.tcl metal/hooks.txt flow/settings.tcl
 	@mkdir -p $(METAL_DIR)/spare
 	$(MAKE) --no-print-directory -f Makefile synth BUILD_DIR=$(METAL_DIR)/spare RTL_FILES="$(METAL_RTL_FILES)" \
-		SYNTH_CELLS="$(SPARE_CELLS) DFFHQNx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L fakeram_256x128"
+		SYNTH_CELLS="$(METAL_CELLS) DFFHQNx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L fakeram_256x128" \
+		SYNTH_GOAL=area
+	cp $(METAL_DIR)/spare/synth.v $@
 
 # PATCH
 # Functional mode holds scan_en at 0, and the scan outputs are wired to the chains in the layout
 # alone, so they are not compared.
 METAL_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS) $(LAYOUT_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
-METAL_GATES = --cells $(SPARE_CELLS) --and2 AND2x2_ASAP7_75t_L --or2 OR2x2_ASAP7_75t_L \
-	--nand2 NAND2x1_ASAP7_75t_L --nor2 NOR2x1_ASAP7_75t_L --inverter INVx1_ASAP7_75t_L --prefix metal
+# Every synthesis keeps the nets of metal/hooks.txt whole, and the patch replaces those whose
+# function changed, built from the spare-cell synthesis's cones.
+METAL_GATES = --cells $(METAL_CELLS) --inverter INVx1_ASAP7_75t_L --prefix metal \
+	--hooks $(foreach hook,$(shell cat metal/hooks.txt),'$(hook)')
 
-$(METAL_DIR)/patch.txt: $(call metal_stamps,base_netlist spare_netlist eco_patch.py)
+$(METAL_DIR)/patch.txt: $(call metal_stamps,base_netlist spare_netlist eco_patch.py hooks)
 	@echo "metal: patch"
-	@$(METAL_PYTHON) scripts/eco_patch.py --base $(METAL_BASE_DIR)/6_final.v --patched $(METAL_DIR)/spare/synth.v \
+	@$(METAL_PYTHON) scripts/eco_patch.py --base $(METAL_BASE_DIR)/6_final.v --patched $(METAL_DIR)/spare_synth.v \
 		$(METAL_PATCH_ARGS) $(METAL_GATES) --prove $(METAL_DIR)/patch_proof --out $@.new > $(METAL_DIR)/patch.log 2>&1 \
 		|| { tail -20 $(METAL_DIR)/patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@

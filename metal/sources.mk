@@ -74,11 +74,10 @@ metal-unit: metal-sources
 # built from the spare cell types, and the base's merge built the same way beside it. One count
 # serves both steppings, since their control registers and merges are the same text, which the
 # recipe checks on the patched copies.
-SPARE_CELLS = NAND2x1 NAND2x2 NOR2x1 NOR2x2 AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 AO22x2 \
-              XOR2x1 XOR2x2 INVx1 INVx2 BUFx2 BUFx4 DFFHQNx1
+SPARE_CELLS = $(patsubst %_ASAP7_75t_L,%,$(METAL_CELLS)) DFFHQNx1
 CONE_FILES = rtl/sf_pkg.sv metal/sig_off_cone.sv
 CONE_OUT = $(METAL_DIR)/cone
-MERGE_TEXT = sed -n '/update_abort_any\[t\] = 1.b0;/,/^  end$$/p'
+MERGE_TEXT = sed -n '/sig_off_abort\[t\] = 1.b0;/,/^  end$$/p'
 
 metal-cone: metal-sources
 	@cmp $(METAL_DIR)/rtl/sf_csr.sv $(ECO_METAL_DIR)/rtl/sf_csr.sv
@@ -88,14 +87,9 @@ metal-cone: metal-sources
 		[ "$$merge" = "$$($(MERGE_TEXT) $$file)" ] \
 			|| { echo "metal-cone: the merge of $$file differs from the base metal stepping's"; exit 1; }; \
 	done
-	@for merge in metal base; do \
-		mkdir -p $(CONE_OUT)/$$merge; \
-		SPARE_OUT=$(CONE_OUT)/$$merge SPARE_TOP=sig_off_cone SPARE_FILES="$(CONE_FILES)" \
-		SPARE_PARAMETERS=METAL=$$([ $$merge = metal ] && echo 1 || echo 0) \
+	@mkdir -p $(CONE_OUT)
+	@SPARE_OUT=$(CONE_OUT) SPARE_TOP=sig_off_cone SPARE_FILES="$(CONE_FILES)" SPARE_PARAMETERS= \
 		SPARE_CELLS="$(addsuffix _ASAP7_75t_L,$(SPARE_CELLS))" \
-		$(SPARE_RUN) > $(CONE_OUT)/$$merge/synth.log 2>&1 \
-			|| { tail -20 $(CONE_OUT)/$$merge/synth.log; exit 1; }; \
-	done
-	@python3 scripts/spare_cells.py --cells "$(SPARE_CELLS)" \
-		cone=$(CONE_OUT)/metal/synth.v "base merge"=$(CONE_OUT)/base/synth.v > $(METAL_DIR)/cone_cells.txt; \
+		$(SPARE_RUN) > $(CONE_OUT)/synth.log 2>&1 || { tail -20 $(CONE_OUT)/synth.log; exit 1; }
+	@python3 scripts/spare_cells.py --cells "$(SPARE_CELLS)" cone=$(CONE_OUT)/synth.v > $(METAL_DIR)/cone_cells.txt; \
 	status=$$?; cat $(METAL_DIR)/cone_cells.txt; exit $$status
