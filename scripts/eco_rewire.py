@@ -248,6 +248,47 @@ def main():
                 return net
         return sorted(nets)[0]
 
+    # KEPT NETS
+    # A base synthesized with the conflict stage's nets kept (SPARES=1) carries the snoop's abort,
+    # the update merge, the early abort and cause and the lookup enable of every thread by name.
+    # The snoop's abort then wins where the late commit meets it: it is added to the early abort,
+    # its cause replaces the early cause, and the lookup stays enabled, each where the kept net is
+    # read. queue_snoop_aborted gains the same term at its input.
+    def kept(name, value=None):
+        if name not in bv.index:
+            raise ValueError(f"no kept net {name} in the base")
+        if value is not None and not same(bv(name), value):
+            raise ValueError(f"kept net {name} does not carry its function")
+        return name
+
+    def move_loads(net, replacement):
+        for instance, pin in base.loads.get(net, []):
+            rewires[(instance, pin)] = replacement
+
+    def hook_rewire(t, late):
+        snoop_net = kept(f"u_conflict.snoop_abort\\[{t}\\]", snoop_abort)
+        snoop_late = patch.gate("AND2x2", {"A": snoop_net, "B": late}, f"snoop wins late {t}")
+        not_snoop_late = patch.gate("NAND2x1", {"A": snoop_net, "B": late}, f"~snoop wins late {t}")
+        early = kept(f"u_conflict.early_abort\\[{t}\\]")
+        move_loads(early, patch.gate("OR2x2", {"A": early, "B": snoop_late}, f"early abort {t}"))
+        for i in range(3):
+            cause = kept(f"u_conflict.early_cause\\[{3 * t + i}\\]")
+            snoop_bit = kept(f"u_conflict.snoop_cause\\[{i}\\]", snoop_cause[i])
+            move_loads(cause, patch.gate("AO22x1", {"A1": snoop_late, "A2": snoop_bit, "B1": not_snoop_late, "B2": cause},
+                                         f"early cause {t}.{i}"))
+        active_net, active_inverted = register(f"u_conflict.thread_active\\[{t}\\]")
+        if not active_inverted:
+            raise ValueError(f"thread_active[{t}] has no QN")
+        open_lookup = patch.gate("NOR2x1", {"A": active_net, "B": snoop_net}, f"active, no snoop abort {t}")
+        inval_net = kept("u_conflict.snoop_inval", inval)
+        lookup = kept(f"u_conflict.lookup_enable\\[{t}\\]")
+        late_lookup = patch.gate("AND3x1", {"A": inval_net, "B": late, "C": open_lookup}, f"late lookup {t}")
+        move_loads(lookup, patch.gate("OR2x2", {"A": lookup, "B": late_lookup}, f"lookup enable {t}"))
+        queue = f"u_conflict.queue_snoop_aborted\\[{t}\\]$_DFF_P_"
+        queue_d = E.pin_net(base_netlist, queue, "D")
+        rewires[(queue, "D")] = patch.gate("OR2x2", {"A": queue_d, "B": snoop_late}, f"snoop aborted {t}")
+        report.append(f"thread {t}: kept nets of the conflict stage rewired")
+
     handshake_copies = {}
     for t in range(THREADS):
         sf_net = f"eco_sf_qn_{t}"
@@ -304,69 +345,73 @@ def main():
                 [(f"tx_abort_cause\\[{3 * t + i}\\]", "SDFF_PP0") for i in range(3)]]
         cone = set(base.cone(ends, 14))
 
-        # SNOOP MASKS: gates in the cone with a commit_now input whose output is the snoop's
-        # abort masked by the commit, in either polarity
-        masked = snoop_abort & ~cn
-        masks = []
-        for net in sorted(cone):
-            driver = base.driver.get(net)
-            if not driver or not base.is_gate(driver[0]):
-                continue
-            if not (same(bv(net), masked) or same(bv(net), ~masked)):
-                continue
-            for pin, source in base.inputs(driver[0]):
-                if source == commit_now or same(bv(source), cn):
-                    masks.append((driver[0], pin, net, True))
-                elif same(bv(source), ~cn):
-                    masks.append((driver[0], pin, net, False))
-        if not masks:
-            raise ValueError(f"thread {t}: no gate masks the snoop's abort with commit_now")
-        not_commit_first = None
-        for instance, pin, net, positive in masks:
-            if positive:
-                rewires[(instance, pin)] = commit_first
-            else:
-                if not_commit_first is None:
-                    not_commit_first = patch.gate("NAND2x1", {"A": commit_now, "B": sf_net}, f"~commit_first {t}")
-                rewires[(instance, pin)] = not_commit_first
-            report.append(f"thread {t}: snoop mask {instance}.{pin} ({net}) reads "
-                          f"{'commit_first' if positive else 'its complement'}")
-        # After the move, late & mask_out is late & ~snoop_abort in the positive polarity
-        # (~snoop_abort | commit_first), and late & ~mask_out in the negative one.
-        mask_net = masks[0][2]
-        mask_is_not_abort = same(bv(mask_net), ~masked)
+        hook_abort = f"u_conflict.early_abort\\[{t}\\]"
+        if hook_abort in bv.index:
+            hook_rewire(t, late)
+        else:
+            # SNOOP MASKS: gates in the cone with a commit_now input whose output is the snoop's
+            # abort masked by the commit, in either polarity
+            masked = snoop_abort & ~cn
+            masks = []
+            for net in sorted(cone):
+                driver = base.driver.get(net)
+                if not driver or not base.is_gate(driver[0]):
+                    continue
+                if not (same(bv(net), masked) or same(bv(net), ~masked)):
+                    continue
+                for pin, source in base.inputs(driver[0]):
+                    if source == commit_now or same(bv(source), cn):
+                        masks.append((driver[0], pin, net, True))
+                    elif same(bv(source), ~cn):
+                        masks.append((driver[0], pin, net, False))
+            if not masks:
+                raise ValueError(f"thread {t}: no gate masks the snoop's abort with commit_now")
+            not_commit_first = None
+            for instance, pin, net, positive in masks:
+                if positive:
+                    rewires[(instance, pin)] = commit_first
+                else:
+                    if not_commit_first is None:
+                        not_commit_first = patch.gate("NAND2x1", {"A": commit_now, "B": sf_net}, f"~commit_first {t}")
+                    rewires[(instance, pin)] = not_commit_first
+                report.append(f"thread {t}: snoop mask {instance}.{pin} ({net}) reads "
+                              f"{'commit_first' if positive else 'its complement'}")
+            # After the move, late & mask_out is late & ~snoop_abort in the positive polarity
+            # (~snoop_abort | commit_first), and late & ~mask_out in the negative one.
+            mask_net = masks[0][2]
+            mask_is_not_abort = same(bv(mask_net), ~masked)
 
-        # LOOKUP ENABLE: its term active & ~commit_now, where a gate on the way to
-        # queue_snoop_aborted reads it, becomes active & ~commit_first = (active & ~commit_now) | late.
-        qsa = f"u_conflict.queue_snoop_aborted\\[{t}\\]$_DFF_P_"
-        idle = active & ~cn
-        idle_pos, idle_neg = find(idle, cone)
-        idle_nets = set(idle_pos) | set(idle_neg)
-        widened = 0
-        for net in idle_pos + idle_neg:
-            replacement = None
-            for instance, pin in sorted(base.loads[net]):
-                if not base.is_gate(instance) or set(base.outputs(instance)) & idle_nets:
-                    continue
-                reach = base.fanout(base.outputs(instance), 2000)
-                if reach is None or not any(end == qsa for end, _pin in reach[1]):
-                    continue
-                if replacement is None:
-                    if net in idle_pos:
-                        replacement = patch.gate("OR2x2", {"A": net, "B": late}, f"active and not committing first {t}")
-                    elif idle_pos:
-                        replacement = patch.gate("NOR2x1", {"A": idle_pos[0], "B": late},
-                                                 f"~(active and not committing first) {t}")
-                    else:
-                        not_late = patch.gate("OR2x2", {"A": not_commit_now, "B": sf_net}, f"~late {t}")
-                        replacement = patch.gate("AND2x2", {"A": net, "B": not_late},
-                                                 f"~(active and not committing first) {t}")
-                rewires[(instance, pin)] = replacement
-                widened += 1
-                report.append(f"thread {t}: lookup term {instance}.{pin} ({net}) reads "
-                              f"{'active & ~commit_first' if net in idle_pos else 'its complement'}")
-        if not widened:
-            raise ValueError(f"thread {t}: no gate on the way to queue_snoop_aborted reads active & ~commit_now")
+            # LOOKUP ENABLE: its term active & ~commit_now, where a gate on the way to
+            # queue_snoop_aborted reads it, becomes active & ~commit_first = (active & ~commit_now) | late.
+            qsa = f"u_conflict.queue_snoop_aborted\\[{t}\\]$_DFF_P_"
+            idle = active & ~cn
+            idle_pos, idle_neg = find(idle, cone)
+            idle_nets = set(idle_pos) | set(idle_neg)
+            widened = 0
+            for net in idle_pos + idle_neg:
+                replacement = None
+                for instance, pin in sorted(base.loads[net]):
+                    if not base.is_gate(instance) or set(base.outputs(instance)) & idle_nets:
+                        continue
+                    reach = base.fanout(base.outputs(instance), 2000)
+                    if reach is None or not any(end == qsa for end, _pin in reach[1]):
+                        continue
+                    if replacement is None:
+                        if net in idle_pos:
+                            replacement = patch.gate("OR2x2", {"A": net, "B": late}, f"active and not committing first {t}")
+                        elif idle_pos:
+                            replacement = patch.gate("NOR2x1", {"A": idle_pos[0], "B": late},
+                                                     f"~(active and not committing first) {t}")
+                        else:
+                            not_late = patch.gate("OR2x2", {"A": not_commit_now, "B": sf_net}, f"~late {t}")
+                            replacement = patch.gate("AND2x2", {"A": net, "B": not_late},
+                                                     f"~(active and not committing first) {t}")
+                    rewires[(instance, pin)] = replacement
+                    widened += 1
+                    report.append(f"thread {t}: lookup term {instance}.{pin} ({net}) reads "
+                                  f"{'active & ~commit_first' if net in idle_pos else 'its complement'}")
+            if not widened:
+                raise ValueError(f"thread {t}: no gate on the way to queue_snoop_aborted reads active & ~commit_now")
 
         # NEXT STATE OF snoop_first: set by a snoop taken since the thread's last update, held
         # while a commit waits, cleared by reset.
