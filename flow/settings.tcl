@@ -90,7 +90,8 @@ set place_density 0.60
 set report_path_count 5
 
 # SPARES
-# Spare groups for metal-only steppings, placed after global placement. Each region is the box
+# Spare groups for metal-only steppings, placed in the gaps of the detailed placement (with
+# LAYOUT_SPARES=1) so that no cell moves for them. Each region is the box
 # of its placed cells with the outer spare_trim percent cut off on every side, divided into
 # columns by rows, with a group at the middle of each part. Regions are taken in this order, and
 # a grid point within spare_spacing of an earlier region's group is dropped, so the band's own
@@ -109,15 +110,19 @@ set spare_spacing 10.0              ;# um
 set spare_reach 20.0                ;# um, kept under the ECO's far-load distance
 set spare_flavour _ASAP7_75t_L
 set spare_tie TIELOx1
-# Cells of a group, by region, with a count for each; the thread and CSR groups carry more of
-# what their changes need.
+# Cells of a group, by region, with a count for each. The groups over the conflict stage and its
+# thread registers carry what the signature-off change takes, twice over: built alone it needs
+# 48 INVx1, 51 NOR2x1, 15 OAI21x1, 13 NAND2x1, 10 AOI21x1, 8 AO22x1 and one OAI22x1, and the
+# patch derived on the routed base 127, 68, 39, 24, 15, 25 and 3 of them.
 set spare_groups {
-    default {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
-             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
-    threads {NAND2x1 2 NAND2x2 1 NOR2x1 2 NOR2x2 1 AOI21x1 2 OAI21x1 2 AOI22x1 1 OAI22x1 1
-             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
-    csr     {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
-             AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 2}
+    default  {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
+              AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
+    threads  {NAND2x1 3 NAND2x2 1 NOR2x1 8 NOR2x2 1 AOI21x1 2 OAI21x1 4 AOI22x1 1 OAI22x1 1
+              AO22x1 3 AO22x2 1 XOR2x2 1 INVx1 10 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
+    conflict {NAND2x1 3 NAND2x2 1 NOR2x1 8 NOR2x2 1 AOI21x1 2 OAI21x1 4 AOI22x1 1 OAI22x1 1
+              AO22x1 3 AO22x2 1 XOR2x2 1 INVx1 10 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
+    csr      {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
+              AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 2}
 }
 
 # SHARED STEPS
