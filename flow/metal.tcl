@@ -152,13 +152,19 @@ set patch_net_names {}
 foreach name $patch_nets { dict set patch_net_names $name 1 }
 
 proc neighbours {name} {
-    global connections pins_of patch_net_names block
+    global connections pins_of patch_net_names block new_names
     set points {}
     foreach entry $connections {
         lassign $entry cell pin net_name
         if {$cell ne $name} continue
         foreach other [dict get $pins_of $net_name] {
-            if {[lindex $other 0] ne $name} { lappend points [list cell [lindex $other 0]] }
+            set other_name [lindex $other 0]
+            if {$other_name eq $name} continue
+            if {$other_name in $new_names} {
+                lappend points [list cell $other_name]
+            } else {
+                lappend points [list inst [find_inst $other_name]]
+            }
         }
         if {![dict exists $patch_net_names $net_name]} {
             foreach iterm [[find_net $net_name] getITerms] {
@@ -175,71 +181,94 @@ foreach name $new_names { dict set neighbour_lists $name [neighbours $name] }
 
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set spots {}
-foreach name $new_names { dict set spots $name $middle }
 set mapped {}
 
-proc update_spots {} {
-    global new_names neighbour_lists spots mapped
-    foreach name $new_names {
-        if {[dict exists $mapped $name]} continue
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach point [dict get $neighbour_lists $name] {
-            lassign $point kind what
-            if {$kind eq "inst"} {
-                lassign [centre $what] x y
-            } elseif {[dict exists $mapped $what]} {
-                lassign [centre [dict get $mapped $what]] x y
-            } else {
-                lassign [dict get $spots $what] x y
-            }
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-        if {$count} { dict set spots $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
-    }
-}
-
 # MAPPING
-# Cells and free spares of one type are paired nearest first. The wanted places are worked out
-# again after each pass, from the spares taken so far.
+# Cells are mapped in signal order, from those that read layout nets alone to those that feed
+# the layout, each to the free spare of its cell nearest the middle of the layout pins and the
+# mapped cells that it meets, so that a chain of new cells stays together.
 proc master_of {name} {
     global new_cells new_flops
     if {[dict exists $new_cells $name]} { return [dict get $new_cells $name] }
     return [dict get $new_flops $name]
 }
 
-for {set round 0} {$round < 6} {incr round} { update_spots }
-set taken {}
-set unmapped $new_names
-while {[llength $unmapped]} {
-    set pairs {}
-    foreach name $unmapped {
-        set master [master_of $name]
-        if {![dict exists $spares $master]} { error "no free spare $master for $name" }
-        lassign [dict get $spots $name] x y
-        foreach inst [dict get $spares $master] {
-            if {[dict exists $taken [$inst getName]]} continue
-            lassign [centre $inst] spare_x spare_y
-            lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $name $inst]
+proc output_pin {name pin} {
+    set master [[ord::get_db] findMaster [master_of $name]]
+    if {[dict exists $::new_flops $name]} { set master [[ord::get_db] findMaster [dict get $::new_flops $name]] }
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} { error "patch: [master_of $name] has no pin $pin" }
+    return [expr {[$mterm getIoType] eq "OUTPUT"}]
+}
+
+set driver_of {}
+foreach entry $connections {
+    lassign $entry name pin net_name
+    if {[dict exists $patch_net_names $net_name] && [output_pin $name $pin]} { dict set driver_of $net_name $name }
+}
+set fanin {}
+foreach name $new_names { dict set fanin $name {} }
+foreach entry $connections {
+    lassign $entry name pin net_name
+    if {[dict exists $driver_of $net_name] && ![output_pin $name $pin] && [dict get $driver_of $net_name] ne $name} {
+        dict lappend fanin $name [dict get $driver_of $net_name]
+    }
+}
+set order {}
+set placed_order {}
+while {[llength $order] < [llength $new_names]} {
+    set progress 0
+    foreach name $new_names {
+        if {[dict exists $placed_order $name]} continue
+        set ready 1
+        foreach source [dict get $fanin $name] {
+            if {![dict exists $placed_order $source] && ![dict exists $new_flops $source]} { set ready 0 }
         }
+        if {!$ready && ![dict exists $new_flops $name]} continue
+        lappend order $name
+        dict set placed_order $name 1
+        set progress 1
     }
-    if {![llength $pairs]} { error "too few free spares for [join $unmapped {, }]" }
-    # A pass maps a quarter of what is left, so that the rest follow the places of those taken.
-    set quota [expr {max(1, [llength $unmapped] / 4)}]
-    set done 0
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair distance name inst
-        if {[dict exists $mapped $name] || [dict exists $taken [$inst getName]]} continue
-        dict set mapped $name $inst
-        dict set taken [$inst getName] $name
-        if {[incr done] >= $quota} break
+    if {!$progress} { error "patch: the new cells form a loop without a flop" }
+}
+
+proc wanted_spot {name} {
+    global neighbour_lists mapped middle
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach point [dict get $neighbour_lists $name] {
+        lassign $point kind what
+        if {$kind eq "inst"} {
+            lassign [centre $what] x y
+        } elseif {[dict exists $mapped $what]} {
+            lassign [centre [dict get $mapped $what]] x y
+        } else {
+            continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
     }
-    set unmapped [lmap name $unmapped { if {[dict exists $mapped $name]} continue; set name }]
-    for {set round 0} {$round < 3} {incr round} { update_spots }
+    if {!$count} { return $middle }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set taken {}
+foreach name $order {
+    set master [master_of $name]
+    if {![dict exists $spares $master]} { error "no free spare $master for $name" }
+    lassign [wanted_spot $name] x y
+    set best ""
+    foreach inst [dict get $spares $master] {
+        if {[dict exists $taken [$inst getName]]} continue
+        lassign [centre $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { error "too few free $master spares for $name" }
+    dict set mapped $name [lindex $best 1]
+    dict set taken [[lindex $best 1] getName] $name
 }
 
 # CONNECTIONS
@@ -249,6 +278,16 @@ set touched {}
 foreach name $patch_nets {
     if {[$block findNet $name] ne "NULL"} { error "patch: net $name exists in the base" }
     odb::dbNet_create $block $name
+}
+
+# The spares and their tie nets are dont_touch, which bars connecting them, so the taken ones
+# are freed here and held again once connected.
+dict for {name inst} $mapped {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [tie_net $net]} { $net setDoNotTouch 0 }
+    }
 }
 
 # A mapped flop keeps its scan output net, and the patch's loads of its output join that net.
@@ -291,6 +330,9 @@ dict for {net_name target} $merged_nets {
 set touched [lsort -unique [lmap name $touched {
     if {[dict exists $merged_nets $name]} { dict get $merged_nets $name } else { set name }
 }]]
+dict for {name inst} $mapped {
+    if {![is_flop [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
 
 # SPARES USED
 # Distance from each spare to the middle of the pins it now meets.

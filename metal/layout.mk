@@ -18,10 +18,15 @@ METAL_CELLS = $(addsuffix _ASAP7_75t_L,$(filter-out SDFH%,$(sort $(shell awk '/^
 .PHONY: metal-final eco-metal-final metal-layout metal-patch metal-prove FORCE_METAL_LAYOUT
 FORCE_METAL_LAYOUT:
 
+# The cone, built alone from the spare cells, is the same text for both steppings.
+METAL_CONE ?= build/metal/cone/synth.v
+
 metal-final: metal-sources
+	$(MAKE) --no-print-directory metal-cone metal-synth
 	$(MAKE) --no-print-directory metal-layout METAL_DIR=$(METAL_DIR) METAL_BASE_DIR=build/frome_sf
 
 eco-metal-final: metal-sources
+	$(MAKE) --no-print-directory metal-cone metal-synth
 	$(MAKE) --no-print-directory metal-layout METAL_DIR=$(ECO_METAL_DIR) METAL_BASE_DIR=$(ECO_DIR)
 
 define metal_stamp
@@ -31,43 +36,27 @@ $(METAL_HASH)/$(1).sha: $(2) FORCE_METAL_LAYOUT
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-metal_files = hooks:metal/hooks.txt base_odb:$(METAL_BASE_DIR)/6_final.odb base_netlist:$(METAL_BASE_DIR)/6_final.v \
-	base_spef:$(METAL_BASE_DIR)/6_final.spef spare_netlist:$(METAL_DIR)/spare_synth.v \
-	netlist:$(METAL_DIR)/synth.v patch:$(METAL_DIR)/patch.txt eco_patch.py:scripts/eco_patch.py \
+metal_files = cone:$(METAL_CONE) cone_ports:metal/cone_ports.txt metal_cone.py:scripts/metal_cone.py base_odb:$(METAL_BASE_DIR)/6_final.odb base_netlist:$(METAL_BASE_DIR)/6_final.v \
+	base_spef:$(METAL_BASE_DIR)/6_final.spef netlist:$(METAL_DIR)/synth.v patch:$(METAL_DIR)/patch.txt eco_patch.py:scripts/eco_patch.py \
 	metal.tcl:flow/metal.tcl settings.tcl:flow/settings.tcl layout_options:tools/layout_options.tcl \
 	merge_gds.py:scripts/merge_gds.py
 $(foreach entry,$(metal_files),$(eval $(call metal_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
 metal_stamps = $(patsubst %,$(METAL_HASH)/%.sha,$(1))
 
-# SPARE-CELL SYNTHESIS
-# The patched RTL built from the spare cells alone and for area, so that the cones that the patch
-# copies hold spare cells only and as few as the change needs. The whole design is built, and the
-# patch takes only what changed.
-
-$(METAL_DIR)/spare_synth.v: $(METAL_RTL_FILES) tools/synth.tcl metal/hooks.txt flow/settings.tcl
-	@mkdir -p $(METAL_DIR)/spare
-	$(MAKE) --no-print-directory -f Makefile synth BUILD_DIR=$(METAL_DIR)/spare RTL_FILES="$(METAL_RTL_FILES)" \
-		SYNTH_CELLS="$(METAL_CELLS) DFFHQNx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L fakeram_256x128" \
-		SYNTH_GOAL=area
-	cp $(METAL_DIR)/spare/synth.v $@
-
 # PATCH
-# Functional mode holds scan_en at 0, and the scan outputs are wired to the chains in the layout
-# alone, so they are not compared.
+# The change's cone, built alone from the spare cells (metal-cone), is wired onto the nets that
+# synthesis kept for it (metal/hooks.txt), as metal/cone_ports.txt names them.
 METAL_PATCH_ARGS = $(addprefix --liberty ,$(SYNTH_LIBS) $(LAYOUT_LIBS)) --constant scan_en=0 --ignore 'scan_out*'
-# Every synthesis keeps the nets of metal/hooks.txt whole, and the patch replaces those whose
-# function changed, built from the spare-cell synthesis's cones.
-METAL_GATES = --cells $(METAL_CELLS) --inverter INVx1_ASAP7_75t_L --prefix metal \
-	--hooks $(foreach hook,$(shell cat metal/hooks.txt),'$(hook)')
 
-$(METAL_DIR)/patch.txt: $(call metal_stamps,base_netlist spare_netlist eco_patch.py hooks)
+$(METAL_DIR)/patch.txt: $(call metal_stamps,base_netlist cone cone_ports metal_cone.py)
 	@echo "metal: patch"
-	@$(METAL_PYTHON) scripts/eco_patch.py --base $(METAL_BASE_DIR)/6_final.v --patched $(METAL_DIR)/spare_synth.v \
-		$(METAL_PATCH_ARGS) $(METAL_GATES) --prove $(METAL_DIR)/patch_proof --out $@.new > $(METAL_DIR)/patch.log 2>&1 \
-		|| { tail -20 $(METAL_DIR)/patch.log; rm -f $@.new; exit 1; }
+	@mkdir -p $(METAL_DIR)
+	@$(METAL_PYTHON) scripts/metal_cone.py --base $(METAL_BASE_DIR)/6_final.v --cone $(METAL_CONE) \
+		--ports metal/cone_ports.txt $(addprefix --liberty ,$(SYNTH_LIBS) $(LAYOUT_LIBS)) --out $@.new \
+		> $(METAL_DIR)/patch.log 2>&1 || { tail -20 $(METAL_DIR)/patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -E '^(Changed register inputs|Proof|Patch|Gates by cell):' $(METAL_DIR)/patch.log
+	@cat $(METAL_DIR)/patch.log
 
 metal-patch: $(METAL_DIR)/patch.txt
 

@@ -5,10 +5,10 @@ module sig_off_cone
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    control_write,
-  input  logic                    write_data,       // csr_wdata[2]
-  input  logic [7:0]              csr_addr,
-  input  logic                    read_other,       // read data bit 2 of the other registers
-  output logic                    read_data,
+  input  logic                    write_data_n,     // csr_wdata[2], as its register's QN
+  input  logic [7:0]              csr_addr_n,       // csr_addr, as its registers' QN
+  input  logic [2:0]              read_value_base,
+  output logic [2:0]              read_value,
   input  logic [3:0][THREADS-1:0] update_abort,
   input  logic [3:0][THREADS-1:0] update_sig_mask,
   input  logic [THREADS-1:0]      update_abort_any_base,
@@ -18,19 +18,31 @@ module sig_off_cone
 );
 
   // SIG_OFF
-  // The address is decoded here, although the base decodes CONTROL for bit 0 already, so the
-  // count does not rest on how the base's read multiplexer was built.
+  // The register inputs arrive as their flops' QN, as the layout holds them.
   logic sig_off;
+  logic [7:0] csr_addr;
+
+  assign csr_addr = ~csr_addr_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sig_off <= 1'b0;
     end else if (control_write) begin
-      sig_off <= write_data;
+      sig_off <= ~write_data_n;
     end
   end
 
-  assign read_data = read_other | ((csr_addr == 8'h01) & sig_off);
+  // READ DATA
+  // The stepping's ID (0x5F02 for 0x5F01) and CONTROL bit 2 over the revision's multiplexer
+  always_comb begin
+    read_value = read_value_base;
+    if (csr_addr == 8'h00) begin
+      read_value[1:0] = 2'b10;
+    end
+    if (csr_addr == 8'h01) begin
+      read_value[2] = sig_off;
+    end
+  end
 
   // SIGNATURE OFF
   logic [THREADS-1:0] sig_off_abort;

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -194,6 +195,49 @@ for region, patterns in regions.items():
     print(f"  {region:<10} {len(members):5d} cells, farthest {distance.max():5.1f} um; {gates} gates and "
           f"{reach_flops[region]} flops in reach: " + ", ".join(f"{name} {number}" for name, number in sorted(near.items())))
 
+# THE PLANNED CHANGE
+# The signature-off change, built alone (metal-cone), may need at most half of the spares of each
+# type within reach of the logic it touches: the cells on the nets that it hooks onto
+# (metal/hooks.txt) and the CSRs.
+HOOKS = Path("metal/hooks.txt")
+if not HOOKS.is_file():
+    fail(f"missing {HOOKS}")
+hook_patterns = [line.strip() for line in HOOKS.read_text().splitlines() if line.strip()]
+hooked = {pin[0] for net, pins in net_pins.items() if any(fnmatchcase(net, pattern) for pattern in hook_patterns)
+          for pin in pins if pin[0] in centres}
+if not hooked:
+    fail(f"no net of {HOOKS} in {def_file}; the base was built without SPARES=1")
+TOUCHED = ("csr",)
+need_file = Path(os.environ.get("SPARE_NEED", "build/metal/cone_cells.txt"))
+if not need_file.is_file():
+    fail(f"missing {need_file}, the count of the change's cone (make metal-cone)")
+need = {}
+for line in need_file.read_text().splitlines()[1:]:
+    fields = line.split()
+    if len(fields) == 2 and fields[0] != "total":
+        need[fields[0]] = int(fields[1])
+if not need:
+    fail(f"no cell counts in {need_file}")
+touched = np.array([centre for name, centre in centres.items() if not name.startswith("spare_")
+                    and (name in hooked or any(fnmatchcase(name, pattern) for region in TOUCHED
+                                               for pattern in regions.get(region, [])))])
+change_faults = []
+near = Counter()
+for index, key in enumerate(keys):
+    x0, y0, x1, y1 = group_array[index]
+    dx = np.maximum(np.maximum(x0 - touched[:, 0], touched[:, 0] - x1), 0)
+    dy = np.maximum(np.maximum(y0 - touched[:, 1], touched[:, 1] - y1), 0)
+    if np.hypot(dx, dy).min() <= reach:
+        near.update(kind(masters[name]) for name in groups[key] if not name.endswith("_tie"))
+print()
+print(f"The change built alone ({need_file}) against the spares within {reach:g} um of the "
+      f"{len(hooked)} cells on its hook nets and the CSRs")
+for name, number in sorted(need.items()):
+    verdict = "ok" if 2 * number <= near[name] else "short"
+    print(f"  {name:<10} needs {number:4d}, {near[name]:4d} in reach  {verdict}")
+    if verdict == "short":
+        change_faults.append(f"the change needs {number} {name}, more than half of the {near[name]} in reach")
+
 # BAND COVERAGE
 xs = np.arange(core_x0, core_x1 + SAMPLE_STEP / 2, SAMPLE_STEP)
 ys = np.arange(core_y0, band_top + SAMPLE_STEP / 2, SAMPLE_STEP)
@@ -209,6 +253,7 @@ print(f"Logic band {core_x0:.1f} to {core_x1:.1f} um by {core_y0:.1f} to {band_t
 # CLOCK LEAVES
 # Each spare flop's clock is followed up to its port through buffers, inverters and clock gates.
 faults = []
+faults += change_faults
 
 
 def driver(net):
