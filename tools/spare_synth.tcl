@@ -22,8 +22,13 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # BUILD
-# No clock is read, so the block is built for the least area.
-synthesize -goal area -effort max
+# No clock is read, so the block is built for the least area, unless SPARE_PERIOD asks for a
+# depth: then it is built to that period, as a metal change inside the conflict loop needs.
+if {[info exists ::env(SPARE_PERIOD)] && $::env(SPARE_PERIOD) ne ""} {
+    synthesize -goal speed -effort max -period $::env(SPARE_PERIOD)
+} else {
+    synthesize -goal area -effort max
+}
 
 # REPORTS
 report_cell_usage > $out/synth_cells.txt
