@@ -2,7 +2,7 @@ Frome-SF design review
 ======================
 
 Each row is a fault that a review of the plan showed with a concrete case, with its fix and the run that covers it.
-Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, rows M from counterexamples and failing checks of the protocol models, rows E from the review of the ECO revision by a reader who had no part in it, and rows G from the review of the 900 MHz speed grade.
+Rows R come from the review of the first plan, rows P from the review of the revised plan, rows C from the review of our own later changes, rows D from counterexamples and failing checks of the protocol models, rows E from the review of the ECO revision by a reader who had no part in it, rows G from the review of the 900 MHz speed grade, and rows M from the review of the spare cells and the metal-only steppings.
 Bench runs are named by their plusargs, and "planned" marks a test or check that is not written yet.
 
 .. list-table::
@@ -136,7 +136,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - A TXRD or TXWR that hits a way with its core's ``P`` set moves the replacement bit whether or not the thread is active and whether or not it sets its bit.
        The interface states it so, and the reference model follows it.
      - ``+test=victims``, ``+test=conflicts``
-   * - M1
+   * - D1
      - The message model's counterexample: a FILL sent to acknowledge a READ arrives after an INVAL and after the pending-only way was taken as a victim without a recall.
        It misses and allocates the line again with the core present, a later TXRD sets ``R`` in place of aborting, and the transaction commits although another core wrote the line after the read.
      - high
@@ -144,13 +144,13 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
        It never allocates and never moves the replacement bit.
        Keeping pending ways as victims was tried in the model and deadlocks.
      - message model, directed case in ``+test=victims``, ``+test=conflicts``
-   * - M2
+   * - D2
      - A TXRD of thread t misses and aborts t with CAPACITY in conflict cycle k, and ``tx_commit[t]``, sampled before, also takes effect in k.
        Commit wins, the abort is lost, and the transaction commits with a read that was never tracked.
      - high
      - A begin or commit takes effect in the first conflict cycle strictly after the conflict cycle of every earlier-accepted update of its thread.
      - pipeline model, ``+test=victims`` (TXRD held behind a busy bank and under backpressure while its thread commits), ``+test=race``
-   * - M3
+   * - D3
      - The pipeline model with the ECO flop, on a front end that lets a snoop accepted after the thread's last update share that update's issue cycle.
        That snoop sets the flop but meets the update's conflict cycle, and a later snoop accepted after the commit was sampled then meets the commit and wins, where the commit should.
      - medium
@@ -215,5 +215,27 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - medium
      - Setup repair may swap only combinational cells to SLVT; flops, clock gates and latches stay LVT, and the hold-cell count is checked after the layout.
      - ``make slvt-share`` (3.8%), ``make hold-count`` (855 of 1,200); sign-off hold at FF (s15)
+   * - M1
+     - A new CONTROL register mapped to the nearest spare flop by cell alone lands on ``ring_clk`` (an unsynchronized crossing) or behind a bank's clock gate, where a write of bit 2 is taken only when that bank has a request in the same cycle; scan shift opens every gate and cannot show it.
+     - high
+     - Spare flops hang only on free-running ``clk`` leaves, and none on ``ring_clk``.
+       The metal stage maps a new flop only to a spare flop whose clock reaches the ``clk`` port through buffers and inverters alone, and at least two such flops lie within reach of the CSRs.
+     - ``make spare-report`` (45 spare flops, every one free-running and in a ``clk`` chain, 6 within 20 um of the CSRs, x02); the bench case that writes bit 2 with no bank request in flight; sign-off's ``crossings`` and ``equiv`` on the metal configurations (not run yet)
+   * - M2
+     - The ECO revision closes ``thread_epoch`` and ``tx_committed`` by sizing its own cells and buffering far drivers; fixed, unsized spares with their detours on the same registers miss setup at 900 MHz.
+     - high
+     - A base with spares is frozen only after the ECO and both metal steppings are built and timed on it.
+       Synthesis of the spare base keeps the update merge's nets whole, so that the signature-off term joins the update aborts ahead of the lookup, and the spares over the conflict stage hold the change's cells twice over.
+     - x02 and x03: not met. On s06 the base stepping misses by 234.1 ps and the ECO stepping by 340.7 ps at SS, so s06 is not frozen.
+   * - M3
+     - Spares budgeted against the base push the ECO layout, which may add 200 instances and remove no spare, past the band's 55%.
+     - medium
+     - The spares and the hold cells that their shift paths add are budgeted against the ECO layout at its limit; the hold-cell count stays at most 1,200 on every layout.
+     - ``make utilization`` and ``make hold-count`` (s06: base 54.79% and 782 hold cells, ECO layout 54.83% with 133 instances and 785 hold cells; s05 at 126.2 um2 of spares failed at 55.02%, x02)
+   * - M4
+     - ``make signoff`` ran own checks beside two sign-off runs, their simulator builds ran the machine out of memory, and the kernel killed a run (s16).
+     - medium
+     - Every step's peak memory is measured, at most two sign-off runs go side by side, one of each grade, and layouts and own checks run only while no sign-off run is active.
+     - :doc:`../runs/s17_release_2_0_order` (``make signoff`` of release 2.0 whole in a clean clone with the measured order)
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

@@ -733,10 +733,10 @@ On the r05 base of release 2.0 it added 92, 84 of them in the region and 8 buffe
 Spare cells
 ^^^^^^^^^^^
 
-Each revision after release 2.0 gets a metal-only stepping, so the base carries spare cells that a later change can wire up in metal and vias alone.
-The spares are placed after global placement, in groups on a grid, closer over the logic most likely to change.
-Each region is found from its placed cells, and its box (less the outer 5% of the cells on each side) carries a grid of groups.
-A grid point within 10 um of an earlier region's group is dropped, and the band's own grid fills what the regions leave.
+Either revision may be the one that the cluster tapes out, and a later change to it should reuse every base-layer mask.
+With ``SPARES=1`` the base carries spare groups that such a change wires up in metal and vias alone (see Metal-only steppings); the default build is release 2.0's layout.
+The groups go into the free sites of the detailed placement, near points of a grid over each region, so that no cell moves for them and everything up to ``4_place`` stays as it was (x02).
+Each region is the box of its placed cells, less the outer 5% on each side, and a grid point within 10 um of an earlier region's group is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -744,7 +744,7 @@ A grid point within 10 um of an earlier region's group is dropped, and the band'
    * - region
      - cells
      - grid
-     - groups (trial)
+     - groups (s06)
    * - threads
      - ``u_conflict.thread_*``, ``tx_*``, ``wire_*``, ``queue_snoop_aborted``
      - 2 x 2
@@ -760,32 +760,29 @@ A grid point within 10 um of an earlier region's group is dropped, and the band'
    * - conflict
      - ``u_conflict.*``
      - 5 x 3
-     - 13
+     - 15
    * - frontend
      - ``u_frontend.*``
      - 3 x 2
-     - 3
+     - 1
    * - band
      - the whole band
      - 8 x 2
-     - 10
+     - 11
 
-A group holds one each of NAND2, NOR2, AO22 at x1 and x2, AOI21, OAI21, AOI22, OAI22 at x1, XOR2x2, INVx1, INVx2, BUFx2, BUFx4 and one SDFHx1, all LVT, 2.11 um2 with its tie cell.
-The synthesized netlist uses INVx1, AO32x1, OA332x1, AO332x1, NOR2x1, OA211x2, AND2x2 and AO21x1 most, and release 2.0's ECO patch used AND2x2, NAND2x1, XNOR2, OR2x2, NOR2x1 and AO21x1.
-Those map onto the group's NAND, NOR, AOI and XOR gates with an inverter.
-XOR2x2 is taken in place of XOR2x1 because it is the only XOR that synthesis uses, and it is narrower.
-Thread groups carry two of each x1 NAND2, NOR2, AOI21, OAI21 and INV, and CSR groups two flops, since the next change needs 60 to 150 gates at the conflict stage and one or two flops at the CONTROL write logic, and twice each need must lie within reach.
+The SRAM row means the macros and their halo here: the CSR logic sits in channel 1, and its groups with it, while the bank groups stay south of the SRAMs.
+A default group holds one each of NAND2 and NOR2 at x1 and x2, AOI21, OAI21, AO22 and XOR2x2, INVx1, INVx2, BUFx2 and one SDFHx1, with a TIELOx1 whose output feeds every spare input.
+The groups over the thread registers and the conflict stage hold the change's cells twice over: 9 INVx1, 7 NOR2x1, 3 OAI21x1 and two each of NAND2x1, AOI21x1 and AO22x1, beside one AOI22x1, OAI22x1, BUFx4 and the rest.
+CSR groups carry two flops.
+XOR2x2 stands for XOR2x1, since it is the only XOR that synthesis uses and it is narrower.
 
-Every input of a group is on the output of the group's TIELOx1, and outputs are open.
-The gates, the tie cells and the tie nets are dont_touch, so repair neither removes nor resizes them.
-The spare flops clock from the ``clk`` port's net ahead of every clock gate, with SE on ``scan_en``, D on the tie net and SI left for the stitch, so they join the ``clk`` chains and the leaf order of the tree stage.
-They carry no dont_touch, because the tree builder refuses a dont_touch sink (ODB-0370).
-Repair left all 44 of them SDFHx1 in the first trial (x01), and their shift nets still need hold repair, so they stay free after the tree as well.
+Outputs are open, and the gates, tie cells and tie nets are dont_touch, so repair neither removes nor resizes them.
+The spare flops clock from the ``clk`` port's net ahead of every clock gate, with SE on ``scan_en`` and D on the tie net, so the tree hangs them on free-running leaves and the scan stitch and the tree stage's leaf order put them into the ``clk`` chains in falling clock arrival.
+They carry no dont_touch, which the tree builder refuses on a sink.
 No spares go on ``ring_clk``, because no planned change touches the ring station.
 
-Within 20 um reach (under the ECO's 35 um far-load distance) the thread registers have 275 spare gates and 17 spare flops, and the CSRs 45 gates and 6 flops.
-The 41 groups take 89.6 um2, and the farthest point of the band is 21.1 um from a group (``make spare-report``, x01).
-Spares and the hold cells of their shift paths must stay under about 150 um2, so that the ECO revision at 200 instances stays under 55% routed utilization.
+On s06 the 42 groups hold 967 cells in 102.1 um2, the farthest point of the band is 21.0 um from a group, and 6 spare flops lie within 20 um of the CSRs (``make spare-report``, which also checks the planned change against the spares within reach of the cells that it touches).
+The budget is the ECO layout's: the core allows 19,457.9 um2 at 55%, and the ECO layout on s06 is at 19,399.5 um2 (54.83%) with 133 of its 200 instances; a spare plan of 126.2 um2 put the base itself at 55.02% (s05).
 
 Pins
 ^^^^
@@ -1132,6 +1129,58 @@ With each of the kinds below, every bench run gives the same trace digest as the
   The acknowledge is seen one ``ring_clk`` cycle earlier, but the response still leaves 8 cycles after the request with the same data, and the interface fixes no completion time within the 6-cycle window.
 * The snoop queue's head register loaded while the queue is empty.
   Nothing reads the head while the count is 0.
+
+Metal-only steppings
+--------------------
+
+Each revision gets a metal stepping that adds CONTROL bit 2, signature off (*Frome-SF interface*, section Signature off), made on its routed database in metal and vias alone.
+The stepping's RTL is ``metal/rtl.patch``, which applies to ``rtl/`` and, after ``eco/rtl.patch``, to the ECO's copy.
+It keeps the revision's update-abort merge and read multiplexer as they are and lays the new term over them: the signature-off abort joins the update aborts ahead of the signature lookup, and the stepping's ID and bit 2 override the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - built from
+     - configurations
+     - build folder
+   * - base
+     - RTL, with the spare plan (``SPARES=1``)
+     - ``frome_sf_900``, ``frome_sf``
+     - ``build/frome_sf``
+   * - ECO
+     - ``eco/rtl.patch`` on the base's routed database
+     - ``frome_sf_900_eco``, ``frome_sf_eco``
+     - ``build/eco``
+   * - base metal stepping
+     - ``metal/rtl.patch`` on the base's routed database
+     - ``frome_sf_900_metal``, ``frome_sf_metal``
+     - ``build/metal``
+   * - ECO metal stepping
+     - ``metal/rtl.patch`` on the ECO's routed database
+     - ``frome_sf_900_eco_metal``, ``frome_sf_eco_metal``
+     - ``build/eco_metal``
+
+Kept nets
+^^^^^^^^^
+
+Synthesis merges the update-abort merge into its readers, so a routed netlist has no net at which a metal change could join it early.
+With ``SPARES=1`` every synthesis keeps the nets of ``metal/hooks.txt`` whole: the update merge's inputs and outputs, the snoop's abort and cause, the early abort and cause, the lookup enable, the CONTROL write and the CSR read multiplexer.
+The ECO's patch script then adds the late snoop's abort, cause and lookup at those nets, and on s06 it adds 111 cells with ``thread_epoch`` at +55.1 ps (x02).
+Without them, the signature-off patch derived from the whole patched netlist copied about 700 cells from the register inputs back, behind the lookup.
+
+The metal change
+^^^^^^^^^^^^^^^^
+
+``make metal-cone`` synthesizes the change's cone alone from the spare cells (``metal/sig_off_cone.sv``: the SIG_OFF flop, its read-back and ID, and the signature-off term), which is both the spare plan's test case and the patch: 157 cells, 51 INVx1, 54 NOR2x1, 18 NAND2x1, 15 OAI21x1, 11 AOI21x1, 7 AO22x1 and the flop.
+``scripts/metal_cone.py`` wires it onto the kept nets and register outputs that ``metal/cone_ports.txt`` names, and moves the loads of each kept net that the cone replaces.
+The metal stage (``flow/metal.tcl``) maps the cells in signal order, each to the free spare of its cell nearest the pins and mapped cells that it meets, and the flop to a spare flop whose clock reaches ``clk`` through buffers and inverters alone.
+It frees the taken spares' dont_touch, rewires, destroys the wires of every touched net, routes them incrementally and fails on any instance added, removed, moved, turned or resized, fill included.
+``make metal-prove`` proves the routed netlist against the stepping's synthesized netlist, with the unused spares left out and the taken flop named by its register.
+
+On s06 the stage changes no instance and leaves no router violation, but both steppings miss setup at 900 MHz: the base stepping by 234.1 ps and the ECO stepping by 340.7 ps (x03).
+The cone built for area is eight x1 cells deep after the kept ``update_abort`` net, which settles at 844 ps of 1,334.
+A cone built to a period and a spare plan that holds its cells near each thread's kept nets are the next attempts, and the base is not frozen until both steppings close.
 
 Model findings
 --------------

@@ -1,0 +1,107 @@
+Spare base with kept nets
+=========================
+
+The first spare trial (x01) placed the groups before detailed placement, which moved cells for them, and the new placement gave a tree with 1,373 hold cells.
+This record follows the base with spares (``make final SPARES=1``) through six layouts, s01 to s06, each built whole at 8 threads with the 900 MHz functional SDC, and the ECO revision on the ones that got that far.
+Slack is the flow's own, at SS for setup and FF for hold, after extraction; the clock window is ``make clock-check GRADE=900`` on the routed layout.
+
+Spares in the gaps
+------------------
+
+s01 moved the spare stage behind detailed placement: the groups go into free sites near their grid points and move no cell, so everything up to ``4_place`` is release 2.0's.
+The 44 spare flops still join the scan stitch and the tree, and the tree and hold repair that follow differ from release 2.0's.
+
+Kept nets
+---------
+
+A metal change can only join logic at nets that exist in the routed netlist, and synthesis merges the update-abort merge into its readers.
+Built from the whole patched netlist, the signature-off patch copied the cones of 59 register inputs, about 700 cells, and put its term behind the signature lookup.
+From s02 on, ``SPARES=1`` has synthesis keep the nets of ``metal/hooks.txt`` whole (``set_dont_touch`` on the nets), the update merge's inputs and outputs and the CSR read multiplexer.
+The patch derivation then replaces the kept nets whose function changed (``--hooks``): on s03 it proved a patch of 303 cells in 90 s.
+
+Keeping the update merge's outputs left no gate that masks a thread's snoop abort alone, which the ECO's patch script moves to ``commit_first``.
+On s03 the ECO failed with ``eco_rewire: thread 1: no gate masks the snoop's abort with commit_now``; the gate there was ``AOI21(~commit_now, snoop_abort | update_abort_any, update_abort_any & ~commit_now)``.
+From s04 on, the snoop abort, its cause, the early abort and cause and the lookup enable are kept too, and the ECO adds the late snoop's abort, cause and lookup at those nets.
+That ECO is smaller than release 2.0's on the conflict loop's critical registers, since the new term enters ahead of the lookup.
+
+Hold
+----
+
+The hold-cell count moves by hundreds with every new tree.
+On s02, with the same spares as s01 and the kept nets added, it was 1,310 against the goal of 1,200.
+``make hold-classes`` put the growth on the SRAM write pins (468 in release 2.0, 664) and the input ports (287, 471), whose natural margin sits within a few ps of the repair's.
+The SRAM clocks already arrive first (275 to 297 ps at SS against the registers' 330 to 343), at the window's floor of 270 ps, so they cannot be moved earlier.
+Sign-off read 4.2 ps less hold than the flow's last stage on release 2.0 (+5.8 ps against +10.0 ps), so the spare base repairs to 7 ps over the SDC's uncertainty in place of 10; release 2.0's layouts keep 10.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - setup, 900 MHz
+     - hold
+     - hold cells
+     - clk window
+     - utilization
+     - ECO
+   * - s01
+     - spares in the gaps, 720 cells, 89.6 um2
+     - +10.4
+     - +10.1
+     - 1,141
+     - 277.6 to 327.9
+     - 54.74%
+     - 94 cells; ``thread_epoch`` +24.6, ``tx_committed`` +35.1
+   * - s02
+     - kept merge nets
+     - +17.6
+     - +10.2
+     - 1,310, fails
+     - 280.5 to 342.5
+     - 54.63%
+     - not run
+   * - s03
+     - hold repair to 7 ps
+     - +40.0
+     - +7.1
+     - 1,083
+     - 280.6 to 343.7
+     - 54.60%
+     - fails: no gate masks the snoop's abort
+   * - s04
+     - ECO's nets kept too
+     - +56.6
+     - +7.2
+     - 864
+     - 279.7 to 339.5
+     - 54.78%
+     - 129 instances; ``thread_epoch`` +72.6, ``tx_committed`` +113.3, proved
+   * - s05
+     - spares sized to the change, 1,173 cells, 126.2 um2
+     - +43.0
+     - +7.1
+     - 1,098
+     - not run
+     - 55.02%, fails
+     - not run
+   * - s06
+     - spares trimmed, 967 cells, 102.1 um2
+     - +44.5
+     - +7.2
+     - 782
+     - 275.1 to 332.7
+     - 54.79%
+     - 133 instances; ``thread_epoch`` +55.1, ``snoop_first`` +68.8, ``tx_committed`` +73.6, proved
+
+On s06 the ECO adds 111 patch cells (8 flops), 21 far-load buffers and one hold buffer.
+``make spare-report`` on s06 passes: 42 groups, 45 spare flops on free-running ``clk`` leaves, all in chains, the farthest band point 21.0 um from a group, and 6 flops within 20 um of the CSRs.
+
+What was not run
+----------------
+
+No sign-off run was made on any of these layouts.
+The 800 MHz grade was not timed on them, and the utilization of the ECO layouts was not measured.
+s06 is not frozen: the metal steppings on it miss setup (x03).
