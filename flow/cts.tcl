@@ -9,6 +9,7 @@ free_scan_enable
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+keep_hook_nets
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,6 +5,7 @@ set patch_file [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : "$eco
 set netlist $base_dir/6_final.v
 
 load_clocked_stage $base_dir/6_final.odb
+release_hook_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -18,7 +18,7 @@ $(LAYOUT_HASH)/$(1).sha: $(2) FORCE_LAYOUT
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) layout_options:tools/layout_options.tcl \
+layout_files = netlist:$(LAYOUT_NETLIST) sdc:$(LAYOUT_SDC) layout_options:tools/layout_options.tcl hooks:metal/hooks.txt \
 	floorplan.tcl:flow/floorplan.tcl pin_reference:tests/floorplan/release_1_2.txt scan_swap.tcl:flow/scan_swap.tcl taps.tcl:flow/taps.tcl \
 	pdn.tcl:flow/pdn.tcl global_place.tcl:flow/global_place.tcl spares.tcl:flow/spares.tcl detail_place.tcl:flow/detail_place.tcl
 $(foreach entry,$(layout_files),$(eval $(call file_stamp,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
@@ -55,7 +55,7 @@ $(LAYOUT_HASH)/settings_%.sha: flow/settings.tcl FORCE_LAYOUT
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 stamp = $(patsubst %,$(LAYOUT_HASH)/%.sha,$(1))
-layout_common = $(call stamp,settings_common layout_options netlist sdc)
+layout_common = $(call stamp,settings_common layout_options netlist sdc hooks)
 
 # A stage keeps its log beside its database and shows the log's end when it fails.
 define run_stage

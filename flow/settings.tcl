@@ -98,6 +98,7 @@ set report_path_count 5
 # grid only fills what the regions leave. A region marked band is held below the SRAM row.
 #   name     cells                                        columns rows  where
 set spare_regions {
+    merge    {net:u_conflict.update_abort* net:u_conflict.update_sig_mask* net:u_conflict.update_cause_first*}  3 3  any
     threads  {u_conflict.thread_* u_conflict.tx_* u_conflict.wire_* u_conflict.queue_snoop_aborted*}  2 2  any
     csr      {u_csr.*}                                    1 3   any
     banks    {g_bank*.u_bank.result_*}                    8 1   band
@@ -110,19 +111,18 @@ set spare_spacing 10.0              ;# um
 set spare_reach 20.0                ;# um, kept under the ECO's far-load distance
 set spare_flavour _ASAP7_75t_L
 set spare_tie TIELOx1
-# Cells of a group, by region, with a count for each. The groups over the conflict stage and its
-# thread registers carry what the signature-off change takes, twice over: built alone it needs
-# 48 INVx1, 51 NOR2x1, 15 OAI21x1, 13 NAND2x1, 10 AOI21x1, 8 AO22x1 and one OAI22x1, and the
-# patch derived on the routed base 127, 68, 39, 24, 15, 25 and 3 of them.
+# Cells of a group, by region, with a count for each. The groups over the cells of the update
+# merge's kept nets (net:) carry what the signature-off change takes: built alone it needs
+# 51 INVx1, 54 NOR2x1, 18 NAND2x1, 15 OAI21x1, 11 AOI21x1 and 7 AO22x1 (s06), and these nine
+# groups hold twice as many within reach of those cells. The others keep to one of each common
+# cell, so that the spares fit the ECO layout's band.
 set spare_groups {
-    default  {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
-              AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
-    threads  {NAND2x1 3 NAND2x2 1 NOR2x1 8 NOR2x2 1 AOI21x1 2 OAI21x1 4 AOI22x1 1 OAI22x1 1
-              AO22x1 3 AO22x2 1 XOR2x2 1 INVx1 10 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
-    conflict {NAND2x1 3 NAND2x2 1 NOR2x1 8 NOR2x2 1 AOI21x1 2 OAI21x1 4 AOI22x1 1 OAI22x1 1
-              AO22x1 3 AO22x2 1 XOR2x2 1 INVx1 10 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 1}
-    csr      {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1
-              AO22x1 1 AO22x2 1 XOR2x2 1 INVx1 1 INVx2 1 BUFx2 1 BUFx4 1 SDFHx1 2}
+    default  {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x2 1
+              INVx1 1 INVx2 1 BUFx2 1 SDFHx1 1}
+    merge    {NAND2x1 4 NAND2x2 1 NOR2x1 12 NOR2x2 1 AOI21x1 3 OAI21x1 4 AOI22x1 1 OAI22x1 1
+              AO22x1 2 XOR2x2 1 INVx1 12 INVx2 2 BUFx2 1 BUFx4 1 SDFHx1 1}
+    csr      {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x2 1
+              INVx1 1 INVx2 1 BUFx2 1 SDFHx1 2}
 }
 
 # SHARED STEPS
@@ -171,6 +171,32 @@ proc load_stage {database} {
     set_layer_parasitics
     set_routing_layers -signal $signal_layers
     set_dont_use $dont_use_cells
+    keep_hook_nets
+}
+
+# With the spares (LAYOUT_SPARES=1), the nets that synthesis kept for the metal change stay whole
+# through repair, which would otherwise buffer or rename some of them.
+proc keep_hook_nets {} {
+    if {!([info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) eq "1")} return
+    set channel [open metal/hooks.txt]
+    set patterns [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+    set nets [get_nets -quiet $patterns]
+    set_dont_touch $nets
+    puts "Kept nets: [llength $nets] held whole"
+}
+
+# A patch on the routed layout rewires the kept nets' loads, which dont_touch bars.
+proc release_hook_nets {} {
+    set channel [open metal/hooks.txt]
+    set patterns [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+    foreach net [[ord::get_db_block] getNets] {
+        set name [string map {\\ {}} [$net getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { $net setDoNotTouch 0 }
+        }
+    }
 }
 
 # Hold cells by the name that hold repair gives them, wherever a repair puts them in.
@@ -330,6 +356,7 @@ proc load_clocked_stage {database} {
     set_layer_parasitics
     set_routing_layers -signal $signal_layers
     set_dont_use $dont_use_cells
+    keep_hook_nets
 }
 
 proc report_corner_slack {} {

@@ -39,15 +39,25 @@ proc region_box {patterns where} {
     if {![llength $patterns]} { return $band }
     set xs {}
     set ys {}
+    # A pattern net:NAME stands for the cells on the nets of that name, such as the kept nets.
+    set cells {}
+    foreach pattern $patterns {
+        if {![string match net:* $pattern]} continue
+        foreach net [$block getNets] {
+            if {![string match [string range $pattern 4 end] [string map {\\ {}} [$net getName]]]} continue
+            foreach iterm [$net getITerms] { dict set cells [[$iterm getInst] getName] 1 }
+        }
+    }
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
+        set found [dict exists $cells [$inst getName]]
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set box [$inst getBBox]
-                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-                break
-            }
+            if {[string match $pattern $name]} { set found 1 }
+        }
+        if {$found && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
     if {![llength $xs]} { error "no placed cell matches $patterns" }
