@@ -16,7 +16,7 @@ ECO_DESIGN_800 = eco/design.json
 METAL_CASES = +test=sig_off +seed=1
 
 .PHONY: metal-bench-sources metal-bench metal-trace-compare eco-metal-bench eco-metal-trace-compare \
-	metal-bench-all
+	metal-bench-all metal-fault
 
 # Copies tb/ into the folder $(1) with the patches $(2) applied in their order, when the digest
 # of tb/ and the patches has changed
@@ -72,4 +72,23 @@ metal-bench-all:
 	done; \
 	if [ -n "$$failed" ]; then echo "metal-bench-all: FAIL in$$failed, $(GRADE) MHz grade"; exit 1; fi; \
 	echo "metal-bench-all: PASS, $(GRADE) MHz grade"
+
+# FAULT
+# A copy of the base stepping's RTL whose recall address is inverted while no lane is valid. The
+# bench does not look at that payload, so only the port traces tell the stepping from its
+# revision, and the target passes when the comparison fails on it.
+METAL_FAULT_DIR = $(METAL_DIR)/fault
+METAL_FAULT_RUN = +test=latency +seed=1
+
+metal-fault: metal-bench-sources
+	rm -rf $(METAL_FAULT_DIR)/rtl
+	mkdir -p $(METAL_FAULT_DIR)
+	cp -r $(METAL_DIR)/rtl $(METAL_FAULT_DIR)/rtl
+	$(PYTHON) tests/faults/damage.py metal-recall-address --rtl $(METAL_FAULT_DIR)/rtl
+	@$(METAL_RUN) --name metal-fault --bench $(METAL_DIR)/tb --revision-rtl rtl --stepping-rtl $(METAL_FAULT_DIR)/rtl \
+		--build $(METAL_DIR)/bench --tag fault --out $(METAL_FAULT_DIR)/$(GRADE) --run "$(METAL_FAULT_RUN)" \
+		| tee $(METAL_FAULT_DIR)/compare.log; \
+	grep -q "first differs at clk edge .*snp_rsp_recall_addr" $(METAL_FAULT_DIR)/compare.log \
+		|| { echo "metal-fault: FAIL the comparison did not see the damaged recall address"; exit 1; }; \
+	echo "metal-fault: PASS, the comparison fails on the damaged stepping"
 

@@ -9,6 +9,7 @@ from pathlib import Path
 
 BASE = Path("build/frome_sf")
 ECO = Path("build/eco")
+METAL = Path("build/metal")
 
 
 def fail(message):
@@ -357,6 +358,12 @@ entry.set_defaults(run=eco_recall_address)
 entry = faults.add_parser("idle-recall-address",
                           help="the recall address inverted while no recall lane is valid, which the bench does not check")
 entry.add_argument("--rtl", default="rtl")
+entry.set_defaults(run=idle_recall_address)
+
+entry = faults.add_parser("metal-recall-address",
+                          help="the metal stepping's recall address inverted while no recall lane is valid, "
+                               "which its bench does not check")
+entry.add_argument("--rtl", default=METAL / "rtl")
 entry.set_defaults(run=idle_recall_address)
 
 arguments = parser.parse_args()
