@@ -16,7 +16,7 @@ ECO_DESIGN_800 = eco/design.json
 METAL_CASES = +test=sig_off +seed=1
 
 .PHONY: metal-bench-sources metal-bench metal-trace-compare eco-metal-bench eco-metal-trace-compare \
-	metal-bench-all metal-fault metal-coverage
+	metal-bench-all metal-coverage metal-mutants metal-fault
 
 # Copies tb/ into the folder $(1) with the patches $(2) applied in their order, when the digest
 # of tb/ and the patches has changed
@@ -92,9 +92,9 @@ metal-fault: metal-bench-sources
 		|| { echo "metal-fault: FAIL the comparison did not see the damaged recall address"; exit 1; }; \
 	echo "metal-fault: PASS, the comparison fails on the damaged stepping"
 
-# COVERAGE
-# Both steppings, each over its revision's runs and its own cases, with the points on the lines
-# that metal/rtl.patch adds or changes.
+# COVERAGE AND MUTANTS
+# Both steppings, each over its revision's runs and its own cases. The coverage reports the
+# points on the lines that metal/rtl.patch adds or changes, and the mutants change those lines.
 METAL_SIDE_BASE = --design $(GRADE_DESIGN) --stepping-rtl $(METAL_DIR)/rtl --revision-rtl rtl --bench $(METAL_DIR)/tb \
                   --build $(METAL_DIR)/bench --cases "$(METAL_CASES)" --threads $(THREADS) --verilator $(VERILATOR)
 METAL_SIDE_ECO = --design $(GRADE_DESIGN) --runs $(ECO_DESIGN_$(GRADE)) --stepping-rtl $(ECO_METAL_DIR)/rtl \
@@ -109,3 +109,10 @@ metal-coverage: metal-bench-sources
 		|| failed="$$failed ECO"; \
 	if [ -n "$$failed" ]; then echo "metal-coverage: FAIL on the$$failed metal stepping"; exit 1; fi
 
+metal-mutants: metal-bench-sources
+	@failed=; \
+	$(PYTHON) scripts/metal_mutants.py $(METAL_SIDE_BASE) --out $(METAL_DIR)/mutants --name metal-mutants-base \
+		|| failed="$$failed base"; \
+	$(PYTHON) scripts/metal_mutants.py $(METAL_SIDE_ECO) --out $(ECO_METAL_DIR)/mutants --name metal-mutants-eco \
+		|| failed="$$failed ECO"; \
+	if [ -n "$$failed" ]; then echo "metal-mutants: FAIL on the$$failed metal stepping"; exit 1; fi
