@@ -446,3 +446,7 @@ Runs of the bench and of the own checks that changed no layout.
      - ``82b9899`` to ``d698603``
      - each own check on a damaged input, as sign-off faults
      - every check fails on its fault; 8 base entries in 469 s, 6 ECO entries in 199 s
+   * - :doc:`v03_metal_bench`
+     - bench of ``160d14d``, RTL of ``d3bc563``
+     - the metal steppings' cases, port traces against their revisions, a fault, coverage and mutants, at both grades
+     - 92 of 92 cases and every revision run the same at the ports but for the ID read, on both steppings; 7 of 7 points on the new lines; 23 of 23 mutants killed on each

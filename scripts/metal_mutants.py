@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -120,9 +121,7 @@ def run(number, full):
     command = compare + ["--out", str(out / f"mutant_{number}"), "--name", f"mutant {number}"]
     if full:
         command += ["--revision-rtl", args.revision_rtl] + (["--runs", args.runs] if args.runs else [])
-        listed = subprocess.run([sys.executable, "-c", "import json, sys; print('\\n'.join(json.load(open(sys.argv[1]))"
-                                 "['bench']['plusargs']))", args.runs or args.design], capture_output=True, text=True)
-        for entry in listed.stdout.splitlines():
+        for entry in json.loads(Path(args.runs or args.design).read_text())["bench"]["plusargs"]:
             command += ["--run", f"{entry} +mutant={number}"]
     else:
         command += ["--run", f"{args.cases} +mutant={number}"]

@@ -172,6 +172,7 @@ Each with its cause:
     make eco-final   # the ECO patch of the base's routed database, its layout, GDS and proof
     make eco-checks  # the own checks on the ECO layout, with the instance count against the base
     make eco-bench   # the ECO's commit-order cases on both revisions (eco-trace-compare: the base runs)
+    make metal-bench-all  # the metal steppings' cases, and their revisions' runs with the port traces compared
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
