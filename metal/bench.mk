@@ -37,6 +37,12 @@ define metal_bench_copy
 	fi
 endef
 
+# The RTL copies come from metal/sources.mk. Without it every target here fails.
+ifeq ($(wildcard metal/sources.mk),)
+metal-sources:
+	@echo "metal-sources: FAIL metal/sources.mk is missing"; exit 1
+endif
+
 metal-bench-sources: metal-sources eco-sources
 	@test -f metal/tb.patch || { echo "metal-bench-sources: FAIL metal/tb.patch is missing"; exit 1; }
 	@$(call metal_bench_copy,$(METAL_DIR),metal/tb.patch)
