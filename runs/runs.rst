@@ -462,3 +462,7 @@ Runs of the bench and of the own checks that changed no layout.
      - ``d3bc563`` to ``cf5f28d``
      - the metal steppings' RTL patch on both revisions: synthesis, proof, unit cases and the spare-cell cone
      - both steppings synthesize (45,873 and 46,453 cells), prove equal to their RTL and pass the unit cases; the cone is 228 spare cells with one flop
+   * - :doc:`v03_metal_bench`
+     - bench of ``160d14d``, RTL of ``d3bc563``
+     - the metal steppings' cases, port traces against their revisions, a fault, coverage and mutants, at both grades
+     - 92 of 92 cases and every revision run the same at the ports but for the ID read, on both steppings; 7 of 7 points on the new lines; 23 of 23 mutants killed on each

@@ -175,6 +175,7 @@ Each with its cause:
     make metal-synth # both metal steppings' synthesis (metal-equiv: their proofs against their RTL)
     make metal-unit  # directed cases of both metal steppings' conflict unit and CSRs
     make metal-cone  # the metal steppings' change built from the spare cell types alone, counted by type
+    make metal-bench-all  # the metal steppings' cases, and their revisions' runs with the port traces compared
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
