@@ -1464,11 +1464,37 @@ def derive_by_hooks(context, args, extra, seeds, patch, flop_records, base_signa
         patch.tainted.update(base.outputs(name))
     patch.tainted.update(moved)
 
-    for net in moved:
-        new = patch.realize(net)
-        for instance, pin in base.loads.get(net, []):
-            patch.rewires[(instance, pin)] = new
-        print(f"  hook {net}: {len(base.loads.get(net, []))} loads move to {new}")
+    # Hooks are replaced from the inputs on: a hook behind a replaced one is simulated again with
+    # the patch so far, and keeps its base logic where that already gives the new function.
+    pending = list(moved)
+    replaced = set()
+    while pending:
+        reached = set()
+        for net in pending:
+            found = base.fanout([net], len(base.gates))
+            for name in found[0]:
+                reached.update(base.outputs(name))
+        first = [net for net in pending if net not in reached]
+        for net in first:
+            new = patch.realize(net)
+            for instance, pin in base.loads.get(net, []):
+                patch.rewires[(instance, pin)] = new
+            replaced.add(net)
+            print(f"  hook {net}: {len(base.loads.get(net, []))} loads move to {new}")
+        later = [net for net in pending if net in reached]
+        if not later:
+            break
+        result = Graph(patched_base(base_netlist, patch, flop_records), cells, constants)
+        result_run, patched_run = simulate([result, patched], keys, constants, args, extra, seeds,
+                                           [set(later), set(later)])
+        still = []
+        for net in later:
+            ours = np.concatenate(result_run.recorded[net]) if net in result_run.recorded else None
+            theirs = np.concatenate(patched_run.recorded[net])
+            if ours is None or (ours != theirs).any():
+                still.append(net)
+        print(f"Hooks behind replaced ones: {len(later)}, {len(later) - len(still)} of them right with the patch so far")
+        pending = still
     for name in new_flops:
         patch.connect(name, "D", patch.realize(pin_net(patched_netlist, name, "D")))
 

@@ -254,7 +254,7 @@ def main():
     # The snoop's abort then wins where the late commit meets it: it is added to the early abort,
     # its cause replaces the early cause, and the lookup stays enabled, each where the kept net is
     # read. queue_snoop_aborted gains the same term at its input.
-    def kept(name, value=None):
+    def kept_net(name, value=None):
         if name not in bv.index:
             raise ValueError(f"no kept net {name} in the base")
         if value is not None and not same(bv(name), value):
@@ -266,22 +266,22 @@ def main():
             rewires[(instance, pin)] = replacement
 
     def hook_rewire(t, late):
-        snoop_net = kept(f"u_conflict.snoop_abort\\[{t}\\]", snoop_abort)
+        snoop_net = kept_net(f"u_conflict.snoop_abort\\[{t}\\]", snoop_abort)
         snoop_late = patch.gate("AND2x2", {"A": snoop_net, "B": late}, f"snoop wins late {t}")
         not_snoop_late = patch.gate("NAND2x1", {"A": snoop_net, "B": late}, f"~snoop wins late {t}")
-        early = kept(f"u_conflict.early_abort\\[{t}\\]")
+        early = kept_net(f"u_conflict.early_abort\\[{t}\\]")
         move_loads(early, patch.gate("OR2x2", {"A": early, "B": snoop_late}, f"early abort {t}"))
         for i in range(3):
-            cause = kept(f"u_conflict.early_cause\\[{3 * t + i}\\]")
-            snoop_bit = kept(f"u_conflict.snoop_cause\\[{i}\\]", snoop_cause[i])
+            cause = kept_net(f"u_conflict.early_cause\\[{3 * t + i}\\]")
+            snoop_bit = kept_net(f"u_conflict.snoop_cause\\[{i}\\]", snoop_cause[i])
             move_loads(cause, patch.gate("AO22x1", {"A1": snoop_late, "A2": snoop_bit, "B1": not_snoop_late, "B2": cause},
                                          f"early cause {t}.{i}"))
         active_net, active_inverted = register(f"u_conflict.thread_active\\[{t}\\]")
         if not active_inverted:
             raise ValueError(f"thread_active[{t}] has no QN")
         open_lookup = patch.gate("NOR2x1", {"A": active_net, "B": snoop_net}, f"active, no snoop abort {t}")
-        inval_net = kept("u_conflict.snoop_inval", inval)
-        lookup = kept(f"u_conflict.lookup_enable\\[{t}\\]")
+        inval_net = kept_net("u_conflict.snoop_inval", inval)
+        lookup = kept_net(f"u_conflict.lookup_enable\\[{t}\\]")
         late_lookup = patch.gate("AND3x1", {"A": inval_net, "B": late, "C": open_lookup}, f"late lookup {t}")
         move_loads(lookup, patch.gate("OR2x2", {"A": lookup, "B": late_lookup}, f"lookup enable {t}"))
         queue = f"u_conflict.queue_snoop_aborted\\[{t}\\]$_DFF_P_"

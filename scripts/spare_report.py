@@ -177,8 +177,10 @@ reach_flops = {}
 for region, patterns in regions.items():
     if not patterns:
         continue
-    members = [centre for name, centre in centres.items()
-               if not name.startswith("spare_") and any(fnmatchcase(name, pattern) for pattern in patterns)]
+    on_nets = {pin[0] for net, pins in net_pins.items() for pattern in patterns
+               if pattern.startswith("net:") and fnmatchcase(net, pattern[4:]) for pin in pins}
+    members = [centre for name, centre in centres.items() if not name.startswith("spare_")
+               and (name in on_nets or any(fnmatchcase(name, pattern) for pattern in patterns))]
     if not members:
         fail(f"no cell of region {region} in {def_file}")
     points = np.array(members)
