@@ -112,15 +112,15 @@ set spare_reach 20.0                ;# um, kept under the ECO's far-load distanc
 set spare_flavour _ASAP7_75t_L
 set spare_tie TIELOx1
 # Cells of a group, by region, with a count for each. The groups over the cells of the update
-# merge's kept nets (net:) carry what the signature-off change takes: built alone it needs
-# 51 INVx1, 54 NOR2x1, 18 NAND2x1, 15 OAI21x1, 11 AOI21x1 and 7 AO22x1 (s06), and these nine
-# groups hold twice as many within reach of those cells. The others keep to one of each common
-# cell, so that the spares fit the ECO layout's band.
+# merge's kept nets (net:) carry what the signature-off change takes: built alone to a period of
+# 200 ps it needs 65 INVx1, 28 INVx2, 39 OAI21x1, 16 AOI21x1, 11 NOR2x1, 10 NAND2x1, 9 OAI22x1,
+# 6 AOI22x1 and a few others, and these nine groups hold twice as many within reach of those
+# cells. The others keep to one of each common cell, so that the spares fit the ECO layout's band.
 set spare_groups {
     default  {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x2 1
               INVx1 1 INVx2 1 BUFx2 1 SDFHx1 1}
-    merge    {NAND2x1 4 NAND2x2 1 NOR2x1 12 NOR2x2 1 AOI21x1 3 OAI21x1 4 AOI22x1 1 OAI22x1 1
-              AO22x1 2 XOR2x2 1 INVx1 12 INVx2 2 BUFx2 1 BUFx4 1 SDFHx1 1}
+    merge    {NAND2x1 3 NAND2x2 1 NOR2x1 3 NOR2x2 1 AOI21x1 4 OAI21x1 9 AOI22x1 2 OAI22x1 2
+              AO22x1 1 XOR2x2 1 INVx1 15 INVx2 7 BUFx2 1 BUFx4 1 SDFHx1 1}
     csr      {NAND2x1 1 NAND2x2 1 NOR2x1 1 NOR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x2 1
               INVx1 1 INVx2 1 BUFx2 1 SDFHx1 2}
 }

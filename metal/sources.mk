@@ -77,6 +77,8 @@ metal-unit: metal-sources
 SPARE_CELLS = $(patsubst %_ASAP7_75t_L,%,$(METAL_CELLS)) DFFHQNx1
 CONE_FILES = rtl/sf_pkg.sv metal/sig_off_cone.sv
 CONE_OUT = $(METAL_DIR)/cone
+# The cone sits inside the conflict loop, so it is built to this period (ps) for depth, not for area.
+CONE_PERIOD ?= 200
 MERGE_TEXT = sed -n '/sig_off_abort\[t\] = 1.b0;/,/^  end$$/p'
 
 metal-cone: metal-sources
@@ -88,7 +90,7 @@ metal-cone: metal-sources
 			|| { echo "metal-cone: the merge of $$file differs from the base metal stepping's"; exit 1; }; \
 	done
 	@mkdir -p $(CONE_OUT)
-	@SPARE_OUT=$(CONE_OUT) SPARE_TOP=sig_off_cone SPARE_FILES="$(CONE_FILES)" SPARE_PARAMETERS= \
+	@SPARE_OUT=$(CONE_OUT) SPARE_TOP=sig_off_cone SPARE_FILES="$(CONE_FILES)" SPARE_PARAMETERS= SPARE_PERIOD=$(CONE_PERIOD) \
 		SPARE_CELLS="$(addsuffix _ASAP7_75t_L,$(SPARE_CELLS))" \
 		$(SPARE_RUN) > $(CONE_OUT)/synth.log 2>&1 || { tail -20 $(CONE_OUT)/synth.log; exit 1; }
 	@python3 scripts/spare_cells.py --cells "$(SPARE_CELLS)" cone=$(CONE_OUT)/synth.v > $(METAL_DIR)/cone_cells.txt; \
