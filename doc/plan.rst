@@ -1182,6 +1182,14 @@ On s06 the stage changes no instance and leaves no router violation, but both st
 The cone built for area is eight x1 cells deep after the kept ``update_abort`` net, which settles at 844 ps of 1,334.
 A cone built to a period and a spare plan that holds its cells near each thread's kept nets are the next attempts, and the base is not frozen until both steppings close.
 
+Sign-off order
+^^^^^^^^^^^^^^
+
+A whole sign-off run of one configuration takes 26 to 40 minutes and up to 21 GiB at 7 jobs, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
+``make signoff`` therefore builds every layout first, then signs off one layout at a time, its 900 MHz and 800 MHz configurations side by side, and runs that layout's own checks only once both runs have ended.
+Two 800 MHz runs never run together, and no layout or own check runs beside a sign-off run.
+Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17.
+
 Model findings
 --------------
 

@@ -272,6 +272,34 @@ foreach name $order {
     dict set taken [[lindex $best 1] getName] $name
 }
 
+# Once every cell is mapped, each one moves to a free spare of its cell nearer the middle of all
+# the pins that it meets, its loads now included, for a few passes.
+proc spare_distance {inst x y} {
+    lassign [centre $inst] spare_x spare_y
+    return [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+}
+for {set pass 0} {$pass < $metal_refine_passes} {incr pass} {
+    set moves 0
+    foreach name $order {
+        set master [master_of $name]
+        lassign [wanted_spot $name] x y
+        set current [dict get $mapped $name]
+        set best [list [spare_distance $current $x $y] $current]
+        foreach inst [dict get $spares $master] {
+            if {[dict exists $taken [$inst getName]]} continue
+            set distance [spare_distance $inst $x $y]
+            if {$distance < [lindex $best 0]} { set best [list $distance $inst] }
+        }
+        if {[lindex $best 1] eq $current} continue
+        dict unset taken [$current getName]
+        dict set mapped $name [lindex $best 1]
+        dict set taken [[lindex $best 1] getName] $name
+        incr moves
+    }
+    puts "Mapping pass [expr {$pass + 1}]: $moves cells moved to nearer spares"
+    if {!$moves} break
+}
+
 # CONNECTIONS
 # Nets are kept by name here, since a patch net on a flop's output is merged away below.
 global_route -start_incremental

@@ -479,3 +479,4 @@ set eco_fill_reach 1.5              ;# um around such a driver that fill gives w
 # spare flop on a free-running leaf of this clock.
 set spare_pattern spare_*
 set metal_clock clk
+set metal_refine_passes 4             ;# passes that move mapped cells to nearer free spares

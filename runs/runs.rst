@@ -429,6 +429,30 @@ Cells are placed standard cells without taps and end caps.
      - 52,564
      - 8,020
      - 54.77%
+   * - :doc:`x02_spare_base`, s09
+     - ``ca0608d``, ``SPARES=1``
+     - 320
+     - routed spare base with kept nets, 46 groups of 961 spares in 103.1 um2, and its ECO (184 instances)
+     - +56.2
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0 router violations
+     - 52,527
+     - 8,022
+     - 54.78%
+   * - :doc:`x03_metal_stage`, m09b and em09b
+     - ``ca0608d`` and the mapping passes, ``SPARES=1``
+     - 320
+     - metal steppings on s09 and its ECO layout: 190 spares taken, none added or moved, proved equal to the patched RTL
+     - -7.0 (base), -129.9 (ECO)
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - as s09
+     - as s09
+     - as s09
 
 Verification runs
 -----------------

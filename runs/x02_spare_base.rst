@@ -96,12 +96,40 @@ Results
      - 54.79%
      - 133 instances; ``thread_epoch`` +55.1, ``snoop_first`` +68.8, ``tx_committed`` +73.6, proved
 
+   * - s07
+     - nine dense groups over the cells of the update merge's kept nets, 916 cells, 99.4 um2
+     - +53.2
+     - +7.2
+     - 739
+     - 283.3 to 338.6
+     - 54.81%
+     - fails: placement repair renamed the kept ``lookup_enable[6]``
+   * - s08
+     - kept nets held dont_touch through every stage
+     - +58.0
+     - +7.2
+     - 563
+     - 281.3 to 333.9
+     - 54.81%
+     - 184 instances after one proof round; ``thread_epoch`` +26.6, ``tx_committed`` +47.0, proved
+   * - s09
+     - dense groups sized to the cone built to a period, 961 cells, 103.1 um2
+     - +56.2
+     - +7.2
+     - 616
+     - 287.6 to 340.9
+     - 54.78%
+     - 184 instances after one proof round; ``thread_epoch`` +27.0, ``tx_committed`` +46.9, ``snoop_first`` +94.8, proved
+
 On s06 the ECO adds 111 patch cells (8 flops), 21 far-load buffers and one hold buffer.
+From s08 on its patch script's first derivation failed the proof at ``snoop_first``'s input (a net matched on the random patterns that differs on a rare one), and the script now derives again with the proof's counterexamples: 159 and 160 cells, which with the far-load buffers take 184 of the 200 instances.
 ``make spare-report`` on s06 passes: 42 groups, 45 spare flops on free-running ``clk`` leaves, all in chains, the farthest band point 21.0 um from a group, and 6 flops within 20 um of the CSRs.
 
 What was not run
 ----------------
 
+``make spare-report`` on s09 passes, with the cone built to a period against the spares within 20 um of the 344 cells on its kept nets and of the CSRs (65 INVx1 against 150 in reach, 28 INVx2 against 78, 39 OAI21x1 against 96, and every other cell at most half).
+
 No sign-off run was made on any of these layouts.
-The 800 MHz grade was not timed on them, and the utilization of the ECO layouts was not measured.
-s06 is not frozen: the metal steppings on it miss setup (x03).
+The 800 MHz grade was not timed on them, and the utilization of the ECO layouts was measured on s06 alone.
+No layout here is frozen: the metal steppings miss setup at 900 MHz (x03).

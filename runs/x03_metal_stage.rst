@@ -1,7 +1,7 @@
-Metal-only steppings on s06
-===========================
+Metal-only steppings
+====================
 
-The metal stage (``flow/metal.tcl``, ``make metal-final`` and ``make eco-metal-final`` with ``SPARES=1``) was run on the s06 base and its ECO layout (x02).
+The metal stage (``flow/metal.tcl``, ``make metal-final`` and ``make eco-metal-final`` with ``SPARES=1``) was run on the s06, s08 and s09 bases and their ECO layouts (x02).
 It maps each cell of the patch to a free spare of the same cell and the flop to a spare flop on a free-running ``clk`` leaf, rewires, destroys the wires of the touched nets and routes them again.
 Every run changed no instance (``Base layers: 0 instances changed``) and left no router violation.
 
@@ -44,6 +44,42 @@ Setup at SS on the extracted layout, 900 MHz functional SDC, from the stage's ow
      - 10.7 to 22.9 um
      - -340.7 ps (``thread_epoch``), -316.9 ps (``tx_committed``)
      - +196.0 ps
+   * - m08
+     - base, s08
+     - 157 cells, signal order, nine dense groups at the kept nets' cells
+     - 8.6 to 15.6 um
+     - -198.7 ps (``thread_epoch``)
+     - +235.8 ps
+   * - em08
+     - ECO, s08
+     - as m08
+     - 8.6 to 15.6 um
+     - -363.9 ps (``thread_epoch``), -361.5 ps (``tx_committed``)
+     - +155.2 ps
+   * - m09
+     - base, s09
+     - 190 cells built to 200 ps, groups sized to them
+     - 1.7 to 27.8 um
+     - -17.4 ps (``thread_epoch``)
+     - +307.2 ps
+   * - em09
+     - ECO, s09
+     - as m09
+     - 1.7 to 27.8 um
+     - -138.1 ps (``thread_epoch``), -99.6 ps (``tx_committed``)
+     - +286.6 ps
+   * - m09b
+     - base, s09
+     - as m09, then four passes that move each cell to a free spare nearer all the pins that it meets
+     - 1.5 to 25.4 um
+     - -7.0 ps (``thread_epoch``)
+     - +274.0 ps
+   * - em09b
+     - ECO, s09
+     - as m09b
+     - 1.5 to 25.4 um
+     - -129.9 ps (``thread_epoch``), -85.5 ps (``tx_committed``)
+     - +261.6 ps
 
 Cause
 -----
@@ -67,15 +103,29 @@ The cone built for area is eight cells deep on this path, each x1 spare drives a
 In the ECO revision the same term also reaches ``thread_epoch`` and ``tx_committed`` through the commit's ``~abort``, as the design review foresaw.
 At 800 MHz these paths gain 139 ps, which still leaves m06b at about -95 ps.
 
+Attempts
+--------
+
+Each run fixed one cause that the one before showed in its worst path:
+
+* m06 to m06b, the patch's size and the mapping: the cone alone in place of the cones copied from the whole patched netlist, mapped in signal order, 381.5 to 234.1 ps short.
+* m06b to m08, the distance to the spares: nine groups over the cells of the update merge's kept nets, which hold the cone's cells twice over, 234.1 to 198.7 ps short.
+* m08 to m09, the cone's depth: built to a period of 200 ps it is four to five cells deep on the worst path where it was eight to nine, with the groups sized to its cells, 198.7 to 17.4 ps short.
+* m09 to m09b, chains split over groups: passes that move each mapped cell to a free spare nearer all its pins, 17.4 to 7.0 ps short.
+
+On m09b the worst path still crosses four groups (``spare_merge_5`` to ``_6``, ``_4`` and ``_3``) after the kept ``update_abort`` net, which settles at 898 ps, and an OAI22x1 that drives three loads takes 90 ps.
+The ECO metal stepping misses by more, because the ECO's own patch leaves ``thread_epoch`` at +27.0 ps before the change (s09) where the base revision leaves it near +170 ps, and the new term reaches it through the abort.
+At 800 MHz every path gains 139 ps: by the stage's timer the base stepping then keeps +132 ps and the ECO stepping +9 ps.
+
 Next
 ----
 
-* Build the cone to a period (``SPARE_PERIOD``): at 200 ps it is 190 cells, with 28 INVx2 and 39 OAI21x1, which the groups over the conflict stage do not yet hold twice over.
-* Give each thread's cone the spares of one group near its kept nets, with x2 cells on its long nets, and route the new nets on M5 and above.
-* Then time the base and ECO at both grades before the base is frozen.
+* Map the cells of the worst chain first, into one group, and give a cell that drives several loads the nearest spare.
+* Route the new nets on M5 and above, and try spare buffers on the longest new nets.
+* The ECO revision's own patch on s09 takes 184 instances and leaves ``thread_epoch`` at +27.0 ps; the 111-cell patch of s06 left +55.1 ps, which would give the ECO stepping 28 ps more.
 
 What was not run
 ----------------
 
-The stage's own proof of each routed stepping against its synthesized patched netlist passed on m06b and em06 (``Proof: 19445 end points ... equivalent`` and ``19461 end points ... equivalent``), with the 768 unused spares left out and the taken flop named ``u_csr.sig_off``.
+The stage's own proof of each routed stepping against its synthesized patched netlist passed on every run from m06b on (m06 stopped before it, for want of the synthesized netlist), for example on m06b and em06 (``Proof: 19445 end points ... equivalent`` and ``19461 end points ... equivalent``), with the 768 unused spares left out and the taken flop named ``u_csr.sig_off``.
 No sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts.

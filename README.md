@@ -53,6 +53,29 @@ CI passed in 40.2 minutes.
 
 The sign-off figures at every corner and mode, and the own checks' results, are in s15.
 
+### Release 2.1, in progress
+
+Release 2.1 prepares metal-only steppings: spare cells in the base layout, and on each revision's routed database a change made in metal and vias alone, CONTROL bit 2, signature off (*Frome-SF interface*, section Signature off; ID 0x5F02).
+It is not released: the metal steppings miss setup, so no layout of it is signed off, and release 2.0 stays the current release.
+The default build (`make final`, `make signoff`) still gives release 2.0's layouts byte for byte; `SPARES=1` builds the spare base and `make metal-final` and `make eco-metal-final` the steppings.
+
+What stands:
+
+* The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis. The stepping's bench (`metal/tb.patch`) passes its 92 cases, gives every revision run the same port traces as the revision's RTL but for the ID read, covers every new line and kills 23 of 23 mutants on each stepping, at both grades (v03); the pipeline model checks the new rule and fails a wrong order (ms01).
+* The spare stage places groups in the free sites of the detailed placement, so that no cell moves, with nine dense groups over the cells of the nets that the change hooks onto (`make spare-report`). Synthesis keeps those nets, and the nets at which the ECO's patch script joins the logic, whole; on s06 the ECO then took 111 patch cells and left `thread_epoch` at +55.1 ps (release 2.0: 92 cells, +32.0 ps), and on s08 and s09, after one round with its proof's counterexamples, 184 instances and +27.0 ps (x02).
+* The metal stage maps the change's cone, built alone from the spare cells (`make metal-cone`), onto free spares of each cell and a spare flop on a free-running `clk` leaf, rewires and reroutes; it changes no instance, leaves no router violation, and the routed steppings are proved equal to their patched synthesis (x03).
+* The run order of `make signoff` is measured and kept to at most two sign-off runs at once, one of each grade, with layouts and own checks apart (s17).
+
+| target | specification | spare base (s09) | ECO on it | metal steppings | run |
+|---|---|---|---|---|---|
+| setup at SS, 900 MHz | met | +56.2 ps (flow's timer) | `thread_epoch` +27.0 ps, `tx_committed` +46.9 ps, `snoop_first` +94.8 ps | base -7.0 ps, ECO -129.9 ps, both on `thread_epoch` | x02, x03 (m09b, em09b) |
+| setup at SS, 800 MHz | met | +195 ps | +166 ps | base +132 ps, ECO +9 ps (139 ps more than at 900 MHz) | x03 |
+| hold | met, at most 1,200 hold cells | +7.2 ps at FF, 616 hold cells | 184 of 200 instances | no cell added | x02 |
+| clock window | 270 to 350 ps at SS | 287.6 to 340.9 ps | the same tree | the same tree | x02 |
+| utilization | under 55% with the ECO at 200 instances | 54.78%, spares 961 cells in 103.1 um2 | 54.83% on s06 | the same cells | x02 |
+| spares | the change needs at most half of each cell within reach | 65 of 150 INVx1, 28 of 78 INVx2, 39 of 96 OAI21x1 within 20 um of the kept nets' cells, every other cell likewise (`make spare-report`) | | 190 cells taken, none added or moved, proved equal to the patched RTL | x02, x03 |
+| sign-off | SIGNOFF PASS at both grades on four layouts | not run | not run | not run | |
+
 ### Release 1.2
 
 Release 1.2 stays buildable from its commit, `97d52d2`.
@@ -139,7 +162,10 @@ Its base had setup +56.9 ps at SS and hold +10.0 ps at FF, 54,022 routed cells w
 
 Each with its cause:
 
-* `make signoff` in a clean clone of `fe169c8` lost one sign-off run to the machine's memory, with the own checks beside two runs; the order was put back, and that order was not run again as a whole (s16).
+* Release 2.1: on s09 the base metal stepping misses setup at 900 MHz by 7.0 ps and the ECO metal stepping by 129.9 ps, both on `thread_epoch` by the flow's timer; at 800 MHz they keep +132 and +9 ps (x03). Five runs, each fixing a cause that the one before showed, took the base stepping from 381.5 ps short: the cone alone in place of a copy of the patched netlist's cones, mapping in signal order, dense spare groups at the kept nets, the cone built to a period with the spares sized to it, and passes that move each cell to a nearer spare. What limits it now is a chain of four spare cells across four groups after the kept `update_abort` net, which settles at 898 ps; for the ECO stepping, also the ECO's own patch, which leaves `thread_epoch` at +27.0 ps before the change. The base with spares is therefore not frozen, and none of the eight configurations has been signed off.
+* The hold-cell count of a new tree moves by hundreds (563 to 1,310 in the spare trials), mostly on the SRAM write pins and the input ports, whose margin sits within a few ps of the repair's; the SRAM clocks are already at the window's floor (x02).
+* The ECO's patch script reads the base netlist's structure, and on the spare base it needed the ECO's nets kept and, on s08, counterexamples from its proof before its patch was proved (159 cells, 184 instances with far-load buffers against 111 on s06).
+* The metal stage fixes timing by the choice of spare alone; spare buffers and upper-layer routes are not tried yet.
 * The base's hold slack at FF is +5.8 ps at sign-off (ECO +5.7 ps), under the 10 ps repair margin that the flow's own timing reaches; the target (hold met with 8 ps of uncertainty) is met.
 * Most hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks little room ahead of the write-data registers (h03). The tree's skew bound trades them against the window: at 45 ps the base took 1,444 hold cells, at 52 ps 855 (t02).
 * The root delay chain aims the window's centre by an estimate at the tree stage, which the routed tree came out 17 to 26 ps below in six layouts (t02); r05 keeps 15.2 ps above the floor and 5.2 ps under the ceiling.
@@ -176,6 +202,10 @@ Each with its cause:
     make metal-unit  # directed cases of both metal steppings' conflict unit and CSRs
     make metal-cone  # the metal steppings' change built from the spare cell types alone, counted by type
     make metal-bench-all  # the metal steppings' cases, and their revisions' runs with the port traces compared
+    make final SPARES=1   # the base with spare cells and the nets that the metal change hooks onto kept whole
+    make metal-final SPARES=1     # the base metal stepping on it, in metal and vias alone, with its proof
+    make eco-metal-final SPARES=1 # the ECO metal stepping on the ECO layout (after make eco-final SPARES=1)
+    make spare-report             # the spare groups by region, their reach and the spare flops' clock leaves
     make model       # the Murphi models, both revisions of the pipeline (outside CI)
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
