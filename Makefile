@@ -115,14 +115,17 @@ SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 SIGNOFF_BASE = $(TOP)_900 $(TOP)
 SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
-# At most two sign-off runs go side by side, one of each grade, since the 800 MHz runs build the
-# simulator for their fault checks. Layouts are built and own checks run only while no sign-off
-# run is active: beside two runs, the checks' simulator builds ran the machine out of memory.
-SIGNOFF_STEPS = signoff-base checks-base signoff-eco checks-eco
+# A whole sign-off run peaks at about 17.5 GiB for the base and over 23 GiB for the ECO, where
+# two ECO runs side by side, with anything beside them, ran the 47 GiB machine out of memory
+# (s17). So each pair of runs holds one of each grade and one of each revision, at most two run
+# side by side, and layouts are built and own checks run only while no sign-off run is active.
+SIGNOFF_PAIRS = signoff-pair-1 signoff-pair-2
+SIGNOFF_PAIR_1 = $(TOP)_900 $(TOP)_eco
+SIGNOFF_PAIR_2 = $(TOP)_900_eco $(TOP)
+SIGNOFF_STEPS = $(SIGNOFF_PAIRS) checks-base checks-eco
 # Flags for every sign-off run, such as --release for the release bars.
 SIGNOFF_FLAGS ?=
-# A whole run takes up to 20 GB, so two fit in memory at once, each with half of the cores.
-# The layout keeps THREADS, at which it repeats exactly.
+# Each run of a pair takes half of the cores. The layout keeps THREADS, at which it repeats exactly.
 SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
 
 # Every step's peak memory, and the machine's, go to build/signoff/memory.tsv.
@@ -133,7 +136,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(MEMORY_TABLE)
 	$(MEASURE) layout-base -- $(MAKE) final
-	$(MEASURE) layout-eco -- sh -c '$(MAKE) eco-synth && $(MAKE) eco-final'
+	$(MEASURE) layout-eco -- sh -c '$(MAKE) eco-synth && $(MAKE) eco-final && $(MAKE) eco-sources'
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
@@ -143,9 +146,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, base and ECO revisions at 900 and 800 MHz"
 
-.PHONY: signoff-base signoff-eco checks-base checks-eco $(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO))
+.PHONY: signoff-base signoff-eco $(SIGNOFF_PAIRS) checks-base checks-eco \
+	$(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO))
 
 # The console shows each run's output when it ends; its log grows as it runs.
+signoff-pair-1: eco-sources
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_PAIR_1))
+
+signoff-pair-2: eco-sources
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_PAIR_2))
+
+# One revision's two runs, for a run by hand.
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
