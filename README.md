@@ -61,7 +61,7 @@ The default build (`make final`, `make signoff`) still gives release 2.0's layou
 
 What stands:
 
-* The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis. The stepping's bench (`metal/tb.patch`) passes its 92 cases, gives every revision run the same port traces as the revision's RTL but for the ID read, covers every new line and kills 23 of 23 mutants on each stepping, at both grades (v03); the pipeline model checks the new rule and fails a wrong order (ms01).
+* The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis (`make metal-equiv`) and pass their unit cases (`make metal-unit`). The stepping's bench (`metal/tb.patch`) passed its 92 cases, gave every revision run the same port traces as the revision's RTL but for the ID read, covered every new line and killed 23 of 23 mutants on each stepping, at both grades, on the patch's first form, which put the term into the merge loop itself (v03). On the form now committed the 92 cases pass on both steppings at 900 MHz; the trace comparisons, coverage and mutants were not run on it. The pipeline model checks the new rule and fails a wrong order (ms01).
 * The spare stage places groups in the free sites of the detailed placement, so that no cell moves, with nine dense groups over the cells of the nets that the change hooks onto (`make spare-report`). Synthesis keeps those nets, and the nets at which the ECO's patch script joins the logic, whole; on s06 the ECO then took 111 patch cells and left `thread_epoch` at +55.1 ps (release 2.0: 92 cells, +32.0 ps), and on s08 and s09, after one round with its proof's counterexamples, 184 instances and +27.0 ps (x02).
 * The metal stage maps the change's cone, built alone from the spare cells (`make metal-cone`), onto free spares of each cell and a spare flop on a free-running `clk` leaf, rewires and reroutes; it changes no instance, leaves no router violation, and the routed steppings are proved equal to their patched synthesis (x03).
 * The run order of `make signoff` is measured and kept to at most two sign-off runs at once, one of each grade, with layouts and own checks apart (s17).
