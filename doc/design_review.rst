@@ -236,6 +236,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - ``make signoff`` ran own checks beside two sign-off runs, their simulator builds ran the machine out of memory, and the kernel killed a run (s16).
      - medium
      - Every step's peak memory is measured, at most two sign-off runs go side by side, one of each grade, and layouts and own checks run only while no sign-off run is active.
-     - :doc:`../runs/s17_release_2_0_order` (``make signoff`` of release 2.0 whole in a clean clone with the measured order)
+       The measurement showed two ECO runs side by side filling the machine by themselves, so each pair also holds one run of each revision.
+     - :doc:`../runs/s17_release_2_0_order`: ``make signoff`` of release 2.0 whole in a clean clone with the release bars, four SIGNOFF PASS and every own check, 79.6 minutes, machine peak 43.0 GiB (c23); the two runs before it, with each revision's runs paired, each lost an ECO run
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

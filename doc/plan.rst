@@ -1185,8 +1185,9 @@ A cone built to a period and a spare plan that holds its cells near each thread'
 Sign-off order
 ^^^^^^^^^^^^^^
 
-A whole sign-off run of one configuration takes 26 to 40 minutes and up to 21 GiB at 7 jobs, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
-``make signoff`` therefore builds every layout first, then signs off one layout at a time, its 900 MHz and 800 MHz configurations side by side, and runs that layout's own checks only once both runs have ended.
+A whole sign-off run of one configuration takes 25 to 34 minutes at 7 jobs and peaks at 18 to 19 GiB for the base and 23 to 24 GiB for the ECO, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
+Two ECO runs side by side fill the 47 GiB machine by themselves, and lost a run twice.
+``make signoff`` therefore builds every layout first, then runs two pairs, each of one run of each grade and each revision (``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf``, at most 43 GiB), and runs the own checks of both layouts once both pairs have ended.
 Two 800 MHz runs never run together, and no layout or own check runs beside a sign-off run.
 Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17.
 

@@ -417,6 +417,18 @@ Cells are placed standard cells without taps and end caps.
      - 51,719 and 51,811
      - 7,907 and 7,919
      - 54.45% and 54.49%
+   * - :doc:`s17_release_2_0_order`, c23
+     - r05 and e04 rebuilt in a clean clone, ``d4d3905``
+     - 320
+     - ``make signoff SIGNOFF_FLAGS=--release`` in the order by memory: both layouts byte for byte, four configurations SIGNOFF PASS and every own check, 79.6 minutes, machine peak 43.0 GiB
+     - +41.0 and +180.0 base, +38.7 and +177.7 ECO at SS (sign-off)
+     - 0
+     - +5.8 base, +5.7 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 51,719 and 51,811
+     - 7,907 and 7,919
+     - 54.45% and 54.49%
    * - :doc:`x01_spare_cells`
      - ``7845ce9``, release 2.0's netlist
      - 320

@@ -22,8 +22,8 @@ Setup repair may swap combinational cells to SLVT, the root delay chain is sized
 The trace match on the locked digests holds at 1.25 ns, and at 1.111 ns the work tree's RTL gives the same port traces as the frozen RTL of `fd587a4` in all eleven runs (`make freeze-compare`).
 Whole runs of all four configurations gave SIGNOFF PASS, with every own check passing on both layouts at both grades (s15).
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone of `fe169c8` rebuilt both layouts byte for byte and passed three of the four configurations under the release bars with every own check; the fourth, `frome_sf_900_eco`, was killed when the machine ran out of memory with the base's own checks beside it, and passed under the release bars when run again by hand in the same clone (s16).
-Later commits run those checks between the pairs of sign-off runs again and change documents only.
 CI passed in 40.2 minutes.
+Later commits measure each step's memory and pair each ECO run with a base run of the other grade, since two ECO runs side by side fill the machine: `make signoff SIGNOFF_FLAGS=--release` in a clean clone of `d4d3905`, whose default build is release 2.0's, then rebuilt both layouts byte for byte and gave SIGNOFF PASS on all four configurations with every own check, in one run of 79.6 minutes at a machine peak of 43.0 GiB (s17).
 
 | target | specification | base, 900 MHz | base, 800 MHz | run |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ CI passed in 40.2 minutes.
 | throughput, snoop latency | a round of 2 cycles, at most 7 cycles | `round_cycles` 2.000, `snoop_latency` 7, bench at 1.111 ns | the same, bench at 1.25 ns | s15 |
 | function | cycle-exact RTL changes | trace match on the locked digests at 1.25 ns and freeze comparison at 1.111 ns, 11 of 11 runs each; equivalence of the final netlist | equivalence of the final netlist | s15 |
 | coverage, mutants | 90% of lines and branches | 100% and 100%; mutants 30 of 30 and 19 of 20 | the same | s15 |
-| sign-off | SIGNOFF PASS | whole run with `--record`, and `--release` in a clean clone | the same | s15, s16 |
+| sign-off | SIGNOFF PASS | whole run with `--record`, and `--release` in a clean clone, as one whole `make signoff` | the same | s15, s16, s17 |
 
 | target | ECO, 900 MHz | ECO, 800 MHz | run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ CI passed in 40.2 minutes.
 | clock skew and insertion | every `clk` sink at SS between 285.2 and 344.9 ps in both modes; sign-off's skew 24.9 ps, mean arrival 307.5 ps | the same layout | e04, s15 |
 | utilization, IR drop, power | 54.49% routed, 3.9% SLVT; 2.38%, 81.28 mW | 2.12%, 72.56 mW | s15 |
 | coverage, mutants | 100% of lines and branches; mutants 30 of 30 and 18 of 20 | the same | s15 |
-| sign-off | whole run with `--record`, and `--release` in a clean clone (the 900 MHz run repeated by hand after the machine ran out of memory) | whole run with `--record`, and `--release` in a clean clone | s15, s16 |
+| sign-off | whole run with `--record`, and `--release` in a clean clone, as one whole `make signoff` (s16 repeated the 900 MHz run by hand after the machine ran out of memory) | the same | s15, s16, s17 |
 
 The sign-off figures at every corner and mode, and the own checks' results, are in s15.
 
@@ -64,7 +64,7 @@ What stands:
 * The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis (`make metal-equiv`) and pass their unit cases (`make metal-unit`). The stepping's bench (`metal/tb.patch`) passed its 92 cases, gave every revision run the same port traces as the revision's RTL but for the ID read, covered every new line and killed 23 of 23 mutants on each stepping, at both grades, on the patch's first form, which put the term into the merge loop itself (v03). On the form now committed the 92 cases pass on both steppings at 900 MHz; the trace comparisons, coverage and mutants were not run on it. The pipeline model checks the new rule and fails a wrong order (ms01).
 * The spare stage places groups in the free sites of the detailed placement, so that no cell moves, with nine dense groups over the cells of the nets that the change hooks onto (`make spare-report`). Synthesis keeps those nets, and the nets at which the ECO's patch script joins the logic, whole; on s06 the ECO then took 111 patch cells and left `thread_epoch` at +55.1 ps (release 2.0: 92 cells, +32.0 ps), and on s08 and s09, after one round with its proof's counterexamples, 184 instances and +27.0 ps (x02).
 * The metal stage maps the change's cone, built alone from the spare cells (`make metal-cone`), onto free spares of each cell and a spare flop on a free-running `clk` leaf, rewires and reroutes; it changes no instance, leaves no router violation, and the routed steppings are proved equal to their patched synthesis (x03).
-* The run order of `make signoff` is measured and kept to at most two sign-off runs at once, one of each grade, with layouts and own checks apart (s17).
+* The run order of `make signoff` is measured: at most two sign-off runs at once, one of each grade and of each revision, with layouts and own checks apart; release 2.0's whole run passes in it (s17).
 
 | target | specification | spare base (s09) | ECO on it | metal steppings | run |
 |---|---|---|---|---|---|
