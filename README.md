@@ -222,8 +222,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `constraints/` | the clocks and budgets of both speed grades, and the SDCs written from them for each grade and mode |
 | `flow/`, `scripts/` | layout scripts by stage, the hand-off views, the project's own checks and the picture |
 | `tools/` | tool-specific scripts and make include |
-| `signoff/` | sign-off configurations of both revisions at both grades, their shared parts and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and both metal steppings at both grades, their shared parts and the locked limits |
 | `eco/` | the ECO revision: RTL and bench patches, its design description, and its make includes |
-| `metal/` | the metal steppings (`SIG_OFF`): the RTL patch for both revisions, its make include and the spare-cell count |
+| `metal/` | the metal steppings (`SIG_OFF`): the RTL and bench patches for both revisions, the nets that synthesis keeps for them, the change's cone and the map of its ports onto the layout, their design descriptions and make includes |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and their records |
