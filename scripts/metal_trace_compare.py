@@ -193,7 +193,7 @@ for entry in runs:
         outputs[side] = (trace, out / f"{stem}.{side}.log")
         extra = ["+stepping=metal"] if side == "stepping" else []
         if args.revision_rtl:
-            extra.append(f"+port_trace={trace}")
+            extra.append("+port_trace")
         if args.coverage and side == "stepping":
             extra.append(f"+verilator+coverage+file+{out / (stem + '.coverage.dat')}")
         processes[side] = subprocess.Popen([str(binaries[side]), *words, *extra, f"+period_ns={period}"],
@@ -205,6 +205,11 @@ for entry in runs:
         except subprocess.TimeoutExpired:
             process.kill()
             text = process.communicate()[0] + f"timed out after {args.timeout} s\n"
+        # The bench writes no file: its trace lines come on standard output, marked @trace.
+        lines = text.splitlines(keepends=True)
+        if args.revision_rtl:
+            outputs[side][0].write_text("".join(line[len("@trace "):] for line in lines if line.startswith("@trace ")))
+        text = "".join(line for line in lines if not line.startswith("@trace "))
         outputs[side][1].write_text(text)
         if not testbench.bench_passed(text):
             problems.append(f"the {side} run failed its own checks, see {outputs[side][1]}")
