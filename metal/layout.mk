@@ -134,5 +134,6 @@ metal-floorplan-reference:
 metal-count:
 	$(PYTHON) scripts/eco_count.py --base $(METAL_BASE_DIR)/6_final.def --eco $(METAL_DIR)/6_final.def --budget 0
 
+# The steppings exist only on the spare base, so their netlists are always built with the kept nets.
 metal-equiv-final:
-	$(MAKE) equiv BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" EQUIV_NETLIST=$(METAL_DIR)/6_final.v
+	$(MAKE) equiv SPARES=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" EQUIV_NETLIST=$(METAL_DIR)/6_final.v

@@ -38,16 +38,17 @@ metal-sources:
 
 # SYNTHESIS AND EQUIVALENCE
 # The top Makefile's own rules, with the same constraints and libraries, on each patched copy.
+# The steppings exist only on the spare base, so they are always built with the kept nets.
 metal-synth: metal-sources
-	$(MAKE) -f Makefile synth BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
-	$(MAKE) -f Makefile synth BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)"
+	$(MAKE) -f Makefile synth SPARES=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) -f Makefile synth SPARES=1 BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)"
 
 # Both steppings are proved even when the first fails.
 metal-equiv: metal-sources
 	@failed=; \
-	$(MAKE) -f Makefile equiv BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+	$(MAKE) -f Makefile equiv SPARES=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
 		EQUIV_NETLIST=$(METAL_NETLIST) || failed="$$failed base"; \
-	$(MAKE) -f Makefile equiv BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)" \
+	$(MAKE) -f Makefile equiv SPARES=1 BUILD_DIR=$(ECO_METAL_DIR) RTL_FILES="$(ECO_METAL_RTL_FILES)" \
 		EQUIV_NETLIST=$(ECO_METAL_NETLIST) || failed="$$failed ECO"; \
 	if [ -n "$$failed" ]; then echo "metal-equiv: FAIL on the$$failed metal stepping"; exit 1; fi
 

@@ -124,8 +124,33 @@ Next
 * Route the new nets on M5 and above, and try spare buffers on the longest new nets.
 * The ECO revision's own patch on s09 takes 184 instances and leaves ``thread_epoch`` at +27.0 ps; the 111-cell patch of s06 left +55.1 ps, which would give the ECO stepping 28 ps more.
 
+Sign-off of the base metal stepping at 800 MHz
+-----------------------------------------------
+
+``signoff run signoff/frome_sf_metal.toml`` on m09b (at ``1375ed4``'s layouts, with the bench of ``metal/tb.patch`` as it then stood) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 122 s
+           fail bench/writes: 1 places where the bench writes a file: .../metal/tb/frome_sf_tb_metal.svh:12 $fopen
+   PASS  frozen       6 of 6 items passed, 167 s
+   PASS  slack        36 of 36 items passed, 223 s
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  rtl          6 of 6 items passed, 595 s
+   PASS  equiv        6 of 6 items passed, 648 s
+   PASS  crossings    7 of 7 items passed, 679 s
+   PASS  bench        16 of 16 items passed, 745 s
+   PASS  gatesim      24 of 24 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1516 s
+   PASS  mutants      2 of 2 items passed, 1638 s
+
+So at 800 MHz sign-off's timer meets setup and hold on the stepping, its frozen check finds every base layer, pin, the outline and the clock tree of s09 unchanged, and its equivalence check proves the routed netlist against the patched synthesis, with the unused spares needing no entry.
+The bench wrote its port traces to a file; they now come on standard output (``3408d09``), on which ``make metal-trace-compare`` passes its 11 runs at 900 MHz and ``make metal-fault`` still fails the damaged stepping.
+Its faults check was still running when this record was written: the equivalence fault's command (``make metal-equiv-final``) had no ``SPARES=1``, so the copy synthesized the stepping again without the kept nets, and the equivalence check of the damaged netlist had run 18 minutes without a verdict.
+The metal targets now build and prove the steppings with the kept nets whatever the command line says; the run was not repeated.
+
 What was not run
 ----------------
 
 The stage's own proof of each routed stepping against its synthesized patched netlist passed on every run from m06b on (m06 stopped before it, for want of the synthesized netlist), for example on m06b and em06 (``Proof: 19445 end points ... equivalent`` and ``19461 end points ... equivalent``), with the 768 unused spares left out and the taken flop named ``u_csr.sig_off``.
-No sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts.
+Apart from the one sign-off run above, no sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts; the ECO metal stepping was not signed off at either grade, nor the base stepping at 900 MHz.

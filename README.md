@@ -61,7 +61,7 @@ The default build (`make final`, `make signoff`) still gives release 2.0's layou
 
 What stands:
 
-* The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis (`make metal-equiv`) and pass their unit cases (`make metal-unit`). The stepping's bench (`metal/tb.patch`) passed its 92 cases, gave every revision run the same port traces as the revision's RTL but for the ID read, covered every new line and killed 23 of 23 mutants on each stepping, at both grades, on the patch's first form, which put the term into the merge loop itself (v03). On the form now committed the 92 cases pass on both steppings at 900 MHz; the trace comparisons, coverage and mutants were not run on it. The pipeline model checks the new rule and fails a wrong order (ms01).
+* The change's RTL (`metal/rtl.patch`, on both revisions) keeps the revision's update merge and read multiplexer and lays the new term over them; both steppings are proved equal to their synthesis (`make metal-equiv`) and pass their unit cases (`make metal-unit`). The stepping's bench (`metal/tb.patch`) passed its 92 cases, gave every revision run the same port traces as the revision's RTL but for the ID read, covered every new line and killed 23 of 23 mutants on each stepping, at both grades, on the patch's first form, which put the term into the merge loop itself (v03). On the form now committed the 92 cases pass on both steppings at 900 MHz, and the base stepping's 11 runs give the same port traces as the base revision's RTL but for the ID read at 900 MHz, with the fault still caught; the ECO stepping's comparison, the 800 MHz runs, coverage and mutants were not run on it. The pipeline model checks the new rule and fails a wrong order (ms01).
 * The spare stage places groups in the free sites of the detailed placement, so that no cell moves, with nine dense groups over the cells of the nets that the change hooks onto (`make spare-report`). Synthesis keeps those nets, and the nets at which the ECO's patch script joins the logic, whole; on s06 the ECO then took 111 patch cells and left `thread_epoch` at +55.1 ps (release 2.0: 92 cells, +32.0 ps), and on s08 and s09, after one round with its proof's counterexamples, 184 instances and +27.0 ps (x02).
 * The metal stage maps the change's cone, built alone from the spare cells (`make metal-cone`), onto free spares of each cell and a spare flop on a free-running `clk` leaf, rewires and reroutes; it changes no instance, leaves no router violation, and the routed steppings are proved equal to their patched synthesis (x03).
 * The run order of `make signoff` is measured: at most two sign-off runs at once, one of each grade and of each revision, with layouts and own checks apart; release 2.0's whole run passes in it (s17).
@@ -74,7 +74,7 @@ What stands:
 | clock window | 270 to 350 ps at SS | 287.6 to 340.9 ps | the same tree | the same tree | x02 |
 | utilization | under 55% with the ECO at 200 instances | 54.78%, spares 961 cells in 103.1 um2 | 54.83% on s06 | the same cells | x02 |
 | spares | the change needs at most half of each cell within reach | 65 of 150 INVx1, 28 of 78 INVx2, 39 of 96 OAI21x1 within 20 um of the kept nets' cells, every other cell likewise (`make spare-report`) | | 190 cells taken, none added or moved, proved equal to the patched RTL | x02, x03 |
-| sign-off | SIGNOFF PASS at both grades on four layouts | not run | not run | not run | |
+| sign-off | SIGNOFF PASS at both grades on four layouts | not run | not run | `frome_sf_metal` at 800 MHz on m09b: every check passed (setup, hold, frozen base layers, equivalence, crossings, gate-level bench, DRC, LVS, mutants) but the design check, which refused the bench's port-trace file, since moved to standard output; the other seven not run | x03 |
 
 ### Release 1.2
 
