@@ -2,7 +2,7 @@ Spare base with kept nets
 =========================
 
 The first spare trial (x01) placed the groups before detailed placement, which moved cells for them, and the new placement gave a tree with 1,373 hold cells.
-This record follows the base with spares (``make final SPARES=1``) through six layouts, s01 to s06, each built whole at 8 threads with the 900 MHz functional SDC, and the ECO revision on the ones that got that far.
+This record follows the base with spares (``make final SPARES=1``) through nine layouts with the 900 MHz functional SDC, s01 to s06 at 8 threads and s07 to s09 at 4 (each stage of s08 and s09 ran at 4, and synthesis gives the same netlist at any count), and the ECO revision on the ones that got that far, at the same count.
 Slack is the flow's own, at SS for setup and FF for hold, after extraction; the clock window is ``make clock-check GRADE=900`` on the routed layout.
 
 Spares in the gaps

@@ -1,7 +1,7 @@
 Metal-only steppings
 ====================
 
-The metal stage (``flow/metal.tcl``, ``make metal-final`` and ``make eco-metal-final`` with ``SPARES=1``) was run on the s06, s08 and s09 bases and their ECO layouts (x02).
+The metal stage (``flow/metal.tcl``, ``make metal-final`` and ``make eco-metal-final`` with ``SPARES=1``) was run on the s06, s08 and s09 bases and their ECO layouts (x02), at the thread count of each base (8 on s06, 4 on s08 and s09).
 It maps each cell of the patch to a free spare of the same cell and the flop to a spare flop on a free-running ``clk`` leaf, rewires, destroys the wires of the touched nets and routes them again.
 Every run changed no instance (``Base layers: 0 instances changed``) and left no router violation.
 
