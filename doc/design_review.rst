@@ -220,13 +220,13 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - high
      - Spare flops hang only on free-running ``clk`` leaves, and none on ``ring_clk``.
        The metal stage maps a new flop only to a spare flop whose clock reaches the ``clk`` port through buffers and inverters alone, and at least two such flops lie within reach of the CSRs.
-     - ``make spare-report`` (45 spare flops, every one free-running and in a ``clk`` chain, 6 within 20 um of the CSRs, x02); the bench case that writes bit 2 with no bank request in flight; sign-off's ``crossings`` and ``equiv`` on the metal configurations (not run yet)
+     - ``make spare-report`` (every spare flop free-running and in a ``clk`` chain, at least 6 within 20 um of the CSRs, x02); the bench case that writes bit 2 with no bank request in flight (v03); sign-off's ``crossings`` and ``equiv`` pass on ``frome_sf_metal`` (x03), not yet run on the other metal configurations
    * - M2
      - The ECO revision closes ``thread_epoch`` and ``tx_committed`` by sizing its own cells and buffering far drivers; fixed, unsized spares with their detours on the same registers miss setup at 900 MHz.
      - high
      - A base with spares is frozen only after the ECO and both metal steppings are built and timed on it.
        Synthesis of the spare base keeps the update merge's nets whole, so that the signature-off term joins the update aborts ahead of the lookup, and the spares over the conflict stage hold the change's cells twice over.
-     - x02 and x03: not met. On s06 the base stepping misses by 234.1 ps and the ECO stepping by 340.7 ps at SS, so s06 is not frozen.
+     - x02 and x03: not met at 900 MHz. On s09 the base stepping misses by 7.0 ps and the ECO stepping by 129.9 ps at SS by the flow's timer (from 381.5 and 340.7 ps in the first runs), so no base is frozen; at 800 MHz sign-off reads +161.4 ps on the base stepping.
    * - M3
      - Spares budgeted against the base push the ECO layout, which may add 200 instances and remove no spare, past the band's 55%.
      - medium

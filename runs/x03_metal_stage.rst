@@ -146,11 +146,29 @@ Sign-off of the base metal stepping at 800 MHz
 
 So at 800 MHz sign-off's timer meets setup and hold on the stepping, its frozen check finds every base layer, pin, the outline and the clock tree of s09 unchanged, and its equivalence check proves the routed netlist against the patched synthesis, with the unused spares needing no entry.
 The bench wrote its port traces to a file; they now come on standard output (``3408d09``), on which ``make metal-trace-compare`` passes its 11 runs at 900 MHz and ``make metal-fault`` still fails the damaged stepping.
-Its faults check was still running when this record was written: the equivalence fault's command (``make metal-equiv-final``) had no ``SPARES=1``, so the copy synthesized the stepping again without the kept nets, and the equivalence check of the damaged netlist had run 18 minutes without a verdict.
-The metal targets now build and prove the steppings with the kept nets whatever the command line says; the run was not repeated.
+Its faults check had not ended after 18 minutes: the equivalence fault's command (``make metal-equiv-final``) had no ``SPARES=1``, so the copy synthesized the stepping again without the kept nets.
+The metal targets now build and prove the steppings with the kept nets whatever the command line says (``a513480``).
+
+A second run, with the bench's traces on standard output and that fix, passed all 30 checks that judge the design, faults included, and failed only the record, since ``runs/signoff.csv`` holds no row for the configuration yet (no run was made with ``--record``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  frozen       6 of 6 items passed, 201 s
+   PASS  slack        36 of 36 items passed, 211 s
+   PASS  crossings    7 of 7 items passed, 669 s
+   PASS  equiv        6 of 6 items passed, 1044 s
+   PASS  bench        16 of 16 items passed, 1207 s
+   PASS  faults       2 of 2 items passed, 41 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for frome_sf_metal: run once with --record, and commit it
+   figures: ... bench_sig_off_cases=92 synth_cells=46329 ... cell_area_um2=8022 ... power_mw=72.727 period_ns=1.25 setup_slack_ns=0.16138 hold_slack_ns=0.005035 ...
+   SIGNOFF FAIL frome_sf_metal (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+At 800 MHz sign-off reads +161.4 ps of setup and +5.0 ps of hold on the base metal stepping.
 
 What was not run
 ----------------
 
 The stage's own proof of each routed stepping against its synthesized patched netlist passed on every run from m06b on (m06 stopped before it, for want of the synthesized netlist), for example on m06b and em06 (``Proof: 19445 end points ... equivalent`` and ``19461 end points ... equivalent``), with the 768 unused spares left out and the taken flop named ``u_csr.sig_off``.
-Apart from the one sign-off run above, no sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts; the ECO metal stepping was not signed off at either grade, nor the base stepping at 900 MHz.
+Apart from the two sign-off runs above, no sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts; the ECO metal stepping was not signed off at either grade, nor the base stepping at 900 MHz.

@@ -74,7 +74,7 @@ What stands:
 | clock window | 270 to 350 ps at SS | 287.6 to 340.9 ps | the same tree | the same tree | x02 |
 | utilization | under 55% with the ECO at 200 instances | 54.78%, spares 961 cells in 103.1 um2 | 54.83% on s06 | the same cells | x02 |
 | spares | the change needs at most half of each cell within reach | 65 of 150 INVx1, 28 of 78 INVx2, 39 of 96 OAI21x1 within 20 um of the kept nets' cells, every other cell likewise (`make spare-report`) | | 190 cells taken, none added or moved, proved equal to the patched RTL | x02, x03 |
-| sign-off | SIGNOFF PASS at both grades on four layouts | not run | not run | `frome_sf_metal` at 800 MHz on m09b: every check passed (setup, hold, frozen base layers, equivalence, crossings, gate-level bench, DRC, LVS, mutants) but the design check, which refused the bench's port-trace file, since moved to standard output; the other seven not run | x03 |
+| sign-off | SIGNOFF PASS at both grades on four layouts | not run | not run | `frome_sf_metal` at 800 MHz on m09b: all 30 checks of the design pass (setup +161.4 ps, hold +5.0 ps, frozen base layers, equivalence, crossings, gate-level bench, DRC, LVS, mutants, faults), and the verdict is FAIL on the record alone, since no run has been made with `--record`; the other seven not run | x03 |
 
 ### Release 1.2
 
