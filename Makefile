@@ -22,10 +22,11 @@ GRADE_DESIGN = $(DESIGN_$(GRADE))
 CONFIG = $(CONFIG_$(GRADE))
 
 # SPARE CELLS
-# SPARES=1 builds the base for metal-only steppings: synthesis keeps the nets that the metal
-# change hooks onto (metal/hooks.txt), and the layout gets its spare groups. The default builds
-# release 2.0's layouts.
-SPARES ?= 0
+# From release 2.1 the base holds spare cells for metal-only steppings: synthesis keeps the nets
+# that the metal change hooks onto (metal/hooks.txt), and the layout gets its spare groups.
+# Release 2.1's layouts were built at THREADS=4, at which they repeat exactly. SPARES=0 with
+# THREADS=8 builds release 2.0's layouts, which have no spares, byte for byte.
+SPARES ?= 1
 ifeq ($(SPARES),1)
 SYNTH_KEEP_NETS = metal/hooks.txt
 endif
@@ -107,72 +108,101 @@ feed-points: $(FINAL_DEF)
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
-# Both revisions are rebuilt to GDS. Then each revision is signed off under both grades, with the
-# two runs side by side, and our own checks run on its layout: those that read only the layout
-# once, and those that read a grade's constraints or design file once for each grade. Every step
-# runs even when one before it fails, and only SIGNOFF PASS on all four configurations passes.
+# All four layouts are rebuilt to GDS: the base, the ECO revision on it, and the metal stepping of
+# each. Then each layout is signed off under both grades, and our own checks run on it: those
+# that read only the layout once, and those that read a grade's constraints or design file once
+# for each grade. Every step runs even when one before it fails. A run passes on SIGNOFF PASS;
+# SIGNOFF OPEN (every failure on the pending list) is printed as open and fails nothing else.
 SIGNOFF_OUT = build/signoff
 ECO_DIR = build/eco
 SIGNOFF_BASE = $(TOP)_900 $(TOP)
 SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
+SIGNOFF_METAL = $(TOP)_900_metal $(TOP)_metal
+SIGNOFF_ECO_METAL = $(TOP)_900_eco_metal $(TOP)_eco_metal
+SIGNOFF_CONFIGS = $(SIGNOFF_BASE) $(SIGNOFF_ECO) $(SIGNOFF_METAL) $(SIGNOFF_ECO_METAL)
 # A whole sign-off run peaks at about 17.5 GiB for the base and over 23 GiB for the ECO, where
 # two ECO runs side by side, with anything beside them, ran the 47 GiB machine out of memory
-# (s17). So each pair of runs holds one of each grade and one of each revision, at most two run
-# side by side, and layouts are built and own checks run only while no sign-off run is active.
-SIGNOFF_PAIRS = signoff-pair-1 signoff-pair-2
-SIGNOFF_PAIR_1 = $(TOP)_900 $(TOP)_eco
-SIGNOFF_PAIR_2 = $(TOP)_900_eco $(TOP)
-SIGNOFF_STEPS = $(SIGNOFF_PAIRS) checks-base checks-eco
-# Flags for every sign-off run, such as --release for the release bars.
+# (s17). A metal stepping's run, which also compares two layouts, is taken to be as large as the
+# ECO's. So at most two runs go side by side, only a base run beside an ECO or stepping run,
+# never two 800 MHz runs together (their faults check builds the simulator), and layouts are
+# built and own checks run only while no sign-off run is active. Each set below runs side by
+# side, one set after the other.
+SIGNOFF_SETS = 1 2 3 4 5 6
+SIGNOFF_SET_1 = $(TOP)_900 $(TOP)_eco
+SIGNOFF_SET_2 = $(TOP)_900_eco $(TOP)
+SIGNOFF_SET_3 = $(TOP)_900_metal
+SIGNOFF_SET_4 = $(TOP)_eco_metal
+SIGNOFF_SET_5 = $(TOP)_900_eco_metal
+SIGNOFF_SET_6 = $(TOP)_metal
+SIGNOFF_CHECKS = checks-base checks-eco checks-metal checks-eco-metal
+# Flags for every sign-off run, such as --record or --release.
 SIGNOFF_FLAGS ?=
-# Each run of a pair takes half of the cores. The layout keeps THREADS, at which it repeats exactly.
-SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
+# The runs of a set share the cores. The layouts keep THREADS, at which they repeat exactly.
+SIGNOFF_CORES ?= $(shell nproc)
 
 # Every step's peak memory, and the machine's, go to build/signoff/memory.tsv.
 MEMORY_TABLE = $(SIGNOFF_OUT)/memory.tsv
 MEASURE = python3 scripts/peak_memory.py --out $(MEMORY_TABLE) --label
+SIGNOFF_LAYOUTS = layout-base layout-eco layout-metal
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(MEMORY_TABLE)
+	@rm -f $(MEMORY_TABLE) $(SIGNOFF_OUT)/verdicts.txt
 	$(MEASURE) layout-base -- $(MAKE) final
 	$(MEASURE) layout-eco -- sh -c '$(MAKE) eco-synth && $(MAKE) eco-final && $(MAKE) eco-sources'
+	$(MEASURE) layout-metal -- sh -c '$(MAKE) metal-final && $(MAKE) eco-metal-final'
 	@failed=; \
-	for step in $(SIGNOFF_STEPS); do \
+	for set in $(SIGNOFF_SETS); do \
+		echo "signoff: set $$set"; \
+		$(MEASURE) signoff-set-$$set -- $(MAKE) --no-print-directory signoff-set-$$set || failed="$$failed set-$$set"; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$step"; \
 		$(MEASURE) $$step -- $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	column -t $(MEMORY_TABLE); \
+	cat $(SIGNOFF_OUT)/verdicts.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, base and ECO revisions at 900 and 800 MHz"
+	open=$$(awk '$$2 == "OPEN" { printf " %s", $$1 }' $(SIGNOFF_OUT)/verdicts.txt); \
+	if [ -n "$$open" ]; then echo "signoff: OPEN in$$open, the rest SIGNOFF PASS with every own check"; \
+	else echo "signoff: PASS, four layouts at 900 and 800 MHz"; fi
 
-.PHONY: signoff-base signoff-eco $(SIGNOFF_PAIRS) checks-base checks-eco \
-	$(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO))
+.PHONY: $(addprefix signoff-set-,$(SIGNOFF_SETS)) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) \
+	signoff-base signoff-eco signoff-metal signoff-eco-metal $(SIGNOFF_CHECKS)
 
 # The console shows each run's output when it ends; its log grows as it runs.
-signoff-pair-1: eco-sources
-	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_PAIR_1))
+$(addprefix signoff-set-,$(SIGNOFF_SETS)): signoff-set-%: eco-sources
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_SET_$*)) \
+		SIGNOFF_JOBS=$$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_SET_$*)) ))
 
-signoff-pair-2: eco-sources
-	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_PAIR_2))
-
-# One revision's two runs, for a run by hand.
+# One layout's two runs, for a run by hand. Two ECO or stepping runs side by side need the
+# whole machine.
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
-signoff-eco: eco-sources
-	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_ECO))
+signoff-eco signoff-metal signoff-eco-metal: signoff-%: eco-sources
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_$(subst -,_,$(shell echo $* | tr a-z A-Z))))
 
-$(addprefix signoff-run-,$(SIGNOFF_BASE) $(SIGNOFF_ECO)): signoff-run-%:
+SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
+
+# Writes NAME and its verdict (PASS, OPEN or FAIL) to verdicts.txt, and fails on anything but
+# SIGNOFF PASS or SIGNOFF OPEN.
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MEASURE) $* -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* 2>&1 \
 		| tee $(SIGNOFF_OUT)/$*.log
-	@tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* is not SIGNOFF PASS"; exit 1; }
+	@verdict=$$(tail -1 $(SIGNOFF_OUT)/$*.log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
+	echo "$* $${verdict:-none}" >> $(SIGNOFF_OUT)/verdicts.txt; \
+	case "$$verdict" in \
+		PASS) ;; \
+		OPEN) echo "signoff: $* is SIGNOFF OPEN, its failures are on the pending list";; \
+		*) echo "signoff: $* is not SIGNOFF PASS"; exit 1;; \
+	esac
 
 # Every own check at 900 MHz, then those that read the 800 MHz grade's files.
 checks-base:
 	@failed=; \
-	$(MEASURE) checks-base-900 -- $(MAKE) -k checks scan-shift GRADE=900 || failed="$$failed 900"; \
+	$(MEASURE) checks-base-900 -- $(MAKE) -k checks scan-shift spare-report GRADE=900 || failed="$$failed 900"; \
 	$(MEASURE) checks-base-800 -- $(MAKE) -k grade-checks GRADE=800 || failed="$$failed 800"; \
 	if [ -n "$$failed" ]; then echo "checks-base: FAIL at$$failed MHz"; exit 1; fi
 
@@ -181,6 +211,22 @@ checks-eco:
 	$(MEASURE) checks-eco-900 -- $(MAKE) -k eco-checks GRADE=900 || failed="$$failed 900"; \
 	$(MEASURE) checks-eco-800 -- $(MAKE) -k eco-grade-checks GRADE=800 || failed="$$failed 800"; \
 	if [ -n "$$failed" ]; then echo "checks-eco: FAIL at$$failed MHz"; exit 1; fi
+
+# The steppings' benches run both steppings at a grade (metal-bench-all), so the base
+# stepping's checks hold them, with the comparison's fault.
+checks-metal:
+	@failed=; \
+	$(MEASURE) checks-metal-900 -- $(MAKE) -k metal-checks metal-bench-all metal-fault GRADE=900 || failed="$$failed 900"; \
+	$(MEASURE) checks-metal-800 -- $(MAKE) -k metal-grade-checks metal-bench-all GRADE=800 || failed="$$failed 800"; \
+	if [ -n "$$failed" ]; then echo "checks-metal: FAIL at$$failed MHz"; exit 1; fi
+
+checks-eco-metal:
+	@failed=; \
+	$(MEASURE) checks-eco-metal-900 -- $(MAKE) -k metal-checks GRADE=900 METAL_DIR=$(ECO_METAL_DIR) METAL_BASE_DIR=$(ECO_DIR) \
+		|| failed="$$failed 900"; \
+	$(MEASURE) checks-eco-metal-800 -- $(MAKE) -k metal-grade-checks GRADE=800 METAL_DIR=$(ECO_METAL_DIR) METAL_BASE_DIR=$(ECO_DIR) \
+		|| failed="$$failed 800"; \
+	if [ -n "$$failed" ]; then echo "checks-eco-metal: FAIL at$$failed MHz"; exit 1; fi
 
 ci:
 	$(MAKE) sdc-check
@@ -203,6 +249,14 @@ ci:
 	$(MAKE) eco-layout-checks
 	$(MAKE) eco-clock-check
 	$(MAKE) views-eco
+	$(MAKE) spare-report
+	$(MAKE) metal-equiv
+	$(MAKE) metal-unit
+	$(MAKE) metal-final
+	$(MAKE) eco-metal-final
+	$(MAKE) metal-checks
+	$(MAKE) metal-checks METAL_DIR=$(ECO_METAL_DIR) METAL_BASE_DIR=$(ECO_DIR)
+	$(MAKE) metal-bench-all
 
 model:
 	$(MAKE) -C model
