@@ -146,14 +146,20 @@ picture: $(LAYOUT_DIR)/4_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_PICTURE) \
 		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
 
-# The committed picture for the README: the routed layout with its clock wires and spare groups,
-# scaled down to 32 colours. README_PICTURE_SPARES=0 leaves the spares unmarked.
+# The committed picture for the README: the routed die with its clock wires, at 0.2 um per pixel
+# (cells vanish below about 1,200 pixels across), with a box around each spare group, scaled
+# down to 32 colours. README_PICTURE_SPARES=0 leaves the spares unmarked.
 README_PICTURE_DEF ?= $(LAYOUT_DIR)/6_final.def
 README_PICTURE ?= doc/img/frome_sf_routed.png
 README_PICTURE_SPARES ?= 1
+PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef)
 
 readme-picture: $(README_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(README_PICTURE_DEF) PICTURE_PNG=$(LAYOUT_DIR)/routed.png PICTURE_CLOCK_ONLY=1 \
-		PICTURE_SPARES=$(README_PICTURE_SPARES) \
-		$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+		PICTURE_RESOLUTION=0.2 $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+	if [ "$(README_PICTURE_SPARES)" = 1 ]; then \
+		python3 scripts/mark_spares.py --def $(README_PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
+			--image $(LAYOUT_DIR)/routed.png --resolution 0.2 --out $(LAYOUT_DIR)/routed.png; \
+	fi
 	convert $(LAYOUT_DIR)/routed.png -resize 800x -colors 32 $(README_PICTURE)

@@ -4,9 +4,10 @@ Frome-SF is the snoop filter slice of one server core cluster of four cores with
 It records which L1 data caches hold each line and which lines are in each thread's transactional read and write sets, answers the mesh stop's snoops with the holders and the transactions that the snoop aborts, and recalls lines when a fill takes a valid victim.
 It is built flat in ASAP7 with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells, in two speed grades, 900 MHz and 800 MHz (SS, 0.63 V, 100 C), which share one layout of each revision.
 
-![Routed layout of run r05, clock wires only: the trunk along the north edge and a spine in each pair channel](doc/img/frome_sf_routed.png)
+![Routed base layout of run s09, clock wires only, with a yellow box around each spare group](doc/img/frome_sf_routed.png)
 
-The picture is the routed layout of run r05 with only its clock wires drawn (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band.
+The picture is the routed base layout of run s09, release 2.1's base, with only its clock wires drawn and a yellow box around each of its 92 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
+Release 2.0's picture, of run r05 without spares, is in its commit.
 
 ## Status
 
