@@ -3,7 +3,7 @@
 
 The picture must show the die and nothing else, at a known resolution in um per pixel, with the
 die's lower left corner at the picture's lower left. Each group is the bounding box of the
-instances named spare_<group>_<cell>[_<n>], with the cells' sizes from the LEF files. The boxes
+instances named spare_<group>_<cell>[_<n>] and spare_<group>_tie, with the cells' sizes from the LEF files. The boxes
 are drawn with ImageMagick's convert.
 """
 import argparse
@@ -57,7 +57,7 @@ with open(args.def_file) as handle:
             width, height = sizes[cell]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            group = re.sub(r"_[A-Z][A-Z0-9]*x[p0-9]+(_[0-9]+)?$", "", name)
+            group = re.sub(r"_([A-Z][A-Z0-9]*x[p0-9]+(_[0-9]+)?|tie)$", "", name)
             x0, y0 = float(x) / units, float(y) / units
             box = groups.get(group, [x0, y0, x0 + width, y0 + height])
             groups[group] = [min(box[0], x0), min(box[1], y0), max(box[2], x0 + width), max(box[3], y0 + height)]

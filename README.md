@@ -6,7 +6,7 @@ It is built flat in ASAP7 with eight `fakeram_256x128` tag SRAMs and about 48,00
 
 ![Routed base layout of run s09, clock wires only, with a yellow box around each spare group](doc/img/frome_sf_routed.png)
 
-The picture is the routed base layout of run s09, release 2.1's base, with only its clock wires drawn and a yellow box around each of its 92 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
+The picture is the routed base layout of run s09, release 2.1's base, with only its clock wires drawn and a yellow box around each of its 46 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
 Release 2.0's picture, of run r05 without spares, is in its commit.
 
 ## Status
