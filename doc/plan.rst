@@ -734,7 +734,7 @@ Spare cells
 ^^^^^^^^^^^
 
 Either revision may be the one that the cluster tapes out, and a later change to it should reuse every base-layer mask.
-With ``SPARES=1`` the base carries spare groups that such a change wires up in metal and vias alone (see Metal-only steppings); the default build is release 2.0's layout.
+From release 2.1 the base carries spare groups that such a change wires up in metal and vias alone (see Metal-only steppings), built by default (``SPARES=1``, at four threads); ``SPARES=0`` at eight threads builds release 2.0's layout, which has none.
 The groups go into the free sites of the detailed placement, near points of a grid over each region, so that no cell moves for them and everything up to ``4_place`` stays as it was (x02).
 Each region is the box of its placed cells, less the outer 5% on each side, and a grid point within 10 um of an earlier region's group is dropped.
 
@@ -1172,24 +1172,29 @@ Without them, the signature-off patch derived from the whole patched netlist cop
 The metal change
 ^^^^^^^^^^^^^^^^
 
-``make metal-cone`` synthesizes the change's cone alone from the spare cells (``metal/sig_off_cone.sv``: the SIG_OFF flop, its read-back and ID, and the signature-off term), which is both the spare plan's test case and the patch: 157 cells, 51 INVx1, 54 NOR2x1, 18 NAND2x1, 15 OAI21x1, 11 AOI21x1, 7 AO22x1 and the flop.
+``make metal-cone`` synthesizes the change's cone alone from the spare cells (``metal/sig_off_cone.sv``: the SIG_OFF flop, its read-back and ID, and the signature-off term), which is both the spare plan's test case and the patch.
+Built for area it took 157 cells and was eight x1 cells deep after the kept ``update_abort`` net; it is now built to a period of 200 ps, 190 cells four to five deep.
 ``scripts/metal_cone.py`` wires it onto the kept nets and register outputs that ``metal/cone_ports.txt`` names, and moves the loads of each kept net that the cone replaces.
-The metal stage (``flow/metal.tcl``) maps the cells in signal order, each to the free spare of its cell nearest the pins and mapped cells that it meets, and the flop to a spare flop whose clock reaches ``clk`` through buffers and inverters alone.
+The metal stage (``flow/metal.tcl``) maps the cells in signal order, each to the free spare of its cell nearest the pins and mapped cells that it meets, then in four passes moves each cell to a free spare nearer all its pins, and maps the flop to a spare flop whose clock reaches ``clk`` through buffers and inverters alone.
 It frees the taken spares' dont_touch, rewires, destroys the wires of every touched net, routes them incrementally and fails on any instance added, removed, moved, turned or resized, fill included.
 ``make metal-prove`` proves the routed netlist against the stepping's synthesized netlist, with the unused spares left out and the taken flop named by its register.
 
-On s06 the stage changes no instance and leaves no router violation, but both steppings miss setup at 900 MHz: the base stepping by 234.1 ps and the ECO stepping by 340.7 ps (x03).
-The cone built for area is eight x1 cells deep after the kept ``update_abort`` net, which settles at 844 ps of 1,334.
-A cone built to a period and a spare plan that holds its cells near each thread's kept nets are the next attempts, and the base is not frozen until both steppings close.
+Five stage runs on three bases each fixed the cause that the one before showed (x03): the cone alone in place of the patched netlist's cones, mapping in signal order, dense groups at the kept nets, the cone built to a period with the groups sized to it, and passes toward nearer spares.
+On s09 the stage changes no instance and leaves no router violation.
+By sign-off's timer the base stepping then meets 900 MHz (+22.4 ps), and the ECO stepping misses it by 99.6 ps on ``thread_epoch``, where the ECO's own patch leaves +27.0 ps before the change and four spare cells after the kept net add 272 ps (s18).
+With every stepping built and timed on it, s09 is frozen as release 2.1's base; the ECO stepping's 900 MHz miss stands on the pending list, and both steppings pass at 800 MHz.
 
 Sign-off order
 ^^^^^^^^^^^^^^
 
 A whole sign-off run of one configuration takes 25 to 34 minutes at 7 jobs and peaks at 18 to 19 GiB for the base and 23 to 24 GiB for the ECO, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
 Two ECO runs side by side fill the 47 GiB machine by themselves, and lost a run twice.
-``make signoff`` therefore builds every layout first, then runs two pairs, each of one run of each grade and each revision (``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf``, at most 43 GiB), and runs the own checks of both layouts once both pairs have ended.
+A metal stepping's run compares two layouts as the ECO's does and is taken to be as large.
+``make signoff`` therefore builds all four layouts first, then runs six sets one after the other: ``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf`` (each pair at most 43 GiB, s17), then each metal stepping's run alone with all cores (``frome_sf_900_metal``, ``frome_sf_eco_metal``, ``frome_sf_900_eco_metal``, ``frome_sf_metal``).
+It runs the own checks of all four layouts once every set has ended.
 Two 800 MHz runs never run together, and no layout or own check runs beside a sign-off run.
-Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17.
+A run passes on SIGNOFF PASS; SIGNOFF OPEN, where every failure stands on the pending list, is printed as open.
+Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17, those of release 2.1's in s18.
 
 Model findings
 --------------

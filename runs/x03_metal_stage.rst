@@ -167,8 +167,49 @@ A second run, with the bench's traces on standard output and that fix, passed al
 
 At 800 MHz sign-off reads +161.4 ps of setup and +5.0 ps of hold on the base metal stepping.
 
+Sign-off's timer at 900 MHz
+---------------------------
+
+``signoff run ... --only slack`` on the same layouts (m09b and em09b, at ``3215590``), each beside the other at four jobs, peaking at 10.9 GiB each:
+
+.. code-block:: text
+
+   frome_sf_900_metal      PASS  slack  36 of 36 items passed, 328 s
+                           figures: period_ns=1.111 setup_slack_ns=0.022376 hold_slack_ns=0.005035
+   frome_sf_900_eco_metal  FAIL  slack  35 of 36 items passed, 330 s
+                           fail setup/func/SS: -0.099609 ns (at least 0), g_bank[1].u_bank.result_src[2]$_SDFF_PP0_/QN
+                           to u_conflict.thread_epoch[1]$_SDFF_PP0_/D; 23 of 19069 endpoints miss, by 0.855 ns in all
+
+Sign-off's timer reads 29.4 ps more on the base stepping than the stage's (+22.4 ps against -7.0 ps), so the base stepping meets 900 MHz.
+On the ECO stepping it reads -99.6 ps, and ``--only corners,electrical,clocks`` passes every other item of those checks.
+On that path the kept ``update_abort`` net settles at 896 ps, four spare cells (``spare_merge_5`` to ``_6``, ``_4`` and ``_3``) take 272 ps, and the ECO's own commit logic then needs 307 ps to ``thread_epoch``.
+The miss stands on the pending list as ``frome_sf_900_eco_metal:slack:setup/func/SS``.
+
+A fifth attempt: the abort without the update aborts
+----------------------------------------------------
+
+m10 and em10 (not adopted) tried the one cause left on the ECO stepping's path that the cone's text decides: the abort term waited for the per-port update aborts, although the base merge aborts the thread anyway wherever one of them is set.
+With the abort taken from ``sig_off`` and the insert masks alone, and only the cause looking at the update aborts, both steppings' synthesis proved equal to their RTL (``make metal-equiv``), their unit cases passed (``make metal-unit``), the cone built to 202 cells at 200 ps, and the routed steppings were proved equal to their synthesis with no instance changed and no router violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage's timer, 900 MHz
+     - sign-off's timer, ``--only slack``
+   * - m10
+     - +21.4 ps (``thread_epoch``)
+     - not run
+   * - em10
+     - -103.8 ps (``thread_epoch``), -57.1 ps (``tx_committed``)
+     - -83.2 ps at 900 MHz, +55.8 ps at 800 MHz
+
+Its worst path still crosses four spare cells after the late insert mask of one port (923 ps), since the cone is built without its inputs' arrival times.
+The cone needs 26 NAND2x1 and 28 NOR2x1 against 42 of each within reach of the hook nets, more than half, so ``make spare-report`` fails on it, and built to 250, 300 and 400 ps it needs 34, 55 and 56 NOR2x1.
+The committed form (m09b, em09b) was kept: the base stepping meets 900 MHz without it and the ECO stepping misses by 83 ps with it.
+
 What was not run
 ----------------
 
 The stage's own proof of each routed stepping against its synthesized patched netlist passed on every run from m06b on (m06 stopped before it, for want of the synthesized netlist), for example on m06b and em06 (``Proof: 19445 end points ... equivalent`` and ``19461 end points ... equivalent``), with the 768 unused spares left out and the taken flop named ``u_csr.sig_off``.
-Apart from the two sign-off runs above, no sign-off run, no ``make metal-equiv-final`` and no other own check were run on these layouts; the ECO metal stepping was not signed off at either grade, nor the base stepping at 900 MHz.
+Apart from the sign-off runs above, the sign-off of these layouts and their own checks are those of release 2.1's whole run (s18).
