@@ -120,25 +120,23 @@ SIGNOFF_ECO = $(TOP)_900_eco $(TOP)_eco
 SIGNOFF_METAL = $(TOP)_900_metal $(TOP)_metal
 SIGNOFF_ECO_METAL = $(TOP)_900_eco_metal $(TOP)_eco_metal
 SIGNOFF_CONFIGS = $(SIGNOFF_BASE) $(SIGNOFF_ECO) $(SIGNOFF_METAL) $(SIGNOFF_ECO_METAL)
-# A whole sign-off run peaks at about 17.5 GiB for the base and over 23 GiB for the ECO, where
-# two ECO runs side by side, with anything beside them, ran the 47 GiB machine out of memory
-# (s17). A metal stepping's run, which also compares two layouts, is taken to be as large as the
-# ECO's. So at most two runs go side by side, only a base run beside an ECO or stepping run,
-# never two 800 MHz runs together (their faults check builds the simulator), and layouts are
-# built and own checks run only while no sign-off run is active. Each set below runs side by
-# side, one set after the other.
-SIGNOFF_SETS = 1 2 3 4 5 6
+# A whole sign-off run at 7 jobs peaks at about 17.5 GiB for the base and 23 to 24.5 GiB for an
+# ECO run, mostly in the simulator builds that its checks start side by side, and a base run
+# and a spare ECO run together ran the 47 GiB machine out of memory (s17, c26). A metal
+# stepping's run holds the same checks and is taken to be as large as the ECO's. So each run
+# gets 4 jobs, two runs go side by side, one of each grade, never two 800 MHz runs together
+# (their faults check builds the simulator), and layouts are built and own checks run only while
+# no sign-off run is active. Each set below runs side by side, one set after the other.
+SIGNOFF_SETS = 1 2 3 4
 SIGNOFF_SET_1 = $(TOP)_900 $(TOP)_eco
 SIGNOFF_SET_2 = $(TOP)_900_eco $(TOP)
-SIGNOFF_SET_3 = $(TOP)_900_metal
-SIGNOFF_SET_4 = $(TOP)_eco_metal
-SIGNOFF_SET_5 = $(TOP)_900_eco_metal
-SIGNOFF_SET_6 = $(TOP)_metal
+SIGNOFF_SET_3 = $(TOP)_900_metal $(TOP)_eco_metal
+SIGNOFF_SET_4 = $(TOP)_900_eco_metal $(TOP)_metal
 SIGNOFF_CHECKS = checks-base checks-eco checks-metal checks-eco-metal
 # Flags for every sign-off run, such as --record or --release.
 SIGNOFF_FLAGS ?=
-# The runs of a set share the cores. The layouts keep THREADS, at which they repeat exactly.
-SIGNOFF_CORES ?= $(shell nproc)
+# Jobs of each sign-off run. The layouts keep THREADS, at which they repeat exactly.
+SIGNOFF_JOBS ?= 4
 
 # Every step's peak memory, and the machine's, go to build/signoff/memory.tsv.
 MEMORY_TABLE = $(SIGNOFF_OUT)/memory.tsv
@@ -172,18 +170,14 @@ signoff:
 
 # The console shows each run's output when it ends; its log grows as it runs.
 $(addprefix signoff-set-,$(SIGNOFF_SETS)): signoff-set-%: eco-sources
-	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_SET_$*)) \
-		SIGNOFF_JOBS=$$(( $(SIGNOFF_CORES) / $(words $(SIGNOFF_SET_$*)) ))
+	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_SET_$*))
 
-# One layout's two runs, for a run by hand. Two ECO or stepping runs side by side need the
-# whole machine.
+# One layout's two runs, for a run by hand.
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
 signoff-eco signoff-metal signoff-eco-metal: signoff-%: eco-sources
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_$(subst -,_,$(shell echo $* | tr a-z A-Z))))
-
-SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); echo $$(( jobs > 0 ? jobs : 1 )))
 
 # Writes NAME and its verdict (PASS, OPEN or FAIL) to verdicts.txt, and fails on anything but
 # SIGNOFF PASS or SIGNOFF OPEN.

@@ -1187,11 +1187,11 @@ With every stepping built and timed on it, s09 is frozen as release 2.1's base; 
 Sign-off order
 ^^^^^^^^^^^^^^
 
-A whole sign-off run of one configuration takes 25 to 34 minutes at 7 jobs and peaks at 18 to 19 GiB for the base and 23 to 24 GiB for the ECO, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
-Two ECO runs side by side fill the 47 GiB machine by themselves, and lost a run twice.
-A metal stepping's run compares two layouts as the ECO's does and is taken to be as large.
-``make signoff`` therefore builds all four layouts first, then runs six sets one after the other: ``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf`` (each pair at most 43 GiB, s17), then each metal stepping's run alone with all cores (``frome_sf_900_metal``, ``frome_sf_eco_metal``, ``frome_sf_900_eco_metal``, ``frome_sf_metal``).
-It runs the own checks of all four layouts once every set has ended.
+A whole sign-off run of one configuration takes 25 to 34 minutes at 7 jobs and peaks at 18 to 19 GiB for the base and 23 to 24.5 GiB for the ECO, mostly in the simulator builds that its checks start side by side, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
+Two ECO runs side by side fill the 47 GiB machine by themselves and lost a run twice, and on the spare layouts a base run beside an ECO run, at 7 jobs each, lost the ECO run too (c26, s18).
+A metal stepping's run holds the same checks as the ECO's and is taken to be as large.
+``make signoff`` therefore builds all four layouts first, then runs four pairs one after the other, each run at 4 jobs and each pair of one run of each grade: ``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf``, ``frome_sf_900_metal`` with ``frome_sf_eco_metal`` and ``frome_sf_900_eco_metal`` with ``frome_sf_metal``.
+It runs the own checks of all four layouts once every pair has ended.
 Two 800 MHz runs never run together, and no layout or own check runs beside a sign-off run.
 A run passes on SIGNOFF PASS; SIGNOFF OPEN, where every failure stands on the pending list, is printed as open.
 Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17, those of release 2.1's in s18.
