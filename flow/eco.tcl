@@ -128,9 +128,69 @@ foreach record $records {
 }
 puts "Patch: [llength $new_cells] cells, [llength $flops] of them flops, from $patch_file"
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # CLOCK AND SCAN
-# A new flop hangs on the clock leaf and scan enable of the register named with it, and follows
-# it in its scan chain, so the tree and the other chains stay as they are.
+# A new flop takes the scan enable of the register named with it and follows it in its scan
+# chain, so the other chains stay as they are. Its clock is the free-running clk leaf whose driver
+# lies nearest the ECO region, where placement puts it, with at most eco_flops_per_leaf new
+# flops on a leaf. On the spare base s09, three flops on the leaf of their registers drew that
+# leaf's wire into the region, and they and that leaf's other sinks came out up to 350.4 ps late
+# at SS, over the clock window's 350 ps.
+set eco_blockage ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { set eco_blockage $blockage }
+}
+if {$eco_blockage eq ""} { error "no ECO region in the floorplan" }
+set eco_box [$eco_blockage getBBox]
+set region [list [$eco_box xMin] [$eco_box yMin] [$eco_box xMax] [$eco_box yMax]]
+set middle [list [expr {([lindex $region 0] + [lindex $region 2]) / 2}] [expr {([lindex $region 1] + [lindex $region 3]) / 2}]]
+
+# A net is a free-running leaf of the port when it clocks a register and its driver's input
+# reaches the port through buffers and inverters alone; a clock gate on the way disqualifies it.
+proc free_running_leaf {net port} {
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_register 1
+        }
+    }
+    if {!$clocks_register} { return 0 }
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $port}]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return 0 }
+        if {![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    if {![free_running_leaf $net $metal_clock]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [centre [$iterm getInst]] x y
+            set distance [expr {hypot($x - [lindex $middle 0], $y - [lindex $middle 1]) / double($dbu)}]
+            lappend leaves [list $distance [$net getName]]
+        }
+    }
+}
+set leaves [lsort -real -index 0 $leaves]
+if {![llength $leaves]} { error "no free-running $metal_clock leaf" }
+set leaf_flops {}
+
 set channel [open $base_dir/5_2_scan_chains.txt]
 set chains {}
 while {[gets $channel line] >= 0} {
@@ -153,11 +213,16 @@ foreach entry $flops {
     lassign $entry name reference
     set flop [find_inst $name]
     set leader [find_inst $reference]
-    foreach pin {CLK SE} {
-        set net [[$leader findITerm $pin] getNet]
-        [$flop findITerm $pin] connect $net
-        lappend touched [$net getName]
+    set net [[$leader findITerm SE] getNet]
+    [$flop findITerm SE] connect $net
+    lappend touched [$net getName]
+    foreach leaf $leaves {
+        lassign $leaf distance leaf_name
+        if {![dict exists $leaf_flops $leaf_name] || [dict get $leaf_flops $leaf_name] < $eco_flops_per_leaf} break
     }
+    dict incr leaf_flops $leaf_name
+    [$flop findITerm CLK] connect [find_net $leaf_name]
+    lappend touched $leaf_name
 
     lassign [chain_of $reference] chain position
     set names [dict get $chains $chain]
@@ -175,7 +240,8 @@ foreach entry $flops {
     $follower connect [[$flop findITerm QN] getNet]
     lappend touched [$shift getName] [[[$flop findITerm QN] getNet] getName]
     dict set chains $chain [linsert $names [expr {$position + 1}] $name]
-    puts "Flop $name: clock [[[$flop findITerm CLK] getNet] getName], chain $chain after $reference"
+    puts [format "Flop %s: clock %s, driver %.1f um from the ECO region's middle, chain %s after %s" $name $leaf_name \
+        $distance $chain $reference]
 }
 
 # DEAD LOGIC
@@ -215,14 +281,6 @@ puts "Dead gates removed: [llength $removed_cells]"
 # PLACEMENT
 # Fillers give way in the ECO region, and each new cell starts at the middle of its base
 # neighbours, held inside the region. Every other cell is locked while the new ones are legalized.
-set eco_blockage ""
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} { set eco_blockage $blockage }
-}
-if {$eco_blockage eq ""} { error "no ECO region in the floorplan" }
-set eco_box [$eco_blockage getBBox]
-set region [list [$eco_box xMin] [$eco_box yMin] [$eco_box xMax] [$eco_box yMax]]
-
 set removed_fill {}
 foreach inst [$block getInsts] {
     if {![is_fill $inst]} continue
@@ -257,14 +315,8 @@ proc unlock_base {statuses} {
     }
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set clock_and_scan [concat [lmap entry $flops {[[find_inst [lindex $entry 0]] findITerm CLK] getNet}] \
     [lmap entry $flops {[[find_inst [lindex $entry 0]] findITerm SE] getNet}]]
-set middle [list [expr {([lindex $region 0] + [lindex $region 2]) / 2}] [expr {([lindex $region 1] + [lindex $region 3]) / 2}]]
 set spots {}
 foreach inst $new_cells { dict set spots [$inst getName] $middle }
 for {set round 0} {$round < 4} {incr round} {

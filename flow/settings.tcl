@@ -473,6 +473,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set eco_far_load 35                 ;# um, from a base driver to the patch loads it gets a buffer for
 set eco_far_buffer BUFx4_ASAP7_75t_L
 set eco_fill_reach 1.5              ;# um around such a driver that fill gives way
+set eco_flops_per_leaf 2            ;# new flops on one clock leaf at most
 
 # METAL ECO
 # A metal-only change maps each new cell to a free spare of its own cell, and each new flop to a

@@ -124,8 +124,11 @@ metal-layout-checks:
 metal-clock-check:
 	$(MAKE) clock-check BUILD_DIR=$(METAL_DIR)
 
+# The base stepping keeps the base's ECO region with its partial blockage. The ECO layout has
+# none left, so the ECO stepping's region is judged in the base's final DEF, as the ECO's is.
 metal-floorplan:
-	ECO_REGION_DEF=build/frome_sf/6_final.def $(MAKE) check-floorplan FLOORPLAN_DEF=$(METAL_DIR)/6_final.def
+	$(if $(filter build/frome_sf,$(METAL_BASE_DIR)),,ECO_REGION_DEF=build/frome_sf/6_final.def) \
+		$(MAKE) check-floorplan FLOORPLAN_DEF=$(METAL_DIR)/6_final.def
 
 metal-floorplan-reference:
 	$(MAKE) floorplan-reference FLOORPLAN_REFERENCE_DEF=$(METAL_DIR)/6_final.def
@@ -135,5 +138,10 @@ metal-count:
 	$(PYTHON) scripts/eco_count.py --base $(METAL_BASE_DIR)/6_final.def --eco $(METAL_DIR)/6_final.def --budget 0
 
 # The steppings exist only on the spare base, so their netlists are always built with the kept nets.
+# The spare flop that holds SIG_OFF keeps its spare name in the routed netlist, and the check
+# cannot pair it with the RTL's register (it gave up after 1,372 s), so a copy of the netlist
+# names it after the register (scripts/map_registers.py) and is checked in its place.
 metal-equiv-final:
-	$(MAKE) equiv SPARES=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" EQUIV_NETLIST=$(METAL_DIR)/6_final.v
+	$(PYTHON) scripts/map_registers.py --map $(METAL_DIR)/register_map.txt --synth $(METAL_DIR)/synth.v \
+		--netlist $(METAL_DIR)/6_final.v --out $(METAL_DIR)/equiv_netlist.v
+	$(MAKE) equiv SPARES=1 BUILD_DIR=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" EQUIV_NETLIST=$(METAL_DIR)/equiv_netlist.v

@@ -17,5 +17,5 @@ needs = ["build/eco/6_final.def", "build/eco_metal/6_final.def"]
 name = "eco_metal_inverted_output"
 build = "python3 tests/faults/damage.py eco-output --netlist build/eco_metal/6_final.v"
 command = "make metal-equiv-final METAL_DIR=build/eco_metal METAL_BASE_DIR=build/eco THREADS=3"
-says = "build/eco_metal/6_final.v: exit 1"
-needs = ["build/eco_metal/6_final.v"]
+says = "build/eco_metal/equiv_netlist.v: exit 1"
+needs = ["build/eco_metal/6_final.v", "build/eco_metal/synth.v"]

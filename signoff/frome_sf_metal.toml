@@ -17,5 +17,5 @@ needs = ["build/frome_sf/6_final.def", "build/metal/6_final.def"]
 name = "metal_inverted_output"
 build = "python3 tests/faults/damage.py eco-output --netlist build/metal/6_final.v"
 command = "make metal-equiv-final THREADS=3"
-says = "build/metal/6_final.v: exit 1"
-needs = ["build/metal/6_final.v"]
+says = "build/metal/equiv_netlist.v: exit 1"
+needs = ["build/metal/6_final.v", "build/metal/synth.v"]
