@@ -125,11 +125,48 @@ On s06 the ECO adds 111 patch cells (8 flops), 21 far-load buffers and one hold 
 From s08 on its patch script's first derivation failed the proof at ``snoop_first``'s input (a net matched on the random patterns that differs on a rare one), and the script now derives again with the proof's counterexamples: 159 and 160 cells, which with the far-load buffers take 184 of the 200 instances.
 ``make spare-report`` on s06 passes: 42 groups, 45 spare flops on free-running ``clk`` leaves, all in chains, the farthest band point 21.0 um from a group, and 6 flops within 20 um of the CSRs.
 
+The ECO's clock leaves (e11)
+----------------------------
+
+``make eco-clock-check`` on the ECO layout of s09, run for release 2.1's sign-off, failed the clock window in both modes: three of the eight ``snoop_first`` flops hung on the leaf of their ``tx_abort`` registers, whose wire then reached into the ECO region, and they came out at 350.4 ps at SS against the window's 350 ps (``drain[0]`` on the same leaf at 347.7 ps).
+The ECO stage now hangs each new flop on the free-running ``clk`` leaf whose driver lies nearest the ECO region, two flops at most on a leaf (``1b079b6``); the scan stitch still follows the register named with the flop.
+e11, the ECO rebuilt so on s09 at 4 threads, uses four leaves whose drivers lie 7.4 to 12.9 um from the region's middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO layout
+     - clk window at SS
+     - ``thread_epoch``
+     - ``tx_committed``
+     - ``snoop_first``
+     - hold at FF
+     - hold cells
+     - instances
+   * - on s09, flops on their registers' leaves
+     - 287.6 to 350.4 ps, fails
+     - +27.0 ps
+     - +46.9 ps
+     - +94.8 ps
+     - +4.6 ps
+     - 617
+     - 184 of 200
+   * - e11
+     - 287.6 to 343.1 ps
+     - +39.2 ps
+     - +60.8 ps
+     - +96.7 ps
+     - +6.9 ps
+     - 617
+     - 184 of 200
+
+The new leaves are nearer the region and its loads, so the conflict loop gains 12 to 14 ps as well; e11 is release 2.1's ECO layout.
+
 What was not run
 ----------------
 
 ``make spare-report`` on s09 passes, with the cone built to a period against the spares within 20 um of the 344 cells on its kept nets and of the CSRs (65 INVx1 against 150 in reach, 28 INVx2 against 78, 39 OAI21x1 against 96, and every other cell at most half).
 
-No sign-off run was made on any of these layouts.
-The 800 MHz grade was not timed on them, and the utilization of the ECO layouts was measured on s06 alone.
-No layout here is frozen: the metal steppings miss setup at 900 MHz (x03).
+No sign-off run was made on these layouts here; s09 and e11 are release 2.1's base and ECO layouts, signed off in s18.
+The 800 MHz grade was not timed on the others, and the utilization of the ECO layouts was measured on s06 and e11 alone (54.83% on e11).
+s09 was frozen only after the ECO and both metal steppings had been built and timed on it (x03).
