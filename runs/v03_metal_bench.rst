@@ -249,6 +249,28 @@ No mutant survived, so that second step ran only in a trial where the cases were
 
 The ECO stepping failed each mutant on the same line, and the 800 MHz runs gave the same verdicts.
 
+On the committed patch
+----------------------
+
+The patch as committed keeps the revision's update merge and read multiplexer and lays the new term and the stepping's ID and bit 2 over them (``*_base`` nets), so the lines above moved and ``scripts/metal_mutants.py`` failed before it drew a mutant (``no line 'update_abort_any[t] = 1'b1;'``).
+Its list now mutates the committed lines: the signature-off merge, its join onto the base merge and cause, the ID and bit 2 overrides of the read value, the register's write and reset, and the conflict unit's port, 28 mutants (``01e37cf``).
+We ran coverage and mutants on both steppings at both grades with the patch of ``d9f0036`` (unchanged since), at two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 900 MHz (1.111 ns)
+     - 800 MHz (1.25 ns)
+   * - ``metal-coverage``
+     - 41 of 41 points on the new lines hit on each stepping, over 12 base and 13 ECO runs
+     - the same
+   * - ``metal-mutants``
+     - 28 of 28 killed on each stepping, every one by the stepping's own cases (unmutated stepping: 201 s base, 259 s ECO, with the builds)
+     - 28 of 28 killed on each stepping, every one by the stepping's own cases
+
+The port-trace comparisons, the stepping's cases and the comparison's fault at both grades are own checks of release 2.1's whole run (``make metal-bench-all`` and ``make metal-fault`` in ``make signoff``, s18).
+
 Findings and limits
 -------------------
 
@@ -258,4 +280,4 @@ Findings and limits
 * A write that ``ring_rst_n`` cuts may or may not be done. The bench leaves its bounds open and decides later requests from ``tx_abort``, but it reports an error if a further CONTROL write arrives while the value is open, and no case cuts such a write.
 * ``+test=sig_off`` runs one seed, and toggles the bit under random traffic only at quiet points.
 * The comparison holds the response payloads to the revision's values also while their valid is low, which is stricter than the interface asks.
-* The targets were not run through a sign-off configuration, and no ``[[fault]]`` entry names ``metal-fault``.
+* No ``[[fault]]`` entry names ``metal-fault``; ``make signoff`` runs it at 900 MHz among the base stepping's own checks.
