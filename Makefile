@@ -243,11 +243,11 @@ ci:
 	$(MAKE) eco-layout-checks
 	$(MAKE) eco-clock-check
 	$(MAKE) views-eco
-	$(MAKE) spare-report
 	$(MAKE) metal-equiv
 	$(MAKE) metal-unit
 	$(MAKE) metal-final
 	$(MAKE) eco-metal-final
+	$(MAKE) spare-report
 	$(MAKE) metal-checks
 	$(MAKE) metal-checks METAL_DIR=$(ECO_METAL_DIR) METAL_BASE_DIR=$(ECO_DIR)
 	$(MAKE) metal-bench-all
