@@ -208,6 +208,22 @@ Its worst path still crosses four spare cells after the late insert mask of one 
 The cone needs 26 NAND2x1 and 28 NOR2x1 against 42 of each within reach of the hook nets, more than half, so ``make spare-report`` fails on it, and built to 250, 300 and 400 ps it needs 34, 55 and 56 NOR2x1.
 The committed form (m09b, em09b) was kept: the base stepping meets 900 MHz without it and the ECO stepping misses by 83 ps with it.
 
+The ECO stepping on e11 (em11)
+------------------------------
+
+The ECO layout was rebuilt with its new flops on the leaves nearest the ECO region (e11, x02), which gains 12 ps on ``thread_epoch`` before the change.
+The metal stage on e11, unchanged, took the same 190 spares and changed no instance (em11), but by the stage's timer the new paths came out worse than on em09b:
+
+.. code-block:: text
+
+   Change routed, setup at SS: u_conflict.thread_epoch (all paths)           -133.5 ps
+   Change routed, setup at SS: u_conflict.tx_committed (all paths)            -85.2 ps
+   Change routed, setup at SS: u_conflict.snoop_first (all paths)              89.2 ps
+   Change routed, setup at SS: u_conflict.tx_abort_cause (all paths)          -66.8 ps
+
+The worst path is the one of em09b, through the same four spare cells (``spare_merge_5`` to ``_6``, ``_4`` and ``_3``, from 899 to 1,152 ps); the ECO's own gain did not reach it, and why the path after those cells came out later on e11 was not traced further.
+em11 is release 2.1's ECO metal stepping; its sign-off is in s18.
+
 What was not run
 ----------------
 
