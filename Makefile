@@ -169,14 +169,15 @@ signoff:
 	signoff-base signoff-eco signoff-metal signoff-eco-metal $(SIGNOFF_CHECKS)
 
 # The console shows each run's output when it ends; its log grows as it runs.
-$(addprefix signoff-set-,$(SIGNOFF_SETS)): signoff-set-%: eco-sources
+# The ECO's and both steppings' benches are copied and patched before any run reads them.
+$(addprefix signoff-set-,$(SIGNOFF_SETS)): signoff-set-%: eco-sources metal-bench-sources
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_SET_$*))
 
 # One layout's two runs, for a run by hand.
 signoff-base:
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_BASE))
 
-signoff-eco signoff-metal signoff-eco-metal: signoff-%: eco-sources
+signoff-eco signoff-metal signoff-eco-metal: signoff-%: eco-sources metal-bench-sources
 	$(MAKE) --no-print-directory -j2 -k -Otarget $(addprefix signoff-run-,$(SIGNOFF_$(subst -,_,$(shell echo $* | tr a-z A-Z))))
 
 # Writes NAME and its verdict (PASS, OPEN or FAIL) to verdicts.txt, and fails on anything but
