@@ -220,23 +220,23 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - high
      - Spare flops hang only on free-running ``clk`` leaves, and none on ``ring_clk``.
        The metal stage maps a new flop only to a spare flop whose clock reaches the ``clk`` port through buffers and inverters alone, and at least two such flops lie within reach of the CSRs.
-     - ``make spare-report`` (every spare flop free-running and in a ``clk`` chain, at least 6 within 20 um of the CSRs, x02); the bench case that writes bit 2 with no bank request in flight (v03); sign-off's ``crossings`` and ``equiv`` pass on ``frome_sf_metal`` (x03), not yet run on the other metal configurations
+     - ``make spare-report`` (all 49 spare flops free-running and in ``clk`` chains, 6 within 20 um of the CSRs, x02); the metal stage maps the SIG_OFF flop to ``spare_merge_7_SDFHx1`` on a free-running leaf (x03); the bench case that writes bit 2 with no bank request in flight (v03); sign-off's ``crossings`` and ``equiv`` on all four metal configurations (s18)
    * - M2
      - The ECO revision closes ``thread_epoch`` and ``tx_committed`` by sizing its own cells and buffering far drivers; fixed, unsized spares with their detours on the same registers miss setup at 900 MHz.
      - high
      - A base with spares is frozen only after the ECO and both metal steppings are built and timed on it.
        Synthesis of the spare base keeps the update merge's nets whole, so that the signature-off term joins the update aborts ahead of the lookup, and the spares over the conflict stage hold the change's cells twice over.
-     - x02 and x03: not met at 900 MHz. On s09 the base stepping misses by 7.0 ps and the ECO stepping by 129.9 ps at SS by the flow's timer (from 381.5 and 340.7 ps in the first runs), so no base is frozen; at 800 MHz sign-off reads +161.4 ps on the base stepping.
+     - x02, x03 and s18: the ECO and both steppings were built and timed on s09 before it was frozen as release 2.1's base. By sign-off's timer the base stepping meets 900 MHz (+22.4 ps) and the ECO stepping misses it by 102.7 ps on ``thread_epoch`` after five stage attempts, which stands on the pending list; both steppings pass at 800 MHz (s18).
    * - M3
      - Spares budgeted against the base push the ECO layout, which may add 200 instances and remove no spare, past the band's 55%.
      - medium
      - The spares and the hold cells that their shift paths add are budgeted against the ECO layout at its limit; the hold-cell count stays at most 1,200 on every layout.
-     - ``make utilization`` and ``make hold-count`` (s06: base 54.79% and 782 hold cells, ECO layout 54.83% with 133 instances and 785 hold cells; s05 at 126.2 um2 of spares failed at 55.02%, x02)
+     - ``make utilization`` and ``make hold-count`` on release 2.1's layouts: base s09 54.78% with 961 spares in 103.1 um2 and 616 hold cells, ECO e11 54.83% with 184 of its 200 instances and 617 hold cells, both steppings as their revisions (s18); s05 at 126.2 um2 of spares failed at 55.02% (x02)
    * - M4
      - ``make signoff`` ran own checks beside two sign-off runs, their simulator builds ran the machine out of memory, and the kernel killed a run (s16).
      - medium
      - Every step's peak memory is measured, at most two sign-off runs go side by side, one of each grade, and layouts and own checks run only while no sign-off run is active.
        The measurement showed two ECO runs side by side filling the machine by themselves, so each pair also holds one run of each revision.
-     - :doc:`../runs/s17_release_2_0_order`: ``make signoff`` of release 2.0 whole in a clean clone with the release bars, four SIGNOFF PASS and every own check, 79.6 minutes, machine peak 43.0 GiB (c23); the two runs before it, with each revision's runs paired, each lost an ECO run
+     - :doc:`../runs/s17_release_2_0_order` (release 2.0 whole, 79.6 minutes, machine peak 43.0 GiB) and :doc:`../runs/s18_release_2_1`: on the spare layouts a base run beside an ECO run at 7 jobs each lost the ECO run (c26), so each run now gets 4 jobs; ``make signoff`` of release 2.1, eight runs in four pairs at a machine peak of 35.7 GiB and the own checks of four layouts, run in two parts (c28)
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

@@ -465,6 +465,42 @@ Cells are placed standard cells without taps and end caps.
      - as s09
      - as s09
      - as s09
+   * - :doc:`x02_spare_base`, e11
+     - ``1b079b6``
+     - 320
+     - ECO layout on s09 with its new flops on the leaves nearest the ECO region: 184 instances, clk window 287.6 to 343.1 ps
+     - +39.2 (``thread_epoch``)
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 router violations
+     - 52,711
+     - 8,042
+     - 54.83%
+   * - :doc:`x03_metal_stage`, em11
+     - ``1b079b6``
+     - 320
+     - ECO metal stepping on e11: the same 190 spares, none added or moved, proved equal to the patched RTL
+     - -133.5
+     - -1,836.7
+     - +6.6 at FF
+     - 0
+     - 0 router violations
+     - as e11
+     - as e11
+     - as e11
+   * - :doc:`s18_release_2_1`, c28
+     - s09, e11, m09b and em11 rebuilt in a clean clone, ``1b079b6``
+     - 320
+     - ``make signoff SIGNOFF_FLAGS=--record`` in two parts: four layouts byte for byte, SIGNOFF PASS on the four base and ECO configurations and on ``frome_sf_900_metal`` and ``frome_sf_metal``, ``frome_sf_900_eco_metal`` SIGNOFF OPEN on its pending setup, ``frome_sf_eco_metal`` FAIL on the design check's 13 bench runs alone; every own check of the four layouts passes
+     - +48.5 base, +49.8 ECO, +22.4 base stepping, -102.7 ECO stepping at SS, 900 MHz (sign-off)
+     - not read
+     - +5.0 base, +5.0 ECO stepping at FF
+     - 0
+     - DRC and LVS clean
+     - 52,527 and 52,711
+     - 8,022 and 8,042
+     - 54.78% and 54.83%
 
 Verification runs
 -----------------
