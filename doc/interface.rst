@@ -365,16 +365,17 @@ Timing of the wires
 ^^^^^^^^^^^^^^^^^^^
 
 The slice issues requests in every other cycle, the issue cycles.
-The first cycle in which ``snp_req_ready`` is high after a reset is an issue cycle.
 The cycle after each issue cycle is a conflict cycle, in which the state of the threads changes.
+``snp_req_ready`` and every ``upd<c>_ready`` are low in every issue cycle, so requests are accepted in conflict cycles alone.
+The first cycle in which ``snp_req_ready`` is high after a reset is a conflict cycle.
 
-A request accepted in cycle ``a`` with nothing ahead of it is issued in the first issue cycle after ``a``.
+A request accepted in cycle ``a`` with nothing ahead of it is issued in cycle ``a + 1``.
 Requests are issued in acceptance order, and the requests issued in one issue cycle share its conflict cycle.
 An issue cycle takes requests from the head of the acceptance order while each one comes from a later port than the one before it, in the order snoop, ``upd0`` to ``upd3``, goes to a bank that no earlier request of the slot takes and whose walker does not take the slot, and finds room in the response queue.
 The first request that fails ends the slot.
 So a request is issued no earlier than the issue cycle after that of every request accepted before it from the same or a later port, and a snoop is never issued in the same cycle as a request accepted before it.
 A request issued in cycle ``i`` has its conflict cycle in ``i + 3``.
-A snoop issued in cycle ``i`` is answered with ``snp_rsp_valid`` high from cycle ``i + 5``, so a snoop with no contention is answered 6 or 7 cycles after the cycle in which it was accepted.
+A snoop issued in cycle ``i`` is answered with ``snp_rsp_valid`` high from cycle ``i + 5``, so a snoop with no contention is answered 6 cycles after the cycle in which it was accepted, and 6 or 7 cycles after its valid rose.
 An abort in conflict cycle ``k`` raises ``tx_abort[t]`` in cycle ``k + 1``, which is before the snoop that caused it can be answered.
 
 ``tx_begin[t]`` and ``tx_commit[t]`` are sampled at the end of their cycle ``s``.
@@ -409,7 +410,7 @@ The snoop was accepted in cycle ``a``.
 Only ``j = k`` is decided by the revision.
 The ECO revision does not hold a commit back for a snoop that was accepted first but is still queued, so with ``j > k`` the snoop finds ``t`` committed in both revisions, and with ``j < k`` it aborts ``t`` in both.
 
-Without contention and with no update of the thread still to be processed, a request accepted in an issue cycle is issued 2 cycles later and one accepted in a conflict cycle 1 cycle later, and a commit sampled in an issue cycle takes effect 1 cycle later and one sampled in a conflict cycle 2 cycles later.
+Without contention and with no update of the thread still to be processed, a request is issued 1 cycle after it is accepted, and a commit sampled in an issue cycle takes effect 1 cycle later and one sampled in a conflict cycle 2 cycles later.
 The outcome for each order of a snoop that aborts ``t`` and ``t``'s commit is then:
 
 .. list-table::
@@ -423,15 +424,11 @@ The outcome for each order of a snoop that aborts ``t`` and ``t``'s commit is th
      - ``j < k``
      - abort
      - abort
-   * - snoop accepted in cycle ``s - 4`` or ``s - 3`` when ``s`` is an issue cycle, ``s - 3`` or ``s - 2`` when it is a conflict cycle
+   * - snoop accepted in cycle ``s - 3`` when ``s`` is an issue cycle, ``s - 2`` when it is a conflict cycle
      - ``j = k``
      - commit
      - abort
-   * - snoop accepted in cycle ``s - 2`` or ``s - 1`` when ``s`` is an issue cycle, ``s - 1`` when it is a conflict cycle
-     - ``j > k``
-     - commit
-     - commit
-   * - snoop accepted in cycle ``s``
+   * - snoop accepted in cycle ``s - 1`` when ``s`` is an issue cycle, ``s`` when it is a conflict cycle
      - ``j > k``
      - commit
      - commit
