@@ -219,7 +219,7 @@ Every result at the ports is the one that this sequential order gives, except wh
 
 Snoop responses and recalls leave in the order of the requests that made them.
 A request makes at most one entry: a snoop makes its response, and a FILL that takes a valid victim makes its recall.
-A beat holds up to two recalls and then up to one snoop response, taken from the head of that order.
+A beat holds as many entries from the head of that order as fit: up to two recalls and then one snoop response.
 A recall that follows a snoop response in that order never travels in the response's beat.
 
 Entries and their state
@@ -367,7 +367,7 @@ Timing of the wires
 The slice issues requests in every other cycle, the issue cycles.
 The cycle after each issue cycle is a conflict cycle, in which the state of the threads changes.
 ``snp_req_ready`` and every ``upd<c>_ready`` are low in every issue cycle, so requests are accepted in conflict cycles alone.
-The first cycle in which ``snp_req_ready`` is high after a reset is a conflict cycle.
+The first cycle in which ``snp_req_ready`` is high after a reset is a conflict cycle, and no ``upd<c>_ready`` is high before it.
 
 A request accepted in cycle ``a`` with nothing ahead of it is issued in cycle ``a + 1``.
 Requests are issued in acceptance order, and the requests issued in one issue cycle share its conflict cycle.
@@ -391,6 +391,8 @@ An update that aborts thread ``t`` in the conflict cycle in which ``t``'s commit
 A snoop that aborts ``t`` in that conflict cycle is resolved by the revision, as the next section gives.
 An abort in conflict cycle ``k - 2`` or earlier ends the transaction first, and the commit then has no effect.
 A request whose conflict cycle comes after ``k`` finds ``t`` inactive and does not abort it.
+A begin that takes effect in the conflict cycle in which a request aborts its thread finds the thread active and has no effect.
+Only the abort is raised.
 A core that sees neither ``tx_abort[t]`` nor ``tx_committed[t]`` must take its transaction as still open.
 
 Commit against a snoop
@@ -461,7 +463,7 @@ Each bank has its own walker, which uses the bank's idle slots.
 When requests have taken a bank for 16 slots in a row, its walker takes the next slot, and the request for that bank waits.
 A pass that has started therefore ends within 256 x 17 slots, 8,704 cycles, and at least 512 cycles after it started.
 A thread whose transaction ends while a pass is running waits for the next pass, so a begin is granted at the latest 17,420 cycles after the transaction ended.
-A begin sampled fewer than 512 cycles after the thread's transaction ended is always refused.
+A begin that takes effect fewer than 512 cycles after the thread's transaction ended is always refused.
 
 Reset
 -----
@@ -469,6 +471,8 @@ Reset
 ``rst_n`` resets the ``clk`` domain, and ``ring_rst_n`` the ring domain.
 Both are asynchronous at the pins and are synchronized inside.
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
+Both clocks run from power-up on.
+Shift mode keeps no state, and after it both resets are applied, as at power-up.
 
 Within 4 cycles after ``rst_n`` falls, every valid, ready, ``tx_abort``, ``tx_abort_cause`` and ``tx_committed`` output is 0.
 The payload outputs of the response channel (``snp_rsp_id``, ``_hit``, ``_presence``, ``_aborted``, ``_recall_addr`` and ``_recall_presence``) are not reset and have no meaning while their valid is low.
@@ -521,10 +525,12 @@ The error bit is set, and word 1 is 0, when the ``clk`` domain did not complete 
 An errored write may or may not have been done.
 Requests with hop count 0 must arrive at least 10 ``ring_clk`` cycles apart, and one that comes while the previous access is still open gets an error response and is not done.
 Responses and all other words pass unchanged.
+A run of valid words is split into two-word frames from its first word, and an odd last word is a one-word frame.
 A word with ``ring_in_valid`` high that is not part of a two-word frame is passed on unchanged as a one-word frame.
-Within 3 ``ring_clk`` cycles after ``ring_rst_n`` falls, ``ring_out_valid`` is 0 and the words in the station are lost.
-A request whose words arrive in those 3 cycles may or may not be done.
-Words that arrive while ``ring_rst_n`` is low, and in the 2 cycles after it rises, are lost.
+Within 4 ``ring_clk`` cycles after ``ring_rst_n`` falls, ``ring_out_valid`` is 0 and the words in the station are lost.
+A request whose words arrive in those 4 cycles may or may not be done.
+Words that arrive while ``ring_rst_n`` is low, and in the 3 cycles after it rises, are lost.
+No frame may start while ``ring_rst_n`` is low or in the cycles after it rises in which words are lost.
 
 Registers
 ^^^^^^^^^
@@ -545,7 +551,7 @@ All registers are 16 bits in the ``clk`` domain and reset with ``rst_n``.
    * - 0x01
      - CONTROL
      - read, write
-     - bit 0 count enable (reset 1); bit 1 clear counters, reads 0; bit 2 ``SIG_OFF`` in the metal steppings (reset 0), else reads 0
+     - bit 0 count enable (reset 1); bit 1 clear counters, reads 0; bit 2 ``SIG_OFF`` in the metal steppings (reset 0), else reads 0; bits 15:3 read 0
    * - 0x02
      - STATUS
      - read

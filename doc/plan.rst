@@ -343,7 +343,7 @@ We take 20 places.
 The first revision took 16, from a count that left out the slot being issued and allowed for at most three undrained entries.
 With 16 the workload with a victim on every update ran at 2.5 cycles a round (p02), and with 20 ``+test=workload`` measures ``round_cycles`` 2.000 with four recalls a round.
 
-A beat takes from the head of the queue up to two recalls and then at most one snoop response.
+A beat takes as many entries from the head of the queue as fit, up to two recalls and then one snoop response.
 A recall behind a snoop response waits for the next beat.
 At full rate each slot makes a snoop response followed by up to four recalls, and the queue holds S R R R R S R R R R and so on.
 After the first beat ({S}) the beats are {R R} and {R R S} in turn.
@@ -495,7 +495,7 @@ After the bank has been taken by requests for 16 slots in a row, the walker take
 
 A pass must visit 256 sets in every bank and gets at least one slot in 17.
 It ends within 256 x 17 = 4,352 slots, or 8,704 cycles.
-It cannot end sooner than 256 slots, or 512 cycles, which is why a begin fewer than 512 cycles after the end is always refused.
+It cannot end sooner than 256 slots, or 512 cycles, which is why a begin that takes effect fewer than 512 cycles after the end is always refused.
 
 A begin is refused until a pass that started after the thread's last transaction ended has finished.
 A transaction that ends just after a pass started waits for that pass and the next one, at most 2 x 8,704 = 17,408 cycles.
@@ -604,13 +604,13 @@ The first flop can go metastable at the first edge after a pin changes, and then
    * - ``ring_out_valid`` low after ``ring_rst_n`` falls
      - 3rd edge
      - 4th edge
-     - within 3 cycles
+     - within 4 cycles
    * - ring words lost after ``ring_rst_n`` rises
      - those at the first 2 edges
      - those at the first 3 edges
-     - 2 cycles
+     - 3 cycles
 
-The ``rst_n`` figures of the interface allow for the lost edge, but the ring figures hold only when the first edge samples cleanly (see Status).
+The interface's figures allow for the lost edge.
 The bench has no metastability, so it sees the clean case.
 
 For the reset to act at all, the first synchronizer flop must sample the low cleanly on at least one edge.
@@ -1344,9 +1344,6 @@ The mutants that survive change nothing at the ports or at the SRAM model's pins
 The ECO patch moves the base's commit masks to the new flops instead of copying the patched synthesis's cones, which took at least 252 cells (e01); it has 80 cells on r03 (e02) and 81 on r04, where it adds one inverter for a handshake that the base holds in one polarity only (e03), and is proved equal to the patched synthesis.
 The locked cell count of 96,000 is a ceiling against runaway growth, not the size target. We hold the size to about 48,000 placed cells without the tree, hold and scan-stitch buffers: 48,784 in the placed layout with the ACK opcode (r01, unchanged since).
 
-These points of the interface need an answer.
+This point of the interface needs an answer.
 
-* The interface states that ``ring_out_valid`` is 0 within 3 ``ring_clk`` cycles after ``ring_rst_n`` falls and that words are lost for 2 cycles after it rises.
-  Both hold only when the synchronizer's first flop samples the change cleanly, and each is one cycle longer when that edge is lost (Resets).
-  The ``rst_n`` figures allow for the lost edge.
 * The message model has not yet run with the interface's exact ACK and replacement-bit rules (Model findings).
