@@ -50,6 +50,7 @@ module sf_bank
   logic             read_op;
   logic [SET_W-1:0] read_set;
   logic             sram_ce;
+  logic             sram_we;
   logic [SET_W-1:0] sram_addr;
   logic [127:0]     sram_rdata;
   logic             request_clk;
@@ -232,10 +233,13 @@ module sf_bank
   assign sram_ce = write_valid | read_op;
   assign sram_addr = write_valid ? write_set : read_set;
 
+  // Shift mode writes no tag, so every write still comes in the write-back slot of its read.
+  assign sram_we = write_valid & ~test_en;
+
   sf_sram u_sram (
     .clk   (clk),
     .ce    (sram_ce),
-    .we    (write_valid),
+    .we    (sram_we),
     .addr  (sram_addr),
     .wdata (write_data),
     .rdata (sram_rdata)

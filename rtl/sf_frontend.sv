@@ -37,8 +37,9 @@ module sf_frontend
   localparam int UPDATE_W = ADDR_W + 4;          // op and thread above the address for an update
 
   // ISSUE CYCLES
-  // Ready opens only towards an issue cycle after the init walk, so the first request taken
-  // after reset meets the slot timing of the interface.
+  // Ready opens only after the init walk and only in conflict cycles, so every port takes its
+  // requests in the same phase. A port that took one in an issue cycle would fall out of step with
+  // the others' queues and issue alone from then on.
   logic open;
   logic open_next;
 
@@ -94,7 +95,7 @@ module sf_frontend
         room[q] <= 1'b0;
       end else begin
         count[q] <= count_next;
-        room[q] <= open_next & (count_next != 2'd2);
+        room[q] <= open_next & issue_cycle & (count_next != 2'd2);
       end
     end
 

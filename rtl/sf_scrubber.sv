@@ -61,7 +61,7 @@ module sf_scrubber
     end
   end
 
-  // A flip reaches dirty one cycle later, which is still before the next conflict cycle.
-  assign thread_busy = dirty | scrubbing | {THREADS{init_active}};
+  // A flip reaches dirty one cycle later, so the flip itself counts as busy in between.
+  assign thread_busy = thread_flip | dirty | scrubbing | {THREADS{init_active}};
 
 endmodule
