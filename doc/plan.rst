@@ -223,13 +223,15 @@ Neither the walk nor an entry update can be simulated with it.
 We simulate the macro with our own model behind ``sf_sram``, which overwrites the word.
 It is named as the macro's model in the sign-off configuration, and the RTL, the netlists and the four-state run all see the same array.
 The model also checks its pins: every write must come three cycles after a read of the same word, as the bank's slot gives (Banks and the bypass).
-The check starts only after the pins have shown a walk over all 256 words at one word a slot, which only the walk after a reset gives, so the state before the first reset and a scan shift are never judged.
+The check starts only after the pins have shown a walk over all 256 words at one word a slot, which only the walk after a reset gives, so the state before the first reset is never judged.
+In shift mode the bank holds the SRAM's write enable low, because the shifted flops would otherwise write words that no read preceded, so a shift writes no tag and the check stays armed through it.
 
 Pipeline
 --------
 
 Every bank does one read and one write in each two-cycle slot.
-Requests issue in every other cycle, the issue cycles, and the first cycle in which ``snp_req_ready`` is high after a reset is one of them.
+Requests issue in every other cycle, the issue cycles, and are accepted only in the conflict cycles between them, since every request ready is registered low for each issue cycle.
+The first cycle in which ``snp_req_ready`` is high after a reset is a conflict cycle.
 Cycles below count from the issue cycle ``i``.
 
 .. list-table::
@@ -261,8 +263,8 @@ Cycles below count from the issue cycle ``i``.
      - respond
      - ``snp_rsp_valid`` from the queue head
 
-A request accepted in cycle ``a`` with nothing ahead of it issues in ``a+1`` or ``a+2``, whichever is an issue cycle.
-Its response is offered from ``i+5``, and a snoop without contention is answered 6 or 7 cycles after acceptance.
+A request accepted in cycle ``a`` with nothing ahead of it issues in ``a+1``.
+Its response is offered from ``i+5``, so a snoop without contention is answered 6 cycles after acceptance, or 7 after its valid rose when it rose in an issue cycle and waited for ready.
 This meets the limit of 7 with no cycle to spare, and no stage can be added.
 ``+test=latency`` measures ``snoop_latency`` 7.
 
@@ -282,7 +284,10 @@ The first request that fails ends the slot, and every request behind it waits fo
 Because the prefix is in acceptance order and its ports rise, the port order within a slot is also the acceptance order, and the conflict stage can merge a slot in port order.
 When the heads are misaligned (a later port's head accepted before an earlier port's), the slot ends early and a slot is lost.
 We accept that cost, because issue out of acceptance order would let a snoop overtake an accepted FILL of the same line.
-With the heads aligned, as in a sustained workload, five requests issue every slot.
+Every port accepts in conflict cycles alone, so the requests of one conflict cycle lie in the FIFO as a run of rising ports.
+A port whose ready is held for a begin or commit, or whose source pauses, misses a conflict cycle and joins the next run, and only its own request's slot is lost.
+A port that took a request in an issue cycle would put it between two runs, where it issues alone, and with every port offering it would stay out of step and cost a slot in every round.
+With the heads aligned, five requests issue every slot.
 
 The issue stage runs from the queue heads in the southern band to the SRAM address pins at the north, about 150 um.
 We estimated it at about 0.6 ns including the SRAM's 50 ps setup.
