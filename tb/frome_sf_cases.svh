@@ -321,10 +321,11 @@
   endtask
 
   // SNOOPS ACCEPTED AFTER THE COMMIT THAT THEY MEET
-  // The commit waits for the thread's TXRD, accepted in u behind queued snoops, and a READ of
-  // the thread's write-set line accepted after the commit meets it. The commit wins in both
-  // revisions. In the first form nothing is offered on the snoop port between u and the commit,
-  // in the second the READ is offered there while snp_req_ready is low.
+  // The commit waits for the thread's TXRD, accepted in conflict cycle u with a snoop to its bank
+  // that takes the slot first, and a READ of the thread's write-set line accepted after the
+  // commit meets it. The commit wins in both revisions. In the first form nothing is offered on
+  // the snoop port in the commit's cycle u + 1, in the second the READ is offered there while
+  // snp_req_ready is low.
   task automatic snoops_after_commit();
     logic [41:0] read_line [8];
     logic [41:0] write_line [8];
@@ -350,21 +351,14 @@
         longint committed_at;
         drain(14);
         u = now() + 6;
-        if (is_issue(u) != (form == 0))
+        if (is_issue(u))
           u++;
         port_log_start();
         snoop(0, line(ahead, 122, fresh_tag++), u - 2);
-        snoop(0, line(ahead, 123, fresh_tag++), u - 1);
-        if (form == 0) begin
-          snoop(0, write_line[t], u + 2);
-          planned = {u - 2, u - 1, u + 2};
-          committed_at = u + 8;
-        end else begin
-          snoop(0, line(ahead, 124, fresh_tag++), u);
-          snoop(0, write_line[t], u + 1);
-          planned = {u - 2, u - 1, u, u + 2};
-          committed_at = u + 9;
-        end
+        snoop(0, line(t, 123, fresh_tag++), u);
+        snoop(0, write_line[t], form == 0 ? u + 2 : u + 1);
+        planned = {u - 2, u, u + 2};
+        committed_at = u + 9;
         update(core_of(t), t % 2, OP_TXRD, read_line[t], u);
         schedule_commit(t, u + 1);
         drain(14);

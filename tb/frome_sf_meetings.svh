@@ -206,7 +206,6 @@
 
   // Called with a begin or commit in its conflict cycle, before it is applied
   function automatic void note_wire(int t);
-    longint s = wire_sample[t];
     longint k = wire_effect[t];
     if (wire_kind[t] == 2) begin
       if (model.active[t])
@@ -214,10 +213,10 @@
       meeting(abort_conflict[t] == k - 2 ? "abort_before_commit" : "commit_after_end");
     end else if (model.active[t])
       meeting("begin_while_active");
-    else if (s - ended_at[t] < 512) begin
+    else if (k - ended_at[t] < 512) begin
       meeting("begin_before_pass");
       abort_pulses.push_back(k + 1);
-    end else if (s - ended_at[t] < 17420)
+    end else if (k - ended_at[t] < 17420)
       meeting("begin_in_pass_window");
   endfunction
 
@@ -256,10 +255,14 @@
     end
   endfunction
 
-  // Called with a frame whose word arrives in a ring reset or just after it
+  // Called with a frame whose word arrives in a ring reset or just after it. A frame whose header
+  // was already in the station when the reset fell counts too.
+  bit ring_lost_counted [int];
+
   function automatic void note_ring_lost(frame_t f);
-    if (!ring_frame_lost.exists(f.number))
+    if (!ring_lost_counted.exists(f.number))
       meeting("words_in_ring_reset");
+    ring_lost_counted[f.number] = 1;
   endfunction
 
   // DIRECTED MEETINGS

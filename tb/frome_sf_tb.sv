@@ -152,6 +152,7 @@ module frome_sf_tb;
   longint reset_fall = 1;                // rst_n is first sampled low at edge 1
   longint reset_rise = 0;
   longint first_issue = -1;             // an issue cycle, known after the walk
+  bit     issue_ready_reported = 0;
   bit     exact_mode = 0;               // snoops accepted now count in the latency figure
   sf_ref_model model;
 
@@ -733,9 +734,10 @@ module frome_sf_tb;
     end else if (!model.active[t]) begin
       bit refuse;
       bit seen_busy = tx_abort[t] === 1'b1 && tx_abort_cause[3*t +: 3] === 3'(CAUSE_BUSY);
-      if (s - ended_at[t] < 512)
+      longint latest = open ? wire_effect_latest[t] : k;
+      if (latest != NEVER && latest - ended_at[t] < 512)
         refuse = 1;
-      else if (s - ended_at[t] >= 17420)
+      else if (k - ended_at[t] >= 17420)
         refuse = 0;
       else begin
         if (open)
@@ -1345,13 +1347,18 @@ module frome_sf_tb;
           unavailable_end();
           if (snp_req_ready !== 1'b1)
             fail("an update ready rose before snp_req_ready after the walk");
-          first_issue = cyc;
+          first_issue = cyc + 1;
+          issue_ready_reported = 0;
         end else if (cyc == reset_rise + 530)
           fail("readys still low 530 cycles after rst_n rose");
       end
     end
 
     if (!in_reset) begin
+      if (!walking && is_issue(cyc) && (snp_req_ready !== 1'b0 || upd_ready !== 4'b0000) && !issue_ready_reported) begin
+        fail($sformatf("ready high in issue cycle %0d: snp_req_ready %b upd_ready %b", cyc, snp_req_ready, upd_ready));
+        issue_ready_reported = 1;
+      end
       if (!walking) begin
         if (snp_req_valid && snp_req_ready === 1'b1)
           accept_request(0, snp_req_op, 0, 0, snp_req_addr, snp_req_id);
@@ -1462,10 +1469,10 @@ module frome_sf_tb;
     ring_expect[at] = s;
   endfunction
 
-  // Words are lost while ring_rst_n is low and in the two cycles after it rises
+  // Words are lost while ring_rst_n is low and in the three cycles after it rises
   function automatic void ring_arrive(logic [15:0] data, frame_t f, int index);
     longint due = ring_cycle + 8;
-    if (ring_in_reset || ring_cycle < ring_reset_rise + 2) begin
+    if (ring_in_reset || ring_cycle < ring_reset_rise + 3) begin
       note_ring_lost(f);
       ring_frame_lost[f.number] = 1;
       return;
@@ -1561,6 +1568,12 @@ module frome_sf_tb;
     ring_queue.push_back(f);
   endfunction
 
+  // No frame starts while ring_rst_n is low or in the three cycles after it rises, where its
+  // first word would be lost. A frame started before the fall may run into the reset.
+  function automatic bit ring_start_allowed(longint at);
+    return !(at <= ring_reset_rise_at + 2 && (ring_reset_fall_at < 0 || at >= ring_reset_fall_at));
+  endfunction
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
 
@@ -1577,7 +1590,7 @@ module frome_sf_tb;
           note_ring_reset(due);
           foreach (due[i]) begin
             ring_frame_lost[ring_expect[due[i]].frame] = 1;
-            if (due[i] <= ring_cycle + 2)
+            if (due[i] <= ring_cycle + 3)
               ring_expect[due[i]].kind = 1;
             else
               ring_expect.delete(due[i]);
@@ -1590,7 +1603,7 @@ module frome_sf_tb;
     end
 
     if (ring_in_reset) begin
-      if (ring_cycle >= ring_reset_fall + 3 && ring_out_valid !== 1'b0)
+      if (ring_cycle >= ring_reset_fall + 4 && ring_out_valid !== 1'b0)
         fail("ring_out_valid high in ring reset");
       if (ring_expect.exists(ring_cycle))
         ring_expect.delete(ring_cycle);
@@ -1617,7 +1630,7 @@ module frome_sf_tb;
         ring_in_valid <= 0;
         ring_in_data <= 16'(rand32());
         ring_word = 0;
-      end else if (ring_queue.size() > 0 && ring_cycle + 1 >= ring_start_at) begin
+      end else if (ring_queue.size() > 0 && ring_cycle + 1 >= ring_start_at && ring_start_allowed(ring_cycle + 1)) begin
         ring_current = ring_queue.pop_front();
         ring_sent[ring_current.number] = ring_current;
         ring_sending = 1;
@@ -1659,7 +1672,7 @@ module frome_sf_tb;
 
   function automatic void fold_ports();
     bit          clk_on = clk_edges > 4;
-    bit          ring_on = ring_edges > 3;
+    bit          ring_on = ring_edges > 4;
     bit          rsp_on = clk_on && snp_rsp_valid === 1'b1;
     bit          lane_on [2];
     logic [19:0] rsp_payload = rsp_on ? {snp_rsp_id, snp_rsp_presence, snp_rsp_aborted} : 20'h0;
@@ -1698,7 +1711,7 @@ module frome_sf_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_edges < 4)
+    if (ring_edges < 5)
       ring_edges++;
     fold_ports();
   end
@@ -1843,7 +1856,7 @@ module frome_sf_tb;
     ring_frame(2, {1'b0, write, 5'd0, 1'b0, addr}, data, check, exp, mask, n);
     while (!ring_done[n]) begin
       @(negedge ring_clk);
-      if (ring_cycle - start > 400 || (ring_in_reset && ring_cycle - ring_reset_fall > 2)) begin
+      if (ring_cycle - start > 400 || (ring_in_reset && ring_cycle - ring_reset_fall > 3)) begin
         if (!ring_in_reset)
           fail($sformatf("CSR access %0d never answered", n));
         break;
@@ -2247,6 +2260,8 @@ module frome_sf_tb;
     exact_mode = 0;
     f = line(4, 24, fresh_tag++);
     at = now() + 2;
+    if (is_issue(at))
+      at++;
     for (int c = 0; c < 3; c++)
       update(c, 0, OP_FILL, line(4, 25 + c, fresh_tag++), at);
     update(3, 1, OP_FILL, f, at);
@@ -2258,6 +2273,8 @@ module frome_sf_tb;
     // a TXRD held behind a busy bank while its thread commits: the abort must win
     m = line(5, 26, fresh_tag++);
     at = now() + 2;
+    if (is_issue(at))
+      at++;
     snoop(0, line(5, 27, fresh_tag++), at);
     for (int c = 0; c < 3; c++)
       update(c, 0, OP_FILL, line(5, 28 + c, fresh_tag++), at);
@@ -2919,7 +2936,8 @@ module frome_sf_tb;
 
   // COMMIT AGAINST ABORT, IN EXACT CYCLES
 
-  task automatic race_sweep(logic [41:0] target [8], logic [41:0] kept [8], int offset_base, int parity);
+  // The snoop is taken in a conflict cycle, and the commit is sampled at each offset from it
+  task automatic race_sweep(logic [41:0] target [8], logic [41:0] kept [8], int offset_base);
     for (int t = 0; t < 8; t++) begin
       longint at;
       longint cc;
@@ -2928,7 +2946,9 @@ module frome_sf_tb;
       int commits_before = commits_seen[t];
       int aborts_before = aborts_seen[t][CAUSE_READ_HIT_WRITE_SET];
       drain(14);
-      at = now() + 4 + parity;
+      at = now() + 4;
+      if (is_issue(at))
+        at++;
       snoop(0, target[t], at);
       schedule_commit(t, at + d);
       drain(14);
@@ -2967,7 +2987,7 @@ module frome_sf_tb;
       end
       drain();
       exact_mode = 1;
-      race_sweep(target, kept, sweep == 0 ? -1 : -2, sweep);
+      race_sweep(target, kept, sweep == 0 ? -1 : -2);
       exact_mode = 0;
       for (int t = 0; t < 8; t++)
         update(core_of(t), t % 2, OP_ACK, target[t]);
@@ -3181,8 +3201,7 @@ module frome_sf_tb;
     end
   endtask
 
-  // READ snoops alone keep bank 0 taken in every slot. With every port loaded, the in-order
-  // issue serves each port only every third issue cycle, which leaves the walker idle slots.
+  // READ snoops alone keep bank 0 taken in every slot, so its walker needs its forced slots.
   // Thread 0 ends with no pass running, and thread 2 ends just after, so it waits for a second pass.
   task automatic scrub_saturated();
     int          threads [2] = '{0, 2};
@@ -3288,7 +3307,7 @@ module frome_sf_tb;
     bit e;
 
     // both at their minimum length from a random start, with accesses in the first cycles
-    ring_start_at = 7;
+    ring_start_at = 8;
     begin
       int n;
       ring_frame(2, 16'h0600, 16'hA5A5, 0, 0, 0, n);
@@ -3392,32 +3411,53 @@ module frome_sf_tb;
       csr_read(8'h00, 16'h5F01);
     end
 
-    // words that arrive in a long ring reset are lost, a CONTROL write among them
-    ring_reset_fall_at = ring_cycle + 2;
-    ring_reset_rise_at = ring_cycle + 40;
-    ring_start_at = ring_reset_fall_at + 1;
-    for (int i = 0; i < 4; i++) begin
+    // words in the station when a ring reset falls are lost
+    // One-word frames arrive up to two cycles before the fall, and a frame whose data word
+    // arrives in the first cycle of the reset is lost with them. Every third such frame is a
+    // CONTROL write, which may or may not be done. The first reset is a long one.
+    for (int round = 0; round < 10; round++) begin
       int n;
-      ring_frame(1, 16'(rand32()), 0, 0, 0, 0, n);
+      logic [15:0] header;
+      while (ring_sending || ring_queue.size() > 0 || ring_gap > 0)
+        @(negedge ring_clk);
+      ring_reset_fall_at = ring_cycle + 12;
+      ring_reset_rise_at = ring_reset_fall_at + (round == 0 ? 38 : 4 + round);
+      ring_start_at = ring_reset_fall_at - 9;
+      ring_fixed_gap = 1;
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0] word;
+        word = 16'(rand32());
+        ring_frame(1, word, 0, 0, 0, 0, n);
+      end
+      header = round % 3 == 0 ? 16'h4001 : round % 3 == 1 ? 16'h0400 | 16'(round) : 16'h8000 | 16'(rand32());
+      ring_frame(2, header, 16'h0000, 0, 0, 0, n);
+      while (!ring_sent.exists(n))
+        @(negedge ring_clk);
+      ring_fixed_gap = -1;
+      if (ring_cycle + 2 != ring_reset_fall_at)
+        fail($sformatf("directed case not reached: frame header in ring cycle %0d, the fall in %0d", ring_cycle + 1, ring_reset_fall_at));
+      while (ring_cycle < ring_reset_rise_at + 3)
+        @(negedge ring_clk);
+      csr_read(8'h01, 16'h0000, 16'hFFFE);
     end
+
+    // a write whose header comes in the first cycle after the lost ones is done
+    while (ring_sending || ring_queue.size() > 0 || ring_gap > 0)
+      @(negedge ring_clk);
+    ring_reset_fall_at = ring_cycle + 2;
+    ring_reset_rise_at = ring_reset_fall_at + 6;
+    ring_start_at = ring_reset_rise_at + 3;
     begin
       int n;
       ring_frame(2, 16'h4001, 16'h0000, 0, 0, 0, n);
       while (!ring_sent.exists(n))
         @(negedge ring_clk);
+      if (ring_cycle + 1 != ring_start_at)
+        fail($sformatf("directed case not reached: write header in ring cycle %0d, planned %0d", ring_cycle + 1, ring_start_at));
+      ring_wait(n);
     end
-
-    // a write whose header comes in the last lost cycle after the rise, so its data word
-    // passes alone as a one-word frame
-    while (ring_sending || ring_queue.size() > 0)
-      @(negedge ring_clk);
-    ring_start_at = ring_reset_rise_at + 1;
-    begin
-      int n;
-      ring_frame(2, 16'h4001, 16'h0000, 0, 0, 0, n);
-    end
-    while (ring_cycle < ring_reset_rise_at + 14)
-      @(negedge ring_clk);
+    csr_read(8'h01, 16'h0000);
+    csr_write(8'h01, 16'h0001);
     csr_read(8'h01, 16'h0001);
     csr_read(8'h00, 16'h5F01);
     begins_in_walk();
