@@ -363,6 +363,155 @@ dict for {name inst} $mapped {
     if {![is_flop [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 
+# SPARE MOVES
+# A spare leaves its tie net for the new cell's nets, and a spare given up takes that tie net.
+proc take_spare {spare} {
+    global touched
+    $spare setDoNotTouch 0
+    set tie ""
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [tie_net [$iterm getNet]]} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+    lappend touched [$tie getName]
+    return $tie
+}
+
+proc swap_spare {name new} {
+    global mapped taken
+    set old [dict get $mapped $name]
+    set tie [take_spare $new]
+    $old setDoNotTouch 0
+    foreach iterm [$old getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$new findITerm $pin] connect $net
+        if {[$iterm isInputSignal]} { $iterm connect $tie }
+    }
+    $old setDoNotTouch 1
+    $new setDoNotTouch 1
+    dict unset taken [$old getName]
+    dict set mapped $name $new
+    dict set taken [$new getName] $name
+}
+
+proc nearest_free_spare {masters x y reach} {
+    global spares taken dbu
+    set best ""
+    foreach master $masters {
+        if {![dict exists $spares $master]} continue
+        foreach spare [dict get $spares $master] {
+            if {[dict exists $taken [$spare getName]]} continue
+            set distance [expr {[spare_distance $spare $x $y] / double($dbu)}]
+            if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance $spare] }
+        }
+        if {$best ne ""} { return [lindex $best 1] }
+    }
+    return ""
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    error "patch: [$inst getName] drives no net"
+}
+
+proc pin_slack {iterm} {
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+proc late_cells {} {
+    global mapped new_flops
+    set cells {}
+    dict for {name inst} $mapped {
+        if {[dict exists $new_flops $name]} continue
+        lappend cells [list [pin_slack [output_iterm $inst]] $name]
+    }
+    return [lsort -real -index 0 $cells]
+}
+
+# DRIVE OF LONG NETS
+# An x1 spare charges a new net that runs far at about 2 ps per um at SS, which is most of the
+# delay of the change's worst chains. The driver of such a net moves to a free x2 spare of its
+# cell beside it, and where its cell has no x2 twin and the net is longer still, a free spare
+# buffer beside it takes over the net's loads. The nets are taken in order of their slack, so
+# that the few strong spares of a group go to the late chains.
+proc net_span {net} {
+    global dbu
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc insert_buffer {driver spare name} {
+    global block touched
+    take_spare $spare
+    $driver setDoNotTouch 0
+    set output [output_iterm $driver]
+    set net [$output getNet]
+    set inner [odb::dbNet_create $block $name]
+    $output disconnect
+    $output connect $inner
+    [$spare findITerm A] connect $inner
+    [$spare findITerm Y] connect $net
+    $driver setDoNotTouch 1
+    $spare setDoNotTouch 1
+    lappend touched $name
+}
+
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+set long_nets {}
+foreach entry [late_cells] {
+    lassign $entry slack name
+    if {$slack >= $metal_strong_slack} break
+    set span [net_span [[output_iterm [dict get $mapped $name]] getNet]]
+    if {$span >= $metal_long_net} { lappend long_nets [list $slack $name $span] }
+}
+unset_case_analysis [get_ports scan_en]
+set stronger 0
+set buffered 0
+foreach entry $long_nets {
+    lassign $entry slack name span
+    set current [dict get $mapped $name]
+    lassign [centre $current] x y
+    set master [[$current getMaster] getName]
+    set twin [string map {x1_ x2_} $master]
+    set spare [expr {$twin ne $master ? [nearest_free_spare [list $twin] $x $y $metal_strong_reach] : ""}]
+    if {$spare ne ""} {
+        swap_spare $name $spare
+        incr stronger
+        puts [format "Long net of %-16s %5.1f um, slack %6.1f ps, driven by %s" $name $span $slack [$spare getName]]
+        continue
+    }
+    if {$span < $metal_buffered_net} continue
+    set spare [nearest_free_spare $metal_net_buffers $x $y $metal_strong_reach]
+    if {$spare eq ""} continue
+    set buffer metal_buffer_$buffered
+    insert_buffer $current $spare ${buffer}_net
+    dict set new_cells $buffer [[$spare getMaster] getName]
+    dict set mapped $buffer $spare
+    dict set taken [$spare getName] $buffer
+    incr buffered
+    puts [format "Long net of %-16s %5.1f um, slack %6.1f ps, buffered by %s" $name $span $slack [$spare getName]]
+}
+set touched [lsort -unique $touched]
+puts "Long new nets: [llength $long_nets] of $metal_long_net um or more under $metal_strong_slack ps of slack,\
+ $stronger drivers on x2 spares, $buffered spare buffers"
+
 # SPARES USED
 # Distance from each spare to the middle of the pins it now meets.
 set spare_distance {}
@@ -384,11 +533,11 @@ dict for {name inst} $mapped {
     lassign [centre $inst] x y
     set distance [expr {$count ? (abs($x - $sum_x / $count) + abs($y - $sum_y / $count)) / double($dbu) : 0.0}]
     dict set spare_distance $name $distance
-    puts [format "Spare used: %-40s %-24s %-36s %6.1f um" $name [master_of $name] [$inst getName] $distance]
+    puts [format "Spare used: %-40s %-24s %-36s %6.1f um" $name [[$inst getMaster] getName] [$inst getName] $distance]
 }
 set used_by_type {}
 dict for {name distance} $spare_distance {
-    dict lappend used_by_type [master_of $name] $distance
+    dict lappend used_by_type [[[dict get $mapped $name] getMaster] getName] $distance
 }
 dict for {master distances} $used_by_type {
     puts [format "Spares used by type: %-26s %3d, farthest %5.1f um, mean %5.1f um" $master [llength $distances] \

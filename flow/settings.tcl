@@ -481,3 +481,8 @@ set eco_flops_per_leaf 2            ;# new flops on one clock leaf at most
 set spare_pattern spare_*
 set metal_clock clk
 set metal_refine_passes 4             ;# passes that move mapped cells to nearer free spares
+set metal_long_net 15.0               ;# um of a new net's box from which its driver is made stronger
+set metal_buffered_net 25.0           ;# um from which a spare buffer drives it, where no x2 twin is free
+set metal_strong_slack 100.0          ;# ps of slack above which a net keeps its x1 driver
+set metal_strong_reach 5.0            ;# um from the driver to the x2 spare or buffer that takes its place
+set metal_net_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
