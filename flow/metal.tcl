@@ -437,6 +437,54 @@ proc late_cells {} {
     return [lsort -real -index 0 $cells]
 }
 
+# LATE CHAINS
+# A cell on a failing path that lies off the way from its latest input's driver to its loads
+# makes the late signal turn back, often across a whole group column. Worst first, each such
+# cell moves to the free spare of its cell with the shortest way from that driver to each of
+# its loads, where that way is at least metal_move_gain shorter than through its own spare.
+# Slack here is on placement parasitics.
+proc way_through {spare points} {
+    lassign [centre $spare] x y
+    set length 0
+    foreach point $points {
+        lassign $point point_x point_y
+        incr length [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    }
+    return $length
+}
+
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+set moves 0
+foreach entry [late_cells] {
+    lassign $entry slack name
+    if {$slack >= 0} break
+    set current [dict get $mapped $name]
+    set latest ""
+    foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set input_slack [pin_slack $iterm]
+        if {$latest eq "" || $input_slack < [lindex $latest 0]} { set latest [list $input_slack $iterm] }
+    }
+    set points {}
+    foreach iterm [[[lindex $latest 1] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend points [centre [$iterm getInst]] }
+    }
+    foreach iterm [[[output_iterm $current] getNet] getITerms] {
+        if {[$iterm getInst] ne $current} { lappend points [centre [$iterm getInst]] }
+    }
+    set best [list [way_through $current $points] $current]
+    foreach spare [dict get $spares [[$current getMaster] getName]] {
+        if {[dict exists $taken [$spare getName]]} continue
+        set length [way_through $spare $points]
+        if {$length < [lindex $best 0]} { set best [list $length $spare] }
+    }
+    if {[lindex $best 0] + $metal_move_gain * $dbu > [way_through $current $points]} continue
+    swap_spare $name [lindex $best 1]
+    incr moves
+}
+puts "Late chains: $moves cells moved onto the way from their latest input to their loads"
+
 # DRIVE OF LONG NETS
 # An x1 spare charges a new net that runs far at about 2 ps per um at SS, which is most of the
 # delay of the change's worst chains. The driver of such a net moves to a free x2 spare of its

@@ -481,6 +481,7 @@ set eco_flops_per_leaf 2            ;# new flops on one clock leaf at most
 set spare_pattern spare_*
 set metal_clock clk
 set metal_refine_passes 4             ;# passes that move mapped cells to nearer free spares
+set metal_move_gain 5.0               ;# um by which a late cell's way must shorten for it to move
 set metal_long_net 15.0               ;# um of a new net's box from which its driver is made stronger
 set metal_buffered_net 25.0           ;# um from which a spare buffer drives it, where no x2 twin is free
 set metal_strong_slack 100.0          ;# ps of slack above which a net keeps its x1 driver
