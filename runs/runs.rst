@@ -501,6 +501,30 @@ Cells are placed standard cells without taps and end caps.
      - 52,527 and 52,711
      - 8,022 and 8,042
      - 54.78% and 54.83%
+   * - :doc:`x04_metal_timing`, start
+     - ``dd99330``, ``SPARES=1``
+     - 320
+     - both metal steppings on the layouts rebuilt after ``9926252``: 190 spares taken, none added or moved, proved equal to the patched RTL
+     - -46.0 (base), -167.6 (ECO)
+     - -143.6 (base), -2,514.7 (ECO)
+     - +7.1 base, +4.3 ECO stepping at FF
+     - 0
+     - 0 router violations
+     - as their bases
+     - as their bases
+     - as their bases
+   * - :doc:`x04_metal_timing`, 3b
+     - ``63113d3``, ``SPARES=1``
+     - 320
+     - both metal steppings with late cells moved onto their way and long new nets driven by x2 spares or spare buffers: 195 and 202 spares taken, none added or moved, proved equal to the patched RTL
+     - +1.2 (base), -117.4 (ECO)
+     - 0 (base), -1,865.2 (ECO)
+     - +7.1 base, +4.4 ECO stepping at FF
+     - 0
+     - 0 router violations
+     - as their bases
+     - as their bases
+     - as their bases
 
 Verification runs
 -----------------
