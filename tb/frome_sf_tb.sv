@@ -286,6 +286,9 @@ module frome_sf_tb;
   snoop_item_t snoop_current;
   bit          update_busy [4];
   update_item_t update_current [4];
+  int          pause_after [4] = '{0, 0, 0, 0};        // idle cycles after the port's next transfer
+  longint      pause_until [4] = '{-1, -1, -1, -1};    // last idle cycle of the port
+  longint      pause_from [4] = '{-1, -1, -1, -1};     // transfer that began the last pause
 
   // L1 MODELS OF THE RANDOM TRAFFIC
   localparam int L1_NONE = 0;
@@ -1258,9 +1261,15 @@ module frome_sf_tb;
     for (int c = 0; c < 4; c++) begin
       bit accept = upd_valid[c] && upd_ready[c];
       update_item_t item;
-      if (accept)
+      if (accept) begin
         update_busy[c] = 0;
-      if (!update_busy[c] && !in_reset) begin
+        if (pause_after[c] > 0) begin
+          pause_from[c] = cyc;
+          pause_until[c] = cyc + pause_after[c];
+          pause_after[c] = 0;
+        end
+      end
+      if (!update_busy[c] && !in_reset && next > pause_until[c]) begin
         if (update_queue[c].size() > 0 && update_queue[c][0].not_before <= next) begin
           update_current[c] = update_queue[c].pop_front();
           update_busy[c] = 1;
@@ -2044,38 +2053,92 @@ module frome_sf_tb;
   endtask
 
   // WORKLOAD
+  // Cores 0 and 1 fill banks of their own in turn, 1 and 6 and 2 and 7. The snoop and cores 2
+  // and 3 share banks 0, 3, 4 and 5 in a rotation that leaves each of them idle one slot in
+  // four, so a scrub pass finds idle slots on every bank. The disturbances fall on cores 0 and 1
+  // alone, whose banks stay apart from every other port's however far behind they fall.
+  function automatic int workload_bank(int source, int r);
+    int shared [4] = '{0, 3, 4, 5};
+    case (source)
+      0:       return shared[r % 4];
+      1:       return r % 2 ? 6 : 1;
+      2:       return r % 2 ? 7 : 2;
+      default: return shared[(r + source - 2) % 4];
+    endcase
+  endfunction
+
+  typedef struct {
+    longint at;
+    int     kind;                        // 0 begin, 1 commit, 2 pause
+    int     who;                         // thread of a wire, core of a pause
+    int     cycles;                      // length of a pause
+    bit     issue;                       // a wire is sampled in an issue cycle
+    longint done;                        // sample of the wire, transfer before the pause
+  } disturbance_t;
 
   task automatic test_workload();
-    int core_bank [4][2] = '{'{1, 6}, '{2, 7}, '{3, 3}, '{4, 4}};
-    logic [41:0] snoop_lines[$];
+    logic [41:0] snoop_lines [4][2];
+    disturbance_t plan [$];
     int rounds = 288;
     int warm = 16;
     int measured = 256;
     int recalls_before;
+    int commits_before [8];
+    int counted = 0;
+    longint start;
     longint first;
     longint last;
 
-    for (int c = 0; c < 4; c++) begin
-      for (int j = 0; j < 2; j++)
-        for (int set = 0; set < 4; set++)
-          prefill(c, core_bank[c][j], 40 + set, 2);
+    for (int b = 0; b < 8; b++)
+      for (int set = 0; set < 4; set++)
+        prefill(b % 4, b, 40 + set, 2);
+    for (int i = 0; i < 4; i++)
       for (int j = 0; j < 2; j++) begin
-        logic [41:0] a = line(j == 0 ? 0 : 5, 60 + c, fresh_tag++);
-        update(c, 0, OP_FILL, a);
-        snoop_lines.push_back(a);
+        snoop_lines[i][j] = line(workload_bank(0, i), 60 + j, fresh_tag++);
+        update((2 * i + j) % 4, 0, OP_FILL, snoop_lines[i][j]);
       end
-    end
     drain();
 
+    // disturbances, one slot apart at least from each other's effects
+    plan = '{'{100, 0, 1, 0, 1, -1}, '{160, 2, 1, 2, 0, -1}, '{220, 0, 3, 0, 0, -1},
+             '{280, 2, 0, 3, 0, -1}, '{340, 1, 3, 0, 1, -1}, '{400, 1, 1, 0, 0, -1}};
+    for (int t = 0; t < 8; t++)
+      commits_before[t] = commits_seen[t];
+
     log_from = now();
+    start = now();
     recalls_before = recall_count;
     for (int r = 0; r < rounds; r++) begin
-      snoop(0, snoop_lines[r % snoop_lines.size()]);
+      snoop(0, snoop_lines[r % 4][(r / 4) % 2]);
       for (int c = 0; c < 4; c++)
-        update(c, 0, OP_FILL, line(core_bank[c][r % 2], 40 + (r / 2) % 4, fresh_tag++));
+        update(c, 0, OP_FILL, line(workload_bank(c + 1, r), 40 + (r / 2) % 4, fresh_tag++));
     end
+    foreach (plan[i]) begin
+      longint s;
+      wait_until(start + plan[i].at);
+      if (plan[i].kind == 2) begin
+        pause_after[plan[i].who] = plan[i].cycles;
+        continue;
+      end
+      s = now() + 1;
+      if (is_issue(s) != plan[i].issue)
+        s++;
+      if (plan[i].kind == 0)
+        schedule_begin(plan[i].who, s);
+      else
+        schedule_commit(plan[i].who, s);
+      plan[i].done = s;
+      wait_until(s + 4);
+      if (plan[i].kind == 0 && !model.active[plan[i].who])
+        fail($sformatf("directed case not reached: workload begin of thread %0d in %0d not granted", plan[i].who, s));
+    end
+    foreach (plan[i])
+      if (plan[i].kind == 2 && pause_after[plan[i].who] == 0)
+        plan[i].done = pause_from[plan[i].who];
     drain();
     expect_count("four recalls in every round", recall_count - recalls_before, 4 * rounds);
+    expect_count("workload commit of thread 1", commits_seen[1] - commits_before[1], 1);
+    expect_count("workload commit of thread 3", commits_seen[3] - commits_before[3], 1);
 
     // a round ends when the last of its five requests is accepted
     first = 0;
@@ -2094,10 +2157,20 @@ module frome_sf_tb;
         if (seen[src] != rounds)
           fail($sformatf("workload: %0d of %0d rounds accepted on source %0d", seen[src], rounds, src));
     end
+    foreach (plan[i]) begin
+      if (plan[i].done > first && plan[i].done < last)
+        counted++;
+      else
+        fail($sformatf("directed case not reached: workload disturbance %0d in cycle %0d, outside the measured rounds (%0d to %0d)",
+                       i, plan[i].done, first, last));
+    end
     round_cycles = real'(last - first) / real'(measured);
+    $display("workload: %0d cycles for %0d rounds with two begins, two commits and pauses of 2 and 3 cycles among them",
+             last - first, measured);
     $display("FIGURE round_cycles %0.3f", round_cycles);
-    if (last - first > 2 * measured + 2)
-      fail($sformatf("round_cycles %0.3f is above 2.0 with four victims a round", round_cycles));
+    if (last - first > 2 * (measured + counted))
+      fail($sformatf("round_cycles %0.3f is above 2.0 with four victims a round and one slot for each of %0d disturbances",
+                     round_cycles, counted));
 
     build_pool(3, 2, 4);
     random_phase(12, 20, 20);
