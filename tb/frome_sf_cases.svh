@@ -363,7 +363,7 @@
         schedule_commit(t, u + 1);
         drain(14);
         port_log_on = 0;
-        expect_accepts(form == 0 ? "snoops around a waiting commit" : "snoops filling the queue around a waiting commit", 0, planned);
+        expect_accepts(form == 0 ? "snoops around a waiting commit" : "snoops around a waiting commit, the READ offered in its cycle", 0, planned);
         planned = {u};
         expect_accepts("TXRD of the thread", core_of(t) + 1, planned);
         expect_end(form == 0 ? "READ accepted after the commit meets it" : "READ held by a low snp_req_ready meets the commit",
@@ -505,3 +505,115 @@
         drain(14);
       end
   endtask
+
+  // STATUS AROUND THE END OF A TRANSACTION
+  // All eight threads end two conflict cycles apart, by a TXRD of a line that their core does
+  // not hold or by a commit, around the clk-side read of one ring read of STATUS. A thread reads
+  // as active up to its conflict cycle k and as busy from k + 1, so the value must split the
+  // threads in the order of their ends. The port does not show the read's cycle, so each round
+  // centres the ends on the split that the round before found. The ring phase drifts against
+  // clk by about 1.6 ns a round, which moves the read over both parities of the conflict cycles.
+  task automatic status_around_ends();
+    string  how [2] = '{"abort", "commit"};
+    int     centred [2] = '{0, 0};
+    int     splits [2][9];
+    real    offset = 12.0;                // read cycle after the first clk edge after the arrival
+    for (int kind = 0; kind < 2; kind++)
+      for (int m = 0; m < 9; m++)
+        splits[kind][m] = 0;
+
+    for (int round = 0; round < 16; round++) begin
+      bit          by_commit = round % 2;
+      int          order [8];
+      longint      k [8];
+      longint      arrival;
+      longint      base;
+      real         edge_time;
+      int          n;
+      int          split;
+      logic [15:0] value;
+      logic [15:0] fits;
+      logic [15:0] result;
+      bit          error;
+      for (int i = 0; i < 8; i++)
+        order[i] = (i + 3 * round) % 8;
+      begin_all();
+      drain(14);
+      exact_mode = 1;
+
+      // the read's first word arrives at a planned ring edge
+      while (ring_sending || ring_queue.size() > 0 || ring_gap > 0)
+        @(negedge ring_clk);
+      ring_start_at = ring_cycle + 12;
+      ring_frame(2, 16'h0002, 16'(rand32()), 0, 0, 0, n);
+      edge_time = $realtime + ring_half_ns + 2.0 * ring_half_ns * real'(ring_start_at - ring_cycle - 1);
+      arrival = cyc + longint'($ceil((edge_time - clk_rise_time) / period_ns));
+      base = arrival + longint'($floor(offset)) - 7;
+      if (is_issue(base))
+        base++;
+      @(negedge clk);
+      if (base - 6 < now())
+        fail($sformatf("bench: STATUS round %0d planned its first end in %0d, too close to %0d", round, base, now()));
+
+      // the ends, with commits sampled in issue and conflict cycles in turn
+      port_log_start();
+      for (int i = 0; i < 8; i++) begin
+        int t = order[i];
+        k[i] = base + 2 * i;
+        if (by_commit)
+          schedule_commit(t, k[i] - 1 - i % 2);
+        else
+          update(core_of(t), t % 2, OP_TXRD, line(t, 170 + round, fresh_tag++), k[i] - 4);
+      end
+      while (!ring_done[n] && now() < arrival + 200)
+        step();
+      drain(14);
+      port_log_on = 0;
+      exact_mode = 0;
+      for (int i = 0; i < 8; i++)
+        expect_end($sformatf("STATUS round %0d", round), order[i], k[i] + 1, by_commit, CAUSE_CAPACITY);
+
+      // the value splits the threads once, in the order of their ends
+      result = ring_result.exists(n) ? ring_result[n] : 16'hxxxx;
+      if (!ring_done[n] || ring_error[n]) begin
+        fail($sformatf("STATUS round %0d: the read did not complete", round));
+        continue;
+      end
+      split = -1;
+      for (int m = 0; m <= 8 && split < 0; m++) begin
+        value = '0;
+        for (int i = 0; i < 8; i++)
+          value[i < m ? 8 + order[i] : order[i]] = 1;
+        if (value === result)
+          split = m;
+      end
+      if (split < 0) begin
+        string threads = "";
+        for (int i = 0; i < 8; i++)
+          threads = {threads, $sformatf(" %0d", order[i])};
+        fits = '0;
+        for (int t = 0; t < 8; t++)
+          fits[t] = result[t] ^ result[8 + t];
+        fail($sformatf("STATUS read %h around the ends by %s of threads%s in conflict cycles %0d to %0d, step 2: threads %b neither active nor busy or both",
+                       result, how[by_commit], threads, k[0], k[7], ~fits[7:0]));
+        continue;
+      end
+      splits[by_commit][split]++;
+      if (split >= 2 && split <= 7)
+        centred[by_commit]++;
+      if (split == 0)
+        offset -= 10.0;
+      else if (split == 8)
+        offset += 10.0;
+      else
+        offset = real'(k[split - 1] - arrival) + 1.5;
+    end
+
+    $display("STATUS around the ends: split after 0 to 8 ended threads %0d %0d %0d %0d %0d %0d %0d %0d %0d (aborts), %0d %0d %0d %0d %0d %0d %0d %0d %0d (commits)",
+             splits[0][0], splits[0][1], splits[0][2], splits[0][3], splits[0][4], splits[0][5], splits[0][6], splits[0][7], splits[0][8],
+             splits[1][0], splits[1][1], splits[1][2], splits[1][3], splits[1][4], splits[1][5], splits[1][6], splits[1][7], splits[1][8]);
+    for (int kind = 0; kind < 2; kind++)
+      if (centred[kind] < 6)
+        fail($sformatf("directed case not reached: %0d STATUS reads with ends by %s from k - 1 to k + 3", centred[kind], how[kind]));
+  endtask
+

@@ -106,6 +106,7 @@ module frome_sf_tb;
 
   // RUN CONTROL
   longint cyc = 0;                      // index of the last clk rising edge
+  real    clk_rise_time = 0.0;
   string  test_name = "conflicts";
   longint seed = 1;
   int     errors = 0;
@@ -1316,6 +1317,7 @@ module frome_sf_tb;
   // CLK MONITOR
   always @(posedge clk) begin
     cyc = cyc + 1;
+    clk_rise_time = $realtime;
 
 
     if (rst_n !== 1'b1) begin
@@ -3622,6 +3624,7 @@ module frome_sf_tb;
     check_status();
     hop0_pairs();
     clear_during_refusals();
+    status_around_ends();
   endtask
 
 
