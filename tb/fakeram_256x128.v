@@ -23,8 +23,8 @@ module fakeram_256x128 (
   // WRITE-BACK CHECK
   // A bank writes a word only in the write-back slot of an access that read it three cycles
   // earlier. The check starts once the pins have shown a walk over all 256 words at one word a
-  // slot, which only the walk after a reset gives, so that the state before the first reset and
-  // the garbage of a scan shift are never judged.
+  // slot, which only the walk after a reset gives, so that the state before the first reset is
+  // never judged. It stays armed through a scan shift, in which the bank writes nothing.
   reg       recent_read [0:2];
   reg [7:0] recent_addr [0:2];
   reg [7:0] walk_next;

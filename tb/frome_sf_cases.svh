@@ -191,7 +191,7 @@
   always @(negedge clk) begin
     if (rst_n === 1'b1) begin
       reset_low = 0;
-      reset_armed = 1;
+      reset_armed = !shift_mode;
     end else if (reset_armed) begin
       reset_low++;
       if (reset_low == 1)
@@ -617,3 +617,58 @@
         fail($sformatf("directed case not reached: %0d STATUS reads with ends by %s from k - 1 to k + 3", centred[kind], how[kind]));
   endtask
 
+  // SHIFT MODE FROM FUNCTIONAL TRAFFIC
+  // The SRAM model's write-back check has armed on an earlier walk and stays armed. Shift mode
+  // keeps no state, so both resets follow it, as at power-up, and the bench then runs on.
+  function automatic bit ring_words_due();
+    foreach (ring_expect[m])
+      if (m >= ring_cycle)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic shift_from_traffic(int cycles);
+    longint shift_start;
+    longint shift_end;
+    while (ring_sending || ring_queue.size() > 0 || ring_words_due())
+      @(negedge ring_clk);
+    @(negedge clk);
+    ring_random_percent = 0;
+    random_traffic = 1;
+    update_rate = 70;
+    snoop_rate = 60;
+    step(300);
+
+    // shift in mid-traffic
+    random_traffic = 0;
+    shift_mode = 1;
+    reset_armed = 0;
+    scan_en = 1;
+    shift_start = now();
+    tester_cycles(cycles);
+    scan_en = 0;
+    scan_in = 0;
+    shift_end = now();
+
+    // both resets, applied while the functional clocks are still stopped
+    rst_n = 0;
+    ring_rst_n = 0;
+    reset_rise_at = now() + 6;
+    ring_reset_fall_at = ring_cycle + 1;
+    ring_reset_rise_at = ring_cycle + 6;
+    shift_mode = 0;
+    tester_clock = 0;
+    wait_ready();
+    $display("shift mode: %0d cycles of the 100 MHz tester clock from clk cycle %0d to %0d, then both resets", cycles, shift_start, shift_end);
+
+    // and on as after power-up
+    read_config();
+    csr_read(8'h00, 16'h5F01);
+    csr_read(8'h01, 16'h0001);
+    check_status();
+    random_traffic = 1;
+    step(300);
+    random_traffic = 0;
+    drain();
+    check_counters();
+  endtask

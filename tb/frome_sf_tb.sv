@@ -143,6 +143,10 @@ module frome_sf_tb;
   endfunction
 
   // CYCLE STATE
+  bit     shift_mode = 0;                // scan_en with the tester clock, then both resets
+  bit     tester_clock = 0;
+  bit     clk_parked = 0;
+  bit     ring_parked = 0;
   real    unavailable_start [$];         // clk domain in reset or walk, for ring errors
   real    unavailable_stop [$];
   bit     clocks_ready = 0;
@@ -1319,8 +1323,8 @@ module frome_sf_tb;
     cyc = cyc + 1;
     clk_rise_time = $realtime;
 
-
-    if (rst_n !== 1'b1) begin
+    // Shift mode counts as a reset that falls again in every cycle, so its outputs are not judged
+    if (rst_n !== 1'b1 || shift_mode) begin
       if (!in_reset) begin
         in_reset = 1;
         reset_fall = cyc;
@@ -1328,6 +1332,8 @@ module frome_sf_tb;
         clear_clk_state();
         unavailable_begin();
       end
+      if (shift_mode)
+        reset_fall = cyc + 1;
       walking = 0;
       if (cyc >= reset_fall + 4 && !clk_outputs_zero() && !reset_zero_reported)
         begin
@@ -1588,10 +1594,12 @@ module frome_sf_tb;
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
 
-    if (ring_rst_n !== 1'b1) begin
+    if (ring_rst_n !== 1'b1 || shift_mode) begin
+      if (shift_mode)
+        ring_reset_fall = ring_cycle + 1;
       if (!ring_in_reset) begin
         ring_in_reset = 1;
-        ring_reset_fall = ring_cycle;
+        ring_reset_fall = shift_mode ? ring_cycle + 1 : ring_cycle;
 
         // Keys are collected first, because deleting inside foreach skips entries in Verilator
         begin
@@ -3535,6 +3543,7 @@ module frome_sf_tb;
     csr_write(8'h01, 16'h0001);
     csr_read(8'h01, 16'h0001);
     csr_read(8'h00, 16'h5F01);
+    shift_from_traffic(320);
     begins_in_walk();
     ring_resets_in_access();
     reset_wires();
@@ -3669,11 +3678,17 @@ module frome_sf_tb;
     run_test();
   end
 
+  // Each functional clock stops low while the tester clock runs
   initial begin
     wait (clocks_ready);
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (tester_clock && !clk) begin
+        clk_parked = 1;
+        wait (!tester_clock);
+        clk_parked = 0;
+      end else
+        clk = ~clk;
     end
   end
 
@@ -3683,9 +3698,31 @@ module frome_sf_tb;
     #(0.0005 + 0.001 * (seed % 997));
     forever begin
       #(ring_half_ns);
-      ring_clk = ~ring_clk;
+      if (tester_clock && !ring_clk) begin
+        ring_parked = 1;
+        wait (!tester_clock);
+        ring_parked = 0;
+      end else
+        ring_clk = ~ring_clk;
     end
   end
+
+  // The 100 MHz tester clock on both clock ports, ring_clk half a picosecond behind
+  task automatic tester_cycles(int cycles);
+    tester_clock = 1;
+    wait (clk_parked && ring_parked);
+    repeat (cycles) begin
+      #(4.9995);
+      clk = 1;
+      #(0.0005);
+      ring_clk = 1;
+      #(4.9995);
+      clk = 0;
+      scan_in = 8'(rand32());
+      #(0.0005);
+      ring_clk = 0;
+    end
+  endtask
 
 `include "frome_sf_meetings.svh"
 
