@@ -1,6 +1,6 @@
 --- tb/frome_sf_tb.sv
 +++ tb/frome_sf_tb.sv
-@@ -338,6 +338,7 @@
+@@ -347,6 +347,7 @@
        readings.push_back(h);
      end
      model = new();
@@ -8,7 +8,7 @@
      unavailable_start.push_back(0.0);
      unavailable_stop.push_back(1.0e18);
    end
-@@ -363,6 +364,8 @@
+@@ -372,6 +373,8 @@
    longint last_snoop_accept = -1;
    longint ring_start_at = 0;
  
@@ -17,7 +17,7 @@
    // ADDRESS HELPERS
    function automatic logic [41:0] line(int bank, int set, logic [30:0] tag);
      return {tag, 8'(set), 3'(bank)};
-@@ -655,9 +658,11 @@
+@@ -664,9 +667,11 @@
      entry_t e;
      logic [7:0] mask;
      mask = commits_at(r.conflict);
@@ -32,7 +32,7 @@
        model.update_into(r.source - 1, r.thread, r.op, r.addr, mask, res);
      if (debug)
        $display("cycle %0d: request %0d from %0d accepted %0d conflict %0d: %s %h thread %0d -> hit %b presence %b aborted %b cause %h recall %b %h %b",
-@@ -978,6 +983,7 @@
+@@ -988,6 +993,7 @@
        fail($sformatf("snoop response id %h hit %b presence %b aborted %b, expected id %h hit %b presence %b aborted %b (%s line %h)",
                       snp_rsp_id, snp_rsp_hit, snp_rsp_presence, snp_rsp_aborted, e.id, e.hit, e.presence, e.aborted,
                       e.inval ? "INVAL" : "READ", e.addr));
@@ -40,7 +40,7 @@
      for (int t = 0; t < 8; t++)
        if (e.aborted[t]) begin
          if (!pulse_seen_cycle.exists(e.number * 8 + t))
-@@ -1383,6 +1389,7 @@
+@@ -1407,6 +1413,7 @@
        $finish;
      end
  
@@ -48,7 +48,7 @@
      drive_channels();
    end
  
-@@ -2938,6 +2945,8 @@
+@@ -3041,6 +3048,8 @@
        k = next_conflict_after(at + d);
        if (k == cc && commits_seen[t] == commits_before + 1)
          commit_wins_same++;
@@ -57,7 +57,7 @@
        if (k == cc + 2 && aborts_seen[t][CAUSE_READ_HIT_WRITE_SET] == aborts_before + 1)
          abort_wins_next++;
      end
-@@ -2983,8 +2992,9 @@
+@@ -3086,8 +3095,9 @@
      end
      drain(14);
      exact_mode = 0;
@@ -69,7 +69,7 @@
  
      // an INVAL, a write-set EVICT and a commit meeting in one conflict cycle
      for (int i = 0; i < 3; i++) begin
-@@ -3016,8 +3026,13 @@
+@@ -3119,8 +3129,13 @@
        drain(14);
      end
      exact_mode = 0;
@@ -85,7 +85,7 @@
      expect_count("abort wins two cycles before the commit", aborts_seen[1][CAUSE_INVAL_HIT_SET] - inval_before[1], 1);
      expect_count("commit two cycles earlier ends first", commits_seen[2] - commits_before[2], 1);
  
-@@ -3520,6 +3535,7 @@
+@@ -3653,6 +3668,7 @@
        "reset":        test_reset();
        "ring":         test_ring();
        "signature":    test_signature();
@@ -174,7 +174,7 @@
      function void update_into(int core, int t, int op, logic [41:0] addr, logic [7:0] commit_mask, output result_t res);
 --- /dev/null
 +++ tb/frome_sf_tb_eco.svh
-@@ -0,0 +1,424 @@
+@@ -0,0 +1,435 @@
 +  // REVISION AND PORT TRACE
 +  bit          eco_revision = 0;         // +revision=eco, else the base revision
 +  bit          trace_on = 0;             // +trace: the port trace on standard output, as @trace lines
@@ -249,7 +249,7 @@
 +  localparam int HELD_QUEUE = 1;         // response queue full, the commit does not wait
 +  localparam int HELD_QUEUE_UPDATE = 2;  // response queue full, a later update of the thread waits behind
 +  localparam int HELD_WALKER = 3;        // the bank's walker takes the snoop's slot
-+  localparam int HELD_INPUT = 4;         // snoop input queue full in s, the snoop offered there
++  localparam int HELD_INPUT = 4;         // the snoop offered in s behind two queued snoops
 +  localparam int NO_UPDATE = 99;
 +  localparam int RESPONSE_PLACES = 20;
 +
@@ -257,7 +257,9 @@
 +    string name;
 +    bit    issue;                        // the commit is sampled in an issue cycle
 +    int    snoop_at;                     // snoop acceptance, from the commit's sample
++    int    snoop_offer;                  // the cycle its valid rises, at snoop_at or the issue cycle before
 +    int    update_at;                    // acceptance of an update of the thread, or NO_UPDATE
++    int    update_offer;
 +    int    held;
 +    int    order;                        // -1 for j < k, 0 for j = k, 1 for j > k
 +    bit    base_abort;
@@ -268,13 +270,21 @@
 +  int          order_runs [string];
 +  int          order_passed [string];
 +
-+  function automatic void add_order(string name, bit issue, int snoop_at, int update_at, int held, int order,
++  // A request offered in an issue cycle is taken in the conflict cycle after it
++  function automatic void add_order(string name, bit issue, int snoop_offer, int update_offer, int held, int order,
 +                                    bit base_abort, bit eco_abort);
 +    order_case_t c;
 +    c.name = name;
 +    c.issue = issue;
-+    c.snoop_at = snoop_at;
-+    c.update_at = update_at;
++    c.snoop_offer = snoop_offer;
++    c.snoop_at = snoop_offer + ((snoop_offer % 2 != 0) == issue ? 0 : 1);
++    c.update_offer = update_offer;
++    c.update_at = update_offer == NO_UPDATE ? NO_UPDATE : update_offer + ((update_offer % 2 != 0) == issue ? 0 : 1);
++
++    // The commit holds its core's ready from s + 1 to k, so an update offered there is taken in
++    // the conflict cycle after k
++    if (update_offer != NO_UPDATE && update_offer >= (issue ? 0 : 1))
++      c.update_at = issue ? 3 : 4;
 +    c.held = held;
 +    c.order = order;
 +    c.base_abort = base_abort;
@@ -286,51 +296,50 @@
 +
 +  function automatic void build_order_cases();
 +    order_cases.delete();
-+    add_order("early_issue_s-5",        1, -5, NO_UPDATE, HELD_NONE, -1, 1, 1);
-+    add_order("early_conflict_s-4",     0, -4, NO_UPDATE, HELD_NONE, -1, 1, 1);
-+    add_order("meet_issue_s-4",         1, -4, NO_UPDATE, HELD_NONE,  0, 0, 1);
-+    add_order("meet_issue_s-3",         1, -3, NO_UPDATE, HELD_NONE,  0, 0, 1);
-+    add_order("meet_conflict_s-3",      0, -3, NO_UPDATE, HELD_NONE,  0, 0, 1);
-+    add_order("meet_conflict_s-2",      0, -2, NO_UPDATE, HELD_NONE,  0, 0, 1);
-+    add_order("late_issue_s-2",         1, -2, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("late_issue_s-1",         1, -1, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("late_conflict_s-1",      0, -1, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("own_cycle_issue_s",      1,  0, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("own_cycle_conflict_s",   0,  0, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("after_issue_s+1",        1,  1, NO_UPDATE, HELD_NONE,  1, 0, 0);
-+    add_order("after_conflict_s+1",     0,  1, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("early_issue_s-5",           1, -5, NO_UPDATE, HELD_NONE, -1, 1, 1);
++    add_order("early_conflict_s-4",        0, -4, NO_UPDATE, HELD_NONE, -1, 1, 1);
++    add_order("meet_issue_offered_s-4",    1, -4, NO_UPDATE, HELD_NONE,  0, 0, 1);
++    add_order("meet_issue_s-3",            1, -3, NO_UPDATE, HELD_NONE,  0, 0, 1);
++    add_order("meet_conflict_offered_s-3", 0, -3, NO_UPDATE, HELD_NONE,  0, 0, 1);
++    add_order("meet_conflict_s-2",         0, -2, NO_UPDATE, HELD_NONE,  0, 0, 1);
++    add_order("late_issue_offered_s-2",    1, -2, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("late_issue_s-1",            1, -1, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("late_conflict_offered_s-1", 0, -1, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("own_cycle_issue_offered_s", 1,  0, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("own_cycle_conflict_s",      0,  0, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("after_issue_s+1",           1,  1, NO_UPDATE, HELD_NONE,  1, 0, 0);
++    add_order("after_conflict_offered_s+1", 0, 1, NO_UPDATE, HELD_NONE,  1, 0, 0);
 +
-+    // The thread's update, accepted in u, moves the commit to the conflict cycle after the update's.
-+    add_order("update_before_snoop",    1, -4, -3, HELD_NONE, -1, 1, 1);
-+    add_order("update_with_snoop",      1, -3, -3, HELD_NONE, -1, 1, 1);
-+    add_order("update_meet_issue_s-2",  1, -2, -3, HELD_NONE,  0, 0, 1);
-+    add_order("update_meet_issue_s-1",  1, -1, -3, HELD_NONE,  0, 0, 1);
-+    add_order("update_meet_own_cycle",  0,  0, -2, HELD_NONE,  0, 0, 1);
-+    add_order("update_meet_after_issue", 1, 2,  0, HELD_NONE,  0, 0, 0);
++    // The thread's update, taken in u, moves the commit to the conflict cycle after the update's.
++    add_order("update_before_snoop",       1, -5, -3, HELD_NONE, -1, 1, 1);
++    add_order("update_with_snoop",         1, -3, -3, HELD_NONE, -1, 1, 1);
++    add_order("update_meet_issue_offered_s-2", 1, -2, -3, HELD_NONE, 0, 0, 1);
++    add_order("update_meet_issue_s-1",     1, -1, -3, HELD_NONE,  0, 0, 1);
++    add_order("update_meet_own_cycle",     0,  0, -2, HELD_NONE,  0, 0, 1);
++    add_order("update_meet_offered_own_cycle", 0, -1, -2, HELD_NONE, 0, 0, 1);
 +    add_order("update_meet_after_conflict", 0, 1, 0, HELD_NONE, 0, 0, 0);
 +
-+    // A snoop accepted in the cycle after the thread's TXRD is issued in a later slot, also where
-+    // both are due in one issue cycle. A TXRD in s and the snoop in s + 1 with s a conflict cycle
-+    // is update_meet_after_conflict above.
-+    add_order("update_slot_issue_s-1",     1, -1, -2, HELD_NONE, 0, 0, 1);
-+    add_order("update_slot_conflict_s-1",  0, -1, -2, HELD_NONE, 0, 0, 1);
-+    add_order("update_slot_issue_s+1",     1,  1,  0, HELD_NONE, 0, 0, 0);
++    // An update offered in an issue cycle is taken with the snoop of the conflict cycle after it,
++    // behind the snoop. One offered in s waits for the commit, which does not wait for it.
++    add_order("update_offered_with_snoop", 1, -1, -2, HELD_NONE, -1, 1, 1);
++    add_order("update_offered_in_s",       1, -3,  0, HELD_NONE,  0, 0, 1);
++    add_order("update_held_in_s_snoop_s+1", 1, 0, 0, HELD_NONE, 1, 0, 0);
 +
 +    // The thread's last update comes one or two cycles before s and no snoop is offered from it
 +    // to s, so the snoop taken after s that meets the waiting commit was not first.
 +    add_order("update_s-1_meet_issue_s+1",    1, 1, -1, HELD_NONE, 0, 0, 0);
-+    add_order("update_s-2_meet_issue_s+1",    1, 1, -2, HELD_NONE, 0, 0, 0);
-+    add_order("update_s-1_meet_conflict_s+1", 0, 1, -1, HELD_NONE, 0, 0, 0);
-+    add_order("update_s-1_meet_conflict_s+2", 0, 2, -1, HELD_NONE, 0, 0, 0);
++    add_order("update_offered_s-2_meet_issue_s+1", 1, 1, -2, HELD_NONE, 0, 0, 0);
++    add_order("update_offered_s-1_meet_conflict_s+1", 0, 1, -1, HELD_NONE, 0, 0, 0);
++    add_order("update_offered_s-1_meet_conflict_s+2", 0, 2, -1, HELD_NONE, 0, 0, 0);
 +
-+    // The snoop is offered in s but the input queue is full, so it is taken in s + 1 and is not
-+    // first either. The queue fills only towards an issue cycle, so s is one.
-+    add_order("offered_in_s_taken_s+1",       1, 1, -1, HELD_INPUT, 0, 0, 0);
++    // The snoop is offered in s, an issue cycle with snp_req_ready low, and two snoops before it
++    // are still queued, so it is taken in s + 1 and is not first either.
++    add_order("offered_in_s_taken_s+1",       1, 0, -1, HELD_INPUT, 0, 0, 0);
 +
 +    // Busy banks. The snoop is accepted where it would meet the commit (s - 3) unless stated.
-+    add_order("held_queue_past_commit", 0, -3, NO_UPDATE, HELD_QUEUE, 1, 0, 0);
++    add_order("held_queue_past_commit", 1, -3, NO_UPDATE, HELD_QUEUE, 1, 0, 0);
 +    add_order("held_queue_update_behind", 0, -2, -1, HELD_QUEUE_UPDATE, -1, 1, 1);
-+    add_order("held_walker_past_commit", 0, -3, NO_UPDATE, HELD_WALKER, 1, 0, 0);
++    add_order("held_walker_past_commit", 1, -3, NO_UPDATE, HELD_WALKER, 1, 0, 0);
 +  endfunction
 +
 +  // Lines that no core holds, in sets that the cases leave empty
@@ -398,9 +407,9 @@
 +          s++;
 +        a = s + c.snoop_at;
 +        u = s + c.update_at;
-+        push_snoop(inval, target, a, id);
++        push_snoop(inval, target, s + c.snoop_offer, id);
 +        if (c.update_at != NO_UPDATE)
-+          update(core, t % 2, OP_TXRD, other, u);
++          update(core, t % 2, OP_TXRD, other, s + c.update_offer);
 +        schedule_commit(t, s);
 +        drain(14);
 +        exact_mode = 0;
@@ -412,6 +421,8 @@
 +        drain(14);
 +        rsp_hold_low = 1;
 +        start = now() + 4;
++        if (is_issue(start))
++          start++;
 +        for (int i = 0; i < RESPONSE_PLACES; i++)
 +          snoop(0, filler_line((t + 2) % 8), start + 2 * i);
 +        a = start + 2 * RESPONSE_PLACES + 4;
@@ -420,7 +431,7 @@
 +        release_at = s + 30;
 +        push_snoop(inval, target, a, id);
 +        if (c.held == HELD_QUEUE_UPDATE)
-+          update(core, t % 2, OP_TXRD, other, u);
++          update(core, t % 2, OP_TXRD, other, s + c.update_offer);
 +        schedule_commit(t, s);
 +        wait_until(release_at - 1);
 +        rsp_hold_low = 0;
@@ -434,7 +445,7 @@
 +        drain(14);
 +        exact_mode = 1;
 +        start = now() + 20;
-+        if (!is_issue(start))
++        if (is_issue(start))
 +          start++;
 +        for (int i = 0; i < 16; i++)
 +          snoop(0, filler_line(t), start + 2 * i);
@@ -446,7 +457,7 @@
 +        exact_mode = 0;
 +      end
 +
-+      // Two snoops from s - 2 fill the snoop input queue, the second one with the thread's TXRD
++      // Two snoops from s - 4 are taken in s - 3 and s - 1, the thread's TXRD with the second
 +      HELD_INPUT: begin
 +        exact_mode = 1;
 +        drain(14);
@@ -456,9 +467,9 @@
 +        a = s + c.snoop_at;
 +        u = s + c.update_at;
 +        for (int i = 0; i < 2; i++)
-+          snoop(0, filler_line((t + 2) % 8), s - 2);
-+        push_snoop(inval, target, s, id);
-+        update(core, t % 2, OP_TXRD, other, u);
++          snoop(0, filler_line((t + 2) % 8), s - 4);
++        push_snoop(inval, target, s + c.snoop_offer, id);
++        update(core, t % 2, OP_TXRD, other, s + c.update_offer);
 +        schedule_commit(t, s);
 +        wait_until(s);
 +        if (snp_req_valid !== 1'b1 || snp_req_id !== id || snp_req_ready !== 1'b0)
