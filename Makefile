@@ -44,7 +44,7 @@ include tools/tools.mk
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
 
 .DEFAULT_GOAL := synth
-.PHONY: sdc sdc-check synth synth-units equiv early bench ci model signoff feed-points
+.PHONY: sdc sdc-check synth synth-units equiv early bench patched-coverage ci model signoff feed-points
 
 $(BUILD_DIR) $(BUILD_DIR)/units:
 	mkdir -p $@
@@ -106,7 +106,20 @@ feed-points: $(FINAL_DEF)
 	python3 scripts/feed_points.py $(FINAL_DEF)
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+# Sign-off's coverage of the ECO revision and both metal steppings, on the patched copies of the
+# RTL and bench, each run even when one before it fails. One grade is enough, because the runs
+# are the same at both grades and only the clock period given to the bench differs.
+PATCHED_COVERAGE = $(TOP)_900_eco $(TOP)_900_metal $(TOP)_900_eco_metal
+
+patched-coverage: eco-sources metal-bench-sources
+	@failed=; \
+	for config in $(PATCHED_COVERAGE); do \
+		signoff run signoff/$$config.toml -j $(THREADS) --only coverage --out build/signoff/$$config.coverage \
+			|| failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "patched-coverage: FAIL in$$failed"; exit 1; fi
 
 # All four layouts are rebuilt to GDS: the base, the ECO revision on it, and the metal stepping of
 # each. Then each layout is signed off under both grades, and our own checks run on it: those
@@ -226,6 +239,7 @@ checks-eco-metal:
 ci:
 	$(MAKE) sdc-check
 	$(MAKE) bench
+	$(MAKE) patched-coverage
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
