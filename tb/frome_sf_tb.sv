@@ -2109,7 +2109,7 @@ module frome_sf_tb;
       end
     drain();
 
-    // disturbances, one slot apart at least from each other's effects
+    // disturbances, 60 cycles apart
     plan = '{'{100, 0, 1, 0, 1, -1}, '{160, 2, 1, 2, 0, -1}, '{220, 0, 3, 0, 0, -1},
              '{280, 2, 0, 3, 0, -1}, '{340, 1, 3, 0, 1, -1}, '{400, 1, 1, 0, 0, -1}};
     for (int t = 0; t < 8; t++)
@@ -3495,7 +3495,7 @@ module frome_sf_tb;
     end
 
     // words in the station when a ring reset falls are lost
-    // One-word frames arrive up to two cycles before the fall, and a frame whose data word
+    // One-word frames arrive up to three cycles before the fall, and a frame whose data word
     // arrives in the first cycle of the reset is lost with them. Every third such frame is a
     // CONTROL write, which may or may not be done. The first reset is a long one.
     for (int round = 0; round < 10; round++) begin
