@@ -26,7 +26,7 @@ trace-match:
 		--verilator $(VERILATOR) --threads $(THREADS)
 
 # The reference comes from the frozen RTL, read from git, whatever the work tree holds.
-RTL_FREEZE ?= fd587a4
+RTL_FREEZE ?= 9926252
 
 trace-record:
 	$(PYTHON) scripts/trace_match.py --record --rtl-revision $(RTL_FREEZE) --build $(BUILD_DIR)/trace_match \

@@ -15,7 +15,7 @@ parser = argparse.ArgumentParser(
                 "period, and require identical port traces in every cycle of every run.")
 parser.add_argument("--root", default=".", help="project root that holds design.json")
 parser.add_argument("--bench", default="build/eco/tb", help="the bench folder with the port trace (+trace)")
-parser.add_argument("--revision", default="fd587a4", help="git revision of the RTL freeze")
+parser.add_argument("--revision", default="9926252", help="git revision of the RTL freeze")
 parser.add_argument("--period", default="1.111", help="clk period in ns")
 parser.add_argument("--build", default="build/freeze_compare")
 parser.add_argument("--run", action="append", metavar="PLUSARGS",

@@ -65,7 +65,7 @@ needs = ["build/frome_sf/6_final.def"]
 name = "rtl_off_the_freeze"
 build = "python3 tests/faults/damage.py idle-recall-address"
 command = "make freeze-compare THREADS=3"
-says = "runs differ from the RTL of fd587a4"
+says = "runs differ from the RTL of 9926252"
 
 [[fault]]
 name = "cut_scan_chain"
