@@ -562,3 +562,7 @@ Runs of the bench and of the own checks that changed no layout.
      - bench of ``160d14d``, RTL of ``d3bc563``
      - the metal steppings' cases, port traces against their revisions, a fault, coverage and mutants, at both grades
      - 92 of 92 cases and every revision run the same at the ports but for the ID read, on both steppings; 7 of 7 points on the new lines; 23 of 23 mutants killed on each
+   * - :doc:`c30_ci_coverage`
+     - ``4810497`` and ``a67225b``
+     - sign-off's coverage of the base in ``make bench`` and of the ECO and both metal steppings at 900 MHz in ``make patched-coverage``, and CI on two cut design files
+     - 100% of lines and branches on all four, on both commits; 755 s added to CI on ``4810497``, ``make patched-coverage`` 821 s on ``a67225b``; CI stopped in ``make bench`` and in ``make patched-coverage`` on 89.32% and 89.048% of branches

@@ -205,7 +205,7 @@ Each with its cause:
 
 * Release 2.1 is not released: its eight configurations were run with `--record` (s18), but `make signoff` has not passed as one whole run of all eight (c28 needed the metal benches' fix between its second and third pair, and `frome_sf_eco_metal` and `frome_sf_metal` were completed by `--only` runs of the one check each failed, design and faults), and no run under the release bars (`--release`) was made, which a run with an open item cannot pass.
 * The ECO metal stepping misses setup at 900 MHz by 102.7 ps on `thread_epoch` (sign-off's timer), and `frome_sf_900_eco_metal` stands SIGNOFF OPEN on its pending row; at 800 MHz it passes. Five stage attempts each fixed a different cause (x03): the cone alone in place of the patched netlist's cones, mapping in signal order, dense spare groups at the kept nets, the cone built to a period with the groups sized to it, and passes toward nearer spares; a sixth form, the abort taken without the update aborts, reached -83.2 ps but needs more than half of the NAND2x1 and NOR2x1 in reach and was not adopted. What limits it is four spare cells (about 270 ps) after the kept `update_abort` net, which settles near 900 ps, followed by the ECO's own commit logic (about 300 ps) to `thread_epoch`. The next attempts are a cone built with its inputs' arrival times, spare buffers and upper-layer routes on the new nets, and a smaller ECO patch for the revision under it.
-* CI builds and checks all four layouts at four threads, the count at which they repeat, and took 48.1 minutes without sign-off's coverage (ci29, with `make signoff` beside it), over the 20 minutes aimed at. Coverage adds about 12.6 minutes at four threads, most of it in building each patched configuration's bench (c30); no whole CI run with it has been timed.
+* CI builds and checks all four layouts at four threads, the count at which they repeat, and took 48.1 minutes without sign-off's coverage (ci29, with `make signoff` beside it), over the 20 minutes aimed at. Sign-off's coverage adds about 13 to 16 minutes at four threads, most of it in building each patched configuration's bench (c30), and no whole CI run with it has been timed.
 * The hold-cell count of a new tree moves by hundreds (563 to 1,310 in the spare trials), mostly on the SRAM write pins and the input ports, whose margin sits within a few ps of the repair's; the SRAM clocks are already at the window's floor (x02).
 * The ECO's patch script reads the base netlist's structure, and on the spare base it needed the ECO's nets kept and counterexamples from its proof before its patch was proved (160 cells, 184 instances with far-load buffers, against 92 on release 2.0's base).
 * The metal stage fixes timing by the choice of spare alone; spare buffers and upper-layer routes are not tried yet. The change's cone is built without its inputs' arrival times.
