@@ -124,10 +124,12 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
    * - C2
      - In-order issue ends a slot at the first head that breaks the port order.
        When ``upd2``'s head was accepted before ``upd1``'s, ``upd1`` waits a slot although its bank is free.
-     - low
-     - None.
-       It is the cost of processing in acceptance order (P1), and sustained traffic keeps the heads aligned.
-     - ``+test=workload``, ``+test=backpressure``
+       Under the sustained workload a begin or commit that holds ``upd0_ready`` for one conflict cycle, or a core whose source pauses for two cycles, let that port take its next request in an issue cycle, between the other ports' runs, where it issued alone in every later slot: 3 to 5 cycles a round for as long as every port kept offering.
+     - high
+     - Every request ready is low in issue cycles, so every port accepts in conflict cycles and the requests of one conflict cycle form a run of rising ports.
+       A port held by a wire or by its source joins the next run and loses its own slot alone.
+       The slot lost to misaligned heads otherwise stays the cost of processing in acceptance order (P1).
+     - ``+test=workload`` (``round_cycles`` over 256 rounds with two begins, two commits and pauses of two and three cycles, at most one slot lost to each), ``+test=backpressure``
    * - C3
      - The replacement bit moved only for a TXRD or TXWR of an active thread.
        The bank decides the bit in the conflict cycle from its own compare, so when an earlier request of the same conflict cycle aborted the thread, the bank still moved the bit and the sequential order did not.
@@ -136,6 +138,19 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - A TXRD or TXWR that hits a way with its core's ``P`` set moves the replacement bit whether or not the thread is active and whether or not it sets its bit.
        The interface states it so, and the reference model follows it.
      - ``+test=victims``, ``+test=conflicts``
+   * - C4
+     - A TXRD of a line that core 0 does not hold aborts thread 0 in conflict cycle ``k``, and a ring read of STATUS samples in ``k + 1``.
+       The thread's active bit has cleared and its busy bit follows the registered flip one cycle later, so STATUS reads 0x0000 although a begin then is refused for 512 cycles or more; an end by commit is the same.
+     - medium
+     - The busy term includes the flip itself.
+       No begin takes effect in ``k + 1``, an issue cycle, so the begin path is unchanged.
+     - ``+test=ring`` (STATUS read across sixteen rounds of eight transaction ends, by abort and by commit)
+   * - C5
+     - Functional traffic arms the SRAM model's write-back check on the walk after a reset, and shift mode then follows.
+       The shifted flops drive the banks' write enables, and the check stops the simulation on a write without its read.
+     - low
+     - Each bank holds its SRAM's write enable low while ``scan_en`` is high, so a shift writes no tag, and the check stays armed through it.
+     - ``+test=reset`` (320 shift cycles on the tester clock after random traffic, then both resets and traffic)
    * - D1
      - The message model's counterexample: a FILL sent to acknowledge a READ arrives after an INVAL and after the pending-only way was taken as a victim without a recall.
        It misses and allocates the line again with the core present, a later TXRD sets ``R`` in place of aborting, and the transaction commits although another core wrote the line after the read.
