@@ -562,6 +562,10 @@ Runs of the bench and of the own checks that changed no layout.
      - bench of ``160d14d``, RTL of ``d3bc563``
      - the metal steppings' cases, port traces against their revisions, a fault, coverage and mutants, at both grades
      - 92 of 92 cases and every revision run the same at the ports but for the ID read, on both steppings; 7 of 7 points on the new lines; 23 of 23 mutants killed on each
+   * - :doc:`v04_mends`
+     - RTL ``9926252``, bench of ``22b922a``
+     - the three mends' cases on the mended RTL and on RTL with each defect, the ECO and metal benches rebased, and the trace digests recorded again
+     - each case fails on its defect and passes on the mended RTL; ``round_cycles`` 2.023 with six events, ``snoop_latency`` 6; 11 digests moved, all by the ready mend from cycle 528, the ring run also by the busy mend and the reset run by the shift mend
    * - :doc:`c30_ci_coverage`
      - ``4810497`` and ``a67225b``
      - sign-off's coverage of the base in ``make bench`` and of the ECO and both metal steppings at 900 MHz in ``make patched-coverage``, and CI on two cut design files
