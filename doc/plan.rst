@@ -22,7 +22,7 @@ Eight ``fakeram_256x128`` SRAMs hold the tags, one bank each, and about 48,000 s
    * - throughput
      - one snoop and four core updates to distinct banks every two cycles
    * - snoop latency
-     - 6 or 7 cycles from acceptance without contention
+     - 6 cycles from acceptance without contention, 7 from a valid raised in an issue cycle
    * - read signature
      - ``SIG_BITS`` = 320 per thread, four hashed partitions of 80 bits
    * - response queue
@@ -266,7 +266,7 @@ Cycles below count from the issue cycle ``i``.
 A request accepted in cycle ``a`` with nothing ahead of it issues in ``a+1``.
 Its response is offered from ``i+5``, so a snoop without contention is answered 6 cycles after acceptance, or 7 after its valid rose when it rose in an issue cycle and waited for ready.
 This meets the limit of 7 with no cycle to spare, and no stage can be added.
-``+test=latency`` measures ``snoop_latency`` 7.
+``+test=latency`` measures ``snoop_latency`` 6, counted from acceptance.
 
 Issue
 ^^^^^
@@ -346,7 +346,10 @@ At that point the count must cover these places.
 
 We take 20 places.
 The first revision took 16, from a count that left out the slot being issued and allowed for at most three undrained entries.
-With 16 the workload with a victim on every update ran at 2.5 cycles a round (p02), and with 20 ``+test=workload`` measures ``round_cycles`` 2.000 with four recalls a round.
+With 16 the workload with a victim on every update ran at 2.5 cycles a round (p02).
+With 20 the rounds run at two cycles with four recalls a round.
+``+test=workload`` measures ``round_cycles`` 2.023 (518 cycles for 256 rounds), because its measured rounds also hold two begins, two commits and two source pauses, three on each of cores 0 and 1, and each of them costs its core one slot.
+That is over sign-off's goal of 2.0, which does not allow for these slots, so the figure stands on the pending list.
 
 A beat takes as many entries from the head of the queue as fit, up to two recalls and then one snoop response.
 A recall behind a snoop response waits for the next beat.
@@ -534,7 +537,7 @@ Because issue is in order the whole slot waits, not only the request for that ba
 With a fixed pattern of five banks kept busy and passes running back to back, a round takes 2 x 17/16 = 2.125 cycles.
 The other banks' walkers use the same lost slot, since their banks are idle in it.
 With banks that vary, a bank is taken in a slot with probability 5/8, and a run of 16 comes about once in 1,800 slots.
-The cost does not show in the workload.
+The cost does not show in the workload, where every bank is idle in at least one slot in four.
 
 One epoch bit per thread is enough.
 An update reads the epoch at compare, one cycle before its conflict cycle, and writes back in the cycle after it.
@@ -616,7 +619,7 @@ The first flop can go metastable at the first edge after a pin changes, and then
      - 3 cycles
 
 The interface's figures allow for the lost edge.
-The bench has no metastability, so it sees the clean case.
+The bench has no metastability, so it sees the clean case, but it checks the interface's figures and starts no ring frame in a ring reset or in the 3 cycles after it.
 
 For the reset to act at all, the first synchronizer flop must sample the low cleanly on at least one edge.
 An edge at either end of the pulse can be lost to metastability, so three edges must fall inside it, which needs a little over two cycles.
@@ -921,6 +924,7 @@ The bench checks values and order exactly, and checks cycles where the interface
 It is written from the interface, apart from the RTL.
 
 The bench's cycle model applies the interface's issue slot rule in every run.
+It takes the phase from the first cycle after a reset in which ``snp_req_ready`` is high, which is a conflict cycle, and the bench fails on any ready that is high in an issue cycle.
 It decides each slot in its issue cycle from the requests accepted before it.
 The room in the response queue follows the registered free count of Response queue, with the beats taken at the ports, and each bank's walker visits one set in every slot that no request takes.
 From these issue cycles the bench checks every end pulse at its cycle, every snoop response from ``i + 5`` (exactly then when the entry before it has left by ``i + 4`` and the beat of ``i + 4`` did not wait), and that ``upd<c>_ready`` stays low while a wire waits.
@@ -929,9 +933,10 @@ Two cycles of a pass are left open, because the step table under Transactions, e
 One is the first slot in which the walker of a new pass can take a slot from a bank that requests have held for 16 slots, and the other is the start of a pass that waits for the running one.
 Where either changes an issue, the bench keeps one reading of the slot timing for each outcome, checks the ports against every reading, and drops the readings that a port contradicts.
 A request on whose issue cycle the remaining readings still differ when it is processed counts as undetermined, and each run prints how many there were.
+At 1.25 ns the counts are these.
 
 * ``+test=signature`` has 320, one a round, because each round ends every transaction while requests hold bank 7, and the request in the open slot is an EVICT, which shows nothing at the ports.
-* ``+test=scrub`` has 15, each settled by its snoop's response.
+* ``+test=scrub`` has 26,937, with at most six readings at a time, and its ports rule out 18 readings.
 * The other runs have none, although ``+test=conflicts`` and ``+test=victims`` meet the walker's forced slot.
 
 The RTL takes a new pass's first walker slot only from an idle bank, and first takes a slot from a busy bank one slot later.
@@ -944,7 +949,7 @@ These are its runs, with the plusargs of the design description.
    * - run
      - covers
    * - ``+test=workload +seed=1``
-     - 288 rounds of one READ and four FILLs to distinct banks, every FILL taking a valid victim, printing ``FIGURE round_cycles`` over 256 rounds (at most 2.0), then random traffic
+     - 288 rounds of one READ and four FILLs to distinct banks, every FILL taking a valid victim, with cores 0 and 1 on banks of their own and the snoop and cores 2 and 3 rotating over banks 0, 3, 4 and 5, and inside the 256 measured rounds begins of threads 1 and 3 and then their commits (of each kind one sampled in an issue cycle and one in a conflict cycle), a pause of 2 cycles on ``upd1`` and one of 3 cycles on ``upd0``, printing ``FIGURE round_cycles`` over those rounds (at most 2.0 with one slot more for each of the six events), then random traffic
    * - ``+test=latency +seed=1``
      - snoops without contention against held, written and read lines, alone or beside a TXRD or four FILLs, printing ``FIGURE snoop_latency`` (at most 7)
    * - ``+test=conflicts +seed=1``, ``+test=conflicts +seed=2``
@@ -952,21 +957,24 @@ These are its runs, with the plusargs of the design description.
    * - ``+test=victims +seed=1``
      - a full response queue of recalls drained under random ready, stale TXRD and TXWR after a recall and after an INVAL, TXWR after a READ before the ACK, a snoop behind a FILL held by a busy bank, a TXRD held behind a busy bank or under backpressure while its thread commits, a TXWR held while its thread commits, begins and commits again, an ACK whose way was taken as a pending-only victim
    * - ``+test=race +seed=1``
-     - a commit against a READ's abort at each cycle offset (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), an INVAL, a write-set EVICT and a commit in one conflict cycle, a write-set EVICT at ``s - 3`` with the thread's own and the other thread's number, and READs accepted after the commit that they meet, one of them offered while ``snp_req_ready`` is low, and in every bank and way a FILL that waits for its core's EVICT, which must leave the replacement bit alone
+     - a READ taken in a conflict cycle against a commit sampled at each cycle offset from it (the commit wins in the same conflict cycle, and an abort two conflict cycles earlier wins), an INVAL, a write-set EVICT and a commit in one conflict cycle, a write-set EVICT at ``s - 3`` with the thread's own and the other thread's number, and READs accepted after the commit that they meet, one of them offered in the commit's own issue cycle and taken in the next, and in every bank and way a FILL that waits for its core's EVICT, which must leave the replacement bit alone
    * - ``+test=scrub +seed=1``
      - bank 0 kept taken by READ snoops so that its walker needs its forced slots, with the 8,704-cycle pass bound and the 17,420-cycle grant, then 60,000 cycles of a fixed bank pattern with continuous begins and commits, a pass that each bank in turn finishes last, which must end at the same cycle for every bank, and a walker slot after a TXWR of a line whose tag another set holds
    * - ``+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7``
-     - both resets at the minimum length from a random start state with accesses in the first cycles, each reset alone and both together in mid-traffic, each reset in every cycle of a CSR access, words lost in a long ring reset, the 530-cycle ready bound, and begins and commits in the first three cycles of ``rst_n`` low and in the first ready cycle
+     - both resets at the minimum length from a random start state with accesses in the first cycles, each reset alone and both together in mid-traffic, each reset in every cycle of a CSR access, ten ring resets (the first a long one) that fall with one-word frames just ahead and with a frame whose header arrives in the cycle before the fall and whose data word arrives in the reset, where a CONTROL write may or may not be done, a write whose header comes in the first cycle after the lost ones, which must be done, the 530-cycle ready bound, 320 cycles of the 100 MHz tester clock on ``clk`` and ``ring_clk`` with ``scan_en`` high and random ``scan_in`` after 300 cycles of random traffic, then both resets, CSR reads, traffic and the counters, with the SRAM model's write-back check armed through the shift, and begins and commits in the first three cycles of ``rst_n`` low and in the first ready cycle
    * - ``+test=ring +seed=1``
-     - CSR reads and writes, read-only and unused addresses, the 10-cycle spacing of hop-0 requests, the counters and CONTROL, frames of every kind with ``clk`` traffic
+     - CSR reads and writes, read-only and unused addresses, the 10-cycle spacing of hop-0 requests, the counters and CONTROL, frames of every kind with ``clk`` traffic, and 16 ring reads of STATUS, each with all eight threads ending two conflict cycles apart around it, by aborts (a TXRD of a line that the core does not hold, cause CAPACITY) and by commits in alternate rounds, whose value must split the threads once in the order of their ends (active up to a thread's conflict cycle ``k``, busy from ``k + 1``), with the ring phase drifting so that the read falls on both parities
    * - ``+test=backpressure +seed=3``
      - random traffic with ``snp_rsp_ready`` low for long stretches, stale updates, misaligned heads and random ring frames
    * - ``+test=signature +seed=1``
      - 320 rounds in which each thread reads a line whose four signature indexes it shares with an INVAL, inserted through each update port in turn, so that every reachable index of every partition is set from every port and the INVAL aborts all eight threads, with INVALs that differ in one partition checked to miss
 
-All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator, and give the recorded trace digests in both.
+All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator.
+Ten give the recorded trace digests in both, and ``+test=reset`` gives its digest in Verilator alone.
+After its shift mode both functional clocks restart at the same instant, so the ring clock loses its offset from the ``clk`` grid, and 1,564 ns later a ``ring_clk`` edge falls exactly on a ``clk`` edge, which the two simulators order differently.
 Each run also counts the meetings whose outcome the interface gives (two requests for one bank in a slot, a snoop or an update in a commit's conflict cycle, a begin in a pass, a reset in a CSR access and the others) and prints the counts at its end.
 Every meeting is reached at least ten times over the runs, the rare ones by directed cases (v01).
+The fewest are ``aborts_update_first``, ``clear_with_aborts`` and ``update_at_commit`` with 10 each, then ``hop0_while_open`` and ``words_in_ring_reset`` with 11 and ``wire_in_window`` with 13.
 The digest folds an output only once the power-on reset has acted in its domain, and a response payload or ring word only while its valid is high, because a four-state simulator holds unknowns where a two-state one starts at random.
 A random draw is made one statement at a time, because the two simulators evaluate a call's arguments in opposite orders, which once gave ``+test=victims`` a different line pool in each.
 Four concatenations still draw twice in one expression, which both simulators evaluate left to right, although the language does not fix that order.
@@ -977,7 +985,8 @@ The ECO revision
 The ECO revision's bench is the same bench with ``eco/tb.patch`` applied, which adds the switch ``+revision=base`` or ``+revision=eco`` (base when absent) to the reference model and the bench, a per-cycle port trace under ``+trace`` (printed as ``@trace`` lines, since the bench writes no file), and the run ``+test=commit_order``.
 With ``+revision=base`` on the base RTL the patched bench gives every run's result and trace digest unchanged.
 ``+test=commit_order`` sets up each order of the interface's section on the commit against a snoop, with each of the three snoop causes (93 cases), and checks the cause, the end pulse and its cycle, the snoop's ``snp_rsp_aborted`` bit, and the planned acceptance, sampling and conflict cycles.
-As in every run, the bench's cycle model applies the interface's issue slot rule, so a snoop accepted in the cycle after its thread's TXRD is issued in a later slot, and a snoop held by a full response queue or by the walker's forced slot is issued where the model's room and walker put it.
+A snoop or update that a case offers in an issue cycle is taken in the conflict cycle after it, and the rows below name both cycles where they differ.
+As in every run, the bench's cycle model applies the interface's issue slot rule, so a TXRD of another bank taken in the snoop's conflict cycle issues in the same slot behind it, and a snoop held by a full response queue or by the walker's forced slot is issued where the model's room and walker put it.
 Sixteen more cases send a ``tx_begin`` of each thread in the commit's conflict cycle ``k``, where it is ignored, and in ``k + 1``, where it is refused with BUSY in ``k + 3``; they come out alike on both revisions.
 Each case is run on both revisions, and the run prints how many of its cases each revision decides and how many come out alike.
 
@@ -990,57 +999,72 @@ Each case is run on both revisions, and the run prints how many of its cases eac
      - base
      - ECO
      - alike
-   * - snoop accepted at ``s - 5`` (``s`` an issue cycle) or ``s - 4`` (a conflict cycle)
+   * - snoop taken at ``s - 5`` (``s`` an issue cycle) or ``s - 4`` (``s`` a conflict cycle)
      - ``j < k``
      - abort
      - abort
      - yes
-   * - snoop accepted at ``s - 4`` or ``s - 3`` (issue), ``s - 3`` or ``s - 2`` (conflict)
+   * - snoop offered at ``s - 4`` or ``s - 3`` and taken at ``s - 3`` (``s`` an issue cycle), or offered at ``s - 3`` or ``s - 2`` and taken at ``s - 2`` (``s`` a conflict cycle)
      - ``j = k``
      - commit
      - abort
      - no
-   * - snoop accepted at ``s - 2`` or ``s - 1`` (issue), ``s - 1`` (conflict)
+   * - snoop offered at ``s - 2`` or ``s - 1`` and taken at ``s - 1`` (``s`` an issue cycle), or offered at ``s - 1`` and taken in ``s`` (``s`` a conflict cycle)
      - ``j > k``
      - commit
      - commit
      - yes
-   * - snoop accepted in ``s``, or at ``s + 1``, with no update waiting
+   * - snoop offered in ``s`` or at ``s + 1`` and taken at ``s + 1`` (``s`` an issue cycle), or taken in ``s``, or offered at ``s + 1`` and taken at ``s + 2`` (``s`` a conflict cycle), with no update waiting
      - ``j > k``
      - commit
      - commit
      - yes
-   * - a TXRD of the thread at ``u = s - 3``, snoop accepted before it or with it
+   * - a TXRD of the thread at ``u = s - 3``, snoop taken before it or with it
      - ``j < k``
      - abort
      - abort
      - yes
-   * - a TXRD of the thread at ``s - 3`` or ``s - 2``, snoop accepted after it at ``s - 2``, ``s - 1`` or in ``s``, meeting the waiting commit
+   * - a TXRD of the thread offered at ``s - 2`` and taken at ``s - 1`` with the snoop, behind it (``s`` an issue cycle)
+     - ``j < k``
+     - abort
+     - abort
+     - yes
+   * - a TXRD of the thread at ``s - 3`` and a snoop offered at ``s - 2`` or ``s - 1`` and taken at ``s - 1`` (``s`` an issue cycle), or a TXRD at ``s - 2`` and a snoop offered at ``s - 1`` or in ``s`` and taken in ``s`` (``s`` a conflict cycle), meeting the waiting commit
      - ``j = k``
      - commit
      - abort
      - no
-   * - a TXRD of the thread at ``s - 2``, snoop accepted at ``s - 1`` (``s`` an issue or a conflict cycle), issued in the slot after the TXRD's and meeting the waiting commit
+   * - snoop taken at ``s - 3`` meeting the commit, with a TXRD of the thread offered in ``s`` (an issue cycle), which waits for the commit and is taken at ``s + 3``
      - ``j = k``
      - commit
      - abort
      - no
-   * - a TXRD in ``s``, snoop accepted after ``s`` meeting the waiting commit
+   * - a TXRD of the thread in ``s`` (a conflict cycle) and a snoop offered at ``s + 1`` and taken at ``s + 2``, meeting the waiting commit
      - ``j = k``
      - commit
      - commit
      - yes
-   * - a TXRD of the thread at ``s - 2`` or ``s - 1`` with no snoop between, snoop accepted at ``s + 1`` or ``s + 2`` meeting the waiting commit, or offered in ``s`` while ``snp_req_ready`` is low and taken at ``s + 1``
-     - ``j = k``
-     - commit
-     - commit
-     - yes
-   * - snoop accepted at ``s - 3`` and held past ``k`` by a full response queue, or by the walker's forced slot
+   * - a TXRD of the thread offered in ``s`` (an issue cycle), which waits for the commit and is taken at ``s + 3``, and a snoop offered in ``s`` and taken at ``s + 1``
      - ``j > k``
      - commit
      - commit
      - yes
-   * - snoop held by a full response queue with a later TXRD of the thread behind it
+   * - a TXRD of the thread offered at ``s - 2`` or ``s - 1`` and taken at ``s - 1`` with no snoop between, and a snoop taken at ``s + 1`` (``s`` an issue cycle), or a TXRD offered at ``s - 1`` and taken in ``s`` and a snoop offered at ``s + 1`` or ``s + 2`` and taken at ``s + 2`` (``s`` a conflict cycle), meeting the waiting commit
+     - ``j = k``
+     - commit
+     - commit
+     - yes
+   * - two snoops of another bank offered at ``s - 4`` and taken at ``s - 3`` and ``s - 1``, a TXRD of the thread taken with the second, and the snoop offered in ``s`` (an issue cycle) behind them and taken at ``s + 1``, meeting the waiting commit
+     - ``j = k``
+     - commit
+     - commit
+     - yes
+   * - snoop taken at ``s - 3`` (``s`` an issue cycle) and held past ``k`` by a full response queue, or by the walker's forced slot
+     - ``j > k``
+     - commit
+     - commit
+     - yes
+   * - snoop taken at ``s - 2`` (``s`` a conflict cycle) and held by a full response queue, with a TXRD of the thread offered at ``s - 1`` and taken in ``s`` behind it
      - ``j < k``
      - abort
      - abort
@@ -1052,7 +1076,7 @@ Crossed, each fails with the expected errors, so the switch decides the outcome.
 
 ``make eco-trace-compare`` runs every base run with the patched bench on both revisions and compares the port traces cycle by cycle.
 A run may differ only first at ``k + 1`` of a conflict cycle ``k`` in which a snoop accepted first met its thread's commit, and only in that thread's end pulse ports.
-Ten of the eleven runs are identical, and ``+test=race`` first differs at cycle 818, the pulse of a snoop accepted in cycle 813 that meets thread 3's commit, sampled in cycle 815, in conflict cycle 817.
+At 1.25 ns ten of the eleven runs are identical, and ``+test=race`` first differs at cycle 826, the pulse of a snoop accepted in cycle 821 that meets thread 3's commit, sampled in cycle 823, in conflict cycle 825.
 The comparison fails on a trace with one flipped bit where no meeting is, on another port flipped at a meeting's pulse, and on a flip at a meeting where the commit was sampled first.
 The ECO bench runs in Verilator only, and ``make eco-bench`` runs seed 1 (seeds 2, 3 and 7 also passed once).
 
@@ -1341,7 +1365,7 @@ What exists
 * the whole flow from RTL to a routed database and GDS at full size, with scan chains, the clock trunk and spines, the root delay that matches the L2's insertion, hold repair and the hand-off views (r03), and the hold repair of release 1.1 with 1,046 hold cells against r03's 3,641 (r04),
 * whole sign-off runs, which gave SIGNOFF PASS on r02 (s02, s03) and on r03 (s05), on both revisions of release 1.0 from ``make signoff`` in a clean clone (s08) and with the release bars (s09), on both revisions of release 1.1 (r04 and e03) in whole runs (s10), from ``make signoff`` in a clean clone (s11) and with the release bars (s12), and on both revisions of release 1.2, the same layouts with the new bench, from ``make signoff`` in a clean clone (s13) and with the release bars (s14) and on both revisions of release 2.0 (r05 and e04) at both speed grades in whole runs (s15) and from ``make signoff`` with the release bars in a clean clone (s16),
 * the ECO revision's RTL patch, bench cases, trace comparison, protocol model and sign-off configuration, and its layout on the r03 base, 93 cells added and none moved (e02), and on the r04 base, 82 cells added and none moved (e03), with its own checks and views,
-* the bench's eleven runs, whose cycle model applies the issue slot rule in every run (v02), with directed cases for design review E3 and E4, a count of every meeting that the interface resolves (v01) and the SRAM model's write-back check, coverage of 100% of lines and branches, and 30 of 30 and 18 of 20 mutants caught in the default draw, with the survivors of three draws answered (m01),
+* the bench's eleven runs, whose cycle model applies the issue slot rule in every run (v02), with directed cases for design review C2, C4, C5, E3 and E4, a count of every meeting that the interface resolves (v01) and the SRAM model's write-back check, coverage of 100% of lines and branches, and 30 of 30 and 18 of 20 mutants caught in the default draw, with the survivors of three draws answered (m01),
 * both protocol models, with the results under Model findings,
 * our own checks (floorplan and scan targets, clock skew and insertion, scan shift, port-trace match, freeze comparison, floorplan reference, four-state reset, SLVT share, utilization, hold-cell count), each seen to fail on a damaged input, and repeated that way by every whole sign-off run of the 800 MHz configurations (f01, s15).
 
