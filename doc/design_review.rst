@@ -180,7 +180,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - The interface now gives the slot rule: a slot takes requests from the head of the acceptance order while the ports rise, the banks differ, no walker takes the slot and the response queue has room.
        The bench's cycle model applies the rule in every run, with the response queue's room and each bank's walker, and checks every end pulse and snoop response at the cycle that it gives.
        The random runs read the model's state, so their trace digests were recorded again from the frozen RTL.
-     - ``+test=commit_order``: a TXRD at ``s - 2`` and a snoop at ``s - 1``, with ``s`` an issue and a conflict cycle, each snoop cause (six cases, the ECO aborts and the base commits); every bench run
+     - ``+test=commit_order``: a TXRD of the thread and a snoop taken in the next conflict cycle, which meets the waiting commit, with ``s`` an issue and a conflict cycle (the ``update_meet`` cases, the ECO aborts and the base commits); every bench run
    * - E2
      - A commit sampled in issue cycle ``s`` with no update waiting takes effect in ``s + 1``, and a ``tx_begin`` sampled in ``s + 2`` is refused with BUSY, but the interface did not say where the wait ends.
        A begin that takes effect raises nothing, so a core that sends ``tx_begin`` in 584 beside a FILL of the thread and ``tx_commit`` in 587 has its commit ignored, because the begin takes effect only in 591, and the thread stays active with no end pulse.

@@ -1104,7 +1104,7 @@ Our own checks are make targets, and each fails when it cannot run.
      - port traces of a restructured revision against the recorded digests, at 1.25 ns where they were recorded
      - in place
    * - ``make freeze-compare``
-     - port traces of the work tree's RTL against those of the frozen RTL of ``fd587a4``, cycle by cycle in the same bench at 1.111 ns
+     - port traces of the work tree's RTL against those of the frozen RTL of ``9926252``, cycle by cycle in the same bench at 1.111 ns
      - in place
    * - ``make floorplan-reference``
      - outline, SRAM placements and every pin's name, layer, shape and position of a final DEF against release 1.2's (``tests/floorplan/release_1_2.txt``), on both revisions
@@ -1350,10 +1350,10 @@ Status
 RTL freeze
 ^^^^^^^^^^
 
-The RTL was frozen at commit ``fd587a4`` (the ACK update).
-The port-trace digests of that revision for every bench run are in ``tests/cases/trace_digests.txt`` (``make trace-record``), and ``make trace-match`` holds later revisions to them at 1.25 ns, and ``make freeze-compare`` to that revision's traces at 1.111 ns.
+The RTL was first frozen at commit ``fd587a4`` (the ACK update), and is frozen now at ``9926252``, which mends three defects that simulation showed (v04): every request ready is low in issue cycles, the busy bits include the epoch flip, and no tag is written in shift mode.
+The port-trace digests of the frozen revision for every bench run are in ``tests/cases/trace_digests.txt`` (``make trace-record``), and ``make trace-match`` holds later revisions to them at 1.25 ns, and ``make freeze-compare`` to that revision's traces at 1.111 ns.
 From there an RTL change needs a reason from a report, a review or a failing test, and a restructuring must keep every digest.
-Release 2.0 changes ``rtl/`` twice for the 900 MHz grade, each cycle-exact and named by the report path that asked for it: the order FIFO's snoop handshake (``snp_req_valid`` to ``u_frontend.order[11]``, t01) and the response queue's entry clock gates (``snp_rsp_ready`` to ``u_response.g_entry[12].u_gate_entry.u_icg/ENA``, t02).
+Release 2.0 changed ``rtl/`` twice for the 900 MHz grade, each cycle-exact and named by the report path that asked for it: the order FIFO's snoop handshake (``snp_req_valid`` to ``u_frontend.order[11]``, t01) and the response queue's entry clock gates (``snp_rsp_ready`` to ``u_response.g_entry[12].u_gate_entry.u_icg/ENA``, t02).
 
 At freeze the netlist has 46,171 cells, 7,313 um2 with its 8,892 flops as scan twins.
 With the SRAMs that needs 35,672 um2 for 52%, or 231.3 x 154.2 um at 1.5:1.
