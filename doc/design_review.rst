@@ -149,8 +149,9 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - Functional traffic arms the SRAM model's write-back check on the walk after a reset, and shift mode then follows.
        The shifted flops drive the banks' write enables, and the check stops the simulation on a write without its read.
      - low
-     - Each bank holds its SRAM's write enable low while ``scan_en`` is high, so a shift writes no tag, and the check stays armed through it.
-     - ``+test=reset`` (320 shift cycles on the tester clock after random traffic, then both resets and traffic)
+     - Each bank holds its SRAM's write enable low while ``scan_en`` is high, so a shift writes no tag, and the model fails on a write in a shift.
+       On the netlist the shifted flops also write in the first cycles after ``scan_en`` falls, before the resets take hold, so the model stops the write-back check from the shift's tester clock until the next walk.
+     - ``+test=reset`` (320 shift cycles on the tester clock after random traffic, then both resets and traffic), on the RTL and in sign-off's runs on the netlists
    * - D1
      - The message model's counterexample: a FILL sent to acknowledge a READ arrives after an INVAL and after the pending-only way was taken as a victim without a recall.
        It misses and allocates the line again with the core present, a later TXRD sets ``R`` in place of aborting, and the transaction commits although another core wrote the line after the read.

@@ -461,6 +461,8 @@ A begin is refused until a pass that started after the thread's last transaction
 
 Each bank has its own walker, which uses the bank's idle slots.
 When requests have taken a bank for 16 slots in a row, its walker takes the next slot, and the request for that bank waits.
+A pass started by an end in conflict cycle ``k`` takes its first walker slot in cycle ``k + 3``, and takes a slot from a bank that requests have held for 16 slots only from its second slot on.
+A pass that waits for the running one takes its first walker slot 8 cycles after that pass's last walker slot, and can take that slot from such a bank.
 A pass that has started therefore ends within 256 x 17 slots, 8,704 cycles, and at least 512 cycles after it started.
 A thread whose transaction ends while a pass is running waits for the next pass, so a begin is granted at the latest 17,420 cycles after the transaction ended.
 A begin that takes effect fewer than 512 cycles after the thread's transaction ended is always refused.

@@ -224,7 +224,9 @@ We simulate the macro with our own model behind ``sf_sram``, which overwrites th
 It is named as the macro's model in the sign-off configuration, and the RTL, the netlists and the four-state run all see the same array.
 The model also checks its pins: every write must come three cycles after a read of the same word, as the bank's slot gives (Banks and the bypass).
 The check starts only after the pins have shown a walk over all 256 words at one word a slot, which only the walk after a reset gives, so the state before the first reset is never judged.
-In shift mode the bank holds the SRAM's write enable low, because the shifted flops would otherwise write words that no read preceded, so a shift writes no tag and the check stays armed through it.
+In shift mode the bank holds the SRAM's write enable low, because the shifted flops would otherwise write words that no read preceded, so a shift writes no tag.
+The model knows a shift by its tester clock, whose cycles are at least three times the shortest it has seen, and a write at an edge with a tester cycle on both sides is an error.
+From the first tester cycle the write-back check stops until the next walk, because on a netlist the shifted flops hold their state after ``scan_en`` falls until the resets that follow take hold, and a write in those cycles has no read before it.
 
 Pipeline
 --------
@@ -929,17 +931,11 @@ It decides each slot in its issue cycle from the requests accepted before it.
 The room in the response queue follows the registered free count of Response queue, with the beats taken at the ports, and each bank's walker visits one set in every slot that no request takes.
 From these issue cycles the bench checks every end pulse at its cycle, every snoop response from ``i + 5`` (exactly then when the entry before it has left by ``i + 4`` and the beat of ``i + 4`` did not wait), and that ``upd<c>_ready`` stays low while a wire waits.
 
-Two cycles of a pass are left open, because the step table under Transactions, epochs and scrubbing gives budgets and not exact cycles.
-One is the first slot in which the walker of a new pass can take a slot from a bank that requests have held for 16 slots, and the other is the start of a pass that waits for the running one.
-Where either changes an issue, the bench keeps one reading of the slot timing for each outcome, checks the ports against every reading, and drops the readings that a port contradicts.
-A request on whose issue cycle the remaining readings still differ when it is processed counts as undetermined, and each run prints how many there were.
-At 1.25 ns the counts are these.
+The interface gives the first walker slot of every pass (Scrubbing and busy threads): ``k + 3`` for a pass started by an end in conflict cycle ``k``, which takes a slot from a bank that requests have held for 16 slots only from its second slot on, and 8 cycles after the last walker slot of the pass before for a pass that waited, which can take its first slot from such a bank.
+The bench takes both exactly.
+It still keeps one reading of the slot timing for each outcome where the documents leave one open, checks the ports against every reading, drops the readings that a port contradicts, and counts a request on whose issue cycle the readings still differ as undetermined.
+Every run prints that count, and at both grades it is 0 in every run.
 
-* ``+test=signature`` has 320, one a round, because each round ends every transaction while requests hold bank 7, and the request in the open slot is an EVICT, which shows nothing at the ports.
-* ``+test=scrub`` has 26,937, with at most six readings at a time, and its ports rule out 18 readings.
-* The other runs have none, although ``+test=conflicts`` and ``+test=victims`` meet the walker's forced slot.
-
-The RTL takes a new pass's first walker slot only from an idle bank, and first takes a slot from a busy bank one slot later.
 These are its runs, with the plusargs of the design description.
 
 .. list-table::

@@ -24,7 +24,7 @@ module fakeram_256x128 (
   // A bank writes a word only in the write-back slot of an access that read it three cycles
   // earlier. The check starts once the pins have shown a walk over all 256 words at one word a
   // slot, which only the walk after a reset gives, so that the state before the first reset is
-  // never judged. It stays armed through a scan shift, in which the bank writes nothing.
+  // never judged.
   reg       recent_read [0:2];
   reg [7:0] recent_addr [0:2];
   reg [7:0] walk_next;
@@ -32,6 +32,18 @@ module fakeram_256x128 (
   reg [1:0] walk_gap;
   reg       armed;
   integer   misses;
+
+  // SHIFT MODE
+  // A scan shift is known by its tester clock, whose cycles are at least three times the
+  // shortest seen. The bank writes nothing in a shift, which is judged for an edge with a tester
+  // cycle on both sides. The write-back check stops at the first tester cycle until the next walk,
+  // because after a shift the flops hold shifted state until the resets that follow take hold.
+  real      last_edge;
+  real      shortest;
+  real      gap;
+  reg       slow_before;
+  reg       wrote;
+  reg [7:0] wrote_addr;
 
   initial begin
     recent_read[0] = 1'b0;
@@ -45,9 +57,33 @@ module fakeram_256x128 (
     walk_gap = 2'd0;
     armed = 1'b0;
     misses = 0;
+    last_edge = -1.0;
+    shortest = 0.0;
+    slow_before = 1'b0;
+    wrote = 1'b0;
+    wrote_addr = 8'd0;
   end
 
   always @(posedge clk) begin
+    if (last_edge >= 0.0) begin
+      gap = $realtime - last_edge;
+      if (shortest == 0.0 || gap < shortest)
+        shortest = gap;
+      if (gap > 3.0 * shortest) begin
+        if (slow_before && wrote) begin
+          misses = misses + 1;
+          if (misses <= 4)
+            $error("fakeram_256x128 %m: write of word %0d in a scan shift", wrote_addr);
+        end
+        armed = 1'b0;
+        walk_count = 9'd0;
+      end
+      slow_before = gap > 3.0 * shortest;
+    end
+    last_edge = $realtime;
+    wrote = ce_in === 1'b1 && we_in === 1'b1;
+    wrote_addr = addr_in;
+
     if (armed && ce_in === 1'b1 && we_in === 1'b1 && !(recent_read[2] && recent_addr[2] == addr_in)) begin
       misses = misses + 1;
       if (misses <= 4)

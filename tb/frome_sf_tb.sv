@@ -3701,6 +3701,7 @@ module frome_sf_tb;
       if (tester_clock && !ring_clk) begin
         ring_parked = 1;
         wait (!tester_clock);
+        #(0.0005);                        // keeps ring_clk off the clk edges, as from power-up
         ring_parked = 0;
       end else
         ring_clk = ~ring_clk;

@@ -411,12 +411,14 @@ package sf_ref_model_pkg;
       end
     endfunction
 
-    function void start_pass(longint lo, longint hi);
+    // A pass that waited for the running one can take its first slot from a busy bank, and one
+    // started by an end takes a busy bank's slot from its second slot on.
+    function void start_pass(longint first, bit waited);
       pass_on = 1;
-      first_lo = lo;
-      first_hi = hi;
-      force_lo = lo;
-      force_hi = hi + 2;
+      first_lo = first;
+      first_hi = first;
+      force_lo = waited ? first : first + 2;
+      force_hi = force_lo;
       done_lo = NEVER;
       for (int b = 0; b < 8; b++) begin
         walked_lo[b] = 0;
@@ -432,7 +434,7 @@ package sf_ref_model_pkg;
         if (flips[j] + 3 > i)
           left.push_back(flips[j]);
         else if (!pass_on)
-          start_pass(flips[j] + 3, flips[j] + 3);
+          start_pass(flips[j] + 3, 0);
         else if (!pass_owed) begin
           pass_owed = 1;
           owed_from = flips[j] + 3;
@@ -487,7 +489,7 @@ package sf_ref_model_pkg;
         return;
       pass_on = 0;
       if (pass_owed) begin
-        start_pass(done_lo + 6 > owed_from ? done_lo + 6 : owed_from, i + 8 > owed_from ? i + 8 : owed_from);
+        start_pass(i + 8 > owed_from ? i + 8 : owed_from, 1);
         pass_owed = 0;
       end
     endfunction
