@@ -218,7 +218,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
    * - G3
      - At 1.111 ns the bench folds the ring clock's edges in another order, so the locked trace digests differ there even for the frozen RTL, and an RTL change for speed cannot be judged against them at the new period.
      - medium
-     - The trace match runs at 1.25 ns against the locked digests, and at 1.111 ns the work tree's RTL and that of ``fd587a4`` run in the same bench with their port traces compared in every run.
+     - The trace match runs at 1.25 ns against the digests of the frozen RTL, and at 1.111 ns the work tree's RTL and the frozen RTL (``9926252``) run in the same bench with their port traces compared in every run.
        Each comparison has a sign-off fault.
      - ``make trace-match``, ``make freeze-compare``; faults ``trace_digest`` and ``rtl_off_the_freeze``
    * - G4
