@@ -525,7 +525,42 @@ Cells are placed standard cells without taps and end caps.
      - as their bases
      - as their bases
      - as their bases
-
+   * - :doc:`s19_release_2_2`, r06
+     - ``dd99330``, ``SPARES=1 THREADS=4``
+     - 320
+     - base with spares on the mended RTL: 42 groups, 909 spares, 969 hold cells, clk window 279.1 to 326.1 ps
+     - +46.2
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0 router violations
+     - 52,095
+     - 7,988
+     - 54.68%
+   * - :doc:`s19_release_2_2`, e12
+     - ``dd99330``, ``SPARES=1 THREADS=4``
+     - 320
+     - ECO layout on r06: 158-cell patch, 182 instances, none moved, proved equal to the patched RTL
+     - +30.6 (``thread_epoch``)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 router violations
+     - 52,277
+     - 8,007
+     - 54.74%
+   * - :doc:`s19_release_2_2`
+     - r06, e12, m12 and em12 rebuilt in a clean clone, ``b6102a8``
+     - 320
+     - ``make signoff SIGNOFF_FLAGS=--record``, first two pairs: four layouts byte for byte, SIGNOFF OPEN on ``frome_sf_900``, ``frome_sf``, ``frome_sf_900_eco`` and ``frome_sf_eco``, each on the pending round figure alone; the metal pairs and the run's own checks not reached, every own check passing in the work tree
+     - +49.4 base, +45.1 ECO at SS, 900 MHz (sign-off)
+     - not read
+     - +5.4 base, +2.1 ECO at FF
+     - 0
+     - DRC and LVS clean
+     - 52,095 and 52,277
+     - 7,988 and 8,007
+     - 54.68% and 54.74%
 Verification runs
 -----------------
 

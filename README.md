@@ -4,76 +4,93 @@ Frome-SF is the snoop filter slice of one server core cluster of four cores with
 It records which L1 data caches hold each line and which lines are in each thread's transactional read and write sets, answers the mesh stop's snoops with the holders and the transactions that the snoop aborts, and recalls lines when a fill takes a valid victim.
 It is built flat in ASAP7 with eight `fakeram_256x128` tag SRAMs and about 48,000 standard cells, in two speed grades, 900 MHz and 800 MHz (SS, 0.63 V, 100 C), which share one layout of each revision.
 
-![Routed base layout of run s09, clock wires only, with a yellow box around each spare group](doc/img/frome_sf_routed.png)
+![Routed base layout of run r06, clock wires only, with a yellow box around each spare group](doc/img/frome_sf_routed.png)
 
-The picture is the routed base layout of run s09, release 2.1's base, with only its clock wires drawn and a yellow box around each of its 46 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
-Release 2.0's picture, of run r05 without spares, is in its commit.
+The picture is the routed base layout of run r06, release 2.2's base, with only its clock wires drawn and a yellow box around each of its 42 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
+Release 2.0's picture, of run r05 without spares, and release 2.1's, of run s09, are in their commits.
 
 ## Status
 
 Frome-SF has two revisions with the same ports, pins and outline, which differ only in how a commit meets a snoop that aborts its thread in the same conflict cycle (*Frome-SF interface*, section Commit against a snoop).
 In the base revision the commit wins; in the ECO revision the snoop wins when it was accepted in the commit's sampling cycle or earlier.
 
-**Release 2.0 (`fe169c8`) is the current release.** Release 2.1, spare cells and a metal-only stepping of each revision, is built and signed off by `make signoff` with `--record` (s18), in two parts, with the ECO metal stepping's 900 MHz setup open; its runs under the release bars are not made yet (see Open items).
+**Release 2.0 (`fe169c8`) is the current release.** Release 2.2 mends three defects of the RTL and rebuilds the four layouts of release 2.1 on the mended RTL. It is not signed off: the four base and ECO configurations, run whole by `make signoff` (s19), are SIGNOFF OPEN on the pending round figure alone, and the four configurations of the metal steppings were not run whole on this commit (see Open items).
 
-### Release 2.1, candidate
+### Release 2.2, candidate
 
-Release 2.1 designs spare cells into the base layout and makes one functional change on each revision's routed database in metal and vias alone: CONTROL bit 2, signature off (*Frome-SF interface*, section Signature off), whose steppings read ID 0x5F02.
-Four layouts result, each signed off under both grades: the base (s09), the ECO revision on it (e11), and the metal stepping of each (m09b on s09, em11 on e11).
-`make final`, `make eco-final`, `make metal-final` and `make eco-metal-final` build them by default, at the four threads at which they repeat exactly (s09 and m09b from `3215590` on, e11 and em11 from `1b079b6`), and a clean clone rebuilt all four byte for byte.
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `1b079b6` (c28) rebuilt all four layouts byte for byte and gave SIGNOFF PASS on the base and ECO configurations at both grades; its third pair failed every check that reads the metal steppings' benches, which no step before the runs had copied. After that fix (`9678503`) the two metal pairs and the own checks of all four layouts ran by hand in the same clone (s18): SIGNOFF PASS on `frome_sf_900_metal`, SIGNOFF OPEN on `frome_sf_900_eco_metal` (its pending row alone), and every own check passed; `frome_sf_eco_metal` failed the design check alone (13 bench runs where sign-off allows 12, now 12, `8d2358a`, `--only design` passing) and `frome_sf_metal` the faults check alone (the disk was full, `--only faults` then passing), and neither was run whole again.
-The ECO metal stepping misses setup at 900 MHz by 102.7 ps on `thread_epoch` after five attempts, each fixing a different cause, and stands on the pending list (`signoff/pending`); it passes at 800 MHz.
-Its runs under the release bars have not been made, so release 2.0 stays the current release.
+Simulation showed three defects in the RTL of every revision and stepping, which the RTL of `9926252`, the new RTL freeze, mends (v04):
+
+* Every request ready is now low in issue cycles, so requests are accepted in conflict cycles alone (*Frome-SF interface*, section Timing of the wires). A port whose ready had been held for a begin or commit, or whose source had paused, took its next request in an issue cycle, where in-order issue put it in a slot of its own, and the slice ran at 3 to 5 cycles a round for as long as every port kept offering. Now such a port loses its own slot alone.
+* STATUS shows a thread as busy from the cycle after its transaction ends, where it read neither active nor busy for one cycle.
+* No tag SRAM is written in shift mode, and the SRAM model stops its write-back check from a shift until the next walk, since on the netlists the shifted state writes in the first cycles of the resets that follow.
+
+The bench follows the interface's acceptance rule, and each defect has a case that fails without its mend: the throughput run measures its rounds across two begins, two commits and two source pauses, the ring run reads STATUS around sixteen rounds of transaction ends, and the reset run enters shift mode from random traffic.
+The interface now also gives the first walker slot of every scrub pass, which the RTL already kept, so no run leaves a request's issue cycle undetermined.
+Every trace digest was recorded again from the frozen RTL.
+
+The four layouts are built at four threads, at which they repeat exactly, as release 2.1's were: the base r06 with its spare groups, the ECO revision on it (e12), and the metal stepping of each (m12 on r06, em12 on e12), by `make final`, `make eco-final`, `make metal-final` and `make eco-metal-final`.
+The metal stage now drives the long new nets of late chains from x2 spares or spare buffers and moves late cells onto their way (x04).
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `b6102a8` rebuilt all four layouts byte for byte those built beside it and ran the eight configurations and every own check (s19): its first two pairs ran whole, and `frome_sf_900`, `frome_sf`, `frome_sf_900_eco` and `frome_sf_eco` are SIGNOFF OPEN, each on the pending round figure alone, with every other check passing, the 800 MHz faults included. The two metal pairs and the run's own checks were not reached in the time of this work. On the same layouts sign-off's slack check alone gives the base stepping +21.4 ps at 900 MHz and the ECO stepping +45.9 ps at 800 MHz and -93.1 ps at 900 MHz, and every own check of all four layouts at both grades passed in the work tree (`make checks-base checks-eco checks-metal checks-eco-metal`, on layouts byte for byte those of the clone).
+Two items stand on the pending list.
+The specification's limit of 2.0 cycles a round is not met by a figure that includes begins, commits and pauses, each of which costs its core one slot by the interface, and the throughput run that gives the figure must include them: it reads 2.023 (518 cycles for 256 rounds) on every configuration, with the rounds between the events at 2 cycles.
+The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` after eight stage attempts, each on a different cause (x03, x04), and passes at 800 MHz.
 
 | target | specification | base, 900 MHz | base, 800 MHz | ECO, 900 MHz | ECO, 800 MHz | run |
 |---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns) or 800 MHz (1.25 ns) at SS, port budgets in ps | setup +48.5 ps, hold +5.0 ps over all modes and corners | setup +187.5 ps, hold +5.0 ps | setup +49.8 ps, hold +5.0 ps; `thread_epoch` +39.2 ps, `tx_committed` +60.8 ps, `snoop_first` +96.7 ps by the flow's timer | setup +188.8 ps, hold +5.0 ps | s18, x02 |
-| clock skew and insertion | 80 ps, 270 to 350 ps at SS in both modes, spare flops as sinks | every `clk` sink between 287.6 and 340.9 ps (`make clock-check`); sign-off's skew 24.4 ps | the same layout | 287.6 to 343.1 ps; skew 26.7 ps | the same layout | s18 |
-| outline, SRAMs and pins | release 1.2's | as release 1.2 (`make floorplan-reference`) | the same layout | the same | the same layout | s18 |
-| size, hold cells | about 48,000 cells, at most 1,200 hold cells | 45,972 synthesized cells, 52,527 placed with the 961 spares, 616 hold cells | the same layout | 184 of 200 ECO instances, none moved; 617 hold cells | the same layout | s18 |
-| utilization, SLVT share | 52% +/- 3 and under 55% with the ECO at 200 instances, at most 25% SLVT | 54.78%, 8.9% SLVT | the same layout | 54.83%, 9.0% SLVT | the same layout | s18 |
-| static IR drop, power | 3% per rail | 2.37%, 81.46 mW (estimate: typical SRAM view) | 2.11%, 72.72 mW | 2.37%, 81.49 mW | 2.11%, 72.75 mW | s18 |
-| function | the revision's, unchanged | trace match and freeze comparison, 11 of 11 runs; equivalence of the routed netlist; round 2 cycles, snoop latency 7 | the same, bench at 1.25 ns | commit-order cases and the base runs compared; equivalence of the routed netlist | the same, bench at 1.25 ns | s18 |
-| coverage, mutants | 90% of lines and branches | 100% and 100%; mutants 100% and 95% of the control draw | the same | 100% and 100%; 100% and 95% | the same | s18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | s18 |
+| core clock | 900 MHz (1.111 ns) or 800 MHz (1.25 ns) at SS, port budgets in ps | setup +49.4 ps, hold +5.4 ps over all modes and corners | setup +188.4 ps, hold +5.4 ps | setup +45.1 ps, hold +2.1 ps; `thread_epoch` +30.6 ps, `tx_committed` +60.7 ps, `snoop_first` +63.5 ps by the flow's timer | setup +184.1 ps, hold +2.1 ps | s19 |
+| clock skew and insertion | 80 ps, 270 to 350 ps at SS in both modes, spare flops as sinks | every `clk` sink between 279.1 and 326.1 ps (`make clock-check`) | the same layout | 279.1 to 326.1 ps | the same layout | s19 |
+| outline, SRAMs and pins | release 1.2's | as release 1.2 (`make floorplan-reference`) | the same layout | the same | the same layout | s19 |
+| size, hold cells | about 48,000 cells, at most 1,200 hold cells | 45,879 synthesized cells, 52,095 routed with the 909 spares, 969 hold cells | the same layout | 182 of 200 ECO instances, none moved; 970 hold cells | the same layout | s19 |
+| utilization, SLVT share | 52% +/- 3 and under 55% with the ECO at 200 instances, at most 25% SLVT | 54.68%, 1.4% SLVT | the same layout | 54.74%, 1.5% SLVT | the same layout | s19 |
+| static IR drop, power | 3% per rail | 2.39%, 81.77 mW (estimate: typical SRAM view) | 2.12%, 72.81 mW | 2.39%, 81.79 mW | 2.12%, 72.83 mW | s19 |
+| throughput, snoop latency | 2 cycles a round, at most 7 cycles | `round_cycles` 2.023 over six events, one slot lost to each (pending); `snoop_latency` 6 | the same, bench at 1.25 ns | the same | the same | s19, v04 |
+| function | the revision's | trace match on the digests of the frozen RTL and freeze comparison, 11 of 11 runs; equivalence of the routed netlist | the same, bench at 1.25 ns | 109 commit-order cases and the base runs compared; equivalence of the routed netlist | the same, bench at 1.25 ns | s19 |
+| coverage, mutants | 90% of lines and branches | lines 100%, branches 100%; mutants 30 of 30 and 18 of 20 | the same | lines 100%, branches 100%; mutants 30 of 30 and 19 of 20 | the same | s19 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | s19 |
 
 | target | specification | base stepping, 900 MHz | base stepping, 800 MHz | ECO stepping, 900 MHz | ECO stepping, 800 MHz | run |
 |---|---|---|---|---|---|---|
-| core clock | as its revision's | setup +22.4 ps, hold +5.0 ps | setup +161.4 ps, hold +5.0 ps | setup -102.7 ps on `thread_epoch`, open (pending); hold +5.0 ps | setup +36.3 ps, hold +5.0 ps | s18 |
-| new paths, flow's timer at SS | | `thread_epoch` -7.0 ps, `tx_abort_cause` +21.0 ps, `tx_abort` +62.5 ps, CSR read data +274.0 ps, the SIG_OFF flop +461.2 ps | 139 ps more on each | `thread_epoch` -133.5 ps, `tx_committed` -85.2 ps, `tx_abort_cause` -66.8 ps, `snoop_first` +89.2 ps | 139 ps more on each | x03, s18 |
-| metal and vias alone | no instance added, removed, moved, resized or swapped, fill as it was; base layers, pins, outline and clock tree frozen | 0 instances changed (`make metal-count`), sign-off's frozen check passes | the same layout | the same | the same layout | s18 |
-| function | the revision's with SIG_OFF, ID 0x5F02 | equivalence of the routed netlist with the patched RTL's synthesis; 92 SIG_OFF cases; the revision's 11 runs with the same port traces but for the ID read | the same, at 1.25 ns | the same, 12 ECO runs | the same, at 1.25 ns | s18, v03 |
-| spares taken | at most half of each type in reach | 190 (189 gates and the SIG_OFF flop on a free-running `clk` leaf) | the same layout | 190, the same cells | the same layout | x03 |
-| clock window, utilization, hold cells | as the revision's | 287.6 to 341.2 ps; 54.78%; 616 | the same layout | 287.6 to 343.2 ps; 54.83%; 617 | the same layout | s18 |
-| static IR drop, power | 3% per rail | 2.37%, 81.47 mW | 2.11%, 72.73 mW | 2.37%, 81.50 mW | 2.11%, 72.76 mW | s18 |
-| coverage, mutants | 90% of lines and branches | 100% and 100%; mutants 100%; the patch's 41 points hit and 28 of 28 mutants killed (v03) | the same | 100% and 100%; mutants 100% | the same | s18, v03 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the faults check alone, whose copies found the disk full; every other check passed, and `--only faults` then passed both | SIGNOFF OPEN (open: setup at SS in mode func) | SIGNOFF FAIL on the design check alone, which allows 12 bench runs where the design file listed 13; every other check passed, and with 12 runs (`8d2358a`) the design check passes, the whole run not repeated | s18 |
+| core clock | as its revision's | setup +21.4 ps, hold +5.4 ps by sign-off's slack check alone | not run on this commit (139 ps more on every path than at 900 MHz) | setup -93.1 ps on `thread_epoch` by sign-off's slack check alone, open (pending); hold +1.9 ps | setup +45.9 ps, hold +1.9 ps by sign-off's slack check alone | s19 |
+| new paths, flow's timer at SS | | `thread_epoch` +1.2 ps, `tx_abort_cause` +11.3 ps, `tx_abort` +54.2 ps | 139 ps more on each | `thread_epoch` -117.4 ps, `tx_abort_cause` -81.7 ps, `tx_committed` -78.7 ps, `tx_abort` -35.4 ps, `snoop_first` +63.7 ps | 139 ps more on each | x04 |
+| metal and vias alone | no instance added, removed, moved, resized or swapped, fill as it was; base layers, pins, outline and clock tree frozen | 0 instances changed (`make metal-count`, in `make metal-checks`); sign-off's frozen check not run on this commit | the same layout | the same | the same layout | s19 |
+| function | the revision's with SIG_OFF, ID 0x5F02 | equivalence of the routed netlist with the patched RTL's synthesis; 92 SIG_OFF cases; the revision's 11 runs with the same port traces but for the ID read | the same, at 1.25 ns | the same, 12 ECO runs | the same, at 1.25 ns | s19 |
+| spares taken | at most half of each type in reach | 195 (189 gates, 5 spare buffers and the SIG_OFF flop on a free-running `clk` leaf) | the same layout | 202 (189 gates, 12 spare buffers and the flop) | the same layout | x04 |
+| clock window, utilization, hold cells | as the revision's | 279.1 to 326.9 ps; 54.68%; 969 | the same layout | 279.1 to 326.9 ps; 54.74%; 970 | the same layout | s19 |
+| static IR drop, power | 3% per rail | not run on this commit | not run | not run | not run | |
+| coverage, mutants | 90% of lines and branches | lines and branches 100% (`make patched-coverage`, CI); mutants not run on this commit | the same | 100% and 100% (CI); mutants not run | the same | c30 |
+| sign-off | SIGNOFF PASS | not run whole on this commit; frozen, equivalence and every other check last run whole on release 2.1's m09b (s18) | the same | the same, on em11 | the same | s19 |
 
 **The spare plan.**
-The spare stage (`flow/spares.tcl`) places 46 groups, 961 cells in 103.1 um2, in the free sites of the detailed placement, so that no cell moves; every input is tied, every output open, every cell fixed.
+The spare stage (`flow/spares.tcl`) places 42 groups, 909 cells in 96.8 um2, in the free sites of the detailed placement, so that no cell moves; every input is tied, every output open, every cell fixed.
 A group holds NAND2, NOR2, AOI21, OAI21, AO22 and XOR2 gates, inverters and buffers at x1 and x2 and a scan flop; the nine groups over the cells of the update merge's kept nets hold the change's cone twice over.
-The spare flops (49) hang on free-running `clk` leaves alone, in the `clk` chains in falling clock arrival; none is on `ring_clk`.
+The spare flops (45) hang on free-running `clk` leaves alone, in the `clk` chains in falling clock arrival; none is on `ring_clk`.
 Synthesis keeps the nets of `metal/hooks.txt` whole, so that a metal change can join the update merge, the snoop and early aborts and causes, the lookup enables, the CONTROL write and the CSR read multiplexer there.
 
 | region | groups | cells | area | spare flops | reach (within 20 um of the region's cells) | farthest cell from a group |
 |---|---|---|---|---|---|---|
-| update merge (kept nets) | 9 | 477 | 43.7 um2 | 9 | 569 gates, 19 flops | 6.2 um |
-| thread registers | 3 | 39 | 4.7 um2 | 3 | 540 gates, 20 flops | 5.5 um |
-| CSRs | 3 | 42 | 5.8 um2 | 6 | 33 gates, 6 flops | 4.9 um |
-| banks' result logic, south of the SRAMs | 6 | 78 | 9.4 um2 | 6 | 657 gates, 28 flops | 46.8 um |
-| conflict stage | 13 | 169 | 20.5 um2 | 13 | 789 gates, 39 flops | 16.5 um |
-| front end | 1 | 13 | 1.6 um2 | 1 | 701 gates, 31 flops | 14.1 um |
-| logic band grid | 11 | 143 | 17.3 um2 | 11 | | |
-| all | 46 | 961 | 103.1 um2 | 49 | every point of the logic band within 21.0 um of a group, 95% within 15.6 um | |
+| update merge (kept nets) | 9 | 477 | 43.7 um2 | 9 | 536 gates, 16 flops | 6.9 um |
+| thread registers | 4 | 52 | 6.3 um2 | 4 | 602 gates, 22 flops | 9.3 um |
+| CSRs | 3 | 42 | 5.8 um2 | 6 | 33 gates, 6 flops | 5.6 um |
+| banks' result logic, south of the SRAMs | 6 | 78 | 9.4 um2 | 6 | 613 gates, 24 flops | 46.1 um |
+| conflict stage | 11 | 143 | 17.3 um2 | 11 | 745 gates, 35 flops | 18.0 um |
+| front end | 1 | 13 | 1.6 um2 | 1 | 646 gates, 26 flops | 15.8 um |
+| logic band grid | 8 | 104 | 12.6 um2 | 8 | | |
+| all | 42 | 909 | 96.8 um2 | 45 | every point of the logic band within 22.9 um of a group, 95% within 16.6 um | |
 
-By type: INVx1 172, INVx2 100, OAI21x1 118, AOI21x1 73, NAND2x1 64, NOR2x1 64, AO22x1 46, XOR2x2 46, NAND2x2 46, NOR2x2 46, BUFx2 46, BUFx4 9, AOI22x1 18, OAI22x1 18, SDFHx1 49, and 46 tie cells (`make spare-report`, x02).
-The change built alone from those types (`make metal-cone`, 190 cells to a 200 ps period) needs at most half of each type within reach of the 344 cells on its kept nets and of the CSRs: 65 of 150 INVx1, 28 of 78 INVx2, 39 of 96 OAI21x1, 16 of 51 AOI21x1, 11 of 42 NOR2x1, 10 of 42 NAND2x1, 9 of 18 OAI22x1, 6 of 18 AOI22x1 and one of 27 flops.
-Each stepping took 190 spares (189 gates and the flop), mean distances 1.5 to 25.4 um from the logic they serve by type (x03).
+By type: INVx1 168, INVx2 96, OAI21x1 114, AOI21x1 69, NAND2x1 60, NOR2x1 60, AO22x1 42, XOR2x2 42, NAND2x2 42, NOR2x2 42, BUFx2 42, BUFx4 9, AOI22x1 18, OAI22x1 18, SDFHx1 45, and 42 tie cells (`make spare-report`, s19).
+The change built alone from those types (`make metal-cone`, 190 cells to a 200 ps period) needs at most half of each type within reach of the 344 cells on its kept nets and of the CSRs: 65 of 151 INVx1, 28 of 79 INVx2, 39 of 97 OAI21x1, 16 of 52 AOI21x1, 11 of 43 NOR2x1, 10 of 43 NAND2x1, 9 of 18 OAI22x1, 6 of 18 AOI22x1 and one of 28 flops.
 
 **What a later metal change can use.**
-After either stepping 725 spares stay free: INVx1 107, INVx2 72, OAI21x1 79, AOI21x1 57, NAND2x1 54, NOR2x1 53, AO22x1 44, XOR2x2 46, NAND2x2 44, NOR2x2 45, BUFx2 46, BUFx4 9, AOI22x1 12, OAI22x1 9 and 48 free-running scan flops; on the base or ECO revision all 915 gates and flops are free.
+After the base stepping 672 spares stay free: INVx1 107, INVx2 64, OAI21x1 75, AOI21x1 53, NAND2x1 52, NOR2x1 49, AO22x1 40, XOR2x2 42, NAND2x2 38, NOR2x2 41, BUFx2 41, BUFx4 5, AOI22x1 12, OAI22x1 9 and 44 free-running scan flops; after the ECO stepping 665, with INVx1 113, INVx2 58, BUFx2 36 and BUFx4 3 and the rest as the base stepping's; on the base or ECO revision all 867 gates and flops are free.
 A change joins the logic at nets that the routed netlist holds: the kept nets above, register outputs, and any other net whose function is unchanged.
 `make metal-cone` counts a change's cells by type, `make spare-report` sets them against the spares in reach, and `flow/metal.tcl` maps, wires and routes it, with `make metal-checks` and the frozen and equivalence checks of sign-off after it.
+
+### Release 2.1, candidate
+
+Release 2.1 (`b8d36f8`) designed spare cells into the base layout and made the signature-off change (CONTROL bit 2, *Frome-SF interface*, section Signature off, ID 0x5F02) on each revision's routed database in metal and vias alone, on the RTL of `fd587a4` with the three defects above.
+Its layouts were s09 (base, 961 spares in 46 groups), e11 (ECO), m09b and em11 (steppings), and `make signoff SIGNOFF_FLAGS=--record`, run in two parts, gave SIGNOFF PASS on the base and ECO at both grades (setup +48.5 and +49.8 ps at 900 MHz, hold +5.0 ps) and on the base stepping at 900 MHz (+22.4 ps), SIGNOFF OPEN on the ECO stepping at 900 MHz (-102.7 ps, pending), and failed one check each on the two 800 MHz steppings, which passed when run alone (s18).
+It was never run under the release bars.
+Its README, with the tables of each layout and grade, is in that commit.
 
 ### Release 2.0
 
@@ -203,28 +220,28 @@ Its base had setup +56.9 ps at SS and hold +10.0 ps at FF, 54,022 routed cells w
 
 Each with its cause:
 
-* Release 2.1 is not released: its eight configurations were run with `--record` (s18), but `make signoff` has not passed as one whole run of all eight (c28 needed the metal benches' fix between its second and third pair, and `frome_sf_eco_metal` and `frome_sf_metal` were completed by `--only` runs of the one check each failed, design and faults), and no run under the release bars (`--release`) was made, which a run with an open item cannot pass.
-* The ECO metal stepping misses setup at 900 MHz by 102.7 ps on `thread_epoch` (sign-off's timer), and `frome_sf_900_eco_metal` stands SIGNOFF OPEN on its pending row; at 800 MHz it passes. Five stage attempts each fixed a different cause (x03): the cone alone in place of the patched netlist's cones, mapping in signal order, dense spare groups at the kept nets, the cone built to a period with the groups sized to it, and passes toward nearer spares; a sixth form, the abort taken without the update aborts, reached -83.2 ps but needs more than half of the NAND2x1 and NOR2x1 in reach and was not adopted. What limits it is four spare cells (about 270 ps) after the kept `update_abort` net, which settles near 900 ps, followed by the ECO's own commit logic (about 300 ps) to `thread_epoch`. The next attempts are a cone built with its inputs' arrival times, spare buffers and upper-layer routes on the new nets, and a smaller ECO patch for the revision under it.
-* CI builds and checks all four layouts at four threads, the count at which they repeat, and took 48.1 minutes without sign-off's coverage (ci29, with `make signoff` beside it), over the 20 minutes aimed at. Sign-off's coverage adds about 13 to 16 minutes at four threads, most of it in building each patched configuration's bench (c30), and no whole CI run with it has been timed.
-* The hold-cell count of a new tree moves by hundreds (563 to 1,310 in the spare trials), mostly on the SRAM write pins and the input ports, whose margin sits within a few ps of the repair's; the SRAM clocks are already at the window's floor (x02).
-* The ECO's patch script reads the base netlist's structure, and on the spare base it needed the ECO's nets kept and counterexamples from its proof before its patch was proved (160 cells, 184 instances with far-load buffers, against 92 on release 2.0's base).
-* The metal stage fixes timing by the choice of spare alone; spare buffers and upper-layer routes are not tried yet. The change's cone is built without its inputs' arrival times.
-* Sign-off reads hold at FF of +5.0 ps on the base, +5.0 ps on the ECO layout, +5.0 ps on the base stepping and +5.0 ps on the ECO stepping, under the 7 ps to which the flow repairs the spare base; the target (hold met with 8 ps of uncertainty) is met.
+* Release 2.2 is not signed off and cannot pass the release bars while either pending row stands: the specification's limit on the round figure (2.0 cycles), which a figure measured across begins, commits and pauses cannot meet, and the ECO metal stepping's setup at 900 MHz. The two metal pairs of `make signoff` and its own checks were not run on `b6102a8` in the time of this work, so the metal configurations' sign-off rests on the slack check alone on these layouts and on their last whole runs on release 2.1's layouts (s18); every own check of the four layouts passed in the work tree.
+* The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` (sign-off's timer), and `frome_sf_900_eco_metal` stands on its pending row; at 800 MHz it passes. Eight stage attempts each fixed a different cause: the cone alone, mapping in signal order, dense spare groups at the kept nets, the cone built to a period, passes toward nearer spares (x03), and on r06 x2 spares and spare buffers on the long new nets and late cells moved onto their way (x04). What limits it is the crossing of about 40 um from the kept `update_sig_mask` nets, driven in the northeast of the update merge, to the early aborts, which the spare chain takes after the kept net settles near 920 ps, followed by the ECO's own commit logic, about 115 ps more than the base's, to `thread_epoch`. Upper-layer routes of the new nets were judged to save about 5 ps a crossing and were not tried.
+* CI builds and checks all four layouts at four threads, the count at which they repeat, and runs sign-off's coverage of the base, the ECO revision and both steppings (c30). `.ci/run` in a clean clone of `8de9fb8` with an empty HOME passed in 73.3 minutes, run under `nice` beside `make signoff` and other runs, over the 20 minutes aimed at; it was not timed on a quiet machine.
+* The hold-cell count of a new tree moves by hundreds (563 to 1,310 in the spare trials; 969 on r06 against 616 on s09), mostly on the SRAM write pins and the input ports, whose margin sits within a few ps of the repair's; the SRAM clocks are already at the window's floor (x02).
+* The ECO's patch script reads the base netlist's structure, and on the spare bases it needed the ECO's nets kept and counterexamples from its proof before its patch was proved (158 cells and 182 instances on r06, against 92 on release 2.0's base).
+* The change's cone is built without its inputs' arrival times, and the metal stage judges a spare by distance and by its own timer on placement parasitics.
+* Sign-off reads hold at FF of +5.4 ps on the base, +2.1 ps on the ECO layout, +5.4 ps on the base stepping and +1.9 ps on the ECO stepping, under the 7 ps to which the flow repairs the spare base; the target (hold met with 8 ps of uncertainty) is met.
 * Release 2.0's hold slack at FF is +5.8 ps at sign-off (ECO +5.7 ps), under the 10 ps repair margin that the flow's own timing reaches.
 * Most hold cells stay on the SRAM write-data pins: the SRAM's view asks 50 ps of hold at every corner, and the clock window of 270 to 350 ps leaves the SRAM clocks little room ahead of the write-data registers (h03). The tree's skew bound trades them against the window: at 45 ps the base took 1,444 hold cells, at 52 ps 855 (t02).
-* The root delay chain aims the window's centre by an estimate at the tree stage, which the routed tree came out 17 to 26 ps below in six layouts (t02); r05 keeps 15.2 ps above the floor and 5.2 ps under the ceiling.
-* The ECO stage buffers far loads of the patch beside their base drivers, outside the ECO region (8 of the 92 cells in e04), and the patch script is tied to the structure of the netlist it patches: on a netlist synthesized at 1.25 ns its proof failed at two ends (t02).
-* The documents leave two cycles of a scrub pass open, so the bench keeps one reading of the slot timing for each outcome. In `+test=signature` 320 requests stay undetermined, because each is an EVICT in the open slot and shows nothing at the ports (v02).
-* Surviving mutants that change no port and no SRAM pin (lost resets of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, the snoop queue's head loaded while empty) were answered by simulation on release 1.2's RTL (m01); the default draws on release 2.0's RTL left two of these (a bank's `update_valid` and `busy_count`, s15). A `snoop_first` mutant of thread 4 alone would survive the ECO's commit-order cases.
-* `make trace-match` runs the work tree's RTL against the digests recorded from `fd587a4` at 1.25 ns, and `make freeze-compare` runs it beside that RTL at 1.111 ns; neither runs the final netlists, which run the bench in sign-off's gate-level simulation (pass and fail, not traces). The freeze comparison runs the ECO's patched bench as the base revision, because only that bench writes port traces.
-* The meeting counters do not count a wire in the first two cycles of `rst_n` low, nor a snoop held past a commit, on their own; the E3 cases and the ECO's commit-order cases set those up (v01).
+* The root delay chain aims the window's centre by an estimate at the tree stage; r06's window of 279.1 to 326.1 ps keeps 9.1 ps above the floor and 23.9 ps under the ceiling.
+* The ECO stage buffers far loads of the patch beside their base drivers, outside the ECO region, and the patch script is tied to the structure of the netlist it patches: on a netlist synthesized at 1.25 ns its proof failed at two ends (t02).
+* The SRAM model knows a shift by its clock, whose tester cycles are at least three times the shortest that it has seen, since it cannot see `scan_en`; the reset synchronizers are plain two-flop chains, so on the netlists the shifted state runs for up to two cycles after a shift before the reset takes hold, and the model does not judge those writes.
+* Surviving mutants that change no port and no SRAM pin (lost resets of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, the snoop queue's head loaded while empty) were answered by simulation on release 1.2's RTL (m01); the default draws on the mended RTL leave the same two (a bank's `update_valid` and `busy_count`) (s19). A `snoop_first` mutant of thread 4 alone would survive the ECO's commit-order cases.
+* `make trace-match` runs the work tree's RTL against the digests recorded from the frozen RTL of `9926252` at 1.25 ns, and `make freeze-compare` runs it beside that RTL at 1.111 ns; neither runs the final netlists, which run the bench in sign-off's gate-level simulation (pass and fail, not traces). The freeze comparison runs the ECO's patched bench as the base revision, because only that bench writes port traces.
+* The meeting counters do not count a wire in the first two cycles of `rst_n` low, nor a snoop held past a commit, on their own; the E3 cases and the ECO's commit-order cases set those up (v01). Three meetings are reached exactly ten times, the bench's floor (v04).
 * The two ECO bench faults take about thirteen minutes each and are run by hand, not in every sign-off run (f01). The 900 MHz configurations carry no faults of their own, since every own check has its fault in the 800 MHz configurations.
 * The static drop rests on an assumed bump map, SRAM timing and power on its typical-only view, and one SPEF serves every corner. Sign-off's DRC runs its deck on 77 of the die's 384 windows, which it draws.
 * The partition hashes are linear, so each line shares all four signature indexes with 31 other tags of its set.
 
 ## Using it
 
-    make ci          # the CI run, at the four threads at which release 2.1's layouts repeat: SDC check, bench
+    make ci          # the CI run, at the four threads at which release 2.2's layouts repeat: SDC check, bench
                      # with coverage and mutants, coverage of the ECO revision and both metal steppings,
                      # synthesis, placement, equivalence, early sign-off, floorplan check, the routed base with its
                      # spares, its own checks, scan shift and views, the ECO's synthesis, proof, commit-order cases,
@@ -236,8 +253,8 @@ Each with its cause:
                      # (SPARES=0 THREADS=8 builds release 2.0's base, without spares)
     make views       # the hand-off views of both revisions: LEF, Liberty at SS, TT and FF, SDC per grade, netlist, SPEF, GDS
     make checks      # the project's own checks on the final layout at 900 MHz (GRADE=800 for the other grade's)
-    make trace-record  # the bench's trace digests, from the frozen RTL of fd587a4 read from git
-    make freeze-compare  # the work tree's RTL beside that of fd587a4 at 1.111 ns, port traces compared
+    make trace-record  # the bench's trace digests, from the frozen RTL of 9926252 read from git
+    make freeze-compare  # the work tree's RTL beside that of 9926252 at 1.111 ns, port traces compared
     make floorplan-reference  # a final DEF's outline, SRAMs and pins against release 1.2's
     make hold-classes  # each hold cell by the class of its worst hold path (HOLD_CLASSES_DB, any stage)
     make scan-shift  # a pattern through every scan chain of the final netlist
