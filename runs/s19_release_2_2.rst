@@ -136,6 +136,6 @@ On the same layouts, byte for byte, every own check passed in the work tree at `
 Not run
 -------
 
-* The two metal pairs (``frome_sf_900_metal`` with ``frome_sf_eco_metal``, and ``frome_sf_900_eco_metal`` with ``frome_sf_metal``) and the run's own checks, which the time of this work did not reach; on these layouts ``signoff run --only slack`` gives +21.4 ps (``frome_sf_900_metal``), +45.9 ps (``frome_sf_eco_metal``) and -93.1 ps (``frome_sf_900_eco_metal``, on the pending list), and ``frome_sf_metal`` was not run.
+* The two metal pairs (``frome_sf_900_metal`` with ``frome_sf_eco_metal``, and ``frome_sf_900_eco_metal`` with ``frome_sf_metal``) and the run's own checks. The third pair was stopped after 42 minutes, when it had passed every check that it had reached (frozen, equivalence, crossings, slack, LVS, coverage and bench among them) and before its gate-level, mutant and fault checks ended, and the last pair and the own checks were not reached; on these layouts ``signoff run --only slack`` gives +21.4 ps (``frome_sf_900_metal``), +45.9 ps (``frome_sf_eco_metal``) and -93.1 ps (``frome_sf_900_eco_metal``, on the pending list), and ``frome_sf_metal`` was not run.
 * No run under the release bars, which no configuration can pass while its pending rows stand.
 

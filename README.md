@@ -30,7 +30,7 @@ Every trace digest was recorded again from the frozen RTL.
 
 The four layouts are built at four threads, at which they repeat exactly, as release 2.1's were: the base r06 with its spare groups, the ECO revision on it (e12), and the metal stepping of each (m12 on r06, em12 on e12), by `make final`, `make eco-final`, `make metal-final` and `make eco-metal-final`.
 The metal stage now drives the long new nets of late chains from x2 spares or spare buffers and moves late cells onto their way (x04).
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `b6102a8` rebuilt all four layouts byte for byte those built beside it and ran the eight configurations and every own check (s19): its first two pairs ran whole, and `frome_sf_900`, `frome_sf`, `frome_sf_900_eco` and `frome_sf_eco` are SIGNOFF OPEN, each on the pending round figure alone, with every other check passing, the 800 MHz faults included. The two metal pairs and the run's own checks were not reached in the time of this work. On the same layouts sign-off's slack check alone gives the base stepping +21.4 ps at 900 MHz and the ECO stepping +45.9 ps at 800 MHz and -93.1 ps at 900 MHz, and every own check of all four layouts at both grades passed in the work tree (`make checks-base checks-eco checks-metal checks-eco-metal`, on layouts byte for byte those of the clone).
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `b6102a8` rebuilt all four layouts byte for byte those built beside it and ran the eight configurations and every own check (s19): its first two pairs ran whole, and `frome_sf_900`, `frome_sf`, `frome_sf_900_eco` and `frome_sf_eco` are SIGNOFF OPEN, each on the pending round figure alone, with every other check passing, the 800 MHz faults included. Its third pair was stopped unfinished, and its last pair and own checks were not reached in the time of this work. On the same layouts sign-off's slack check alone gives the base stepping +21.4 ps at 900 MHz and the ECO stepping +45.9 ps at 800 MHz and -93.1 ps at 900 MHz, and every own check of all four layouts at both grades passed in the work tree (`make checks-base checks-eco checks-metal checks-eco-metal`, on layouts byte for byte those of the clone).
 Two items stand on the pending list.
 The specification's limit of 2.0 cycles a round is not met by a figure that includes begins, commits and pauses, each of which costs its core one slot by the interface, and the throughput run that gives the figure must include them: it reads 2.023 (518 cycles for 256 rounds) on every configuration, with the rounds between the events at 2 cycles.
 The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` after eight stage attempts, each on a different cause (x03, x04), and passes at 800 MHz.
