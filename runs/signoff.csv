@@ -47,38 +47,38 @@ frome_sf_900_eco,synth_cells,45971
 frome_sf_900_eco,timed_endpoints,38492
 frome_sf_900_eco,wire_length_um,499160
 frome_sf_900_eco_metal,bench_commit_order_cases,109
-frome_sf_900_eco_metal,bench_round_cycles,2
+frome_sf_900_eco_metal,bench_round_cycles,2.023
 frome_sf_900_eco_metal,bench_sig_off_cases,92
-frome_sf_900_eco_metal,bench_snoop_latency,7
-frome_sf_900_eco_metal,cell_area_um2,8041.7
+frome_sf_900_eco_metal,bench_snoop_latency,6
+frome_sf_900_eco_metal,cell_area_um2,8007.34
 frome_sf_900_eco_metal,core_area_um2,35378.3
 frome_sf_900_eco_metal,die_area_um2,37056.1
 frome_sf_900_eco_metal,excepted_endpoints,664
 frome_sf_900_eco_metal,exceptions,14
-frome_sf_900_eco_metal,hold_slack_ns,0.005007
+frome_sf_900_eco_metal,hold_slack_ns,0.001944
 frome_sf_900_eco_metal,max_delays_ns,1.111
 frome_sf_900_eco_metal,period_ns,1.111
-frome_sf_900_eco_metal,power_mw,81.4987
-frome_sf_900_eco_metal,setup_slack_ns,-0.102695
-frome_sf_900_eco_metal,synth_cells,46251
-frome_sf_900_eco_metal,timed_endpoints,38510
-frome_sf_900_eco_metal,wire_length_um,522210
-frome_sf_900_metal,bench_round_cycles,2
+frome_sf_900_eco_metal,power_mw,81.7969
+frome_sf_900_eco_metal,setup_slack_ns,-0.093149
+frome_sf_900_eco_metal,synth_cells,46253
+frome_sf_900_eco_metal,timed_endpoints,38494
+frome_sf_900_eco_metal,wire_length_um,504952
+frome_sf_900_metal,bench_round_cycles,2.023
 frome_sf_900_metal,bench_sig_off_cases,92
-frome_sf_900_metal,bench_snoop_latency,7
-frome_sf_900_metal,cell_area_um2,8021.96
+frome_sf_900_metal,bench_snoop_latency,6
+frome_sf_900_metal,cell_area_um2,7987.57
 frome_sf_900_metal,core_area_um2,35378.3
 frome_sf_900_metal,die_area_um2,37056.1
 frome_sf_900_metal,excepted_endpoints,664
 frome_sf_900_metal,exceptions,14
-frome_sf_900_metal,hold_slack_ns,0.005035
+frome_sf_900_metal,hold_slack_ns,0.005391
 frome_sf_900_metal,max_delays_ns,1.111
 frome_sf_900_metal,period_ns,1.111
-frome_sf_900_metal,power_mw,81.4668
-frome_sf_900_metal,setup_slack_ns,0.022376
-frome_sf_900_metal,synth_cells,46329
-frome_sf_900_metal,timed_endpoints,38478
-frome_sf_900_metal,wire_length_um,516519
+frome_sf_900_metal,power_mw,81.7698
+frome_sf_900_metal,setup_slack_ns,0.021363
+frome_sf_900_metal,synth_cells,45907
+frome_sf_900_metal,timed_endpoints,38462
+frome_sf_900_metal,wire_length_um,499812
 frome_sf_eco,bench_commit_order_cases,109
 frome_sf_eco,bench_round_cycles,2.023
 frome_sf_eco,bench_snoop_latency,6
@@ -97,35 +97,35 @@ frome_sf_eco,synth_cells,45971
 frome_sf_eco,timed_endpoints,38492
 frome_sf_eco,wire_length_um,499160
 frome_sf_eco_metal,bench_commit_order_cases,109
-frome_sf_eco_metal,bench_round_cycles,2
+frome_sf_eco_metal,bench_round_cycles,2.023
 frome_sf_eco_metal,bench_sig_off_cases,92
-frome_sf_eco_metal,bench_snoop_latency,7
-frome_sf_eco_metal,cell_area_um2,8041.7
+frome_sf_eco_metal,bench_snoop_latency,6
+frome_sf_eco_metal,cell_area_um2,8007.34
 frome_sf_eco_metal,core_area_um2,35378.3
 frome_sf_eco_metal,die_area_um2,37056.1
 frome_sf_eco_metal,excepted_endpoints,664
 frome_sf_eco_metal,exceptions,14
-frome_sf_eco_metal,hold_slack_ns,0.005007
+frome_sf_eco_metal,hold_slack_ns,0.001944
 frome_sf_eco_metal,max_delays_ns,1.25
 frome_sf_eco_metal,period_ns,1.25
-frome_sf_eco_metal,power_mw,72.7552
-frome_sf_eco_metal,setup_slack_ns,0.036306
-frome_sf_eco_metal,synth_cells,46251
-frome_sf_eco_metal,timed_endpoints,38510
-frome_sf_eco_metal,wire_length_um,522210
-frome_sf_metal,bench_round_cycles,2
+frome_sf_eco_metal,power_mw,72.8378
+frome_sf_eco_metal,setup_slack_ns,0.045851
+frome_sf_eco_metal,synth_cells,46253
+frome_sf_eco_metal,timed_endpoints,38494
+frome_sf_eco_metal,wire_length_um,504952
+frome_sf_metal,bench_round_cycles,2.023
 frome_sf_metal,bench_sig_off_cases,92
-frome_sf_metal,bench_snoop_latency,7
-frome_sf_metal,cell_area_um2,8021.96
+frome_sf_metal,bench_snoop_latency,6
+frome_sf_metal,cell_area_um2,7987.57
 frome_sf_metal,core_area_um2,35378.3
 frome_sf_metal,die_area_um2,37056.1
 frome_sf_metal,excepted_endpoints,664
 frome_sf_metal,exceptions,14
-frome_sf_metal,hold_slack_ns,0.005035
+frome_sf_metal,hold_slack_ns,0.005391
 frome_sf_metal,max_delays_ns,1.25
 frome_sf_metal,period_ns,1.25
-frome_sf_metal,power_mw,72.7267
-frome_sf_metal,setup_slack_ns,0.161376
-frome_sf_metal,synth_cells,46329
-frome_sf_metal,timed_endpoints,38478
-frome_sf_metal,wire_length_um,516519
+frome_sf_metal,power_mw,72.8127
+frome_sf_metal,setup_slack_ns,0.160363
+frome_sf_metal,synth_cells,45907
+frome_sf_metal,timed_endpoints,38462
+frome_sf_metal,wire_length_um,499812
