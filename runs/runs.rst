@@ -564,7 +564,7 @@ Cells are placed standard cells without taps and end caps.
    * - :doc:`s20_release_2_2_whole`
      - r06, e12, m12 and em12 rebuilt in a clean clone, ``7c3bff0``
      - 320
-     - ``make signoff SIGNOFF_FLAGS=--record``, one whole run: four layouts byte for byte, SIGNOFF OPEN on all eight configurations, each on the pending list alone, and every own check that had ended passing
+     - ``make signoff SIGNOFF_FLAGS=--record``, one whole run: four layouts byte for byte, SIGNOFF OPEN on all eight configurations, each on the pending list alone, and every own check of the four layouts passing
      - +49.4 base, +45.1 ECO, +21.4 base stepping, -93.1 ECO stepping at SS, 900 MHz (sign-off)
      - not read
      - +5.4 base, +2.1 ECO, +5.4 base stepping, +1.9 ECO stepping at FF

@@ -113,13 +113,16 @@ Sign-off sets one more aside on every configuration, the response queue's entry 
 Own checks
 ----------
 
-After the four sets the run made every own check of the four layouts, at 900 MHz and then with the 800 MHz grade's files (``make checks-base checks-eco checks-metal checks-eco-metal``, four threads), and each that ended passed:
+After the four sets the run made every own check of the four layouts, at 900 MHz and then with the 800 MHz grade's files (``make checks-base checks-eco checks-metal checks-eco-metal``, four threads), and each passed:
 
 * base r06: trace match and freeze comparison against the RTL of ``9926252`` (11 of 11 runs each), four-state, SLVT share (730 of 52,095 cells, 1.4%), utilization (54.68%), clock check in both modes at both grades (every ``clk`` sink between 279.1 and 326.1 ps), hold count (969 of 1,200), floorplan reference, scan shift, spare report (42 groups, 909 cells, 96.8 um2, 45 spare flops on free-running ``clk`` leaves, all in chains);
 * ECO e12: four-state, SLVT share (791 of 52,277, 1.5%), scan shift, utilization (54.74%), clock check in both modes at both grades (279.1 to 326.1 ps), floorplan reference, the commit-order cases (109 of 109 on each revision) and trace comparison against the base revision (11 runs, 10 identical, 1 first differing at the pulse of a snoop meeting its thread's commit) at both grades, ECO count (182 of 200, none moved);
-* base stepping m12 at 900 MHz: four-state, SLVT share (1.4%), scan shift, utilization (54.68%), hold count (969 of 1,200), clock check in both modes, floorplan and floorplan reference, metal count (0 instances changed), the proof of the routed netlist against the stepping's synthesis, the 92 SIG_OFF cases of each stepping, and the trace comparison against the revisions (base stepping 11 runs, ECO stepping 12 runs, each with the same port traces apart from the ID read).
+* base stepping m12 at 900 MHz: four-state, SLVT share (1.4%), scan shift, utilization (54.68%), hold count (969 of 1,200), clock check in both modes, floorplan and floorplan reference, metal count (0 instances changed), the proof of the routed netlist against the stepping's synthesis, the 92 SIG_OFF cases of each stepping, and the trace comparison against the revisions (base stepping 11 runs, ECO stepping 12 runs, each with the same port traces apart from the ID read);
+* the comparison's fault at 900 MHz: the comparison fails on the damaged stepping (``metal-fault``, on ``test=latency``);
+* both steppings at 800 MHz: the base stepping's layout checks, both steppings' SIG_OFF cases and trace comparisons, as at 900 MHz;
+* ECO stepping em12 at both grades: four-state, SLVT share (1.5%), scan shift, utilization (54.74%), hold count (970 of 1,200), clock check in both modes (279.1 to 326.9 ps), floorplan and floorplan reference, metal count (0 instances changed) and the proof of its routed netlist.
 
-At the time of this record the comparison's fault had failed the damaged stepping (``metal-fault``: the comparison fails on ``test=latency``), the base stepping's layout checks had passed with the 800 MHz grade's files, and the steppings' benches at 800 MHz and the ECO stepping's own layout checks (``checks-eco-metal``) were still running.
+The own checks took 73.6 minutes, 45.5 of them in the base stepping's at 900 MHz, and the whole run 365 minutes, from 19:34 to 01:39 UTC on 26 and 27 December 2026.
 
 Peak memory
 -----------
@@ -151,6 +154,11 @@ Peak memory
    checks-eco-800          393      5.84           6.50              0
    checks-eco              870      5.84           6.50              0
    checks-metal-900        2401     4.56           5.29              0
+   checks-metal-800        329      0.83           1.50              0
+   checks-metal            2731     4.58           5.29              0
+   checks-eco-metal-900    93       1.47           2.34              0
+   checks-eco-metal-800    8        0.81           1.59              0
+   checks-eco-metal        102      1.49           2.34              0
 
 Not run
 -------
