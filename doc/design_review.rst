@@ -236,23 +236,23 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - high
      - Spare flops hang only on free-running ``clk`` leaves, and none on ``ring_clk``.
        The metal stage maps a new flop only to a spare flop whose clock reaches the ``clk`` port through buffers and inverters alone, and at least two such flops lie within reach of the CSRs.
-     - ``make spare-report`` (all 49 spare flops free-running and in ``clk`` chains, 6 within 20 um of the CSRs, x02); the metal stage maps the SIG_OFF flop to ``spare_merge_7_SDFHx1`` on a free-running leaf (x03); the bench case that writes bit 2 with no bank request in flight (v03); sign-off's ``crossings`` and ``equiv`` on all four metal configurations (s18)
+     - ``make spare-report`` (all 49 spare flops free-running and in ``clk`` chains, 6 within 20 um of the CSRs, x02); the metal stage maps the SIG_OFF flop to ``spare_merge_7_SDFHx1`` on a free-running leaf (x03); the bench case that writes bit 2 with no bank request in flight (v03); sign-off's ``crossings`` and ``equiv`` on all four metal configurations (s18, and on release 2.2's layouts s20)
    * - M2
      - The ECO revision closes ``thread_epoch`` and ``tx_committed`` by sizing its own cells and buffering far drivers; fixed, unsized spares with their detours on the same registers miss setup at 900 MHz.
      - high
      - A base with spares is frozen only after the ECO and both metal steppings are built and timed on it.
        Synthesis of the spare base keeps the update merge's nets whole, so that the signature-off term joins the update aborts ahead of the lookup, and the spares over the conflict stage hold the change's cells twice over.
-     - x02, x03 and s18: the ECO and both steppings were built and timed on s09 before it was frozen as release 2.1's base. By sign-off's timer the base stepping meets 900 MHz (+22.4 ps) and the ECO stepping misses it by 102.7 ps on ``thread_epoch`` after five stage attempts, which stands on the pending list; both steppings pass at 800 MHz (s18).
+     - x02, x03, x04, s18 and s20: the ECO and both steppings were built and timed on each base before it was frozen, s09 for release 2.1 and r06 for release 2.2. On r06, by sign-off's timer, the base stepping meets 900 MHz (+21.4 ps) and the ECO stepping misses it by 93.1 ps on ``thread_epoch`` after eight stage attempts, which stands on the pending list; both steppings pass at 800 MHz (s20).
    * - M3
      - Spares budgeted against the base push the ECO layout, which may add 200 instances and remove no spare, past the band's 55%.
      - medium
      - The spares and the hold cells that their shift paths add are budgeted against the ECO layout at its limit; the hold-cell count stays at most 1,200 on every layout.
-     - ``make utilization`` and ``make hold-count`` on release 2.1's layouts: base s09 54.78% with 961 spares in 103.1 um2 and 616 hold cells, ECO e11 54.83% with 184 of its 200 instances and 617 hold cells, both steppings as their revisions (s18); s05 at 126.2 um2 of spares failed at 55.02% (x02)
+     - ``make utilization`` and ``make hold-count`` on release 2.2's layouts: base r06 54.68% with 909 spares in 96.8 um2 and 969 hold cells, ECO e12 54.74% with 182 of its 200 instances and 970 hold cells, both steppings as their revisions (s20); on release 2.1's s09 54.78% and e11 54.83% (s18); s05 at 126.2 um2 of spares failed at 55.02% (x02)
    * - M4
      - ``make signoff`` ran own checks beside two sign-off runs, their simulator builds ran the machine out of memory, and the kernel killed a run (s16).
      - medium
      - Every step's peak memory is measured, at most two sign-off runs go side by side, one of each grade, and layouts and own checks run only while no sign-off run is active.
        The measurement showed two ECO runs side by side filling the machine by themselves, so each pair also holds one run of each revision.
-     - :doc:`../runs/s17_release_2_0_order` (release 2.0 whole, 79.6 minutes, machine peak 43.0 GiB) and :doc:`../runs/s18_release_2_1`: on the spare layouts a base run beside an ECO run at 7 jobs each lost the ECO run (c26), so each run now gets 4 jobs; ``make signoff`` of release 2.1, eight runs in four pairs at a machine peak of 35.7 GiB and the own checks of four layouts, run in two parts (c28)
+     - :doc:`../runs/s17_release_2_0_order` (release 2.0 whole, 79.6 minutes, machine peak 43.0 GiB) and :doc:`../runs/s18_release_2_1`: on the spare layouts a base run beside an ECO run at 7 jobs each lost the ECO run (c26), so each run now gets 4 jobs; ``make signoff`` of release 2.1, eight runs in four pairs at a machine peak of 35.7 GiB and the own checks of four layouts, run in two parts (c28); :doc:`../runs/s20_release_2_2_whole`: ``make signoff`` of release 2.2 in one whole run at a machine peak of 32.1 GiB
 
 Findings without a failing case (the signature's cell count, the hold buffers on the SRAM inputs, and the compare and conflict stage budgets) are taken up in the Frome-SF design plan.

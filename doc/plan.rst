@@ -1204,22 +1204,25 @@ The metal stage (``flow/metal.tcl``) maps the cells in signal order, each to the
 It frees the taken spares' dont_touch, rewires, destroys the wires of every touched net, routes them incrementally and fails on any instance added, removed, moved, turned or resized, fill included.
 ``make metal-prove`` proves the routed netlist against the stepping's synthesized netlist, with the unused spares left out and the taken flop named by its register.
 
-Five stage runs on three bases each fixed the cause that the one before showed (x03): the cone alone in place of the patched netlist's cones, mapping in signal order, dense groups at the kept nets, the cone built to a period with the groups sized to it, and passes toward nearer spares.
-On s09 the stage changes no instance and leaves no router violation.
-By sign-off's timer the base stepping then meets 900 MHz (+22.4 ps), and the ECO stepping misses it by 99.6 ps on ``thread_epoch``, where the ECO's own patch leaves +27.0 ps before the change and four spare cells after the kept net add 272 ps (s18).
-With every stepping built and timed on it, s09 is frozen as release 2.1's base; the ECO stepping's 900 MHz miss stands on the pending list, and both steppings pass at 800 MHz.
+Then each cell that is late on placement parasitics and lies off the way from its latest input's driver to its loads moves onto it, and, worst slack first by the stage's timer, the driver of each new net that spans 15 um or more moves to a free x2 spare of its cell within 5 um, or a free spare buffer within 5 um takes the loads of a net of 25 um or more.
+Five stage runs on three bases each fixed the cause that the one before showed (x03): the cone alone in place of the patched netlist's cones, mapping in signal order, dense groups at the kept nets, the cone built to a period with the groups sized to it, and passes toward nearer spares; with every stepping built and timed on it, s09 was frozen as release 2.1's base.
+On r06, release 2.2's base on the mended RTL, three more runs added the strong drivers and the moves onto the way (x04).
+The stage changes no instance and leaves no router violation.
+By sign-off's timer the base stepping meets 900 MHz (+21.4 ps), and the ECO stepping misses it by 93.1 ps on ``thread_epoch``: the kept ``update_sig_mask`` nets settle near 920 ps in the northeast of the update merge, each chain of spares crosses about 40 um to the early aborts, and the ECO's own commit logic behind them takes about 115 ps more than the base's (s20).
+The ECO stepping's 900 MHz miss stands on the pending list, and both steppings pass at 800 MHz (s20).
 
 Sign-off order
 ^^^^^^^^^^^^^^
 
 A whole sign-off run of one configuration takes 25 to 34 minutes at 7 jobs and peaks at 18 to 19 GiB for the base and 23 to 24.5 GiB for the ECO, mostly in the simulator builds that its checks start side by side, and each 800 MHz configuration also builds the simulator for its fault entries inside the run.
+At 4 jobs one run of release 2.2 takes 52 to 80 minutes and peaks at 14 to 19 GiB, and a pair at 32.1 GiB of the machine (s20).
 Two ECO runs side by side fill the 47 GiB machine by themselves and lost a run twice, and on the spare layouts a base run beside an ECO run, at 7 jobs each, lost the ECO run too (c26, s18).
 A metal stepping's run holds the same checks as the ECO's and is taken to be as large.
 ``make signoff`` therefore builds all four layouts first, then runs four pairs one after the other, each run at 4 jobs and each pair of one run of each grade: ``frome_sf_900`` with ``frome_sf_eco``, ``frome_sf_900_eco`` with ``frome_sf``, ``frome_sf_900_metal`` with ``frome_sf_eco_metal`` and ``frome_sf_900_eco_metal`` with ``frome_sf_metal``.
 It runs the own checks of all four layouts once every pair has ended.
 Two 800 MHz runs never run together, and no layout or own check runs beside a sign-off run.
 A run passes on SIGNOFF PASS; SIGNOFF OPEN, where every failure stands on the pending list, is printed as open.
-Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17, those of release 2.1's in s18.
+Every step writes its peak memory and the machine's to ``build/signoff/memory.tsv`` (``scripts/peak_memory.py``); the figures of release 2.0's whole run are in s17, those of release 2.1's in s18 and those of release 2.2's in s20.
 
 Model findings
 --------------
