@@ -182,6 +182,7 @@ module frome_sf_tb;
     logic [41:0] addr;
     logic [7:0]  id;
     longint      accepted;
+    longint      offered;                // cycle in which snp_req_valid rose for a snoop
     longint      conflict;               // earliest over the readings, NEVER until issued
     bit          exact;
     bit          reserve;                // holds a response place from issue
@@ -214,6 +215,7 @@ module frome_sf_tb;
     logic [7:0]  aborted;
     bit          inval;
     longint      accepted;
+    longint      offered;
     longint      conflict;
     bit          exact;
     int          number;
@@ -221,8 +223,10 @@ module frome_sf_tb;
   } entry_t;
 
   entry_t expected_entries[$];
-  int     snoop_latency_max = 0;
+  int     snoop_latency_max = 0;         // from the cycle in which snp_req_valid rose
   int     snoop_latency_count = 0;
+  int     snoop_latency_issue = 0;       // of those, valids that rose in an issue cycle
+  int     snoop_accept_latency_max = 0;  // from acceptance, printed beside the figure
   int     recall_count = 0;
   int     response_count = 0;
 
@@ -289,6 +293,7 @@ module frome_sf_tb;
 
   bit          snoop_busy = 0;
   snoop_item_t snoop_current;
+  longint      snoop_offered = 0;        // cycle in which snp_req_valid rose for the current snoop
   bit          update_busy [4];
   update_item_t update_current [4];
   int          pause_after [4] = '{0, 0, 0, 0};        // idle cycles after the port's next transfer
@@ -427,6 +432,7 @@ module frome_sf_tb;
     r.addr = addr;
     r.id = id;
     r.accepted = cyc;
+    r.offered = source == 0 ? snoop_offered : cyc;
     r.conflict = NEVER;
     r.exact = exact_mode;
     r.reserve = source == 0 || op == OP_FILL;
@@ -700,6 +706,7 @@ module frome_sf_tb;
       e.aborted = res.aborted;
       e.inval = r.inval;
       e.accepted = r.accepted;
+      e.offered = r.offered;
       e.conflict = r.conflict;
       e.exact = r.exact;
       e.number = r.number;
@@ -1009,9 +1016,12 @@ module frome_sf_tb;
         keep_readings(fits);
     end
     if (e.exact) begin
-      if (int'(beat_snoop_first - e.accepted) > snoop_latency_max)
-        snoop_latency_max = int'(beat_snoop_first - e.accepted);
+      if (int'(beat_snoop_first - e.offered) > snoop_latency_max)
+        snoop_latency_max = int'(beat_snoop_first - e.offered);
+      if (int'(beat_snoop_first - e.accepted) > snoop_accept_latency_max)
+        snoop_accept_latency_max = int'(beat_snoop_first - e.accepted);
       snoop_latency_count++;
+      snoop_latency_issue += is_issue(e.offered);
     end
     response_count++;
     if (e.inval)
@@ -1239,8 +1249,10 @@ module frome_sf_tb;
   function automatic void drive_channels();
     longint next = cyc + 1;
     bit snoop_accept = snp_req_valid && snp_req_ready;
+    bit snoop_was_busy;
     if (snoop_accept)
       snoop_busy = 0;
+    snoop_was_busy = snoop_busy;
     if (!snoop_busy && !in_reset) begin
       if (snoop_queue.size() > 0 && snoop_queue[0].not_before <= next) begin
         snoop_current = snoop_queue.pop_front();
@@ -1252,6 +1264,8 @@ module frome_sf_tb;
         snoop_busy = 1;
       end
     end
+    if (snoop_busy && !snoop_was_busy)
+      snoop_offered = next;
     snp_req_valid <= snoop_busy;
     if (snoop_busy) begin
       snp_req_id <= snoop_current.id;
@@ -2084,6 +2098,7 @@ module frome_sf_tb;
     int     cycles;                      // length of a pause
     bit     issue;                       // a wire is sampled in an issue cycle
     longint done;                        // sample of the wire, transfer before the pause
+    longint slot_end;                    // last cycle of the slot that the event takes
   } disturbance_t;
 
   task automatic test_workload();
@@ -2098,6 +2113,12 @@ module frome_sf_tb;
     longint start;
     longint first;
     longint last;
+    longint round_end [];
+    int span_from;
+    real worst = 0.0;
+    int worst_from = 0;
+    int worst_to = 0;
+    int spans = 0;
 
     for (int b = 0; b < 8; b++)
       for (int set = 0; set < 4; set++)
@@ -2110,8 +2131,8 @@ module frome_sf_tb;
     drain();
 
     // disturbances, 60 cycles apart
-    plan = '{'{100, 0, 1, 0, 1, -1}, '{160, 2, 1, 2, 0, -1}, '{220, 0, 3, 0, 0, -1},
-             '{280, 2, 0, 3, 0, -1}, '{340, 1, 3, 0, 1, -1}, '{400, 1, 1, 0, 0, -1}};
+    plan = '{'{100, 0, 1, 0, 1, -1, -1}, '{160, 2, 1, 2, 0, -1, -1}, '{220, 0, 3, 0, 0, -1, -1},
+             '{280, 2, 0, 3, 0, -1, -1}, '{340, 1, 3, 0, 1, -1, -1}, '{400, 1, 1, 0, 0, -1, -1}};
     for (int t = 0; t < 8; t++)
       commits_before[t] = commits_seen[t];
 
@@ -2138,35 +2159,39 @@ module frome_sf_tb;
       else
         schedule_commit(plan[i].who, s);
       plan[i].done = s;
+      plan[i].slot_end = next_conflict_after(s);
       wait_until(s + 4);
       if (plan[i].kind == 0 && !model.active[plan[i].who])
         fail($sformatf("directed case not reached: workload begin of thread %0d in %0d not granted", plan[i].who, s));
     end
     foreach (plan[i])
-      if (plan[i].kind == 2 && pause_after[plan[i].who] == 0)
+      if (plan[i].kind == 2 && pause_after[plan[i].who] == 0) begin
         plan[i].done = pause_from[plan[i].who];
+        plan[i].slot_end = pause_until[plan[i].who];
+      end
     drain();
     expect_count("four recalls in every round", recall_count - recalls_before, 4 * rounds);
     expect_count("workload commit of thread 1", commits_seen[1] - commits_before[1], 1);
     expect_count("workload commit of thread 3", commits_seen[3] - commits_before[3], 1);
 
-    // a round ends when the last of its five requests is accepted
-    first = 0;
-    last = 0;
+    // A round ends when the last of its five requests is accepted.
+    round_end = new[rounds];
+    foreach (round_end[k])
+      round_end[k] = 0;
     begin
       int seen [5] = '{0, 0, 0, 0, 0};
       foreach (accept_log[i]) begin
         int src = accept_source[i];
-        if (seen[src] == warm - 1 && accept_log[i] > first)
-          first = accept_log[i];
-        if (seen[src] == warm + measured - 1 && accept_log[i] > last)
-          last = accept_log[i];
+        if (seen[src] < rounds && accept_log[i] > round_end[seen[src]])
+          round_end[seen[src]] = accept_log[i];
         seen[src]++;
       end
       for (int src = 0; src < 5; src++)
         if (seen[src] != rounds)
           fail($sformatf("workload: %0d of %0d rounds accepted on source %0d", seen[src], rounds, src));
     end
+    first = round_end[warm - 1];
+    last = round_end[warm + measured - 1];
     foreach (plan[i]) begin
       if (plan[i].done > first && plan[i].done < last)
         counted++;
@@ -2174,24 +2199,63 @@ module frome_sf_tb;
         fail($sformatf("directed case not reached: workload disturbance %0d in cycle %0d, outside the measured rounds (%0d to %0d)",
                        i, plan[i].done, first, last));
     end
-    round_cycles = real'(last - first) / real'(measured);
-    $display("workload: %0d cycles for %0d rounds with two begins, two commits and pauses of 2 and 3 cycles among them",
-             last - first, measured);
+
+    // The figure is the rate of the worst span of rounds between two events: a span starts with
+    // the first round that begins after the slot of the event before it (two cycles after the
+    // slot's last cycle, in the next conflict slot), and ends with the last round that ends
+    // before the next event. Every round of the span offers on every port and no wire takes
+    // effect in it, so a rate lost after an event shows in the span that follows it.
+    span_from = warm;
+    for (int i = 0; i <= plan.size(); i++) begin
+      int span_to = warm + measured - 1;
+      int next_from = warm + measured;
+      if (i < plan.size()) begin
+        span_to = span_from - 1;
+        while (span_to + 1 < warm + measured && round_end[span_to + 1] < plan[i].done)
+          span_to++;
+        next_from = span_to + 1;
+        while (next_from < warm + measured && round_end[next_from - 1] < plan[i].slot_end + 2)
+          next_from++;
+      end
+      if (span_to - span_from + 1 < 8)
+        fail($sformatf("directed case not reached: workload span %0d holds %0d rounds, under 8", i, span_to - span_from + 1));
+      else begin
+        real rate = real'(round_end[span_to] - round_end[span_from - 1]) / real'(span_to - span_from + 1);
+        $display("workload: span %0d, rounds %0d to %0d, %0d cycles, %0.3f a round", i, span_from, span_to,
+                 round_end[span_to] - round_end[span_from - 1], rate);
+        if (rate > worst) begin
+          worst = rate;
+          worst_from = span_from;
+          worst_to = span_to;
+        end
+        spans++;
+      end
+      span_from = next_from;
+    end
+    round_cycles = worst;
+    $display("workload: %0d cycles for %0d rounds with two begins, two commits and pauses of 2 and 3 cycles among them, bound %0d",
+             last - first, measured, 2 * (measured + counted));
+    $display("workload: worst of %0d spans between the events, rounds %0d to %0d", spans, worst_from, worst_to);
     $display("FIGURE round_cycles %0.3f", round_cycles);
     if (last - first > 2 * (measured + counted))
-      fail($sformatf("round_cycles %0.3f is above 2.0 with four victims a round and one slot for each of %0d disturbances",
-                     round_cycles, counted));
+      fail($sformatf("workload: %0d cycles for %0d rounds, over two cycles a round and one slot for each of %0d disturbances",
+                     last - first, measured, counted));
 
     build_pool(3, 2, 4);
     random_phase(12, 20, 20);
   endtask
 
   // CONTENTION-FREE LATENCY
+  // The figure counts from the cycle in which snp_req_valid rose with nothing ahead of the
+  // snoop. Groups of eight snoops alternate between valids that rise in issue cycles, which wait
+  // one cycle for snp_req_ready, and valids that rise in conflict cycles.
   task automatic test_latency();
     logic [41:0] held [8];
     logic [41:0] written [8];
     logic [41:0] read_line [8];
     logic [41:0] a;
+    int count_before;
+    int issue_before;
     for (int t = 0; t < 8; t++) begin
       held[t] = line(t, 30, fresh_tag++);
       written[t] = line((t + 1) % 8, 31, fresh_tag++);
@@ -2209,11 +2273,13 @@ module frome_sf_tb;
     drain();
 
     exact_mode = 1;
+    count_before = snoop_latency_count;
+    issue_before = snoop_latency_issue;
     for (int i = 0; i < 48; i++) begin
       int t = rand_below(8);
       longint at;
       drain(14);
-      at = now() + 1 + (i / 8) % 2;
+      at = (i / 8) % 2 ? next_issue_after(now()) : next_conflict_after(now());
       case (i % 8)
         0: snoop(0, line(rand_below(8), 100 + i, fresh_tag++), at);
         1: snoop(0, held[t], at);
@@ -2236,6 +2302,11 @@ module frome_sf_tb;
     exact_mode = 0;
     if (snoop_latency_count < 40)
       fail($sformatf("directed case not reached: only %0d contention-free snoops measured", snoop_latency_count));
+    if (snoop_latency_issue - issue_before < 20 || (snoop_latency_count - count_before) - (snoop_latency_issue - issue_before) < 20)
+      fail($sformatf("directed case not reached: %0d of %0d latency snoops rose in issue cycles, where 20 or more of each kind are planned",
+                     snoop_latency_issue - issue_before, snoop_latency_count - count_before));
+    $display("latency: %0d contention-free snoops, %0d of them with the valid rising in an issue cycle; at most %0d cycles from acceptance",
+             snoop_latency_count, snoop_latency_issue, snoop_accept_latency_max);
     $display("FIGURE snoop_latency %0d", snoop_latency_max);
     if (snoop_latency_max > 7)
       fail($sformatf("snoop latency %0d is above 7", snoop_latency_max));
