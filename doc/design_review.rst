@@ -74,7 +74,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - Writing the response queue in the conflict cycle puts the final aborted mask, the wire of about 100 um to the west edge and the queue's write steering into the one-cycle loop, about 120 ps at SS.
      - medium
      - The response is formed from the registered conflict results one cycle later, and snoop latency becomes 6 or 7 cycles.
-     - ``+test=latency`` (``snoop_latency`` 7), placed timing at SS (p03, +95.8 ps with ideal clocks)
+     - ``+test=latency`` (``snoop_latency`` 7 from the valid's rise, 6 from acceptance), placed timing at SS (p03, +95.8 ps with ideal clocks)
    * - R10
      - An INVAL in bank 0 that hits thread t's read set, an EVICT in bank 1 that drops t's write-set line, and t's commit meet in one conflict cycle.
        A pipeline model with one bank and one thread per core never builds this state.
@@ -129,7 +129,7 @@ Bench runs are named by their plusargs, and "planned" marks a test or check that
      - Every request ready is low in issue cycles, so every port accepts in conflict cycles and the requests of one conflict cycle form a run of rising ports.
        A port held by a wire or by its source joins the next run and loses its own slot alone.
        The slot lost to misaligned heads otherwise stays the cost of processing in acceptance order (P1).
-     - ``+test=workload`` (``round_cycles`` over 256 rounds with two begins, two commits and pauses of two and three cycles, at most one slot lost to each), ``+test=backpressure``
+     - ``+test=workload`` (``round_cycles`` 2.000, the worst span of rounds between two begins, two commits and pauses of two and three cycles, each span from the first round after the event's slot; at most one slot lost to each event over the 256 rounds), ``+test=backpressure``
    * - C3
      - The replacement bit moved only for a TXRD or TXWR of an active thread.
        The bank decides the bit in the conflict cycle from its own compare, so when an earlier request of the same conflict cycle aborted the thread, the bank still moved the bit and the sequential order did not.

@@ -268,7 +268,7 @@ Cycles below count from the issue cycle ``i``.
 A request accepted in cycle ``a`` with nothing ahead of it issues in ``a+1``.
 Its response is offered from ``i+5``, so a snoop without contention is answered 6 cycles after acceptance, or 7 after its valid rose when it rose in an issue cycle and waited for ready.
 This meets the limit of 7 with no cycle to spare, and no stage can be added.
-``+test=latency`` measures ``snoop_latency`` 6, counted from acceptance.
+``+test=latency`` counts ``snoop_latency`` from the cycle in which ``snp_req_valid`` rose with nothing ahead of the snoop, over valids that rise in issue cycles and in conflict cycles, and measures 7 (6 from acceptance).
 
 Issue
 ^^^^^
@@ -350,8 +350,8 @@ We take 20 places.
 The first revision took 16, from a count that left out the slot being issued and allowed for at most three undrained entries.
 With 16 the workload with a victim on every update ran at 2.5 cycles a round (p02).
 With 20 the rounds run at two cycles with four recalls a round.
-``+test=workload`` measures ``round_cycles`` 2.023 (518 cycles for 256 rounds), because its measured rounds also hold two begins, two commits and two source pauses, three on each of cores 0 and 1, and each of them costs its core one slot.
-That is over sign-off's goal of 2.0, which does not allow for these slots, so the figure stands on the pending list.
+``+test=workload`` measures ``round_cycles`` 2.000: its measured rounds also hold two begins, two commits and two source pauses, three on each of cores 0 and 1, and the figure is the rate of the worst span of rounds between them, each span starting with the first round after the event's slot, so that a rate lost after an event shows in it.
+Each event costs its core one slot, by the interface's wire rule or because its source offers nothing, and the run fails if the 256 rounds take more than two cycles a round and one slot for each event (they take 518 cycles, against 524).
 
 A beat takes as many entries from the head of the queue as fit, up to two recalls and then one snoop response.
 A recall behind a snoop response waits for the next beat.
@@ -945,9 +945,9 @@ These are its runs, with the plusargs of the design description.
    * - run
      - covers
    * - ``+test=workload +seed=1``
-     - 288 rounds of one READ and four FILLs to distinct banks, every FILL taking a valid victim, with cores 0 and 1 on banks of their own and the snoop and cores 2 and 3 rotating over banks 0, 3, 4 and 5, and inside the 256 measured rounds begins of threads 1 and 3 and then their commits (of each kind one sampled in an issue cycle and one in a conflict cycle), a pause of 2 cycles on ``upd1`` and one of 3 cycles on ``upd0``, printing ``FIGURE round_cycles`` over those rounds (at most 2.0 with one slot more for each of the six events), then random traffic
+     - 288 rounds of one READ and four FILLs to distinct banks, every FILL taking a valid victim, with cores 0 and 1 on banks of their own and the snoop and cores 2 and 3 rotating over banks 0, 3, 4 and 5, and inside the 256 measured rounds begins of threads 1 and 3 and then their commits (of each kind one sampled in an issue cycle and one in a conflict cycle), a pause of 2 cycles on ``upd1`` and one of 3 cycles on ``upd0``, printing ``FIGURE round_cycles``, the rate of the worst span of rounds between two events from the first round after the event's slot, and failing if the 256 rounds take more than two cycles a round and one slot for each event, then random traffic
    * - ``+test=latency +seed=1``
-     - snoops without contention against held, written and read lines, alone or beside a TXRD or four FILLs, printing ``FIGURE snoop_latency`` (at most 7)
+     - snoops without contention against held, written and read lines, alone or beside a TXRD or four FILLs, in groups of eight whose valids rise in issue cycles and in conflict cycles in turn (at least 20 of each), printing ``FIGURE snoop_latency`` from the cycle in which the valid rose (at most 7)
    * - ``+test=conflicts +seed=1``, ``+test=conflicts +seed=2``
      - random traffic with transactions, stale updates and ACKs, and begins and commits at quiet points
    * - ``+test=victims +seed=1``
@@ -965,9 +965,8 @@ These are its runs, with the plusargs of the design description.
    * - ``+test=signature +seed=1``
      - 320 rounds in which each thread reads a line whose four signature indexes it shares with an INVAL, inserted through each update port in turn, so that every reachable index of every partition is set from every port and the INVAL aborts all eight threads, with INVALs that differ in one partition checked to miss
 
-All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator.
-Ten give the recorded trace digests in both, and ``+test=reset`` gives its digest in Verilator alone.
-After its shift mode both functional clocks restart at the same instant, so the ring clock loses its offset from the ``clk`` grid, and 1,564 ns later a ``ring_clk`` edge falls exactly on a ``clk`` edge, which the two simulators order differently.
+All eleven runs pass in Verilator, the sign-off's simulator, and in the project's simulator, and give the recorded trace digests in both at 1.25 ns (v05).
+After its shift mode the ring clock restarts half a picosecond off the ``clk`` grid, as from power-up, so that no ``ring_clk`` edge falls exactly on a ``clk`` edge, which the two simulators would order differently.
 Each run also counts the meetings whose outcome the interface gives (two requests for one bank in a slot, a snoop or an update in a commit's conflict cycle, a begin in a pass, a reset in a CSR access and the others) and prints the counts at its end.
 Every meeting is reached at least ten times over the runs, the rare ones by directed cases (v01).
 The fewest are ``aborts_update_first``, ``clear_with_aborts`` and ``update_at_commit`` with 10 each, then ``hop0_while_open`` and ``words_in_ring_reset`` with 11 and ``wire_in_window`` with 13.

@@ -618,3 +618,7 @@ Runs of the bench and of the own checks that changed no layout.
      - ``4810497`` and ``a67225b``
      - sign-off's coverage of the base in ``make bench`` and of the ECO and both metal steppings at 900 MHz in ``make patched-coverage``, and CI on two cut design files
      - 100% of lines and branches on all four, on both commits; 755 s added to CI on ``4810497``, ``make patched-coverage`` 821 s on ``a67225b``; CI stopped in ``make bench`` and in ``make patched-coverage`` on 89.32% and 89.048% of branches
+   * - :doc:`v05_bench_figures`
+     - bench of ``49fb0fd``, RTL of ``9926252`` and of ``3df3498``
+     - the round figure as the worst span between the workload's events and the latency from the valid's rise, on the frozen RTL, on the RTL before the ready mend and on a bench copy without issue-cycle valids
+     - ``round_cycles`` 2.000 on the frozen RTL and on the ECO and both steppings' RTL, 3.059 before the ready mend (first ready in a conflict cycle); ``snoop_latency`` 7 (6 from acceptance); the latency run fails with every valid in a conflict cycle; the eleven digests unchanged
