@@ -573,6 +573,18 @@ Cells are placed standard cells without taps and end caps.
      - 52,095 and 52,277
      - 7,988 and 8,007
      - 54.68% and 54.74%
+   * - :doc:`s22_release_2_3`
+     - r06, e12, m12 and em12 kept by make's stamps in a clean clone of ``ee5d640``
+     - 320
+     - ``make signoff SIGNOFF_FLAGS=--record`` with the bench's new figures, the own checks beside it: SIGNOFF PASS on 7 configurations, SIGNOFF OPEN on ``frome_sf_900_eco_metal`` on its pending row alone, every own check of the four layouts passing
+     - +49.4 base, +45.1 ECO, +21.4 base stepping, -93.1 ECO stepping at SS, 900 MHz (sign-off)
+     - not read
+     - +5.4 base, +2.1 ECO, +5.4 base stepping, +1.9 ECO stepping at FF
+     - 0
+     - DRC and LVS clean
+     - 52,095 and 52,277
+     - 7,988 and 8,007
+     - 54.68% and 54.74%
 
 Verification runs
 -----------------

@@ -1,6 +1,6 @@
 name,figure,value
-frome_sf,bench_round_cycles,2.023
-frome_sf,bench_snoop_latency,6
+frome_sf,bench_round_cycles,2
+frome_sf,bench_snoop_latency,7
 frome_sf,cell_area_um2,7987.57
 frome_sf,core_area_um2,35378.3
 frome_sf,die_area_um2,37056.1
@@ -14,8 +14,8 @@ frome_sf,setup_slack_ns,0.188439
 frome_sf,synth_cells,45879
 frome_sf,timed_endpoints,38460
 frome_sf,wire_length_um,494051
-frome_sf_900,bench_round_cycles,2.023
-frome_sf_900,bench_snoop_latency,6
+frome_sf_900,bench_round_cycles,2
+frome_sf_900,bench_snoop_latency,7
 frome_sf_900,cell_area_um2,7987.57
 frome_sf_900,core_area_um2,35378.3
 frome_sf_900,die_area_um2,37056.1
@@ -30,8 +30,8 @@ frome_sf_900,synth_cells,45879
 frome_sf_900,timed_endpoints,38460
 frome_sf_900,wire_length_um,494051
 frome_sf_900_eco,bench_commit_order_cases,109
-frome_sf_900_eco,bench_round_cycles,2.023
-frome_sf_900_eco,bench_snoop_latency,6
+frome_sf_900_eco,bench_round_cycles,2
+frome_sf_900_eco,bench_snoop_latency,7
 frome_sf_900_eco,cell_area_um2,8007.34
 frome_sf_900_eco,core_area_um2,35378.3
 frome_sf_900_eco,die_area_um2,37056.1
@@ -47,9 +47,9 @@ frome_sf_900_eco,synth_cells,45971
 frome_sf_900_eco,timed_endpoints,38492
 frome_sf_900_eco,wire_length_um,499160
 frome_sf_900_eco_metal,bench_commit_order_cases,109
-frome_sf_900_eco_metal,bench_round_cycles,2.023
+frome_sf_900_eco_metal,bench_round_cycles,2
 frome_sf_900_eco_metal,bench_sig_off_cases,92
-frome_sf_900_eco_metal,bench_snoop_latency,6
+frome_sf_900_eco_metal,bench_snoop_latency,7
 frome_sf_900_eco_metal,cell_area_um2,8007.34
 frome_sf_900_eco_metal,core_area_um2,35378.3
 frome_sf_900_eco_metal,die_area_um2,37056.1
@@ -63,9 +63,9 @@ frome_sf_900_eco_metal,setup_slack_ns,-0.093149
 frome_sf_900_eco_metal,synth_cells,46253
 frome_sf_900_eco_metal,timed_endpoints,38494
 frome_sf_900_eco_metal,wire_length_um,504952
-frome_sf_900_metal,bench_round_cycles,2.023
+frome_sf_900_metal,bench_round_cycles,2
 frome_sf_900_metal,bench_sig_off_cases,92
-frome_sf_900_metal,bench_snoop_latency,6
+frome_sf_900_metal,bench_snoop_latency,7
 frome_sf_900_metal,cell_area_um2,7987.57
 frome_sf_900_metal,core_area_um2,35378.3
 frome_sf_900_metal,die_area_um2,37056.1
@@ -80,8 +80,8 @@ frome_sf_900_metal,synth_cells,45907
 frome_sf_900_metal,timed_endpoints,38462
 frome_sf_900_metal,wire_length_um,499812
 frome_sf_eco,bench_commit_order_cases,109
-frome_sf_eco,bench_round_cycles,2.023
-frome_sf_eco,bench_snoop_latency,6
+frome_sf_eco,bench_round_cycles,2
+frome_sf_eco,bench_snoop_latency,7
 frome_sf_eco,cell_area_um2,8007.34
 frome_sf_eco,core_area_um2,35378.3
 frome_sf_eco,die_area_um2,37056.1
@@ -97,9 +97,9 @@ frome_sf_eco,synth_cells,45971
 frome_sf_eco,timed_endpoints,38492
 frome_sf_eco,wire_length_um,499160
 frome_sf_eco_metal,bench_commit_order_cases,109
-frome_sf_eco_metal,bench_round_cycles,2.023
+frome_sf_eco_metal,bench_round_cycles,2
 frome_sf_eco_metal,bench_sig_off_cases,92
-frome_sf_eco_metal,bench_snoop_latency,6
+frome_sf_eco_metal,bench_snoop_latency,7
 frome_sf_eco_metal,cell_area_um2,8007.34
 frome_sf_eco_metal,core_area_um2,35378.3
 frome_sf_eco_metal,die_area_um2,37056.1
@@ -113,9 +113,9 @@ frome_sf_eco_metal,setup_slack_ns,0.045851
 frome_sf_eco_metal,synth_cells,46253
 frome_sf_eco_metal,timed_endpoints,38494
 frome_sf_eco_metal,wire_length_um,504952
-frome_sf_metal,bench_round_cycles,2.023
+frome_sf_metal,bench_round_cycles,2
 frome_sf_metal,bench_sig_off_cases,92
-frome_sf_metal,bench_snoop_latency,6
+frome_sf_metal,bench_snoop_latency,7
 frome_sf_metal,cell_area_um2,7987.57
 frome_sf_metal,core_area_um2,35378.3
 frome_sf_metal,die_area_um2,37056.1
