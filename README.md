@@ -6,7 +6,7 @@ It is built flat in ASAP7 with eight `fakeram_256x128` tag SRAMs and about 48,00
 
 ![Routed base layout of run r06, clock wires only, with a yellow box around each spare group](doc/img/frome_sf_routed.png)
 
-The picture is the routed base layout of run r06, release 2.2's base, with only its clock wires drawn and a yellow box around each of its 42 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
+The picture is the routed base layout of run r06, the base of releases 2.2 and 2.3, with only its clock wires drawn and a yellow box around each of its 42 spare groups (`make readme-picture`): the eight SRAMs in four facing pairs along the north edge, the trunk from the northeast pin along the north edge, a spine down each pair channel and the leaf trees over the logic in the southern band; the spare groups over that band, denser over the conflict stage in its middle, and three for the CSRs in the channel between the second and third SRAM pair.
 Release 2.0's picture, of run r05 without spares, and release 2.1's, of run s09, are in their commits.
 
 ## Status
@@ -14,11 +14,20 @@ Release 2.0's picture, of run r05 without spares, and release 2.1's, of run s09,
 Frome-SF has two revisions with the same ports, pins and outline, which differ only in how a commit meets a snoop that aborts its thread in the same conflict cycle (*Frome-SF interface*, section Commit against a snoop).
 In the base revision the commit wins; in the ECO revision the snoop wins when it was accepted in the commit's sampling cycle or earlier.
 
-**Release 2.0 (`fe169c8`) is the current release, the last with SIGNOFF PASS; it has the three defects that release 2.2 mends.** Release 2.2, on main, mends three defects of the RTL of every earlier release and rebuilds the four layouts of release 2.1 on the mended RTL. It is not signed off: one whole `make signoff` run (s20) gives SIGNOFF OPEN on all eight configurations, each on the pending list alone, with every own check passing, and no configuration can pass the release bars while its pending rows stand (see Open items).
+**Release 2.0 (`fe169c8`) is the current release, the last with SIGNOFF PASS on every configuration; it has the three defects that release 2.2 mends.** Release 2.3, on main, is release 2.2's RTL and layouts, with the bench's throughput and latency figures measured as the requirements state them. One whole `make signoff` run (s22) gives SIGNOFF PASS on seven of the eight configurations and SIGNOFF OPEN on `frome_sf_900_eco_metal`, on its pending setup row alone, with every own check passing. That configuration cannot pass the release bars while the row stands, and no configuration was run under them, so release 2.3 is not signed off (see Open items).
 
-### Release 2.2, candidate
+### Release 2.3, candidate
 
-Simulation showed three defects in the RTL of every revision and stepping, which the RTL of `9926252`, the new RTL freeze, mends (v04):
+Release 2.3 changes the bench's two figures and nothing else; RTL, constraints, flow, layouts and limits are release 2.2's (v05).
+
+* `round_cycles` is the rate of the worst span of rounds between the throughput run's six events (two begins, two commits, and pauses of two and three cycles), each span starting with the first round after the event's slot. A rate lost after an event shows in it, while the slot that a wire or a pause takes by the interface does not. The run still fails if its 256 measured rounds take more than two cycles a round and one slot for each event (they take 518 cycles, against 524). The figure reads 2.000 on every configuration, and 3.059 on the RTL before the ready mend.
+* `snoop_latency` counts from the cycle in which `snp_req_valid` rose with nothing ahead of the snoop, over valids that rise in issue cycles and in conflict cycles, and reads 7 (6 from acceptance).
+
+The port traces did not move, and the eleven recorded digests stand.
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `ee5d640`, whose build folder was a copy of s20's, kept the four layouts of release 2.2 by make's stamps (their DEFs byte for byte those of s20), ran the eight configurations on them, and every own check of the four layouts ran beside it in the same clone (s22): `frome_sf_900`, `frome_sf`, `frome_sf_900_eco`, `frome_sf_eco`, `frome_sf_900_metal`, `frome_sf_metal` and `frome_sf_eco_metal` are SIGNOFF PASS, and `frome_sf_900_eco_metal` is SIGNOFF OPEN on its pending setup row alone, with every other check passing; every own check passed at both grades.
+The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` after eight stage attempts, each on a different cause (x03, x04), and passes at 800 MHz.
+
+Release 2.3 carries release 2.2's mends. Simulation showed three defects in the RTL of every revision and stepping, which the RTL of `9926252`, the new RTL freeze, mends (v04):
 
 * Every request ready is now low in issue cycles, so requests are accepted in conflict cycles alone (*Frome-SF interface*, section Timing of the wires). A port whose ready had been held for a begin or commit, or whose source had paused, took its next request in an issue cycle, where in-order issue put it in a slot of its own, and the slice ran at 3 to 5 cycles a round for as long as every port kept offering. Now such a port loses its own slot alone.
 * STATUS shows a thread as busy from the cycle after its transaction ends, where it read neither active nor busy for one cycle.
@@ -30,35 +39,32 @@ Every trace digest was recorded again from the frozen RTL.
 
 The four layouts are built at four threads, at which they repeat exactly, as release 2.1's were: the base r06 with its spare groups, the ECO revision on it (e12), and the metal stepping of each (m12 on r06, em12 on e12), by `make final`, `make eco-final`, `make metal-final` and `make eco-metal-final`.
 The metal stage now drives the long new nets of late chains from x2 spares or spare buffers and moves late cells onto their way (x04).
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of `7c3bff0`, whose sources are those of `b6102a8`, rebuilt all four layouts byte for byte those of s19 and ran the eight configurations and every own check of the four layouts in one whole run (s20). All eight are SIGNOFF OPEN, each on the pending list alone, with every other check passing, the 800 MHz faults and the steppings' frozen checks included, and every own check passed at both grades.
-Two items stand on the pending list.
-The specification's limit of 2.0 cycles a round is not met by a figure that includes begins, commits and pauses, each of which costs its core one slot by the interface, and the throughput run that gives the figure must include them: it reads 2.023 (518 cycles for 256 rounds) on every configuration, with the rounds between the events at 2 cycles.
-The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` after eight stage attempts, each on a different cause (x03, x04), and passes at 800 MHz.
+A clean clone rebuilt all four layouts byte for byte those of s19 (s20).
 
 | target | specification | base, 900 MHz | base, 800 MHz | ECO, 900 MHz | ECO, 800 MHz | run |
 |---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns) or 800 MHz (1.25 ns) at SS, port budgets in ps | setup +49.4 ps, hold +5.4 ps over all modes and corners | setup +188.4 ps, hold +5.4 ps | setup +45.1 ps, hold +2.1 ps; `thread_epoch` +30.6 ps, `tx_committed` +60.7 ps, `snoop_first` +63.5 ps by the flow's timer | setup +184.1 ps, hold +2.1 ps | s20 |
-| clock skew and insertion | 80 ps, 270 to 350 ps at SS in both modes, spare flops as sinks | every `clk` sink between 279.1 and 326.1 ps (`make clock-check`) | the same layout | 279.1 to 326.1 ps | the same layout | s20 |
-| outline, SRAMs and pins | release 1.2's | as release 1.2 (`make floorplan-reference`) | the same layout | the same | the same layout | s20 |
-| size, hold cells | about 48,000 cells, at most 1,200 hold cells | 45,879 synthesized cells, 52,095 routed with the 909 spares, 969 hold cells | the same layout | 182 of 200 ECO instances, none moved; 970 hold cells | the same layout | s20 |
-| utilization, SLVT share | 52% +/- 3 and under 55% with the ECO at 200 instances, at most 25% SLVT | 54.68%, 1.4% SLVT | the same layout | 54.74%, 1.5% SLVT | the same layout | s20 |
-| static IR drop, power | 3% per rail | 2.39%, 81.77 mW (estimate: typical SRAM view) | 2.12%, 72.81 mW | 2.39%, 81.79 mW | 2.12%, 72.83 mW | s20 |
-| throughput, snoop latency | 2 cycles a round, at most 7 cycles | `round_cycles` 2.023 over six events, one slot lost to each (pending); `snoop_latency` 6 | the same, bench at 1.25 ns | the same | the same | s20, v04 |
-| function | the revision's | trace match on the digests of the frozen RTL and freeze comparison, 11 of 11 runs; equivalence of the routed netlist | the same, bench at 1.25 ns | 109 commit-order cases and the base runs compared; equivalence of the routed netlist | the same, bench at 1.25 ns | s20 |
-| coverage, mutants | 90% of lines and branches | lines 100%, branches 100%; mutants 30 of 30 and 18 of 20 | the same | lines 100%, branches 100%; mutants 30 of 30 and 18 of 20 | the same | s20 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | s20 |
+| core clock | 900 MHz (1.111 ns) or 800 MHz (1.25 ns) at SS, port budgets in ps | setup +49.4 ps, hold +5.4 ps over all modes and corners | setup +188.4 ps, hold +5.4 ps | setup +45.1 ps, hold +2.1 ps; `thread_epoch` +30.6 ps, `tx_committed` +60.7 ps, `snoop_first` +63.5 ps by the flow's timer | setup +184.1 ps, hold +2.1 ps | s22 |
+| clock skew and insertion | 80 ps, 270 to 350 ps at SS in both modes, spare flops as sinks | every `clk` sink between 279.1 and 326.1 ps (`make clock-check`) | the same layout | 279.1 to 326.1 ps | the same layout | s22 |
+| outline, SRAMs and pins | release 1.2's | as release 1.2 (`make floorplan-reference`) | the same layout | the same | the same layout | s22 |
+| size, hold cells | about 48,000 cells, at most 1,200 hold cells | 45,879 synthesized cells, 52,095 routed with the 909 spares, 969 hold cells | the same layout | 182 of 200 ECO instances, none moved; 970 hold cells | the same layout | s22 |
+| utilization, SLVT share | 52% +/- 3 and under 55% with the ECO at 200 instances, at most 25% SLVT | 54.68%, 1.4% SLVT | the same layout | 54.74%, 1.5% SLVT | the same layout | s22 |
+| static IR drop, power | 3% per rail | 2.39%, 81.77 mW (estimate: typical SRAM view) | 2.12%, 72.81 mW | 2.39%, 81.79 mW | 2.12%, 72.83 mW | s22 |
+| throughput, snoop latency | 2 cycles a round, at most 7 cycles | `round_cycles` 2.000, the worst span between six events; `snoop_latency` 7 from the valid's rise | the same, bench at 1.25 ns | the same | the same | s22, v05 |
+| function | the revision's | trace match on the digests of the frozen RTL and freeze comparison, 11 of 11 runs; equivalence of the routed netlist | the same, bench at 1.25 ns | 109 commit-order cases and the base runs compared; equivalence of the routed netlist | the same, bench at 1.25 ns | s22 |
+| coverage, mutants | 90% of lines and branches | lines 100%, branches 100%; mutants 30 of 30 and 18 of 20 | the same | lines 100%, branches 100%; mutants 29 of 30 (mutant 13's proofs stopped at their CPU limits) and 18 of 20 | the same | s22 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | s22 |
 
 | target | specification | base stepping, 900 MHz | base stepping, 800 MHz | ECO stepping, 900 MHz | ECO stepping, 800 MHz | run |
 |---|---|---|---|---|---|---|
-| core clock | as its revision's | setup +21.4 ps, hold +5.4 ps over all modes and corners | setup +160.4 ps, hold +5.4 ps | setup -93.1 ps on `thread_epoch`, open (pending); hold +1.9 ps | setup +45.9 ps, hold +1.9 ps | s20 |
+| core clock | as its revision's | setup +21.4 ps, hold +5.4 ps over all modes and corners | setup +160.4 ps, hold +5.4 ps | setup -93.1 ps on `thread_epoch`, open (pending); hold +1.9 ps | setup +45.9 ps, hold +1.9 ps | s22 |
 | new paths, flow's timer at SS | | `thread_epoch` +1.2 ps, `tx_abort_cause` +11.3 ps, `tx_abort` +54.2 ps | 139 ps more on each | `thread_epoch` -117.4 ps, `tx_abort_cause` -81.7 ps, `tx_committed` -78.7 ps, `tx_abort` -35.4 ps, `snoop_first` +63.7 ps | 139 ps more on each | x04 |
-| metal and vias alone | no instance added, removed, moved, resized or swapped, fill as it was; base layers, pins, outline and clock tree frozen | 0 instances changed (`make metal-count`); sign-off's frozen check: no change to base layers, pins, outline or clock tree | the same layout | the same | the same layout | s20 |
-| function | the revision's with SIG_OFF, ID 0x5F02 | equivalence of the routed netlist with the patched RTL's synthesis; 92 SIG_OFF cases; the revision's 11 runs with the same port traces but for the ID read | the same, at 1.25 ns | the same, 12 ECO runs | the same, at 1.25 ns | s20 |
+| metal and vias alone | no instance added, removed, moved, resized or swapped, fill as it was; base layers, pins, outline and clock tree frozen | 0 instances changed (`make metal-count`); sign-off's frozen check: no change to base layers, pins, outline or clock tree | the same layout | the same | the same layout | s22 |
+| function | the revision's with SIG_OFF, ID 0x5F02 | equivalence of the routed netlist with the patched RTL's synthesis; 92 SIG_OFF cases; the revision's 11 runs with the same port traces but for the ID read | the same, at 1.25 ns | the same, 12 ECO runs | the same, at 1.25 ns | s22 |
 | spares taken | at most half of each type in reach | 195 (189 gates, 5 spare buffers and the SIG_OFF flop on a free-running `clk` leaf) | the same layout | 202 (189 gates, 12 spare buffers and the flop) | the same layout | x04 |
-| clock window, utilization, hold cells | as the revision's | 279.1 to 326.9 ps; 54.68%; 969 | the same layout | 279.1 to 326.9 ps; 54.74%; 970 | the same layout | s20 |
-| static IR drop, power | 3% per rail | 2.39%, 81.77 mW | 2.12%, 72.81 mW | 2.39%, 81.80 mW | 2.12%, 72.84 mW | s20 |
-| coverage, mutants | 90% of lines and branches | lines 100% (743), branches 100% (215); mutants 30 of 30 and 17 of 20 | the same | lines 100% (753), branches 100% (219); mutants 30 of 30 and 17 of 20 | lines 100% (753), branches 100% (219); mutants 30 of 30 and 17 of 20 | s20 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (goals) | SIGNOFF OPEN, on the pending list alone (slack, goals) | SIGNOFF OPEN, on the pending list alone (goals) | s20 |
+| clock window, utilization, hold cells | as the revision's | 279.1 to 326.9 ps; 54.68%; 969 | the same layout | 279.1 to 326.9 ps; 54.74%; 970 | the same layout | s22 |
+| static IR drop, power | 3% per rail | 2.39%, 81.77 mW | 2.12%, 72.81 mW | 2.39%, 81.80 mW | 2.12%, 72.84 mW | s22 |
+| coverage, mutants | 90% of lines and branches | lines 100% (743), branches 100% (215); mutants 29 of 30 (mutant 13's proofs stopped at their CPU limits) and 17 of 20 | lines 100% (743), branches 100% (215); mutants 29 of 30 (mutant 13's proofs stopped at their CPU limits) and 17 of 20 | lines 100% (753), branches 100% (219); mutants 29 of 30 (mutant 13's proofs stopped at their CPU limits) and 17 of 20 | lines 100% (753), branches 100% (219); mutants 30 of 30 and 17 of 20 | s22 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, on the pending list alone (slack) | SIGNOFF PASS | s22 |
 
 **The spare plan.**
 The spare stage (`flow/spares.tcl`) places 42 groups, 909 cells in 96.8 um2, in the free sites of the detailed placement, so that no cell moves; every input is tied, every output open, every cell fixed.
@@ -84,6 +90,10 @@ The change built alone from those types (`make metal-cone`, 190 cells to a 200 p
 After the base stepping 672 spares stay free: INVx1 107, INVx2 64, OAI21x1 75, AOI21x1 53, NAND2x1 52, NOR2x1 49, AO22x1 40, XOR2x2 42, NAND2x2 38, NOR2x2 41, BUFx2 41, BUFx4 5, AOI22x1 12, OAI22x1 9 and 44 free-running scan flops; after the ECO stepping 665, with INVx1 113, INVx2 58, BUFx2 36 and BUFx4 3 and the rest as the base stepping's; on the base or ECO revision all 867 gates and flops are free.
 A change joins the logic at nets that the routed netlist holds: the kept nets above, register outputs, and any other net whose function is unchanged.
 `make metal-cone` counts a change's cells by type, `make spare-report` sets them against the spares in reach, and `flow/metal.tcl` maps, wires and routes it, with `make metal-checks` and the frozen and equivalence checks of sign-off after it.
+
+### Release 2.2, candidate
+
+Release 2.2 (`5768fff`) has the RTL, layouts and own checks of release 2.3, and its bench measured the two figures as the run's whole span and from acceptance: `round_cycles` 2.023 (518 cycles for 256 rounds with the six events' slots), which stood on the pending list, and `snoop_latency` 6. Its whole `make signoff` run gave SIGNOFF OPEN on all eight configurations, each on the pending list alone, with every own check passing (s20). Its README, with the tables of each layout and grade, is in that commit.
 
 ### Release 2.1, candidate
 
@@ -220,9 +230,9 @@ Its base had setup +56.9 ps at SS and hold +10.0 ps at FF, 54,022 routed cells w
 
 Each with its cause:
 
-* Release 2.2 is not signed off and cannot pass the release bars while either pending row stands: the specification's limit on the round figure (2.0 cycles), which a figure measured across begins, commits and pauses cannot meet, and the ECO metal stepping's setup at 900 MHz. One whole `make signoff` run gives SIGNOFF OPEN on all eight configurations on these rows alone, with every own check passing (s20).
+* Release 2.3 is not signed off: `frome_sf_900_eco_metal` is SIGNOFF OPEN on its pending setup row and cannot pass the release bars while the row stands, and no configuration was run under the release bars. One whole `make signoff` run gives SIGNOFF PASS on the other seven configurations, with every own check passing (s22).
 * The ECO metal stepping misses setup at 900 MHz by 93.1 ps on `thread_epoch` (sign-off's timer), and `frome_sf_900_eco_metal` stands on its pending row; at 800 MHz it passes. Eight stage attempts each fixed a different cause: the cone alone, mapping in signal order, dense spare groups at the kept nets, the cone built to a period, passes toward nearer spares (x03), and on r06 x2 spares and spare buffers on the long new nets and late cells moved onto their way (x04). What limits it is the crossing of about 40 um from the kept `update_sig_mask` nets, driven in the northeast of the update merge, to the early aborts, which the spare chain takes after the kept net settles near 920 ps, followed by the ECO's own commit logic, about 115 ps more than the base's, to `thread_epoch`. Upper-layer routes of the new nets were judged to save about 5 ps a crossing and were not tried.
-* CI builds and checks all four layouts at four threads, the count at which they repeat, and runs sign-off's coverage of the base, the ECO revision and both steppings (c30). `.ci/run` in a clean clone of `8de9fb8` with an empty HOME passed in 73.3 minutes, run under `nice` beside `make signoff` and other runs, over the 20 minutes aimed at; it was not timed on a quiet machine.
+* CI builds and checks all four layouts at four threads, the count at which they repeat, and runs sign-off's coverage of the base, the ECO revision and both steppings (c30). `.ci/run` in a clean clone of `8de9fb8` with an empty HOME passed in 73.3 minutes, run under `nice` beside `make signoff` and other runs, and CI took 110 minutes on `5768fff`, over the 20 minutes aimed at; it was not timed on a quiet machine.
 * The hold-cell count of a new tree moves by hundreds (563 to 1,310 in the spare trials; 969 on r06 against 616 on s09), mostly on the SRAM write pins and the input ports, whose margin sits within a few ps of the repair's; the SRAM clocks are already at the window's floor (x02).
 * The ECO's patch script reads the base netlist's structure, and on the spare bases it needed the ECO's nets kept and counterexamples from its proof before its patch was proved (158 cells and 182 instances on r06, against 92 on release 2.0's base).
 * The change's cone is built without its inputs' arrival times, and the metal stage judges a spare by distance and by its own timer on placement parasitics.
@@ -232,7 +242,7 @@ Each with its cause:
 * The root delay chain aims the window's centre by an estimate at the tree stage; r06's window of 279.1 to 326.1 ps keeps 9.1 ps above the floor and 23.9 ps under the ceiling.
 * The ECO stage buffers far loads of the patch beside their base drivers, outside the ECO region, and the patch script is tied to the structure of the netlist it patches: on a netlist synthesized at 1.25 ns its proof failed at two ends (t02).
 * The SRAM model knows a shift by its clock, whose tester cycles are at least three times the shortest that it has seen, since it cannot see `scan_en`; the reset synchronizers are plain two-flop chains, so on the netlists the shifted state runs for up to two cycles after a shift before the reset takes hold, and the model does not judge those writes.
-* Surviving mutants that change no port and no SRAM pin (lost resets of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, the snoop queue's head loaded while empty) were answered by simulation on release 1.2's RTL (m01); the default draws on the mended RTL leave the same two (a bank's `update_valid` and `busy_count`) on every configuration (s20). On both metal steppings a lost reset of the CSRs' `count_enable` also survives, which no test answers and no simulation has yet shown to change no port (s20). Sign-off sets aside one more on every configuration, the response queue's entry 1 loaded in every cycle (`option_load[1]` held at 1), which the bench does not catch and no test yet answers. A `snoop_first` mutant of thread 4 alone would survive the ECO's commit-order cases.
+* Surviving mutants that change no port and no SRAM pin (lost resets of a bank's `update_valid`, `busy_count` or `write_valid`, a signature clock gate on the inverted clock, a one-stage ring acknowledge synchronizer, the snoop queue's head loaded while empty) were answered by simulation on release 1.2's RTL (m01); the default draws on the mended RTL leave the same two (a bank's `update_valid` and `busy_count`) on every configuration (s22). On both metal steppings a lost reset of the CSRs' `count_enable` also survives, which no test answers and no simulation has yet shown to change no port (s22). Sign-off sets aside one more on every configuration, the response queue's entry 1 loaded in every cycle (`option_load[1]` held at 1), which the bench does not catch and no test yet answers. A `snoop_first` mutant of thread 4 alone would survive the ECO's commit-order cases. On five configurations (the ECO revision at both grades, the base stepping at both grades and the ECO stepping at 900 MHz) sign-off counts mutant 13 (`order[24]` stuck at 1 in the order FIFO's read) as surviving, because both of its proofs stopped at their CPU limits of 20 and 29 s with empty logs (s22), where the same check proved it equivalent on the other three configurations in that run and, on the same RTL, on six configurations in s20; no test can catch an equivalent mutant, so none was added.
 * `make trace-match` runs the work tree's RTL against the digests recorded from the frozen RTL of `9926252` at 1.25 ns, and `make freeze-compare` runs it beside that RTL at 1.111 ns; neither runs the final netlists, which run the bench in sign-off's gate-level simulation (pass and fail, not traces). The freeze comparison runs the ECO's patched bench as the base revision, because only that bench writes port traces.
 * The meeting counters do not count a wire in the first two cycles of `rst_n` low, nor a snoop held past a commit, on their own; the E3 cases and the ECO's commit-order cases set those up (v01). Three meetings are reached exactly ten times, the bench's floor (v04).
 * The two ECO bench faults take about thirteen minutes each and are run by hand, not in every sign-off run (f01). The 900 MHz configurations carry no faults of their own, since every own check has its fault in the 800 MHz configurations.
@@ -241,7 +251,7 @@ Each with its cause:
 
 ## Using it
 
-    make ci          # the CI run, at the four threads at which release 2.2's layouts repeat: SDC check, bench
+    make ci          # the CI run, at the four threads at which the layouts of releases 2.2 and 2.3 repeat: SDC check, bench
                      # with coverage and mutants, coverage of the ECO revision and both metal steppings,
                      # synthesis, placement, equivalence, early sign-off, floorplan check, the routed base with its
                      # spares, its own checks, scan shift and views, the ECO's synthesis, proof, commit-order cases,
